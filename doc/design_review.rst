@@ -1,0 +1,110 @@
+Bohol-SRU design review
+=======================
+
+The plan was read against the requirements by reviewers with no part in
+it, who worked concrete cases through it and reported only faults they
+could show. The table keeps each fault, its fix in the plan and the test or
+run that covers it. DR-10 and DR-11 come from a second reading of the plan
+after the first RTL was specified.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix, or reason for none
+     - covered by
+   * - DR-1
+     - high
+     - With a registered full flag and ``in_ready``, each input bank
+       hand-over at two lanes loses one to three cycles, which are never
+       made up (about 248 coefficients a microsecond).
+     - Hand-overs are scheduled: ``in_ready`` for a freed bank rises so that
+       the next first write lands in the cycle after the last read, and a
+       full bank's first group issues in the cycle after its last beat.
+     - bench run ``workload`` (``coefficients_per_us`` at 250)
+   * - DR-2
+     - high
+     - Tile 7 receives ``xp[7]`` in slot 7, the slot that uses it, so a
+       multiplier fed from the holding register's output uses the
+       ``xp[7]`` of an earlier coefficient.
+     - In slot 7 the multiplier takes the holding register's input.
+     - every bench run (each coefficient has its own ``xp[j]``, all eight
+       outputs checked)
+   * - DR-3
+     - medium
+     - One cycle of ``out_ready`` low puts the ring's reader in phase with
+       its writer, so each drop costs two beats.
+     - The ring is read ahead into a four-word FIFO whatever ``out_ready``
+       does.
+     - bench run ``stall10`` (90% of full rate)
+   * - DR-4
+     - high
+     - A clock gate that stays shut through a synchronous reset leaves its
+       registers at their power-up values. A four-state simulation hides it.
+     - The gate wrapper ORs the domain's synchronized reset into the enable.
+     - bench run ``random_start`` under a random two-state start, and the
+       gate-level runs from random starts
+   * - DR-5
+     - high
+     - A core reset during an APB transfer clears the core side of the
+       handshake mid-flight, so a read returns cleared data with OKAY or a
+       write takes effect but returns PSLVERR.
+     - The core side of the handshake is reset by ``apb_presetn``
+       synchronized into ``clk``, and answers every request with an error
+       while the core is in reset.
+     - bench run ``reset_apb`` (core reset in each cycle of a read and of a
+       write)
+   * - DR-6
+     - high
+     - A core reset between the staging writes of a table row lets the row
+       be committed half zero, and an enable after a reset loads zero
+       moduli.
+     - Written flags on each staging word, modulus and Barrett register,
+       cleared by a core reset; a commit or enable with a flag clear is
+       refused.
+     - bench run ``flags``
+   * - DR-7
+     - medium
+     - A core reset alone mid-block restarts the unit's beat count while the
+       stream neighbours' counts go on, so every later result is wrong.
+     - A core reset discards partial blocks, and the interface requires the
+       neighbours to reset with ``rst_n`` or restart at a block boundary.
+     - bench run ``reset_core``
+   * - DR-8
+     - medium
+     - The keep-out's lower edge (0.463 H) comes within a few um of the
+       south row and cuts the centre channel, and the first clock plan ran
+       through it.
+     - Margins of 8 um south and 20 um north; the channel is two pieces; the
+       clock trunk runs along the south margin and up the T0S-T1S and
+       T2S-T3S channels.
+     - floorplan check of the top; clock tree report of the first routed top
+   * - DR-9
+     - medium
+     - T1S's pin group reaches under the keep-out unless the west strip is
+       20.9 to 28.7 um wide.
+     - West strip 26 um and east strip 33 um; the floorplan check holds the
+       pin groups of T1S and T2S clear of the keep-out.
+     - floorplan check of the top in CI; global route of the top with no
+       overflow at those pins
+   * - DR-10
+     - high
+     - Clearing enable with one bank half read and the other full leaves
+       "idle" undefined: either the rest of a block is computed with the
+       next parameter set without an error, or idle never comes and every
+       configuration write is refused.
+     - Disable is a drain: a begun block is taken to its end, every buffered
+       block is computed with the configuration it was taken under, and
+       idle means input buffer and datapath empty.
+     - bench run ``drain``
+   * - DR-11
+     - high
+     - A core reset after a write of the parameter-set select returns the
+       select to 0 without any error, and an enable after the moduli of
+       set 3 are written then runs set 0's table with set 3's moduli.
+     - The parameter-set select has its own written flag, cleared by a core
+       reset and required by enable.
+     - bench run ``flags``

@@ -1,0 +1,285 @@
+Bohol-SRU specification
+=======================
+
+Bohol-SRU is the BFV scale-and-round unit of a homomorphic-encryption
+accelerator. After the tensor product, each ciphertext coefficient arrives
+as fifteen unsigned 28-bit residues, seven in the Q basis and eight in the
+P basis. For each of the eight P moduli the unit returns the coefficient
+scaled by t/Q and rounded, fully reduced into [0, p). The accelerator
+carries sixteen of these units, one per compute cluster.
+
+The unit is hardened in ASAP7 at 1.0 GHz as a top (``sru``) with seven
+SRAMs and eight copies of one logic-only tile (``sru_tile``). The ports,
+registers and the exact arithmetic are given in the interface description
+(Bohol-SRU interface), and the Python model in ``model/`` is the executable
+form of its "Results" section.
+
+Operation
+---------
+
+We split the work into a fraction sum, which is common to all P moduli,
+and eight integer sums, one per P modulus:
+
+.. code-block:: text
+
+   F    = sum of xq[i] * frac[i]                        fraction lanes (top)
+   R    = (F + 2^31) >> 32                              fraction lanes (top)
+   S[j] = sum of xq[i] * w[i][j] + xp[j] * c[j] + R     tile j
+   y[j] = S[j] mod p[j]                                 tile j, shared reducer
+
+Lanes run in lockstep, each on its own coefficient, one residue per cycle.
+A group of ``LANES`` coefficients takes eight slots. In slot ``i`` (0 to 6)
+every lane multiplies its ``xq[i]`` by row ``i`` of the active parameter
+set, and in slot 7 each tile lane multiplies its ``xp[j]`` by ``c[j]``. The
+unit therefore finishes one coefficient every ``8 / LANES`` cycles, which is
+250 million coefficients a second with two lanes.
+
+======================  =======  ================================================================
+unit                    level    function
+======================  =======  ================================================================
+input buffer            top      4 x fakeram_256x64, two banks of two, ping-ponged per block
+sequencer               top      issues groups, one slot a cycle, loads moduli, tracks idle
+constant table          top      1 x fakeram7_64x256, one row read every slot
+broadcast root          top      launch registers to the tiles and the fraction lanes
+fraction lanes          top      ``LANES`` lanes of 28 x 32 multiply, 63-bit accumulate, rounding
+tile                    tile     ``LANES`` lanes of 28 x 28 multiply-accumulate, one reducer
+output buffer           top      collector, 512-word ring over 2 x fakeram_256x64, output FIFO
+control                 top      APB slave, handshake into ``clk``, register file
+======================  =======  ================================================================
+
+Schedule
+~~~~~~~~
+
+The broadcast carries, in each slot, the residues of every lane, the
+table row (each tile gets its own 28-bit slice, the fraction lanes bits
+255 to 224) and the slot number. Tile ``j`` keeps ``xp[j]`` from slot ``j``.
+Because tile 7 receives ``xp[7]`` in slot 7, the slot that uses it, its
+multiplier takes the holding register's input in that slot.
+
+Each tile lane feeds a pipelined multiplier, whose product enters the
+accumulator in carry-save form. The accumulator closes on itself every
+cycle, and the architecture fixes that loop at one cycle, since a lane
+works on one coefficient with its residues back to back. This loop and the
+fraction lanes' accumulator set the clock.
+
+Counted from the cycle ``T`` in which slot 0 of a group is at the tile pins,
+R of lane ``l`` reaches the tiles in cycle ``T + 14 + 4l`` and the tile's
+result for lane ``l`` leaves in cycle ``T + 26 + 4l`` (two lanes). The
+offsets are package constants, shared by the top and the tile, so the top
+can send R and collect results without a handshake.
+
+Reduction
+~~~~~~~~~
+
+The reducer is a Barrett reduction of the 60-bit sum with a 33-bit
+constant ``m = floor(2^60 / p)``. Since ``p`` lies in (2^27, 2^28), ``m``
+lies in (2^32, 2^33), so software stores ``m - 2^32`` in a 32-bit register
+and the top bit is implied. The estimate ``q = ((S >> 26) * m) >> 34``
+satisfies ``q <= floor(S / p)``, and because
+
+.. code-block:: text
+
+   ((S >> 26) * m) / 2^34  >  S/p - S/2^60 - 2^26/p  >  S/p - 1.5
+
+it is at most two below the true quotient. The remainder ``S - q p`` is then
+below ``3p < 2^30``, so it is computed on 30 bits, and two conditional
+subtractions (of ``2p``, then ``p``) finish the reduction. The reducer is
+shared by the lanes of a tile, taking one sum every ``8 / LANES`` cycles.
+
+Buffers and flow control
+------------------------
+
+Each input beat holds two words ``{xp[i], xq[i]}``. Word ``i`` of
+coefficient ``n`` goes to SRAM ``(i xor n) mod 2`` of the filling bank at
+address ``4n + i/2``, so in slot ``i`` the two SRAMs of the reading bank
+return word ``i`` of the even and of the odd coefficient of the group. A
+bank is read only once all 64 coefficients are in it, and refilled only
+after its last read.
+
+With two lanes, both sides of the input buffer run at exactly one beat or
+one slot a cycle, so a cycle lost at a hand-over is never made up. The
+hand-overs are scheduled rather than flagged. The datapath never stalls,
+so the cycle of a bank's last read is known when its last group issues,
+and ``in_ready`` for that bank rises so that the next block's first write
+lands in the cycle after that read. A full bank's first group issues in
+the cycle after its last beat is written.
+
+The output collector takes the eight results of a coefficient in one
+cycle and writes four words in the next four cycles. The two output SRAMs
+form one 512-word ring, even words in one and odd words in the other, so
+in every cycle one SRAM can be written while the other is read. The ring
+is read ahead into a four-word FIFO whenever the FIFO has room. A read that
+meets the write on the same SRAM waits one cycle, which puts the reader
+out of phase with the writer again, and the FIFO covers that cycle. The
+writer never waits: the sequencer issues a group only when the ring has
+room for its words and every word still in flight.
+
+Control
+-------
+
+The APB slave runs on ``apb_pclk`` and passes each access to the core
+domain through a request and acknowledge handshake with two-flop
+synchronizers. The registers live in the core domain. The core side of the
+handshake is reset by ``apb_presetn`` synchronized into ``clk``, not by
+``rst_n``, so it keeps answering while the core is in reset, with an error.
+
+Configuration changes only while the unit is disabled and idle. Every
+register that enable depends on (the parameter-set select, each modulus
+and each Barrett constant) and every staging word has a written flag that a
+core reset clears. A commit or an enable with a flag clear is refused, so a
+core reset between accesses cannot leave a half-written row, a zero
+modulus or a stale parameter-set select in use. Disabling is a drain: a
+block that has begun is taken to its end, every buffered block is computed
+with the configuration it was taken under, and the unit reports idle once
+the input buffer and the datapath are empty.
+
+After every enable the sequencer loads each tile's modulus and Barrett
+constant over the tile's constant slice in three load cycles, once no group
+is in flight, and before the next group.
+
+Clocks, resets and modes
+------------------------
+
+=============  =========  ====================  ===============================================
+clock          port       period                domain
+=============  =========  ====================  ===============================================
+``clk``        clk        1.0 ns, 10 ns shift   datapath, buffers, registers, tiles
+``apb_pclk``   apb_pclk   10 ns                 APB slave and its side of the handshake
+=============  =========  ====================  ===============================================
+
+The clocks are asynchronous. ``rst_n`` and ``apb_presetn`` are asynchronous
+inputs, each synchronized by two flops in its own domain and used as a
+synchronous reset. The core reset reaches each tile through a register at
+the top and a register at the tile pin. The minimum assertion of ``rst_n``
+is 16 ``clk`` cycles: two for the synchronizer, two for the distribution
+into the tiles, and the rest for the valid bits of the deepest pipeline to
+be cleared with margin. ``apb_presetn`` must be held for 4 ``apb_pclk``
+cycles, which covers its synchronizer in the APB domain, and for 16 ``clk``
+cycles, which covers the core side of the handshake.
+
+Modes are ``func`` and ``shift``. In shift, ``scan_en`` is 1 and both clocks
+run at 100 MHz. Every register is a scan flop with a synchronous reset,
+with chains 0 to 7 on ``clk`` (each tile's chain ``k`` joined into the top's
+chain ``k``) and chain 8 on ``apb_pclk``. Clock gates (a wrapper around the
+kit's gate cell, test enable on ``scan_en``) shut the lanes, the reducer and
+register banks whenever they hold no valid work. The wrapper ORs its
+domain's synchronized reset into the enable, because a synchronous reset
+acts only on a clock edge and a gate that stays shut through reset would
+leave its registers at their power-up values. SRAMs, clock gates and
+synchronizers sit behind wrappers.
+
+Levels
+------
+
+``sru_tile`` is hardened once and placed eight times, with no parameter
+override. Every tile input is registered within about 10 um of its pin,
+and every tile output comes from a register, so the tile's budget is 65%
+of the period outside and 35% inside. ``LANES`` is a package parameter,
+fixed after the first synthesis to bring the cell count nearest the
+estimate of 226,000 placed cells (eight tiles of 26,000 and 18,000 at the
+top). The figures and the decision are recorded under ``runs/``.
+
+Floorplan
+---------
+
+The top is a 3:2 rectangle, wider east to west, arranged as two rows of
+five tile slots between a west strip and an east strip. The north row's
+second and third slots, up to the north edge, form one region of top logic
+that holds the monitor keep-out, so the eight tiles fill the other slots
+(five south, three north).
+
+.. code-block:: text
+
+   north margin (20 um): results of the north tiles run east
+   | in  | T0N |  table, root, fraction     | T3N | T4N | out |
+   | buf |     |  lanes, APB registers      |     |     | buf |
+   |     |     |  [ keep-out 0.4W, 0.6H ]   |     |     |     |
+   |     |---- west channel ----|   |---- east channel ----|     |
+   |     | T0S | T1S | T2S (MY) | T3S | T4S |            |     |
+   south margin (8 um): results of the south tiles, clock trunk, APB and clock pins
+
+Sizes
+~~~~~
+
+With tile width ``a`` and height ``b``, 12 um channels, margins of 8 um
+south and 20 um north, a 26 um west strip and a 33 um east strip:
+
+.. code-block:: text
+
+   H = 2b + 12 + 8 + 20
+   W = 26 + 33 + 5a + 4 x 12 = 1.5 H
+   so a = (3b - 47) / 5, and a b = tile area
+
+The tile area is the synthesized scan netlist's cell area at 60%
+utilization. For a tile of 5,700 um2 this gives a tile of 54.0 x 105.6 um
+and a top of 376.8 x 251.2 um. The layout flow computes the outline from
+the real area and snaps it to the placement grid. The figures of each run
+are in ``runs/``.
+
+The keep-out is a square of side ``sqrt(0.05 W H)`` centred at
+``(0.4 W, 0.6 H)``, with placement and M1 to M7 blocked. At the example
+size it is 68.8 um wide, at x 116.3 to 185.1 and y 116.3 to 185.1, so its
+lower edge (0.463 H) comes within 2.7 um of the south row. It cuts the
+centre channel in two, and nothing passes under it. The west piece of the
+channel serves T0N, T0S and T1S, and the east piece T2S to T4S, T3N and
+T4N. M8 and M9 power straps cross the keep-out.
+
+Tiles and pins
+~~~~~~~~~~~~~~
+
+The north tiles are flipped (MX) so that every tile's inner edge faces the
+centre channel. The broadcast enters on the inner edge and the results
+leave on the outer edge, so the 12 um channel carries only the bus. Each
+pin group lies within the west 40% of its edge. T2S is mirrored (MY), so
+its pins lie east of the keep-out while those of T1S lie west of it. At the
+example size the pins of T1S end at x 113.6 and those of T2S begin at
+190.4, both clear of the keep-out, and the floorplan check holds this for
+the real sizes.
+
+Macros
+~~~~~~
+
+The four input SRAMs stand in a column in the west strip and the two
+output SRAMs in the east strip, mirrored so that their pins (all on one
+edge, on M4) face the logic. The table SRAM sits in the top region north
+of the keep-out, beside the root and the fraction lanes. Each SRAM's read
+data is registered within about 20 um of its pins.
+
+Clock
+~~~~~
+
+The clock pin is on the south edge, below the keep-out. The trunk runs
+along the south margin, west to the T0S-T1S channel and east to the
+T2S-T3S channel, and up each channel to its piece of the centre channel.
+There it reaches the tiles' clock pins and rises beside the keep-out into
+the top region. The west and east strip registers hang off the ends of
+the trunk. The SRAM clock pins are on the register tree, not on a
+separate macro tree.
+
+Power
+~~~~~
+
+The tile has M1 and M2 rails, M5 and M6 stripes and its supply pins on
+M6. The top adds M7 straps to the tile pins and an M8 and M9 mesh that
+crosses the keep-out. The static drop limit of 3% per rail is shared out
+as 1% for the tile and 2% for the top, since the drops add.
+
+Timing plan
+-----------
+
+====================  =================================================================
+path                  plan
+====================  =================================================================
+SRAM read             data registered within about 20 um of the pins (0.22 ns
+                      clock-to-output, typical view only, so a 10% derate)
+input words to root   one registered hop from the west strip
+root to tile          one registered hop, 65% of the period outside the tile
+accumulate loops      one cycle by architecture, no exception, carry-save product in
+stream ports          450 ps outside on ``in_*``, 400 ps on ``out_*``, registered
+APB                   5 ns each way, registered
+crossings             bounded by a maximum delay, with the reason beside each
+====================  =================================================================
+
+Constraints use 30 ps setup and 8 ps hold uncertainty, 5% OCV on cells and
+nets, the slow corner (SS, 0.63 V, 100 C) for setup, and SS and FF for hold.
+SLVT cells are at most 25% of the cells at each level.
