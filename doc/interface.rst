@@ -137,12 +137,11 @@ offset         name         access  reset        contents
 0x018          TCMD         WO      reads 0      1 = COMMIT, 2 = FETCH
 0x020 + 4k     STAGE[k]     RW      0x00000000   staging bits 32k+31 to 32k, k = 0..7
 0x040 + 8j     MOD[j]       RW      0x00000000   bits 27:0 modulus of P modulus j, j = 0..7
-0x044 + 8j     BARRETT[j]   RW      0x00000000   floor(2^60 / MOD[j]) - 2^32
+0x044 + 8j     BARRETT[j]   RW      0x00000000   bits 31:0 floor(2^60 / MOD[j]) - 2^32
 =============  ===========  ======  ===========  ================================================
 
 The reset column gives the value after a core reset. ID reads 0x535201 in bits
-31:8 and LANES in bits 7:0, so 0x53520102
-with two lanes.
+31:8 and LANES in bits 7:0, so 0x53520102 with two lanes.
 
 STATUS.RUNNING equals CTRL.ENABLE. STATUS.IDLE is high when the input
 buffer holds no beat, no group is in the datapath (from its issue to its
@@ -166,8 +165,9 @@ The constant table has 64 rows of 256 bits. Row ``8 * set + i`` holds, for
 ``frac[i]`` in bits 255 to 224. Row ``8 * set + 7`` holds ``c[j]`` in the same
 places, and its bits 255 to 224 are not used. Software writes a row by
 writing all eight STAGE words and TROW, then 1 to TCMD (COMMIT). It reads a
-row by writing TROW, then 2 to TCMD (FETCH), then reading STAGE. The table
-keeps its contents through both resets.
+row by writing TROW, then 2 to TCMD (FETCH), then reading STAGE, which returns all 256 bits of
+the row as written, unused bits included. The table keeps its contents
+through both resets.
 
 Error responses
 ~~~~~~~~~~~~~~~

@@ -1,0 +1,350 @@
+import random
+import shutil
+import subprocess
+import sys
+from pathlib import Path
+
+import pytest
+
+ROOT = Path(__file__).resolve().parent.parent
+CASES = ROOT / "tests" / "cases"
+GENERATOR = ROOT / "model" / "gen_cases.py"
+sys.path.insert(0, str(ROOT / "model"))
+
+import sru_model as model  # noqa: E402
+
+LOW_EDGE = (1 << 27) + 1
+TOP = model.RESIDUE_MASK
+S_LIMIT = 1 << 60
+SET_BLOCKS = [8, 2, 2, 2, 2, 2, 2, 2]
+
+
+def random_modulus(rng):
+    return rng.randrange(LOW_EDGE, 1 << 28, 2)
+
+
+def edge_moduli(rng):
+    return [LOW_EDGE, LOW_EDGE + 2, TOP - 2, TOP] + [random_modulus(rng) for _ in range(4)]
+
+
+# Barrett reduction
+
+def test_barrett_random():
+    rng = random.Random(1)
+    for _ in range(50_000):
+        p = random_modulus(rng)
+        s = rng.randrange(S_LIMIT)
+        assert model.reduce(s, p, model.barrett(p)) == s % p
+
+
+def test_barrett_edges():
+    rng = random.Random(2)
+    for p in edge_moduli(rng):
+        b = model.barrett(p)
+        top_multiple = (S_LIMIT - 1) // p * p
+        values = [0, 1, p - 1, p, p + 1, 2 * p, 3 * p - 1, 3 * p, S_LIMIT - 1,
+                  top_multiple, top_multiple - 1, top_multiple - p]
+        values += [k * p + d for k in (rng.randrange(S_LIMIT // p) for _ in range(200)) for d in (-1, 0, 1)]
+        for s in values:
+            assert model.reduce(s, p, b) == s % p, (s, p)
+
+
+def test_quotient_estimate_bound():
+    rng = random.Random(3)
+    moduli = edge_moduli(rng) + [random_modulus(rng) for _ in range(200)]
+    shortfalls = set()
+    for p in moduli:
+        b = model.barrett(p)
+        for s in [S_LIMIT - 1, (S_LIMIT - 1) // p * p] + [rng.randrange(S_LIMIT) for _ in range(100)]:
+            shortfalls.add(s // p - model.quotient_estimate(s, b))
+    assert shortfalls == {0, 1, 2}
+
+
+def test_barrett_constant_fits():
+    for p in (LOW_EDGE, TOP):
+        assert 0 <= model.barrett(p) < 1 << 32
+
+
+def test_reduce_with_any_register_values():
+    rng = random.Random(8)
+    cases = [(rng.randrange(S_LIMIT), rng.getrandbits(28), rng.getrandbits(32)) for _ in range(20_000)]
+    cases += [((1 << 59) + 0x4567, 0, 0), (S_LIMIT - 1, TOP, 0), (S_LIMIT - 1, 1, (1 << 32) - 1)]
+    for s, p, b in cases:
+        q = ((s >> 26) * ((1 << 32) + b)) >> 34
+        r = (s - q * p) % (1 << 30)
+        if r >= 2 * p:
+            r -= 2 * p
+        y = r - p if r >= p else r
+        assert model.reduce(s, p, b) == y % (1 << 28)
+
+
+# Rounding
+
+def test_round_half_up():
+    assert model.round_fraction((5 << 32) + (1 << 31)) == 6
+    assert model.round_fraction((5 << 32) + (1 << 31) - 1) == 5
+    assert model.round_fraction(5 << 32) == 5
+    assert model.round_fraction((6 << 32) - 1) == 6
+
+
+def test_round_tie_from_residues():
+    frac = [16, 3, 1 << 31, 0, 0, 0, 0]
+    tie = [1 << 27, 0, 0, 0, 0, 0, 0]
+    below = [(1 << 27) - 1, 5, 0, 0, 0, 0, 0]
+    assert model.fraction_sum(tie, frac) == 1 << 31
+    assert model.fraction_sum(below, frac) == (1 << 31) - 1
+    assert model.round_fraction(model.fraction_sum(tie, frac)) == 1
+    assert model.round_fraction(model.fraction_sum(below, frac)) == 0
+
+    # two more from xq[2], so the integer part is 1
+    tie[2] = below[2] = 2
+    assert model.round_fraction(model.fraction_sum(tie, frac)) == 2
+    assert model.round_fraction(model.fraction_sum(below, frac)) == 1
+
+
+# Packing
+
+def test_row_round_trip():
+    rng = random.Random(4)
+    for _ in range(200):
+        words = [rng.getrandbits(28) for _ in range(8)]
+        top = rng.getrandbits(32)
+        row = model.pack_row(words, top)
+        assert row < 1 << 256
+        assert model.unpack_row(row) == (words, top)
+        assert (row >> 28) & TOP == words[1]
+
+
+def test_set_rows_round_trip():
+    rng = random.Random(5)
+    w = [[rng.getrandbits(28) for _ in range(8)] for _ in range(7)]
+    frac = [rng.getrandbits(32) for _ in range(7)]
+    c = [rng.getrandbits(28) for _ in range(8)]
+    assert model.constants(model.set_rows(w, frac, c, rng.getrandbits(32))) == (w, frac, c)
+
+
+def test_input_round_trip():
+    rng = random.Random(6)
+    for _ in range(200):
+        xq = [rng.getrandbits(28) for _ in range(7)]
+        xp = [rng.getrandbits(28) for _ in range(8)]
+        spare = rng.getrandbits(28)
+        beats = model.pack_input(xq, xp, spare)
+        assert all(beat < 1 << 112 for beat in beats)
+        assert model.unpack_input(beats) == (xq, xp)
+        assert model.unpack_input(model.pack_input(xq, xp, 0)) == (xq, xp)
+        assert beats[0] & TOP == xq[0]
+        assert beats[1] >> 84 == xp[3]
+        assert (beats[3] >> 56) & TOP == spare
+
+
+def test_output_round_trip():
+    rng = random.Random(7)
+    for _ in range(200):
+        y = [rng.getrandbits(28) for _ in range(8)]
+        beats = model.pack_output(y)
+        assert all(beat < 1 << 56 for beat in beats)
+        assert model.unpack_output(beats) == y
+        assert beats[2] == y[4] | y[5] << 28
+
+
+# Generated cases
+
+def read_hex(path, count, digits):
+    lines = path.read_text().splitlines()
+    assert lines[0] == "// generated by model/gen_cases.py"
+    assert len(lines) == count + 1
+    assert all(len(line) == digits and line == line.lower() for line in lines[1:])
+    return [int(line, 16) for line in lines[1:]]
+
+
+def read_set(folder, index):
+    rows = read_hex(folder / "table.hex", 64, 64)[8 * index:8 * index + 8]
+    moduli = read_hex(folder / "moduli.hex", 64, 7)[8 * index:8 * index + 8]
+    barretts = read_hex(folder / "barrett.hex", 64, 8)[8 * index:8 * index + 8]
+    beats = 256 * SET_BLOCKS[index]
+    in_beats = read_hex(folder / f"set{index}_in.hex", beats, 28)
+    out_beats = read_hex(folder / f"set{index}_out.hex", beats, 14)
+    return rows, moduli, barretts, in_beats, out_beats
+
+
+def mismatches(folder, index):
+    rows, moduli, barretts, in_beats, out_beats = read_set(folder, index)
+    expected = model.stream_outputs(in_beats, rows, moduli, barretts)
+    return [n for n, (want, got) in enumerate(zip(expected, out_beats, strict=True)) if want != got]
+
+
+@pytest.mark.parametrize("index", range(8))
+def test_cases_match_model(index):
+    assert mismatches(CASES, index) == []
+
+
+def test_cases_constants():
+    moduli = read_hex(CASES / "moduli.hex", 64, 7)
+    barretts = read_hex(CASES / "barrett.hex", 64, 8)
+    assert all(p % 2 == 1 and 1 << 27 < p < 1 << 28 for p in moduli)
+    assert barretts == [model.barrett(p) for p in moduli]
+    assert LOW_EDGE in moduli and TOP in moduli
+
+
+@pytest.mark.parametrize("index", range(8))
+def test_cases_stream_properties(index):
+    _, _, _, in_beats, _ = read_set(CASES, index)
+    coefficients = [model.unpack_input(in_beats[n:n + 4]) for n in range(0, len(in_beats), 4)]
+    for j in range(8):
+        assert len({xp[j] for _, xp in coefficients}) == len(coefficients)
+    assert len({(beat >> 56) & TOP for beat in in_beats[3::4]}) > len(coefficients) // 2
+
+
+def test_cases_directed():
+    rows, moduli, _, in_beats, _ = read_set(CASES, 0)
+    _, frac, _ = model.constants(rows)
+    coefficients = [model.unpack_input(in_beats[n:n + 4]) for n in range(0, 256, 4)]
+    assert coefficients[0] == ([0] * 7, [0] * 8)
+    assert coefficients[1] == ([TOP] * 7, [TOP] * 8)
+    assert coefficients[2] == ([p - 1 for p in moduli[:7]], [p - 1 for p in moduli])
+    low_bits = [model.fraction_sum(xq, frac) & 0xFFFFFFFF for xq, _ in coefficients]
+    assert 1 << 31 in low_bits[:8]
+    assert (1 << 31) - 1 in low_bits[:8]
+
+
+def test_extreme_set_reaches_bound():
+    rows, _, _, in_beats, _ = read_set(CASES, 7)
+    w, frac, c = model.constants(rows)
+    assert all(x == TOP for row in w for x in row) and c == [TOP] * 8
+    assert frac == [(1 << 32) - 1] * 7
+    largest = 0
+    for n in range(0, len(in_beats), 4):
+        xq, xp = model.unpack_input(in_beats[n:n + 4])
+        rounded = model.round_fraction(model.fraction_sum(xq, frac))
+        largest = max(largest, model.scaled_sum(xq, xp, w, c, rounded, 0))
+    assert largest == 8 * TOP * TOP + model.round_fraction(7 * TOP * ((1 << 32) - 1))
+    assert largest < S_LIMIT
+
+
+def test_altered_word_is_found(tmp_path):
+    shutil.copytree(CASES, tmp_path, dirs_exist_ok=True)
+    path = tmp_path / "set3_out.hex"
+    lines = path.read_text().splitlines()
+    lines[101] = f"{int(lines[101], 16) ^ (1 << 30):014x}"
+    path.write_text("\n".join(lines) + "\n")
+    assert mismatches(tmp_path, 3) == [100]
+
+
+def run_check(folder):
+    return subprocess.run([sys.executable, str(GENERATOR), "--check", "--dir", str(folder)],
+                          capture_output=True, text=True)
+
+
+def test_generator_check_passes():
+    result = run_check(CASES)
+    assert result.returncode == 0, result.stderr
+
+
+def test_generator_check_fails_on_altered_file(tmp_path):
+    shutil.copytree(CASES, tmp_path, dirs_exist_ok=True)
+    path = tmp_path / "set0_out.hex"
+    path.write_text(path.read_text().replace("\n0", "\n1", 1))
+    result = run_check(tmp_path)
+    assert result.returncode == 1
+    assert "set0_out.hex" in result.stderr
+
+
+# Scale and round with real primes
+
+def is_prime(n):
+    if n < 2 or n % 2 == 0:
+        return n == 2
+    d, s = n - 1, 0
+    while d % 2 == 0:
+        d, s = d // 2, s + 1
+    for a in (2, 3, 5, 7):
+        x = pow(a, d, n)
+        if x in (1, n - 1):
+            continue
+        for _ in range(s - 1):
+            x = x * x % n
+            if x == n - 1:
+                break
+        else:
+            return False
+    return True
+
+
+def ntt_primes(count, step=1 << 14):
+    primes = []
+    candidate = ((1 << 28) - 1) // step * step + 1
+    while len(primes) < count:
+        if is_prime(candidate):
+            primes.append(candidate)
+        candidate -= step
+    return primes
+
+
+def scale_and_round_constants(q_primes, p_primes, t):
+    """Constants for y[j] = round(t * x / Q) mod p[j], from x's residues in Q and P.
+
+    By the CRT over all fifteen primes, for some integer v,
+
+        x = sum_i xq[i] * (QP / q_i) * theta_i + sum_k xp[k] * (QP / p_k) * theta_k - v * QP
+
+    with theta_i the inverse of QP / q_i modulo q_i and theta_k that of QP / p_k
+    modulo p_k. Multiplying by t / Q gives
+
+        t * x / Q = sum_i xq[i] * t * P * theta_i / q_i + sum_k xp[k] * t * (P / p_k) * theta_k - v * t * P.
+
+    The second sum and v * t * P are integers, and modulo p_j only the term
+    k = j is left, since p_j divides P / p_k for every other k and divides P.
+    Split t * P * theta_i / q_i into an integer part omega_i and a fraction
+    phi_i. Integers leave the rounding unchanged, so
+
+        round(t * x / Q) = sum_i xq[i] * omega_i + round(sum_i xq[i] * phi_i) + xp[j] * c[j]  (mod p_j)
+
+    with w[i][j] = omega_i mod p_j and c[j] = t * (P / p_j) * theta_j mod p_j.
+    We take A_i = round(2^32 * t * P * theta_i / q_i), and frac[i] is its low
+    32 bits, with the carry of a rounded-up fraction going into omega_i. Every
+    frac[i] is then within 2^-33 of 2^32 * phi_i, so with xq[i] below 2^28 the
+    sum F / 2^32 is within 7/32 of the true fraction sum, and R, and with it
+    y[j], is off by at most one.
+    """
+    big_q = prod(q_primes)
+    big_p = prod(p_primes)
+    w, frac = [], []
+    for q in q_primes:
+        theta = pow(big_q * big_p // q, -1, q)
+        scaled = (2 * t * big_p * theta << 32) + q
+        a = scaled // (2 * q)
+        w.append([(a >> 32) % p for p in p_primes])
+        frac.append(a & 0xFFFFFFFF)
+    c = [t * (big_p // p) * pow(big_q * big_p // p, -1, p) % p for p in p_primes]
+    return w, frac, c
+
+
+def prod(values):
+    result = 1
+    for value in values:
+        result *= value
+    return result
+
+
+def test_scale_and_round_with_real_primes():
+    primes = ntt_primes(15)
+    q_primes, p_primes = primes[:7], primes[7:]
+    t = 65537
+    w, frac, c = scale_and_round_constants(q_primes, p_primes, t)
+    barretts = [model.barrett(p) for p in p_primes]
+    big_q = prod(q_primes)
+
+    rng = random.Random(9)
+    exact = 0
+    trials = 2000
+    for _ in range(trials):
+        x = rng.randrange(big_q * prod(p_primes))
+        xq = [x % q for q in q_primes]
+        xp = [x % p for p in p_primes]
+        y = model.coefficient_result(xq, xp, w, frac, c, p_primes, barretts)
+        scaled = (2 * t * x + big_q) // (2 * big_q)
+        errors = [(y[j] - scaled) % p for j, p in enumerate(p_primes)]
+        assert all(error in (0, 1, p - 1) for error, p in zip(errors, p_primes))
+        exact += all(error == 0 for error in errors)
+    assert exact > trials * 0.9
