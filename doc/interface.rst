@@ -311,7 +311,7 @@ Let slot 0 of a group be at the tile pins in cycle ``T``. The value R of
 lane ``l`` arrives with ``bc_round_valid`` in cycle ``T + ROUND_DELAY +
 l * 8 / LANES``, and the tile drives ``y[j]`` of lane ``l`` on ``res_data``
 with ``res_valid`` in cycle ``T + RESULT_DELAY + l * 8 / LANES``. Both
-delays are package constants (14 and 26). The top sends R exactly at that
+delays are package constants (14 and 22). The top sends R exactly at that
 time, and the tile adds the R values it receives to its lanes in turn,
 lane 0 first.
 

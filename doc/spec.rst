@@ -64,7 +64,7 @@ fraction lanes' accumulator set the clock.
 
 Counted from the cycle ``T`` in which slot 0 of a group is at the tile pins,
 R of lane ``l`` reaches the tiles in cycle ``T + 14 + 4l`` and the tile's
-result for lane ``l`` leaves in cycle ``T + 26 + 4l`` (two lanes). The
+result for lane ``l`` leaves in cycle ``T + 22 + 4l`` (two lanes). The
 offsets are package constants, shared by the top and the tile, so the top
 can send R and collect results without a handshake.
 

@@ -14,7 +14,7 @@ package sru_pkg;
 
   // broadcast schedule, in cycles after slot 0 of a group is at the tile pins
   localparam int ROUND_DELAY  = 14;
-  localparam int RESULT_DELAY = 26;
+  localparam int RESULT_DELAY = 22;
 
   // top scan chains: clk chains first, then one apb_pclk chain
   localparam int CLK_CHAINS  = 8;
