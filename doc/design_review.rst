@@ -5,7 +5,8 @@ The plan was read against the requirements by reviewers with no part in
 it, who worked concrete cases through it and reported only faults they
 could show. The table keeps each fault, its fix in the plan and the test or
 run that covers it. DR-10 and DR-11 come from a second reading of the plan
-after the first RTL was specified.
+after the interface was specified, and DR-12 and DR-13 from the unit
+benches of the control and output RTL.
 
 .. list-table::
    :header-rows: 1
@@ -108,3 +109,22 @@ after the first RTL was specified.
      - The parameter-set select has its own written flag, cleared by a core
        reset and required by enable.
      - bench run ``flags``
+   * - DR-12
+     - medium
+     - A core reset between the write of TROW and the staging writes
+       returns TROW to row 0 without an error, so the following COMMIT
+       overwrites row 0 of parameter set 0 and completes normally.
+     - TROW has its own written flag (FLAGS bit 1), cleared by a core reset
+       and required by COMMIT and FETCH.
+     - bench run ``flags``
+   * - DR-13
+     - medium
+     - With the ring full, the sequencer issues in bursts and the ring's
+       writer pauses about one cycle a group. Each pause puts the reader
+       back in phase with the writer, and with ``out_ready`` low one cycle in
+       ten the unit delivers 89.8% of full rate, not 90%.
+     - When the writer holds the SRAM of the word the reader wants, the
+       reader takes the next word from the other SRAM first and the skipped
+       word in the following cycle. It waits only when the FIFO is full or
+       the ring holds a single word.
+     - bench run ``stall10``

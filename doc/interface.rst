@@ -151,7 +151,8 @@ STATUS.ERROR is set by every access that completes with ``PSLVERR`` while
 the core is out of reset, and is cleared by writing 1 to bit 8. A write of
 STATUS with bit 8 low changes nothing.
 
-FLAGS holds the written flags: bit 0 for PSET, bits 15:8 for ``MOD[7:0]``,
+FLAGS holds the written flags: bit 0 for PSET, bit 1 for TROW, bits 15:8 for
+``MOD[7:0]``,
 bits 23:16 for ``BARRETT[7:0]`` and bits 31:24 for ``STAGE[7:0]``. A
 successful write of a register sets its flag. A core reset clears them all,
 a COMMIT or FETCH clears the eight STAGE flags, and nothing else clears a
@@ -180,7 +181,8 @@ An access completes with ``PSLVERR`` and changes nothing when:
 4. it writes PSET, TROW, TCMD, STAGE, MOD or BARRETT while CTRL.ENABLE is
    set or STATUS.IDLE is low;
 5. it writes TCMD with a value other than 1 or 2;
-6. it writes 1 to TCMD while any STAGE flag is clear;
+6. it writes 1 to TCMD while any STAGE flag is clear, or writes TCMD while
+   the TROW flag is clear;
 7. it writes CTRL with bit 0 set while CTRL.ENABLE is clear and any of the
    flags of PSET, ``MOD[0..7]`` and ``BARRETT[0..7]`` is clear.
 
@@ -220,7 +222,8 @@ STATUS.ERROR set and cleared in one cycle              cannot happen, since both
                                                        serial; the design lets a set win
 enable while a required flag is clear                  PSLVERR, no effect (rule 7)
 core reset between two configuration writes            every flag clears, so enable is refused until PSET, the
-                                                       moduli and the Barrett constants are all written again
+                                                       moduli and the Barrett constants are all written again,
+                                                       and COMMIT or FETCH until TROW is written again
 =====================================================  =============================================================
 
 Resets

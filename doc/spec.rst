@@ -108,9 +108,13 @@ The output collector takes the eight results of a coefficient in one
 cycle and writes four words in the next four cycles. The two output SRAMs
 form one 512-word ring, even words in one and odd words in the other, so
 in every cycle one SRAM can be written while the other is read. The ring
-is read ahead into a four-word FIFO whenever the FIFO has room. A read that
-meets the write on the same SRAM waits one cycle, which puts the reader
-out of phase with the writer again, and the FIFO covers that cycle. The
+is read ahead into a four-word FIFO whenever the FIFO has room. When the
+word the reader wants lies in the SRAM that the writer holds, the reader
+takes the next word from the other SRAM first and the skipped word in the
+following cycle, and the FIFO puts them back in order. It waits only when
+the FIFO is full or the ring holds a single word. A plain one-cycle wait
+would fall back in phase with the writer after every pause of the writer,
+which the sequencer's bursts cause once the ring is full. The
 writer never waits: the sequencer issues a group only when the ring has
 room for its words and every word still in flight.
 
