@@ -1,0 +1,16 @@
+# Tools of the flow: gatesyn synthesizes, laypnr places and routes
+
+# Layout: the flow's steps and our own sessions run on laypnr
+export OPENROAD_EXE := $(shell command -v laypnr)
+PNR = $(OPENROAD_EXE) -no_init -no_splash -threads $(NUM_CORES) -exit
+
+# Synthesis
+SYNTH = gatesyn tools/synth.tcl
+export SYNTH_THREADS = $(NUM_CORES)
+export SYNTH_EFFORT = medium
+export SYNTH_SDC_DIR = /opt/signoff
+
+# SLVT is priced up against LVT and RVT to keep it under a quarter of the
+# cells. gatesyn's own price for the leakiest twin is 4%.
+export SYNTH_LEAK_PRICE = 0.10
+export SYNTH_SLVT_LIMIT = 0.25
