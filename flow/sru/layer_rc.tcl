@@ -1,0 +1,6 @@
+# Wire RC of the kit, with M8 and M9 added
+# The platform gives M8 and M9 no resistance, which stops the drop analysis.
+# Values are the extraction rules'.
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3

@@ -1,0 +1,37 @@
+# sru_tile in the flow, run from the project's Makefile, which gives WORK_HOME
+TILE_FLOW := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT := $(abspath $(TILE_FLOW)/../..)
+
+export DESIGN_NAME = sru_tile
+export DESIGN_NICKNAME = sru_tile
+export PLATFORM = asap7
+
+# Synthesis, which the Makefile runs before the flow
+export SDC_FILE = $(PROJECT)/constraints/sru_tile/flow.sdc
+export SYNTH_NETLIST_FILES = $(WORK_HOME)/synth/sru_tile.v
+
+# Libraries: every Vt, timed at the slow corner. RVT comes first, so the
+# taps, ties and fill are RVT cells.
+export ASAP7_USE_VT = RVT LVT SLVT
+export CORNER = WC
+
+# Floorplan
+include $(WORK_HOME)/outline.mk
+export POST_FLOORPLAN_TCL = $(PROJECT)/flow/scan_swap.tcl
+export PDN_TCL = $(TILE_FLOW)/pdn.tcl
+export POST_PDN_TCL = $(TILE_FLOW)/pdn_pins.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+
+# Pins on the north and south edges, on M5 alone: the top mirrors one copy
+# (MY), and only a single vertical layer keeps both copies' pins on track
+export PRE_IO_PLACEMENT_TCL = $(TILE_FLOW)/pins.tcl
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+export PLACE_PINS_ARGS = -min_distance 1 -min_distance_in_tracks
+
+# Placement
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(TILE_FLOW)/port_registers.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT)/flow/scan_stitch.tcl
+export PLACE_DENSITY = 0.70
+export POST_DETAIL_PLACE_TCL = $(PROJECT)/flow/check_layout.tcl

@@ -1,0 +1,36 @@
+include = "signoff/sru.limits.toml"
+design = "signoff/designs/sru.json"
+patience = 4
+
+[files]
+synth = "build/sru/synth/sru.v"
+def = "build/sru/orfs/results/asap7/sru/base/3_place.def"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/sru/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/sru/shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/models/fakeram7_64x256.sv"]
+
+# Abstracts of the placed tile, one Liberty view per corner, until the tile
+# is routed
+[[macro]]
+name = "sru_tile"
+lef = "build/sru/abstract/sru_tile.lef"
+lib = { SS = "build/sru/abstract/sru_tile_SS.lib", TT = "build/sru/abstract/sru_tile_TT.lib", FF = "build/sru/abstract/sru_tile_FF.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and the chains stitched after synthesis"

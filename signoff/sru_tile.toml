@@ -1,0 +1,39 @@
+include = "signoff/sru_tile.limits.toml"
+design = "signoff/designs/sru_tile.json"
+
+[files]
+synth = "build/sru_tile/synth/sru_tile.v"
+def = "build/sru_tile/results/asap7/sru_tile/base/3_place.def"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/sru_tile/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/sru_tile/shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and the chains stitched after synthesis"
+
+# The tile's share of the cycle is 35%: the top keeps 650 ps on each side.
+[[timing.port]]
+name = ["bc_*", "rst_n", "res_*", "scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.65]
+output_ns = [0.0, 0.65]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = ["*"]
+modes = ["func", "shift"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
