@@ -37,3 +37,13 @@ name = ["*"]
 modes = ["func", "shift"]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
+
+# The tile is tested where it stands, by the top's bench, whose SRAMs need
+# their models here too
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/models/fakeram7_64x256.sv"]
