@@ -14,3 +14,11 @@ export SYNTH_SDC_DIR = /opt/signoff
 # cells. gatesyn's own price for the leakiest twin is 4%.
 export SYNTH_LEAK_PRICE = 0.10
 export SYNTH_SLVT_LIMIT = 0.25
+
+# Equivalence of a placed or routed level with its RTL, on eqcheck
+EQUIV = bash tools/eqcheck.sh
+export EQUIV_THREADS = $(NUM_CORES)
+export EQUIV_BUDGET = 1800
+
+# Gate-level runs of generated testbenches, on Poppy
+SIM_NETLIST = bash tools/simulate_netlist.sh
