@@ -40,7 +40,7 @@ benches of the control and output RTL.
        its writer, so each drop costs two beats.
      - The ring is read ahead into a four-word FIFO whatever ``out_ready``
        does.
-     - bench run ``stall10`` (90% of full rate)
+     - bench run ``out_stall`` (90% of full rate)
    * - DR-4
      - high
      - A clock gate that stays shut through a synchronous reset leaves its
@@ -56,8 +56,8 @@ benches of the control and output RTL.
      - The core side of the handshake is reset by ``apb_presetn``
        synchronized into ``clk``, and answers every request with an error
        while the core is in reset.
-     - bench run ``reset_apb`` (core reset in each cycle of a read and of a
-       write)
+     - bench run ``reset_apb`` (core reset through every cycle of a read
+       and of a COMMIT)
    * - DR-6
      - high
      - A core reset between the staging writes of a table row lets the row
@@ -66,14 +66,14 @@ benches of the control and output RTL.
      - Written flags on each staging word, modulus and Barrett register,
        cleared by a core reset; a commit or enable with a flag clear is
        refused.
-     - bench run ``flags``
+     - bench run ``config_reset``
    * - DR-7
      - medium
      - A core reset alone mid-block restarts the unit's beat count while the
        stream neighbours' counts go on, so every later result is wrong.
      - A core reset discards partial blocks, and the interface requires the
        neighbours to reset with ``rst_n`` or restart at a block boundary.
-     - bench run ``reset_core``
+     - bench run ``reset_stream``
    * - DR-8
      - medium
      - The keep-out's lower edge (0.463 H) comes within a few um of the
@@ -108,7 +108,7 @@ benches of the control and output RTL.
        set 3 are written then runs set 0's table with set 3's moduli.
      - The parameter-set select has its own written flag, cleared by a core
        reset and required by enable.
-     - bench run ``flags``
+     - bench run ``config_reset``
    * - DR-12
      - medium
      - A core reset between the write of TROW and the staging writes
@@ -116,7 +116,8 @@ benches of the control and output RTL.
        overwrites row 0 of parameter set 0 and completes normally.
      - TROW has its own written flag (FLAGS bit 1), cleared by a core reset
        and required by COMMIT and FETCH.
-     - bench run ``flags``
+     - bench run ``apb`` (COMMIT and FETCH after a core reset, with the
+       staging words written and TROW not)
    * - DR-13
      - medium
      - With the ring full, the sequencer issues in bursts and the ring's
@@ -127,4 +128,4 @@ benches of the control and output RTL.
        reader takes the next word from the other SRAM first and the skipped
        word in the following cycle. It waits only when the FIFO is full or
        the ring holds a single word.
-     - bench run ``stall10``
+     - bench run ``out_stall``

@@ -64,6 +64,8 @@
     "plusargs": [
       "+test=workload",
       "+test=traffic +seed=1",
+      "+test=traffic +seed=2",
+      "+test=traffic +seed=3",
       "+test=sets",
       "+test=apb",
       "+test=reset_stream",
@@ -78,7 +80,8 @@
   "model": "model/sru_model.py",
   "macros": [
     "fakeram_256x64",
-    "fakeram7_64x256"
+    "fakeram7_64x256",
+    "sru_tile"
   ],
   "platform": "asap7",
   "flow": {
