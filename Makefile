@@ -51,11 +51,21 @@ TILE_FLOW_SDC := constraints/sru_tile/flow.sdc
 TILE_SDC := $(TILE_FLOW_SDC) constraints/sru_tile/func.sdc constraints/sru_tile/shift.sdc
 TILE_NETLIST := $(TILE)/synth/sru_tile.v
 TILE_RESULTS := $(TILE)/results/asap7/sru_tile/base
+TILE_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+             $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 TILE_REPORTS := $(TILE)/reports/asap7/sru_tile/base
-TILE_FLOORPLAN := flow/sru_tile/config.mk flow/sru_tile/pdn.tcl flow/sru_tile/pdn_pins.tcl flow/outline.py \
-                  flow/scan_swap.tcl flow/check_layout.tcl flow/check_sdc.tcl
-TILE_PLACE := flow/sru_tile/port_registers.tcl flow/sru_tile/pins.tcl flow/scan_stitch.tcl \
-              flow/report_timing.tcl
+TILE_LOGS := $(TILE)/logs/asap7/sru_tile/base
+TILE_FLOORPLAN := flow/sru_tile/config.mk flow/sru_tile/layer_rc.tcl flow/sru_tile/fastroute.tcl \
+                  flow/sru_tile/pdn.tcl flow/sru_tile/pdn_pins.tcl flow/outline.py flow/scan_swap.tcl \
+                  flow/check_layout.tcl flow/check_sdc.tcl
+TILE_PLACE := flow/sru_tile/port_registers.tcl flow/sru_tile/port_buffers.tcl flow/sru_tile/pins.tcl \
+              flow/scan_stitch.tcl flow/report_timing.tcl
+TILE_CTS := flow/sru_tile/cts_repair.tcl
+TILE_ROUTE := flow/check_congestion.py
+TILE_FINISH := flow/sru_tile/image.tcl flow/loop_report.tcl
+TILE_VIEWS := flow/sru_tile/views.tcl
+TILE_SIGNOFF := signoff/sru_tile.toml signoff/sru_tile.limits.toml signoff/designs/sru_tile.json \
+                signoff/pending $(TILE_RTL)
 
 ORFS_TILE = $(TILE_RUN) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
             DESIGN_CONFIG=$(CURDIR)/flow/sru_tile/config.mk WORK_HOME=$(TILE) \
@@ -73,7 +83,8 @@ check_sdc = for sdc in $(TILE_SDC); do \
               || { tail -20 $(TILE)/logs/$(1).$$(basename $$sdc .sdc).check.log; exit 1; }; \
             done
 
-.PHONY: synth-tile floorplan-tile place-tile check-tile-floorplan
+.PHONY: synth-tile floorplan-tile place-tile check-tile-floorplan cts-tile route-tile gds-tile \
+        finish-tile views-tile signoff-tile
 
 synth-tile:
 	$(call stage,tile_synth,$(TILE_RTL) $(TILE_FLOW_SDC) tools/synth.tcl tools/tools.mk Makefile,\
@@ -113,5 +124,159 @@ check-tile-floorplan: place-tile
 	python3 flow/check_floorplan.py --def $(TILE_RESULTS)/3_place.def \
 	  --config flow/sru_tile/config.mk --outline $(TILE)/outline.mk
 
+# $(call tile_libs,CORNER) lists the cell libraries of one corner, every Vt
+tile_libs = $(foreach vt,RVT LVT SLVT,$(filter-out %_250407.lib.gz,\
+              $(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_*_$(vt)_$(1)_nldm_2*))))
+
+# $(call tile_timing,STAGE,PARASITICS,MODES) times a stage behind the tree in
+# each mode, setup and hold at the slow corner and hold at the fast one, each
+# corner in a session of its own
+tile_timing = $(foreach mode,$(3),$(foreach corner,SS FF,\
+                REPORT_DB=$(TILE_RESULTS)/$(1).odb REPORT_LIBS='$(call tile_libs,$(corner))' \
+                REPORT_CORNER=$(corner) REPORT_SDC=constraints/sru_tile/$(mode).sdc REPORT_TREE=1 \
+                REPORT_PARASITICS=$(2) REPORT_FILE=$(TILE_REPORTS)/$(1)_timing_$(mode)_$(corner).txt \
+                $(TILE_RUN) $(PNR) flow/report_timing.tcl > $(TILE)/logs/$(1)_timing_$(mode)_$(corner).log \
+                || { tail -20 $(TILE)/logs/$(1)_timing_$(mode)_$(corner).log; exit 1; }; \
+                head -6 $(TILE_REPORTS)/$(1)_timing_$(mode)_$(corner).txt;)) \
+              tail -5 $(TILE_REPORTS)/$(1)_timing_$(word 1,$(3))_SS.txt
+
+cts-tile: place-tile
+	$(call stage,tile_cts,$(STAMPS)/tile_place $(TILE_CTS),,\
+	  $(ORFS_TILE) do-cts; \
+	  $(call def,4_cts); \
+	  $(call check_sdc,4_cts,1); \
+	  $(call tile_timing,4_cts,placement,func))
+
+# Detailed routing starts only once the global route shows no overflow. The
+# router writes a congestion report only where there is overflow and leaves
+# older ones in place, so these go first.
+route-tile: cts-tile
+	$(call stage,tile_route,$(STAMPS)/tile_cts $(TILE_ROUTE),,\
+	  rm -f $(TILE_REPORTS)/congestion*.rpt; \
+	  $(ORFS_TILE) do-5_1_grt; \
+	  $(call def,5_1_grt); \
+	  python3 flow/check_congestion.py --log $(TILE_LOGS)/5_1_grt.log \
+	    --reports $(TILE_REPORTS); \
+	  $(ORFS_TILE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc; \
+	  for step in 5_2_route 5_route; do \
+	    $(call def,$$step); \
+	  done; \
+	  grep 'Number of violations' $(TILE_LOGS)/5_2_route.log | tail -1; \
+	  grep 'ANT-000[12]' $(TILE_LOGS)/5_2_route.log | tail -2; \
+	  $(call tile_timing,5_route,extracted,func))
+
+# Final database, its DEF and SPEF, the merged GDS, a picture and the loop report
+gds-tile: route-tile
+	$(call stage,tile_finish,$(STAMPS)/tile_route $(TILE_FINISH),,\
+	  $(ORFS_TILE) do-finish; \
+	  $(ORFS_TILE) do-gds; \
+	  $(call tile_timing,6_final,$(TILE_RESULTS)/6_final.spef,func shift); \
+	  LOOP_DB=$(TILE_RESULTS)/6_final.odb LOOP_LIBS='$(call tile_libs,SS)' LOOP_SDC=constraints/sru_tile/func.sdc \
+	  LOOP_SPEF=$(TILE_RESULTS)/6_final.spef LOOP_REPORT=$(TILE_REPORTS)/loop_report.txt \
+	  $(TILE_RUN) $(PNR) flow/loop_report.tcl > $(TILE)/logs/loop_report.log \
+	  || { tail -20 $(TILE)/logs/loop_report.log; exit 1; }; \
+	  head -12 $(TILE_REPORTS)/loop_report.txt; \
+	  TILE_LEFS='$(TILE_LEFS)' TILE_DEF=$(TILE_RESULTS)/6_final.def TILE_IMAGE=$(TILE)/sru_tile_routed.png \
+	  QT_QPA_PLATFORM=offscreen $(TILE_RUN) openroad -no_init -no_splash -exit flow/sru_tile/image.tcl \
+	    > $(TILE)/logs/image.log)
+
+finish-tile: gds-tile
+
+# Views for the top, from the routed tile: LEF, and Liberty for each corner
+# from an SDC without set_driving_cell, whose driver the model would count
+# into every arc of the clock port
+views-tile: gds-tile
+	$(call stage,tile_views,$(STAMPS)/tile_finish $(TILE_FLOW_SDC) $(TILE_VIEWS),\
+	  $(call tile_libs,SS) $(call tile_libs,TT) $(call tile_libs,FF),\
+	  mkdir -p $(TILE)/views; \
+	  sed '/^ *set_driving_cell/d' $(TILE_FLOW_SDC) > $(TILE)/views/sru_tile.sdc; \
+	  $(foreach corner,SS TT FF,\
+	    VIEWS_DB=$(TILE_RESULTS)/6_final.odb VIEWS_SPEF=$(TILE_RESULTS)/6_final.spef \
+	    VIEWS_SDC=$(TILE)/views/sru_tile.sdc VIEWS_LIBS='$(call tile_libs,$(corner))' \
+	    VIEWS_CORNER=$(corner) VIEWS_DIR=$(TILE)/views \
+	    $(TILE_RUN) $(PNR) flow/sru_tile/views.tcl > $(TILE)/views/$(corner).log \
+	    || { tail -20 $(TILE)/views/$(corner).log; exit 1; };) \
+	  cp $(TILE_RESULTS)/6_final.gds $(TILE)/views/sru_tile.gds; \
+	  cp $(TILE_RESULTS)/6_final.v $(TILE)/views/sru_tile.v; \
+	  cp $(TILE_RESULTS)/6_final.spef $(TILE)/views/sru_tile.spef; \
+	  ls -l $(TILE)/views)
+
+# The whole sign-off of the tile, one run at a time on the machine.
+# SIGNOFF_ARGS=--record renews the tile's row of runs/signoff.csv.
+signoff-tile: views-tile
+	$(call stage,tile_signoff,$(STAMPS)/tile_finish $(TILE_SIGNOFF),,\
+	  $(TILE_RUN) signoff run signoff/sru_tile.toml -j $(NUM_CORES) $(SIGNOFF_ARGS) 2>&1 \
+	    | tee $(TILE)/logs/signoff.log)
+
 # Top level
 include flow/sru/sru.mk
+
+# Continuous integration: every step runs, and the summary line counts them
+TILE_PLACED_DEF := $(TILE_RESULTS)/3_place.def
+TOP_PLACED_DEF := $(TOP_RESULTS)/3_place.def
+CI_STEPS := model vectors bench-top bench-tile place-tile check-tile-floorplan eqcheck-tile \
+            scan-shift-tile check-tile-vt early-tile place-top check-top-floorplan early-top
+
+.PHONY: ci $(addprefix ci-,$(CI_STEPS))
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "=== $$step"; \
+	  if $(MAKE) --no-print-directory ci-$$step; then \
+	    passed=$$((passed + 1)); echo "=== $$step: passed"; \
+	  else \
+	    failed=$$((failed + 1)); echo "=== $$step: FAILED"; \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+ci-model:
+	/usr/bin/python3 -m pytest -q tests/test_model.py
+
+ci-vectors:
+	/usr/bin/python3 model/gen_cases.py --check
+
+ci-bench-top:
+	signoff run signoff/sru.toml --only lock,design,bench,coverage,mutants
+
+ci-bench-tile:
+	signoff run signoff/sru_tile.toml --only lock,design,bench
+
+ci-place-tile: place-tile
+
+ci-check-tile-floorplan: check-tile-floorplan
+
+ci-early-tile: place-tile
+	signoff run signoff/sru_tile.toml --early $(TILE_PLACED_DEF)
+
+ci-place-top: place-top
+
+ci-check-top-floorplan: check-top-floorplan
+
+ci-early-top: place-top
+	signoff run signoff/sru.toml --early $(TOP_PLACED_DEF)
+
+# Equivalence, scan shift and Vt mix of the placed tile
+.PHONY: eqcheck-tile scan-shift-tile check-tile-vt
+
+eqcheck-tile: place-tile
+	EQUIV_TOP=sru_tile EQUIV_DB=$(TILE_RESULTS)/3_place.odb EQUIV_SOURCES='$(TILE_RTL)' \
+	EQUIV_LIBS='$(SS_LIBS)' EQUIV_REMOVE_PORTS=scan_out EQUIV_CONSTANTS='scan_en: 0' \
+	EQUIV_WORK=build/eq/sru_tile $(TILE_RUN) $(EQUIV)
+
+scan-shift-tile: place-tile
+	NETLIST_DB=$(TILE_RESULTS)/3_place.odb NETLIST_FILE=$(TILE_RESULTS)/3_place.v \
+	  $(TILE_RUN) $(PNR) flow/write_netlist.tcl > $(TILE)/logs/3_place.netlist.log
+	$(TILE_RUN) python3 flow/scan_shift.py --netlist $(TILE_RESULTS)/3_place.v --top sru_tile \
+	  --chains 8 --work $(TILE)/scan --simulator '$(SIM_NETLIST)'
+
+check-tile-vt: place-tile
+	python3 flow/check_vt_mix.py $(TILE_RESULTS)/3_place.def
+
+ci-eqcheck-tile: eqcheck-tile
+
+ci-scan-shift-tile: scan-shift-tile
+
+ci-check-tile-vt: check-tile-vt

@@ -3,7 +3,8 @@ design = "signoff/designs/sru_tile.json"
 
 [files]
 synth = "build/sru_tile/synth/sru_tile.v"
-def = "build/sru_tile/results/asap7/sru_tile/base/3_place.def"
+def = "build/sru_tile/results/asap7/sru_tile/base/6_final.def"
+gds = "build/sru_tile/results/asap7/sru_tile/base/6_final.gds"
 
 [[mode]]
 name = "func"

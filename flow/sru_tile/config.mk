@@ -22,6 +22,7 @@ export PDN_TCL = $(TILE_FLOW)/pdn.tcl
 export POST_PDN_TCL = $(TILE_FLOW)/pdn_pins.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
+export FASTROUTE_TCL = $(TILE_FLOW)/fastroute.tcl
 
 # Pins on the north and south edges, on M5 alone: the top mirrors one copy
 # (MY), and only a single vertical layer keeps both copies' pins on track
@@ -32,6 +33,23 @@ export PLACE_PINS_ARGS = -min_distance 1 -min_distance_in_tracks
 
 # Placement
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(TILE_FLOW)/port_registers.tcl
+export POST_GLOBAL_PLACE_TCL = $(TILE_FLOW)/port_buffers.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT)/flow/scan_stitch.tcl
 export PLACE_DENSITY = 0.70
 export POST_DETAIL_PLACE_TCL = $(PROJECT)/flow/check_layout.tcl
+
+# Corners: setup at the slow one, hold repaired at both
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
+export LAYER_PARASITICS_FILE = $(TILE_FLOW)/layer_rc.tcl
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 10
+
+# Clock tree
+# Repair waits for the tree, because the port delays count from the
+# registers' mean clock arrival, which exists only once the tree is built.
+export CTS_ARGS = -max_skew 20 -max_slew 50
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(TILE_FLOW)/cts_repair.tcl
+export TILE_LAYOUT_SDC = $(PROJECT)/constraints/sru_tile/flow.sdc

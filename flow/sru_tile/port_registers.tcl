@@ -9,8 +9,10 @@ set micron [ord::microns_to_dbu 1.0]
 set die [$block getDieArea]
 set band_end [expr { [$die xMin] + int(0.4 * ([$die xMax] - [$die xMin])) }]
 
-# The output band holds far fewer registers, so it is shallower
-set input_depth [expr { int(8 * $micron) }]
+# The input band also takes the port buffers and the hold buffers that the
+# fast corner needs at the input ports. At 8 um it was full before hold
+# closed. The output band holds far fewer registers, so it is shallower.
+set input_depth [expr { int(9 * $micron) }]
 set output_depth [expr { int(5 * $micron) }]
 
 proc repeater { inst } {

@@ -1,0 +1,13 @@
+# Port budgets against the built tree
+# The flow has dropped SDC_FILE by now, so the layout SDC comes under a name
+# of our own. Read again with the tree built, it counts the port delays from
+# the registers' mean clock arrival.
+set ::clock_tree_built 1
+read_sdc $::env(TILE_LAYOUT_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Setup and hold at both corners
+repair_timing_helper
+detailed_placement
+check_placement -verbose
