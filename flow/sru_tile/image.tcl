@@ -4,7 +4,7 @@ foreach lef $::env(TILE_LEFS) {
 }
 read_def $::env(TILE_DEF)
 
-save_image -resolution 0.04 \
+save_image -resolution 0.1 \
   -display_option {Nets/Power false} -display_option {Nets/Ground false} \
   -display_option {Instances/Physical/* false} \
   $::env(TILE_IMAGE)
