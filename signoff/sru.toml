@@ -34,3 +34,25 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and the chains stitched after synthesis"
+
+# Crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "apb_presetn"]
+modes = ["func"]
+reason = "asynchronous reset inputs, each into a two-flop synchronizer in every domain that it resets"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_control.u_apb.request", "u_control.u_bridge.acknowledge"]
+reason = "four-phase request and acknowledge of the APB handshake"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_control.u_apb.request_address", "u_control.u_apb.request_write", "u_control.u_apb.request_wdata"]
+reason = "held by the APB side from before the request rises until the acknowledge is seen; captured behind a gate that the synchronized request opens"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_control.u_bridge.response_rdata", "u_control.u_bridge.response_error"]
+reason = "held by the core side from before the acknowledge rises until the request falls; taken behind a gate that the synchronized acknowledge opens"
