@@ -215,15 +215,34 @@ south and 20 um north, a 26 um west strip and a 33 um east strip:
    so a = (3b - 47) / 5, and a b = tile area
 
 The tile area is the synthesized scan netlist's cell area at 60%
-utilization. For a tile of 5,700 um2 this gives a tile of 54.0 x 105.6 um
+utilization. The plan's example of 5,700 um2 gives a tile of 54.0 x 105.6 um
 and a top of 376.8 x 251.2 um. The layout flow computes the outline from
-the real area and snaps it to the placement grid. The figures of each run
-are in ``runs/``.
+the real area and snaps it to the placement grid. The tile synthesizes to
+about 1,400 um2 with scan flops, which gives:
+
+=====================  ======================================================
+item                   size
+=====================  ======================================================
+tile                   33.102 x 70.740 um
+top                    272.214 x 181.440 um (W / H = 1.5003)
+keep-out               49.694 um square, x 84.038 to 133.733, y 84.017 to
+                       133.711, 5.2 um above the south row
+west and east strips   24.786 um and 34.182 um
+channels               11.880 to 11.976 um
+margins                8.10 um south, 19.98 um north
+=====================  ======================================================
+
+With the smaller tile the pin group of T1S would reach 0.2 um under the
+keep-out with a 26 um west strip (the case of DR-9 again), so the flow moves
+both tile rows 1.19 um west. That gives the west strip's width to the east
+strip, keeps the outline, and leaves both pin groups about 1 um clear of the
+keep-out. Channels are planned one M5 pitch under 12 um, because placing a
+tile snaps it onto its pin tracks.
 
 The keep-out is a square of side ``sqrt(0.05 W H)`` centred at
-``(0.4 W, 0.6 H)``, with placement and M1 to M7 blocked. At the example
-size it is 68.8 um wide, at x 116.3 to 185.1 and y 116.3 to 185.1, so its
-lower edge (0.463 H) comes within 2.7 um of the south row. It cuts the
+``(0.4 W, 0.6 H)``, with placement and M1 to M7 blocked. Its lower edge
+(0.463 H) comes within a few um of the south row (2.7 um at the plan's
+example size, 5.2 um at the real one). It cuts the
 centre channel in two, and nothing passes under it. The west piece of the
 channel serves T0N, T0S and T1S, and the east piece T2S to T4S, T3N and
 T4N. M8 and M9 power straps cross the keep-out.
@@ -235,10 +254,8 @@ The north tiles are flipped (MX) so that every tile's inner edge faces the
 centre channel. The broadcast enters on the inner edge and the results
 leave on the outer edge, so the 12 um channel carries only the bus. Each
 pin group lies within the west 40% of its edge. T2S is mirrored (MY), so
-its pins lie east of the keep-out while those of T1S lie west of it. At the
-example size the pins of T1S end at x 113.6 and those of T2S begin at
-190.4, both clear of the keep-out, and the floorplan check holds this for
-the real sizes.
+its pins lie east of the keep-out while those of T1S lie west of it. The
+floorplan check holds both groups clear of the keep-out.
 
 Macros
 ~~~~~~
