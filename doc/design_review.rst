@@ -128,4 +128,9 @@ benches of the control and output RTL.
        reader takes the next word from the other SRAM first and the skipped
        word in the following cycle. It waits only when the FIFO is full or
        the ring holds a single word.
-     - bench run ``out_stall``
+     - the output buffer's unit bench (89.8% without the skip, 90.0% with
+       it). At the top, bench run ``out_stall`` holds the rate at exactly
+       90%, but it passes without the skip as well, because there the
+       sequencer does not leave the writer the pauses that the unit bench
+       drew. The skip's mutant therefore survives at the top and is listed
+       in the test plan.

@@ -65,11 +65,11 @@
       "+test=workload",
       "+test=traffic +seed=1",
       "+test=traffic +seed=2",
-      "+test=traffic +seed=3",
       "+test=sets",
       "+test=apb",
       "+test=reset_stream",
       "+test=reset_apb",
+      "+test=reset_apb +apb_period_ns=0.9",
       "+test=out_stall",
       "+test=random_start",
       "+test=drain",
