@@ -280,3 +280,5 @@ ci-eqcheck-tile: eqcheck-tile
 ci-scan-shift-tile: scan-shift-tile
 
 ci-check-tile-vt: check-tile-vt
+
+include flow/signoff.mk

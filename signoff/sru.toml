@@ -4,7 +4,8 @@ patience = 4
 
 [files]
 synth = "build/sru/synth/sru.v"
-def = "build/sru/orfs/results/asap7/sru/base/3_place.def"
+def = "build/sru/orfs/results/asap7/sru/base/6_final.def"
+gds = "build/sru/orfs/results/asap7/sru/base/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -22,18 +23,28 @@ model = ["tb/models/fakeram_256x64.sv"]
 name = "fakeram7_64x256"
 model = ["tb/models/fakeram7_64x256.sv"]
 
-# Abstracts of the placed tile, one Liberty view per corner, until the tile
-# is routed
+# Views of the routed tile, one Liberty view per corner. The top is laid out
+# with a copy of the tile's LEF whose pins are cut out of the obstructions
+# over the tile, so that copy stands here.
 [[macro]]
 name = "sru_tile"
-lef = "build/sru/abstract/sru_tile.lef"
-lib = { SS = "build/sru/abstract/sru_tile_SS.lib", TT = "build/sru/abstract/sru_tile_TT.lib", FF = "build/sru/abstract/sru_tile_FF.lib" }
+lef = "build/sru/tile/sru_tile.lef"
+lib = { SS = "build/sru_tile/views/sru_tile_SS.lib", TT = "build/sru_tile/views/sru_tile_TT.lib", FF = "build/sru_tile/views/sru_tile_FF.lib" }
+gds = "build/sru_tile/views/sru_tile.gds"
 
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
+ports = ["scan_in*", "scan_out*", "g_tile*/scan_in*"]
 stage = "layout"
 reason = "scan flops are swapped in and the chains stitched after synthesis"
+
+# The functional SDC gives the scan ports half a period of their chain's
+# clock, so that no chain end is left untimed in this mode
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
 
 # Crossings
 [[crossing]]

@@ -12,11 +12,23 @@ foreach name {M1 M2 M3 M4 M5 M6 M7} {
   odb::dbObstruction_create $block [$tech findLayer $name] $x0 $y0 $x1 $y1
 }
 
-# Rows under the keep-out are cut, because tap insertion only cuts them
-# around macros and would leave taps and rails inside.
+# The strip between the keep-out and the south row is too low for the wires
+# of any logic placed in it to leave, so placement is blocked there too and
+# its tracks stay free for the nets that pass.
+lassign $sru_tile_slot(0) slot slot_x south_y
+lassign $sru_tile_size tile_width tile_height
+set south_top [expr { round(($south_y + $tile_height) * $dbu) }]
+if { $south_top < $y0 } {
+  odb::dbBlockage_create $block $x0 $south_top $x1 $y0
+}
+
+# Rows under the keep-out and the strip below it are cut, because tap
+# insertion only cuts them around macros and would leave taps and rails
+# inside.
+set cut_y0 [expr { min($south_top, $y0) }]
 foreach row [$block getRows] {
   set box [$row getBBox]
-  if { [$box yMax] <= $y0 || [$box yMin] >= $y1 || [$box xMax] <= $x0 || [$box xMin] >= $x1 } {
+  if { [$box yMax] <= $cut_y0 || [$box yMin] >= $y1 || [$box xMax] <= $x0 || [$box xMin] >= $x1 } {
     continue
   }
   set site [$row getSite]

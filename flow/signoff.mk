@@ -1,0 +1,143 @@
+# Checks of our own beside the sign-off command, and the whole sign-off
+# Included at the end of the Makefile, after the top's targets.
+
+CHECKS := $(CURDIR)/build/checks
+CHECKS_CPUS ?= 12-13
+CHECKS_RUN = taskset -c $(CHECKS_CPUS)
+
+flat-timing xcheck-rtl xcheck-netlist scan-shift-top: NUM_CORES := 2
+
+# Final views of each level
+# A level's signed-off netlist and parasitics are taken where its sign-off
+# ran after the last route, else the router's own. Either can be given on
+# the command line (FINAL_TOP_SPEF= times the top without parasitics).
+signed_off = $(shell test build/signoff/$(1)/parasitics/SS.spef -nt $(2) && echo yes)
+TILE_SIGNED = $(call signed_off,sru_tile,$(TILE_RESULTS)/6_final.odb)
+TOP_SIGNED = $(call signed_off,sru,$(TOP_RESULTS)/6_final.odb)
+
+FINAL_TILE_NETLIST = $(if $(TILE_SIGNED),build/signoff/sru_tile/layout/final.v,$(TILE_RESULTS)/6_final.v)
+FINAL_TILE_SPEF = $(if $(TILE_SIGNED),build/signoff/sru_tile/parasitics/$(1).spef,$(TILE_RESULTS)/6_final.spef)
+FINAL_TOP_NETLIST = $(if $(TOP_SIGNED),build/signoff/sru/layout/final.v,$(TOP_RESULTS)/6_final.v)
+FINAL_TOP_SPEF = $(if $(TOP_SIGNED),build/signoff/sru/parasitics/$(1).spef,$(TOP_RESULTS)/6_final.spef)
+
+.PHONY: flat-timing xcheck xcheck-rtl xcheck-netlist check-vt scan-shift-top signoff-top signoff
+
+# Flat timing
+# Every mode at both corners, each in a session of its own. All four run,
+# and the target fails on a negative slack in any of them.
+FLAT_CONSTRAINTS ?= constraints/sru
+
+flat-timing:
+	@mkdir -p $(CHECKS)/flat_timing
+	@start=$$SECONDS; failed=0; \
+	$(foreach mode,func shift,$(foreach corner,SS FF,\
+	  FLAT_MODE=$(mode) FLAT_CORNER=$(corner) FLAT_SDC=$(FLAT_CONSTRAINTS)/$(mode).sdc \
+	  FLAT_LIBS='$(call tile_libs,$(corner)) $(SRAM_LIBS)' \
+	  FLAT_TILE_NETLIST=$(FINAL_TILE_NETLIST) FLAT_TILE_SPEF=$(call FINAL_TILE_SPEF,$(corner)) \
+	  FLAT_TOP_NETLIST=$(FINAL_TOP_NETLIST) FLAT_TOP_SPEF=$(call FINAL_TOP_SPEF,$(corner)) \
+	  FLAT_PATHS=10 FLAT_REPORT=$(CHECKS)/flat_timing/$(mode)_$(corner).txt \
+	  $(CHECKS_RUN) $(PNR) flow/flat_timing.tcl > $(CHECKS)/flat_timing/$(mode)_$(corner).log \
+	  || failed=1; \
+	  sed -n '/^FAIL\|^Error\|^flat timing/p' $(CHECKS)/flat_timing/$(mode)_$(corner).log;)) \
+	echo "flat-timing: $$((SECONDS - start)) s, reports in $(CHECKS)/flat_timing"; \
+	test $$failed -eq 0
+
+# Four-state run
+# From an unknown state through both resets, on the RTL and on the final
+# netlists. Both runs go ahead if the first fails.
+XCHECK_SIMULATOR := bash tools/simulate_four_state.sh
+XCHECK_RTL ?= $(TOP_SOURCES)
+SRAM_MODELS := $(sort $(wildcard tb/models/*.sv))
+
+xcheck:
+	@failed=0; \
+	$(MAKE) --no-print-directory xcheck-rtl || failed=1; \
+	$(MAKE) --no-print-directory xcheck-netlist || failed=1; \
+	test $$failed -eq 0
+
+xcheck-rtl:
+	$(CHECKS_RUN) python3 flow/xcheck.py --work $(CHECKS)/xcheck/rtl --simulator '$(XCHECK_SIMULATOR)' \
+	  --sources $(XCHECK_RTL) $(SRAM_MODELS)
+
+xcheck-netlist:
+	$(CHECKS_RUN) python3 flow/xcheck.py --work $(CHECKS)/xcheck/netlist --simulator '$(XCHECK_SIMULATOR)' \
+	  --netlists $(FINAL_TOP_NETLIST) $(FINAL_TILE_NETLIST) --sources $(SRAM_MODELS)
+
+# Vt mix of the final layouts
+VT_DEFS ?= $(TILE_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.def
+
+check-vt:
+	@failed=0; \
+	for design in $(VT_DEFS); do \
+	  echo "$$design"; \
+	  python3 flow/check_vt_mix.py $$design || failed=1; \
+	done; \
+	test $$failed -eq 0
+
+# Scan shift of the top
+# The simulation takes a flat copy of the top with the SRAM models added.
+# Each clk chain is expected to hold its share of the top's flops and chain
+# k of every tile, as the two stitches logged them. Those logs must be older
+# than the netlists, or the lengths would belong to another placement.
+TOP_STITCH_LOG := $(TOP)/orfs/logs/asap7/sru/base/3_1_place_gp_skip_io.log
+TILE_STITCH_LOG := $(TILE_LOGS)/3_1_place_gp_skip_io.log
+TILE_COPIES := 8
+SRAM_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
+
+scan-shift-top:
+	@mkdir -p $(CHECKS)/scan_top
+	@for pair in "$(TILE_STITCH_LOG) $(FINAL_TILE_NETLIST)" "$(TOP_STITCH_LOG) $(FINAL_TOP_NETLIST)"; do \
+	  set -- $$pair; \
+	  test -f $$2 || { echo "scan-shift-top: no netlist $$2"; exit 1; }; \
+	  test ! $$1 -nt $$2 || { echo "scan-shift-top: $$1 is newer than $$2, so the level was placed again after its route"; exit 1; }; \
+	done
+	@SHIFT_LEFS='$(TILE_LEFS) $(SRAM_LEFS)' SHIFT_LIBS='$(call tile_libs,SS) $(SRAM_LIBS)' \
+	SHIFT_TILE_NETLIST=$(FINAL_TILE_NETLIST) \
+	SHIFT_TOP_NETLIST=$(FINAL_TOP_NETLIST) SHIFT_NETLIST=$(CHECKS)/scan_top/flat.v \
+	  $(CHECKS_RUN) $(PNR) flow/shift_netlist.tcl > $(CHECKS)/scan_top/flat.log \
+	  || { tail -5 $(CHECKS)/scan_top/flat.log; exit 1; }
+	cat $(CHECKS)/scan_top/flat.v $(SRAM_MODELS) > $(CHECKS)/scan_top/sru.v
+	@tile=$$(sed -n 's/^scan stitch: [0-9]* chains of \(.*\) flops$$/\1/p' $(TILE_STITCH_LOG) | tr -d ' '); \
+	top=$$(sed -n 's/^scan stitch: clk chains .* hold \(.*\) top flops$$/\1/p' $(TOP_STITCH_LOG) | tr -d ' '); \
+	apb=$$(sed -n 's/^scan stitch: apb_pclk chains .* hold \(.*\) flops$$/\1/p' $(TOP_STITCH_LOG) | tr -d ' '); \
+	test -n "$$tile" -a -n "$$top" -a -n "$$apb" \
+	  || { echo "scan-shift-top: no chain lengths in the stitch logs"; exit 1; }; \
+	lengths=$$(awk -v top=$$top -v tile=$$tile -v copies=$(TILE_COPIES) 'BEGIN { \
+	  count = split(top, own, ","); split(tile, theirs, ","); \
+	  for (chain = 1; chain <= count; chain++) printf "%s%d", (chain > 1 ? "," : ""), own[chain] + copies * theirs[chain] }'); \
+	$(CHECKS_RUN) python3 flow/scan_shift.py --netlist $(CHECKS)/scan_top/sru.v --top sru \
+	  --chains 9 --lengths $$lengths,$$apb --work $(CHECKS)/scan_top --simulator '$(SIM_NETLIST)'
+
+# Sign-off of the top, after the tile's
+TOP_SIGNOFF := signoff/sru.toml signoff/sru.limits.toml signoff/designs/sru.json signoff/pending $(TOP_SOURCES)
+
+signoff-top: gds-top
+	$(call stage,top_signoff,$(STAMPS)/top_gds $(STAMPS)/tile_signoff $(TOP_SIGNOFF),,\
+	  mkdir -p $(TOP_LOGS); \
+	  $(TOP_RUN) signoff run signoff/sru.toml -j $(TOP_THREADS) $(SIGNOFF_ARGS) 2>&1 \
+	    | tee $(TOP_LOGS)/signoff.log)
+
+# Whole sign-off
+# Both levels are built to GDS and signed off, and every check then runs.
+# The checks must not start a failed build again, so make takes the builds
+# as done for them (-o).
+SIGNOFF_BUILDS := synth-tile floorplan-tile place-tile cts-tile route-tile gds-tile views-tile signoff-tile \
+                  abstract-tile synth-top floorplan-top place-top cts-top route-top gds-top
+SIGNOFF_STEPS := signoff-tile gds-top signoff-top flat-timing xcheck check-vt scan-shift-tile scan-shift-top
+
+signoff:
+	@passed=0; failed=0; built=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "=== $$step"; \
+	  start=$$SECONDS; \
+	  if $(MAKE) --no-print-directory $$built $$step; then \
+	    passed=$$((passed + 1)); echo "=== $$step: passed, $$((SECONDS - start)) s"; \
+	  else \
+	    failed=$$((failed + 1)); echo "=== $$step: FAILED, $$((SECONDS - start)) s"; \
+	  fi; \
+	  if [ $$step = gds-top ]; then \
+	    built="$(addprefix -o ,$(SIGNOFF_BUILDS))"; \
+	  fi; \
+	done; \
+	echo "sign-off: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0

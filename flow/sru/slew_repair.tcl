@@ -1,0 +1,71 @@
+# Slew on the global routes
+# The repair on global routes is left out, because its buffers overflow the
+# strip under the keep-out. Its detours lengthen a few nets, though, and
+# their loads then see too slow an edge. Here the drivers of those nets grow,
+# or get a strong buffer behind them, with 10% of the cells' 320 ps limit in
+# hand for what extraction adds.
+set limit 320
+set aim [expr { 0.9 * $limit }]
+set buffer_sizes {BUFx2 BUFx3 BUFx4 BUFx5 BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f BUFx24}
+set block [ord::get_db_block]
+
+proc slow_pins {} {
+  with_output_to_variable report { report_check_types -max_slew -violators }
+  set pins {}
+  foreach line [split $report "\n"] {
+    if { [regexp {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+\s+\(VIOLATED\)} $line -> pin] } {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+set_max_transition $aim [current_design]
+estimate_parasitics -global_routing
+global_route -start_incremental
+set grown 0
+set buffered 0
+for { set pass 0 } { $pass < 4 } { incr pass } {
+  set pins [slow_pins]
+  if { ![llength $pins] } {
+    break
+  }
+  set done {}
+  foreach name $pins {
+    set net [[sta::sta_to_db_pin [get_pins $name]] getNet]
+    if { $net in $done } {
+      continue
+    }
+    lappend done $net
+    set driver ""
+    foreach term [$net getITerms] {
+      if { [$term isOutputSignal] } {
+        set driver [$term getInst]
+      }
+    }
+    if { $driver eq "" } {
+      continue
+    }
+    set master [[$driver getMaster] getName]
+    set step -1
+    if { [regexp {^(BUFx\w+?)_(ASAP7_75t_\w+)$} $master -> size flavor] } {
+      set step [lsearch $buffer_sizes $size]
+    }
+    if { $step >= 0 && $step < [llength $buffer_sizes] - 1 } {
+      replace_cell [$driver getName] [lindex $buffer_sizes [expr { $step + 1 }]]_$flavor
+      incr grown
+    } else {
+      lassign [$driver getLocation] x y
+      insert_buffer -net [$net getName] -buffer_cell BUFx12f_ASAP7_75t_R \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name slew -net_name slew
+      incr buffered
+    }
+  }
+  estimate_parasitics -global_routing
+}
+set left [llength [slow_pins]]
+set_max_transition $limit [current_design]
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+puts "slew repair: $grown drivers grown, $buffered buffered, $left loads still over $aim ps"
