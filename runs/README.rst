@@ -5,18 +5,23 @@ Each row is one run of the flow that decided something. Setup figures are at
 the slow corner (SS) with 5% OCV and 30 ps uncertainty, hold at the corner
 given. A dash is a figure the stage does not give yet. Records of the runs
 are beside this table: ``sizing.rst`` (cell counts and the lane count),
-``placement.rst`` (first placement of both levels) and ``tile_routing.rst``
-(the tile from placement to sign-off).
+``placement.rst`` (first placement of both levels), ``tile_routing.rst``
+(the tile from placement to sign-off) and ``top_routing.rst`` (the top from
+placement to sign-off).
 
-========  ========  ============  ========  ========  =========  ========  =====  ==========  =======
-commit    level     stage         WNS (ps)  TNS (ps)  hold (ps)  overflow  DRC    area (um2)  cells
-========  ========  ============  ========  ========  =========  ========  =====  ==========  =======
-02ca8e2   sru_tile  detailed pl.  0         0         +14 (SS)   \-        \-     2,342       9,791
-02ca8e2   sru       detailed pl.  0         0         \-         \-        \-     49,390      23,849
-118f469   sru_tile  clock tree    0         0         +10 (FF)   \-        \-     2,342       10,263
-118f469   sru_tile  routed        0         0         +10 (FF)   0         0      2,342       10,277
-118f469   sru_tile  sign-off      0         0         +9.9 (FF)  0         0      2,342       10,277
-========  ========  ============  ========  ========  =========  ========  =====  ==========  =======
+=======  ========  ============  ========  ========  ==========  ========  ===  ==========  ======
+commit   level     stage         WNS (ps)  TNS (ps)  hold (ps)   overflow  DRC  area (um2)  cells
+=======  ========  ============  ========  ========  ==========  ========  ===  ==========  ======
+02ca8e2  sru_tile  detailed pl.  0         0         +14 (SS)    \-        \-   2,342       9,791
+02ca8e2  sru       detailed pl.  0         0         \-          \-        \-   49,390      23,849
+118f469  sru_tile  clock tree    0         0         +10 (FF)    \-        \-   2,342       10,263
+118f469  sru_tile  routed        0         0         +10 (FF)    0         0    2,342       10,277
+118f469  sru_tile  sign-off      0         0         +9.9 (FF)   0         0    2,342       10,277
+a767735  sru       clock tree    0         0         +19.9 (FF)  \-        \-   49,390      28,428
+a767735  sru       global route  -91.7     -91.7     -23.7 (FF)  0         \-   49,390      28,428
+a767735  sru       routed        0         0         +5.2 (FF)   0         0    49,390      28,428
+a767735  sru       sign-off      0         0         +1.3        0         0    49,390      28,428
+=======  ========  ============  ========  ========  ==========  ========  ===  ==========  ======
 
 Area is the die: 33.102 x 70.740 um for the tile and 272.214 x 181.440 um
 for the top.

@@ -8,40 +8,42 @@ reduced. It is hardened in ASAP7 at 1.0 GHz as a top (`sru`) with seven
 SRAMs and eight copies of a logic-only tile (`sru_tile`), and runs two
 coefficient lanes per tile, one coefficient every four cycles.
 
-![placed top](runs/sru_placed.png)
+![routed top](runs/sru_routed.png)
 
-The design is **not signed off**. Both levels are placed at 1.0 GHz; the
-clock tree, routing, GDS and the whole sign-off run are open work.
+The design is **not signed off**. Both levels are routed to GDS at 1.0 GHz
+with no negative slack at any corner. The state of each level's whole
+sign-off run is in the table below, and what is still open stands in
+`signoff/pending`.
 
 ## Targets and results
 
-Figures are from commit 02ca8e2 unless the row says otherwise, and each
-names the run that gave it (records in `runs/`).
+Each figure names the run that gave it; the records are in `runs/`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock, slow corner (SS) | 1.0 GHz | tile WNS 0 ps (+54.8 worst), top WNS 0 ps (+26.8), placed, ideal clocks | `make check-top-floorplan`, `runs/placement.rst` |
-| throughput | 250 million coefficients/s, goal at least 249/us | 250.0 coefficients/us | bench run `test=workload` |
-| placed cells | about 226,000 (8 x 26,000 + 18,000) | 102,177 (8 x 9,791 + 23,849) with LANES = 2 | `runs/sizing.rst` |
-| SLVT share | at most 25% per level | tile 16.1%, top 4.2% (placed) | `make check-top-floorplan` |
+| clock at SS, 0.63 V, 100 C with OCV | 1.0 GHz | setup slack: tile +35.0 ps, top +30.8 ps | whole sign-off of each level, `runs/tile_routing.rst`, `runs/top_routing.rst` (commits 118f469, a767735) |
+| hold at SS and FF | no negative slack | tile +9.9 ps, top +1.3 ps | the same runs |
+| flat timing across both levels | no negative slack | setup +20.2 ps (func SS), hold +5.2 ps (func FF) | `make flat-timing` at a767735 |
+| throughput | 250 million coefficients/s, at least 249/us | 250 coefficients/us | bench run `test=workload` |
+| placed cells | about 226,000 (8 x 26,000 + 18,000) | 110,644 (8 x 10,277 + 28,428) with LANES = 2 | `runs/sizing.rst`, routed figures from the runs above |
+| SLVT share | at most 25% per level | tile 13.7%, top 7.7% | `make check-vt` at a767735 |
+| static IR drop | 1% tile, 2% top (3% per rail) | tile 0.43%, top 1.69% (VDD) and 1.57% (VSS) | whole sign-off of each level |
 | tile utilization | 60% at the start | 60.1% with scan flops | `make floorplan-tile` |
 | top outline | 3:2 | 272.214 x 181.440 um (1.5003) | `make floorplan-top` |
 | top channels | at most 12 um | 11.880 to 11.976 um | `make check-top-floorplan` |
-| keep-out | square, 5% of the top, centre 0.4 W, 0.6 H | 49.694 um side at (108.9, 108.9) | `make check-top-floorplan` |
-| setup and hold uncertainty | 30 ps and 8 ps | in every SDC | `signoff --early` |
-| stream and APB budgets | 450 / 400 ps, 5 ns | in every SDC | `signoff --early` |
-| static IR drop | 3% per rail (1% tile, 2% top) | not yet measured | open |
-| sign-off at every level | SIGNOFF PASS | not yet run whole | open |
+| keep-out | square, 5% of the top, centre at 0.4 W, 0.6 H | 49.694 um side at (108.9, 108.9), M1 to M7 blocked | `make check-top-floorplan` |
+| layers | tile M1-M6, top M1-M7, M8-M9 power only | as specified | sign-off `routing` of both levels |
+| coverage and mutants | 90% lines and branches; mutant bars | 100% and 100%; 30 of 30 and 19 of 20 mutants | `signoff --only bench,coverage,mutants` at f255825 |
+| sign-off | SIGNOFF PASS at every level | see "Sign-off" below | |
 
-## Open work
+## Sign-off
 
-| item | state |
-|---|---|
-| clock tree, routing, GDS of both levels | open |
-| whole `signoff` run of both levels | open |
-| flat timing, scan shift, four-state check and Vt-mix scripts in `make signoff` | open |
-| coverage and RTL freeze | open |
-| loop report from the routed databases | open |
+| level | last whole run | verdict |
+|---|---|---|
+| `sru_tile` | layout of commit 118f469, bench of f255825 | **SIGNOFF PASS**, 26 checks passed (`runs/signoff.csv`) |
+| `sru` | commit a767735 | FAIL on configuration items since fixed, and on `levels` and `record` (see `runs/top_routing.rst`) |
+
+The RTL is not frozen yet.
 
 ## Using it
 
@@ -53,9 +55,10 @@ and Python 3.
 | command | what it does |
 |---|---|
 | `bash .ci/run` | the test command: installs what it uses and runs `make ci` |
-| `make ci` | model tests, vector check, bench of both levels, tile and top through placement with their floorplan checks, `signoff --early` of both levels |
-| `make check-tile-floorplan` | tile synthesis, floorplan, scan, placement and the floorplan check |
-| `make check-top-floorplan` | the same for the top, with the placed tile's abstract |
+| `make ci` | model tests, vector check, benches with coverage and mutants, both levels through placement with their checks, equivalence and scan shift of the placed tile, `signoff --early` of both levels |
+| `make signoff` | both levels to GDS, the whole sign-off of each, flat timing, the four-state check, the Vt mix and the scan shift of both levels |
+| `make check-tile-floorplan`, `make check-top-floorplan` | a level through placement, with its floorplan check |
+| `make gds-tile`, `make gds-top` | a level through routing and the GDS |
 | `python3 model/gen_cases.py` | writes the vectors in `tests/cases/` |
 
 `build/` holds everything that is built. A stage is redone when the content
