@@ -1,4 +1,4 @@
-# Accumulate loops of the tile lanes on the routed tile, at the slow corner
+# Accumulate loops on a routed level, at the slow corner
 foreach library $::env(LOOP_LIBS) {
   read_liberty $library
 }
@@ -8,15 +8,19 @@ set ::clock_tree_built 1
 read_sdc $::env(LOOP_SDC)
 set_propagated_clock [all_clocks]
 
-# Loop registers
+# Loop registers: the tile lanes' accumulators unless the caller names others
+set pattern {^lanes\[\d+\]\.u_lane\.accumulator\[}
+if { [info exists ::env(LOOP_PATTERN)] } {
+  set pattern $::env(LOOP_PATTERN)
+}
 set registers {}
 foreach cell [all_registers -cells] {
-  if { [regexp {^lanes\[\d+\]\.u_lane\.accumulator\[} [get_full_name $cell]] } {
+  if { [regexp $pattern [get_full_name $cell]] } {
     lappend registers $cell
   }
 }
 if { ![llength $registers] } {
-  error "loop report: no accumulator registers in the lanes"
+  error "loop report: no register matches $pattern"
 }
 set count [expr { [info exists ::env(LOOP_PATHS)] ? $::env(LOOP_PATHS) : 20 }]
 set paths [find_timing_paths -path_delay max -from $registers -to $registers \

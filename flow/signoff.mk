@@ -123,7 +123,8 @@ signoff-top: gds-top
 # as done for them (-o).
 SIGNOFF_BUILDS := synth-tile floorplan-tile place-tile cts-tile route-tile gds-tile views-tile signoff-tile \
                   abstract-tile synth-top floorplan-top place-top cts-top route-top gds-top
-SIGNOFF_STEPS := signoff-tile gds-top signoff-top flat-timing xcheck check-vt scan-shift-tile scan-shift-top
+SIGNOFF_STEPS := signoff-tile gds-top signoff-top flat-timing xcheck check-vt scan-shift-tile scan-shift-top \
+                 loop-report-top
 
 signoff:
 	@passed=0; failed=0; built=""; \
@@ -141,3 +142,13 @@ signoff:
 	done; \
 	echo "sign-off: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# Accumulate loops of the fraction lanes on the routed top
+loop-report-top:
+	mkdir -p $(TOP_REPORTS)
+	LOOP_LIBS='$(TOP_TIMING_LIBS)' LOOP_DB=$(TOP_RESULTS)/6_final.odb \
+	LOOP_SPEF=$(TOP_RESULTS)/6_final.spef LOOP_SDC=constraints/sru/func.sdc \
+	LOOP_PATTERN='^g_lane\[\d+\]\.u_fraction\.sum\[' LOOP_REPORT=$(TOP_REPORTS)/loop_report.txt \
+	  $(TOP_RUN) $(PNR) flow/loop_report.tcl > $(TOP_LOGS)/loop_report.log \
+	  || { tail -20 $(TOP_LOGS)/loop_report.log; exit 1; }
+	cat $(TOP_REPORTS)/loop_report.txt
