@@ -304,3 +304,15 @@ crossings             bounded by a maximum delay, with the reason beside each
 Constraints use 30 ps setup and 8 ps hold uncertainty, 5% OCV on cells and
 nets, the slow corner (SS, 0.63 V, 100 C) for setup, and SS and FF for hold.
 SLVT cells are at most 25% of the cells at each level.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 9f69962, the last commit that changed
+``rtl/``. Both levels were placed, routed and signed off from it, and none
+of those runs called for an RTL change: every path met 1.0 GHz at the slow
+corner with the RTL as written, and the one fault that the runs found in
+the design's own checks (its assertions armed before the first reset) was
+mended in the testbench. The benches cover 100% of its lines and branches
+and pass the mutant bars. From here on an RTL change needs a reason from a
+report, a review or a failing test, and is recorded with that reason.

@@ -67,3 +67,15 @@ was kept out of the strip, its rows cut, the layer reserve there dropped to
 zero and placement density lowered to 0.40. The router's repair on global
 routes added 3,480 buffers and overflowed the strip again, so it is off,
 and a slew repair of the few long nets takes its place.
+
+Third run
+---------
+
+With the tile's own whole run passing on its routed GDS, the tiles' scan
+inputs held at 0 for the comparison with the RTL (they carry the top's
+chains only in the layout, and the tiles read them only in shift), and the
+scan ports' func-mode budget listed, the whole sign-off of the top gives
+``SIGNOFF PASS`` with 29 checks (8 min 10 s on the machine's 15 cores).
+Its figures, recorded in ``runs/signoff.csv``: setup slack +30.8 ps, hold
+slack +1.3 ps, 70.0 mW on the workload with the tiles' own power, 14
+exceptions, none of them on the accumulate loops.

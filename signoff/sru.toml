@@ -33,8 +33,8 @@ lib = { SS = "build/sru_tile/views/sru_tile_SS.lib", TT = "build/sru_tile/views/
 gds = "build/sru_tile/views/sru_tile.gds"
 
 [[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*", "g_tile*/scan_in*"]
+hold = { scan_en = 0, "sru_tile/scan_in" = 0 }
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and the chains stitched after synthesis"
 
