@@ -25,3 +25,8 @@ a767735  sru       sign-off      0         0         +1.3        0         0    
 
 Area is the die: 33.102 x 70.740 um for the tile and 272.214 x 181.440 um
 for the top.
+
+A clean checkout of commit 09f82ac rebuilt both levels with ``make
+signoff`` and repeated both verdicts (``sru_tile`` PASS with 27 checks,
+``sru`` PASS with 30, the top's figures within 2% of ``runs/signoff.csv``),
+with every own check passing: 9 steps passed, 0 failed, in 40 minutes.

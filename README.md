@@ -51,6 +51,13 @@ own scan shift simulation of both levels (`make signoff`). The setup and
 hold figures above, the static drop and the power (70.0 mW on the workload,
 tiles included) are the sign-off's own.
 
+`make signoff` was run from a clean checkout of commit 09f82ac: it rebuilt
+both levels to GDS, signed off `sru_tile` (PASS, 27 checks) and `sru` (PASS,
+30 checks, its figures within 2% of `runs/signoff.csv`), and passed flat
+timing, the four-state check, the Vt mix, the scan shift of both levels and
+the top's loop report, in 40 minutes. The floorplan checks were added to it
+afterwards and run in CI.
+
 ## Using it
 
 The project needs the `signoff` command, the tools named in `tools/`
