@@ -214,7 +214,7 @@ include flow/sru/sru.mk
 # Continuous integration: every step runs, and the summary line counts them
 TILE_PLACED_DEF := $(TILE_RESULTS)/3_place.def
 TOP_PLACED_DEF := $(TOP_RESULTS)/3_place.def
-CI_STEPS := model vectors bench-top bench-tile place-tile check-tile-floorplan eqcheck-tile \
+CI_STEPS := model vectors bench-top bench-tile place-tile check-tile-floorplan equiv-tile \
             scan-shift-tile check-tile-vt early-tile place-top check-top-floorplan early-top
 
 .PHONY: ci $(addprefix ci-,$(CI_STEPS))
@@ -259,9 +259,9 @@ ci-early-top: place-top
 	signoff run signoff/sru.toml --early $(TOP_PLACED_DEF)
 
 # Equivalence, scan shift and Vt mix of the placed tile
-.PHONY: eqcheck-tile scan-shift-tile check-tile-vt
+.PHONY: equiv-tile scan-shift-tile check-tile-vt
 
-eqcheck-tile: place-tile
+equiv-tile: place-tile
 	EQUIV_TOP=sru_tile EQUIV_DB=$(TILE_RESULTS)/3_place.odb EQUIV_SOURCES='$(TILE_RTL)' \
 	EQUIV_LIBS='$(SS_LIBS)' EQUIV_REMOVE_PORTS=scan_out EQUIV_CONSTANTS='scan_en: 0' \
 	EQUIV_WORK=build/eq/sru_tile $(TILE_RUN) $(EQUIV)
@@ -275,7 +275,7 @@ scan-shift-tile: place-tile
 check-tile-vt: place-tile
 	python3 flow/check_vt_mix.py $(TILE_RESULTS)/3_place.def
 
-ci-eqcheck-tile: eqcheck-tile
+ci-equiv-tile: equiv-tile
 
 ci-scan-shift-tile: scan-shift-tile
 
