@@ -6,10 +6,10 @@ SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .NOTPARALLEL:
 
-# At most six threads, pinned, since others share the machine
+# Six threads for the tile, four for the top and two for the checks. The
+# counts are fixed, because the placer and router give the same result only
+# at the same thread count.
 export NUM_CORES := 6
-TILE_CPUS ?= 0-5
-TILE_RUN = taskset -c $(TILE_CPUS)
 
 export FLOW_HOME ?= /opt/orfs/flow
 export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
@@ -25,13 +25,18 @@ SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4_* DFFL* DFFASRHQN* DHL* 
 LAYOUT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFF* DHL* DLL*
 
 STAMPS := $(CURDIR)/build/stamps
+$(shell mkdir -p $(STAMPS))
 
 # $(call stage,NAME,FILES,SETTINGS,COMMANDS) runs the commands unless the
-# sha256 of the files and the settings equals the stamp of the last run. The
-# time it took goes to stage_times.txt beside the stamps.
+# sha256 of the files, the settings and the commands themselves equals the
+# stamp of the last run. The commands are written out with the checkout's
+# path taken off, so that a stage reruns when its own recipe changes and not
+# when another part of the Makefile does. The time it took goes to
+# stage_times.txt beside the stamps.
 define stage
-	@mkdir -p $(STAMPS)
-	@key=$$( { sha256sum $(2) | cut -d' ' -f1; echo '$(3)'; } | sha256sum | cut -d' ' -f1 ); \
+	$(file >$(STAMPS)/$(1).recipe,$(subst $(CURDIR)/,,$(4)))
+	@key=$$( { sha256sum $(2) | cut -d' ' -f1; echo '$(3)'; sha256sum < $(STAMPS)/$(1).recipe; } \
+	         | sha256sum | cut -d' ' -f1 ); \
 	if [ "$$(cat $(STAMPS)/$(1) 2>/dev/null)" = "$$key" ]; then \
 	  echo "$(1): inputs unchanged, kept"; \
 	else \
@@ -56,30 +61,30 @@ TILE_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 TILE_REPORTS := $(TILE)/reports/asap7/sru_tile/base
 TILE_LOGS := $(TILE)/logs/asap7/sru_tile/base
 TILE_FLOORPLAN := flow/sru_tile/config.mk flow/sru_tile/layer_rc.tcl flow/sru_tile/fastroute.tcl \
-                  flow/sru_tile/pdn.tcl flow/sru_tile/pdn_pins.tcl flow/outline.py flow/scan_swap.tcl \
+                  flow/sru_tile/pdn.tcl flow/sru_tile/pdn_pins.tcl flow/scan_swap.tcl \
                   flow/check_layout.tcl flow/check_sdc.tcl
 TILE_PLACE := flow/sru_tile/port_registers.tcl flow/sru_tile/port_buffers.tcl flow/sru_tile/pins.tcl \
               flow/scan_stitch.tcl flow/report_timing.tcl
 TILE_CTS := flow/sru_tile/cts_repair.tcl
 TILE_ROUTE := flow/check_congestion.py
 TILE_FINISH := flow/sru_tile/image.tcl flow/loop_report.tcl
-TILE_VIEWS := flow/sru_tile/views.tcl
+TILE_VIEWS := flow/sru_tile/views.tcl flow/sru_tile/clear_pins.py
 TILE_SIGNOFF := signoff/sru_tile.toml signoff/sru_tile.limits.toml signoff/designs/sru_tile.json \
                 signoff/pending $(TILE_RTL)
 
-ORFS_TILE = $(TILE_RUN) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+ORFS_TILE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
             DESIGN_CONFIG=$(CURDIR)/flow/sru_tile/config.mk WORK_HOME=$(TILE) \
             DONT_USE_CELLS='$(LAYOUT_DONT_USE)' NUM_CORES=$(NUM_CORES)
 
 # $(call def,STAGE) writes the DEF of a stage's database beside it
 def = ODB_FILE=$(TILE_RESULTS)/$(1).odb DEF_FILE=$(TILE_RESULTS)/$(1).def \
-      $(TILE_RUN) $(PNR) $(FLOW_HOME)/scripts/write_def.tcl > $(TILE)/logs/$(1).def.log
+      $(PNR) $(FLOW_HOME)/scripts/write_def.tcl > $(TILE)/logs/$(1).def.log
 
 # $(call check_sdc,STAGE,ENDPOINTS) holds every SDC of the tile to a stage's
 # database, with the check of unconstrained endpoints if ENDPOINTS is 1
 check_sdc = for sdc in $(TILE_SDC); do \
               CHECK_DB=$(TILE_RESULTS)/$(1).odb CHECK_LIBS='$(SS_LIBS)' CHECK_SDC=$$sdc CHECK_ENDPOINTS=$(2) \
-              $(TILE_RUN) $(PNR) flow/check_sdc.tcl > $(TILE)/logs/$(1).$$(basename $$sdc .sdc).check.log \
+              $(PNR) flow/check_sdc.tcl > $(TILE)/logs/$(1).$$(basename $$sdc .sdc).check.log \
               || { tail -20 $(TILE)/logs/$(1).$$(basename $$sdc .sdc).check.log; exit 1; }; \
             done
 
@@ -87,19 +92,17 @@ check_sdc = for sdc in $(TILE_SDC); do \
         finish-tile views-tile signoff-tile
 
 synth-tile:
-	$(call stage,tile_synth,$(TILE_RTL) $(TILE_FLOW_SDC) tools/synth.tcl tools/tools.mk Makefile,\
+	$(call stage,tile_synth,$(TILE_RTL) $(TILE_FLOW_SDC) tools/synth.tcl tools/tools.mk,\
 	  $(SS_LIBS) $(SYNTH_DONT_USE),\
 	  mkdir -p $(TILE)/synth; \
 	  SYNTH_TOP=sru_tile SYNTH_SOURCES='$(TILE_RTL)' SYNTH_SDC=$(TILE_FLOW_SDC) \
 	  SYNTH_RESULTS=$(TILE)/synth SYNTH_LIBS='$(SS_LIBS)' SYNTH_DONT_USE='$(SYNTH_DONT_USE)' \
-	  $(TILE_RUN) $(SYNTH) 2>&1 | tee $(TILE)/synth/synth.log)
+	  $(SYNTH) 2>&1 | tee $(TILE)/synth/synth.log)
 
 floorplan-tile: synth-tile
-	$(call stage,tile_floorplan,$(STAMPS)/tile_synth $(TILE_NETLIST) $(TILE_SDC) $(TILE_FLOORPLAN) tools/tools.mk,\
-	  $(SS_LIBS) $(LAYOUT_DONT_USE),\
+	$(call stage,tile_floorplan,$(STAMPS)/tile_synth $(TILE_NETLIST) $(TILE_SDC) $(TILE_FLOORPLAN),\
+	  $(SS_LIBS) $(LAYOUT_DONT_USE) $(OPENROAD_EXE),\
 	  mkdir -p $(TILE)/logs; \
-	  python3 flow/outline.py --netlist $(TILE_NETLIST) --top sru_tile \
-	    --output $(TILE)/outline.mk $(SS_LIBS); \
 	  $(ORFS_TILE) do-yosys; \
 	  $(ORFS_TILE) do-1_synth; \
 	  $(ORFS_TILE) do-floorplan; \
@@ -116,13 +119,12 @@ place-tile: floorplan-tile
 	  $(call check_sdc,3_place,1); \
 	  REPORT_DB=$(TILE_RESULTS)/3_place.odb REPORT_LIBS='$(SS_LIBS)' \
 	  REPORT_SDC=constraints/sru_tile/func.sdc REPORT_FILE=$(TILE_REPORTS)/3_place_timing.txt \
-	  $(TILE_RUN) $(PNR) flow/report_timing.tcl > $(TILE)/logs/3_place_timing.log; \
+	  $(PNR) flow/report_timing.tcl > $(TILE)/logs/3_place_timing.log; \
 	  cat $(TILE_REPORTS)/3_place_timing.txt)
 
 # Runs every time, on the placed tile and the flow's settings
 check-tile-floorplan: place-tile
-	python3 flow/check_floorplan.py --def $(TILE_RESULTS)/3_place.def \
-	  --config flow/sru_tile/config.mk --outline $(TILE)/outline.mk
+	python3 flow/check_floorplan.py --def $(TILE_RESULTS)/3_place.def --config flow/sru_tile/config.mk
 
 # $(call tile_libs,CORNER) lists the cell libraries of one corner, every Vt
 tile_libs = $(foreach vt,RVT LVT SLVT,$(filter-out %_250407.lib.gz,\
@@ -135,7 +137,7 @@ tile_timing = $(foreach mode,$(3),$(foreach corner,SS FF,\
                 REPORT_DB=$(TILE_RESULTS)/$(1).odb REPORT_LIBS='$(call tile_libs,$(corner))' \
                 REPORT_CORNER=$(corner) REPORT_SDC=constraints/sru_tile/$(mode).sdc REPORT_TREE=1 \
                 REPORT_PARASITICS=$(2) REPORT_FILE=$(TILE_REPORTS)/$(1)_timing_$(mode)_$(corner).txt \
-                $(TILE_RUN) $(PNR) flow/report_timing.tcl > $(TILE)/logs/$(1)_timing_$(mode)_$(corner).log \
+                $(PNR) flow/report_timing.tcl > $(TILE)/logs/$(1)_timing_$(mode)_$(corner).log \
                 || { tail -20 $(TILE)/logs/$(1)_timing_$(mode)_$(corner).log; exit 1; }; \
                 head -6 $(TILE_REPORTS)/$(1)_timing_$(mode)_$(corner).txt;)) \
               tail -5 $(TILE_REPORTS)/$(1)_timing_$(word 1,$(3))_SS.txt
@@ -173,29 +175,31 @@ gds-tile: route-tile
 	  $(call tile_timing,6_final,$(TILE_RESULTS)/6_final.spef,func shift); \
 	  LOOP_DB=$(TILE_RESULTS)/6_final.odb LOOP_LIBS='$(call tile_libs,SS)' LOOP_SDC=constraints/sru_tile/func.sdc \
 	  LOOP_SPEF=$(TILE_RESULTS)/6_final.spef LOOP_REPORT=$(TILE_REPORTS)/loop_report.txt \
-	  $(TILE_RUN) $(PNR) flow/loop_report.tcl > $(TILE)/logs/loop_report.log \
+	  $(PNR) flow/loop_report.tcl > $(TILE)/logs/loop_report.log \
 	  || { tail -20 $(TILE)/logs/loop_report.log; exit 1; }; \
 	  head -12 $(TILE_REPORTS)/loop_report.txt; \
 	  TILE_LEFS='$(TILE_LEFS)' TILE_DEF=$(TILE_RESULTS)/6_final.def TILE_IMAGE=$(TILE)/sru_tile_routed.png \
-	  QT_QPA_PLATFORM=offscreen $(TILE_RUN) openroad -no_init -no_splash -exit flow/sru_tile/image.tcl \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/sru_tile/image.tcl \
 	    > $(TILE)/logs/image.log)
 
 finish-tile: gds-tile
 
 # Views for the top, from the routed tile: LEF, and Liberty for each corner
 # from an SDC without set_driving_cell, whose driver the model would count
-# into every arc of the clock port
+# into every arc of the clock port. The LEF's pins are cut out of the
+# obstructions, and the top, its sign-off and the hand-off all take this one.
 views-tile: gds-tile
 	$(call stage,tile_views,$(STAMPS)/tile_finish $(TILE_FLOW_SDC) $(TILE_VIEWS),\
-	  $(call tile_libs,SS) $(call tile_libs,TT) $(call tile_libs,FF),\
+	  $(call tile_libs,SS) $(call tile_libs,TT) $(call tile_libs,FF) $(OPENROAD_EXE),\
 	  mkdir -p $(TILE)/views; \
 	  sed '/^ *set_driving_cell/d' $(TILE_FLOW_SDC) > $(TILE)/views/sru_tile.sdc; \
 	  $(foreach corner,SS TT FF,\
 	    VIEWS_DB=$(TILE_RESULTS)/6_final.odb VIEWS_SPEF=$(TILE_RESULTS)/6_final.spef \
 	    VIEWS_SDC=$(TILE)/views/sru_tile.sdc VIEWS_LIBS='$(call tile_libs,$(corner))' \
 	    VIEWS_CORNER=$(corner) VIEWS_DIR=$(TILE)/views \
-	    $(TILE_RUN) $(PNR) flow/sru_tile/views.tcl > $(TILE)/views/$(corner).log \
+	    $(PNR) flow/sru_tile/views.tcl > $(TILE)/views/$(corner).log \
 	    || { tail -20 $(TILE)/views/$(corner).log; exit 1; };) \
+	  python3 flow/sru_tile/clear_pins.py $(TILE)/views/sru_tile_covered.lef $(TILE)/views/sru_tile.lef; \
 	  cp $(TILE_RESULTS)/6_final.gds $(TILE)/views/sru_tile.gds; \
 	  cp $(TILE_RESULTS)/6_final.v $(TILE)/views/sru_tile.v; \
 	  cp $(TILE_RESULTS)/6_final.spef $(TILE)/views/sru_tile.spef; \
@@ -205,7 +209,7 @@ views-tile: gds-tile
 # SIGNOFF_ARGS=--record renews the tile's row of runs/signoff.csv.
 signoff-tile: views-tile
 	$(call stage,tile_signoff,$(STAMPS)/tile_finish $(TILE_SIGNOFF),,\
-	  $(TILE_RUN) signoff run signoff/sru_tile.toml -j $(NUM_CORES) $(SIGNOFF_ARGS) 2>&1 \
+	  signoff run signoff/sru_tile.toml -j $(NUM_CORES) $(SIGNOFF_ARGS) 2>&1 \
 	    | tee $(TILE)/logs/signoff.log)
 
 # Top level
@@ -264,12 +268,12 @@ ci-early-top: place-top
 equiv-tile: place-tile
 	EQUIV_TOP=sru_tile EQUIV_DB=$(TILE_RESULTS)/3_place.odb EQUIV_SOURCES='$(TILE_RTL)' \
 	EQUIV_LIBS='$(SS_LIBS)' EQUIV_REMOVE_PORTS=scan_out EQUIV_CONSTANTS='scan_en: 0' \
-	EQUIV_WORK=build/eq/sru_tile $(TILE_RUN) $(EQUIV)
+	EQUIV_WORK=build/eq/sru_tile $(EQUIV)
 
 scan-shift-tile: place-tile
 	NETLIST_DB=$(TILE_RESULTS)/3_place.odb NETLIST_FILE=$(TILE_RESULTS)/3_place.v \
-	  $(TILE_RUN) $(PNR) flow/write_netlist.tcl > $(TILE)/logs/3_place.netlist.log
-	$(TILE_RUN) python3 flow/scan_shift.py --netlist $(TILE_RESULTS)/3_place.v --top sru_tile \
+	  $(PNR) flow/write_netlist.tcl > $(TILE)/logs/3_place.netlist.log
+	python3 flow/scan_shift.py --netlist $(TILE_RESULTS)/3_place.v --top sru_tile \
 	  --chains 8 --work $(TILE)/scan --simulator '$(SIM_NETLIST)'
 
 check-tile-vt: place-tile

@@ -216,9 +216,15 @@ south and 20 um north, a 26 um west strip and a 33 um east strip:
 
 The tile area is the synthesized scan netlist's cell area at 60%
 utilization. The plan's example of 5,700 um2 gives a tile of 54.0 x 105.6 um
-and a top of 376.8 x 251.2 um. The layout flow computes the outline from
-the real area and snaps it to the placement grid. The tile synthesizes to
-about 1,400 um2 with scan flops, which gives:
+and a top of 376.8 x 251.2 um. At RTL freeze the tile synthesized to 9,087
+cells and 1,407.1 um2 with scan flops. At 60% that is a core of 2,345 um2,
+and the solution of the equations above, snapped to the placement grid
+(0.054 um sites, 0.27 um rows), gives the sizes below. They were derived
+once and are pinned in the flow's settings of each level, so a later
+synthesis or ECO cannot move them. The specification's limits hold both
+as goals on the die area (2,345 um2 for the tile, 49,400 um2 for the top),
+and the floorplan checks hold the 60% start, the 3:2 ratio, the channels
+and the keep-out against the pinned outline.
 
 =====================  ======================================================
 item                   size

@@ -370,14 +370,12 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="layout", required=True, help="placed DEF of the level")
     parser.add_argument("--config", required=True, help="the level's config.mk")
-    parser.add_argument("--outline", required=True, help="the outline that the flow computed")
     parser.add_argument("--lef", nargs="*", help="LEF files for cell sizes (default: the platform's)")
     args = parser.parse_args()
 
     try:
         layout = Layout(args.layout)
         settings = read_settings(args.config)
-        settings.update(read_settings(args.outline))
         lefs = args.lef
         if not lefs:
             platform = os.environ.get("PLATFORM_DIR", "/opt/orfs/flow/platforms/asap7")

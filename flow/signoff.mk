@@ -2,18 +2,18 @@
 # Included at the end of the Makefile, after the top's targets.
 
 CHECKS := $(CURDIR)/build/checks
-CHECKS_CPUS ?= 12-13
-CHECKS_RUN = taskset -c $(CHECKS_CPUS)
 
 flat-timing xcheck-rtl xcheck-netlist scan-shift-top: NUM_CORES := 2
 
 # Final views of each level
 # A level's signed-off netlist and parasitics are taken where its sign-off
-# ran after the last route, else the router's own. Either can be given on
-# the command line (FINAL_TOP_SPEF= times the top without parasitics).
-signed_off = $(shell test build/signoff/$(1)/parasitics/SS.spef -nt $(2) && echo yes)
-TILE_SIGNED = $(call signed_off,sru_tile,$(TILE_RESULTS)/6_final.odb)
-TOP_SIGNED = $(call signed_off,sru,$(TOP_RESULTS)/6_final.odb)
+# report names the final DEF with the same content, else the router's own.
+# Either can be given on the command line (FINAL_TOP_SPEF= times the top
+# without parasitics).
+signed_off = $(shell test -f build/signoff/$(1)/parasitics/SS.spef \
+               && python3 flow/signed_off.py build/signoff/$(1)/report.json $(subst $(CURDIR)/,,$(2)))
+TILE_SIGNED = $(call signed_off,sru_tile,$(TILE_RESULTS)/6_final.def)
+TOP_SIGNED = $(call signed_off,sru,$(TOP_RESULTS)/6_final.def)
 
 FINAL_TILE_NETLIST = $(if $(TILE_SIGNED),build/signoff/sru_tile/layout/final.v,$(TILE_RESULTS)/6_final.v)
 FINAL_TILE_SPEF = $(if $(TILE_SIGNED),build/signoff/sru_tile/parasitics/$(1).spef,$(TILE_RESULTS)/6_final.spef)
@@ -36,7 +36,7 @@ flat-timing:
 	  FLAT_TILE_NETLIST=$(FINAL_TILE_NETLIST) FLAT_TILE_SPEF=$(call FINAL_TILE_SPEF,$(corner)) \
 	  FLAT_TOP_NETLIST=$(FINAL_TOP_NETLIST) FLAT_TOP_SPEF=$(call FINAL_TOP_SPEF,$(corner)) \
 	  FLAT_PATHS=10 FLAT_REPORT=$(CHECKS)/flat_timing/$(mode)_$(corner).txt \
-	  $(CHECKS_RUN) $(PNR) flow/flat_timing.tcl > $(CHECKS)/flat_timing/$(mode)_$(corner).log \
+	  $(PNR) flow/flat_timing.tcl > $(CHECKS)/flat_timing/$(mode)_$(corner).log \
 	  || failed=1; \
 	  sed -n '/^FAIL\|^Error\|^flat timing/p' $(CHECKS)/flat_timing/$(mode)_$(corner).log;)) \
 	echo "flat-timing: $$((SECONDS - start)) s, reports in $(CHECKS)/flat_timing"; \
@@ -56,11 +56,11 @@ xcheck:
 	test $$failed -eq 0
 
 xcheck-rtl:
-	$(CHECKS_RUN) python3 flow/xcheck.py --work $(CHECKS)/xcheck/rtl --simulator '$(XCHECK_SIMULATOR)' \
+	python3 flow/xcheck.py --work $(CHECKS)/xcheck/rtl --simulator '$(XCHECK_SIMULATOR)' \
 	  --sources $(XCHECK_RTL) $(SRAM_MODELS)
 
 xcheck-netlist:
-	$(CHECKS_RUN) python3 flow/xcheck.py --work $(CHECKS)/xcheck/netlist --simulator '$(XCHECK_SIMULATOR)' \
+	python3 flow/xcheck.py --work $(CHECKS)/xcheck/netlist --simulator '$(XCHECK_SIMULATOR)' \
 	  --netlists $(FINAL_TOP_NETLIST) $(FINAL_TILE_NETLIST) --sources $(SRAM_MODELS)
 
 # Vt mix of the final layouts
@@ -94,7 +94,7 @@ scan-shift-top:
 	@SHIFT_LEFS='$(TILE_LEFS) $(SRAM_LEFS)' SHIFT_LIBS='$(call tile_libs,SS) $(SRAM_LIBS)' \
 	SHIFT_TILE_NETLIST=$(FINAL_TILE_NETLIST) \
 	SHIFT_TOP_NETLIST=$(FINAL_TOP_NETLIST) SHIFT_NETLIST=$(CHECKS)/scan_top/flat.v \
-	  $(CHECKS_RUN) $(PNR) flow/shift_netlist.tcl > $(CHECKS)/scan_top/flat.log \
+	  $(PNR) flow/shift_netlist.tcl > $(CHECKS)/scan_top/flat.log \
 	  || { tail -5 $(CHECKS)/scan_top/flat.log; exit 1; }
 	cat $(CHECKS)/scan_top/flat.v $(SRAM_MODELS) > $(CHECKS)/scan_top/sru.v
 	@tile=$$(sed -n 's/^scan stitch: [0-9]* chains of \(.*\) flops$$/\1/p' $(TILE_STITCH_LOG) | tr -d ' '); \
@@ -105,7 +105,7 @@ scan-shift-top:
 	lengths=$$(awk -v top=$$top -v tile=$$tile -v copies=$(TILE_COPIES) 'BEGIN { \
 	  count = split(top, own, ","); split(tile, theirs, ","); \
 	  for (chain = 1; chain <= count; chain++) printf "%s%d", (chain > 1 ? "," : ""), own[chain] + copies * theirs[chain] }'); \
-	$(CHECKS_RUN) python3 flow/scan_shift.py --netlist $(CHECKS)/scan_top/sru.v --top sru \
+	python3 flow/scan_shift.py --netlist $(CHECKS)/scan_top/sru.v --top sru \
 	  --chains 9 --lengths $$lengths,$$apb --work $(CHECKS)/scan_top --simulator '$(SIM_NETLIST)'
 
 # Sign-off of the top, after the tile's
@@ -114,7 +114,7 @@ TOP_SIGNOFF := signoff/sru.toml signoff/sru.limits.toml signoff/designs/sru.json
 signoff-top: gds-top
 	$(call stage,top_signoff,$(STAMPS)/top_gds $(STAMPS)/tile_signoff $(TOP_SIGNOFF),,\
 	  mkdir -p $(TOP_LOGS); \
-	  $(TOP_RUN) signoff run signoff/sru.toml -j $(TOP_THREADS) $(SIGNOFF_ARGS) 2>&1 \
+	  signoff run signoff/sru.toml -j $(TOP_THREADS) $(SIGNOFF_ARGS) 2>&1 \
 	    | tee $(TOP_LOGS)/signoff.log)
 
 # Whole sign-off
@@ -150,6 +150,6 @@ loop-report-top:
 	LOOP_LIBS='$(TOP_TIMING_LIBS)' LOOP_DB=$(TOP_RESULTS)/6_final.odb \
 	LOOP_SPEF=$(TOP_RESULTS)/6_final.spef LOOP_SDC=constraints/sru/func.sdc \
 	LOOP_PATTERN='^g_lane\[\d+\]\.u_fraction\.sum\[' LOOP_REPORT=$(TOP_REPORTS)/loop_report.txt \
-	  $(TOP_RUN) $(PNR) flow/loop_report.tcl > $(TOP_LOGS)/loop_report.log \
+	  $(PNR) flow/loop_report.tcl > $(TOP_LOGS)/loop_report.log \
 	  || { tail -20 $(TOP_LOGS)/loop_report.log; exit 1; }
 	cat $(TOP_REPORTS)/loop_report.txt

@@ -23,12 +23,11 @@ model = ["tb/models/fakeram_256x64.sv"]
 name = "fakeram7_64x256"
 model = ["tb/models/fakeram7_64x256.sv"]
 
-# Views of the routed tile, one Liberty view per corner. The top is laid out
-# with a copy of the tile's LEF whose pins are cut out of the obstructions
-# over the tile, so that copy stands here.
+# Views of the routed tile, one Liberty view per corner, and the LEF that the
+# top is laid out with
 [[macro]]
 name = "sru_tile"
-lef = "build/sru/tile/sru_tile.lef"
+lef = "build/sru_tile/views/sru_tile.lef"
 lib = { SS = "build/sru_tile/views/sru_tile_SS.lib", TT = "build/sru_tile/views/sru_tile_TT.lib", FF = "build/sru_tile/views/sru_tile_FF.lib" }
 gds = "build/sru_tile/views/sru_tile.gds"
 

@@ -39,7 +39,10 @@ export SYNTH_NETLIST_FILES = $(SRU_BUILD)/synth/sru.v
 export SDC_FILE ?= $(SRU_ROOT)/constraints/sru/func.sdc
 
 # Floorplan
-include $(SRU_BUILD)/floorplan/outline.mk
+# The outline was frozen with the RTL (specification, Floorplan, Sizes). The
+# slots, macros and keep-out are placed in it from the tile's pinned size.
+export DIE_AREA = 0 0 272.214 181.440
+export CORE_AREA = 0 0 272.214 181.440
 export SRU_OUTLINE_TCL = $(SRU_BUILD)/floorplan/outline.tcl
 export POST_FLOORPLAN_TCL = $(SRU_FLOW)/keepout.tcl
 export PRE_MACRO_PLACE_TCL = $(SRU_ROOT)/flow/scan_swap.tcl

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Outline of the sru top from the tile's abstract LEF."""
+"""Slots, macros and keep-out of the sru top in its pinned outline."""
 
 import argparse
 import math
@@ -51,11 +51,23 @@ def snap(value, grid, mode='nearest'):
     return round(steps * grid, 3)
 
 
-def read_tile(lef_path):
+def pinned_size(config):
+    match = re.search(r'^export\s+DIE_AREA\s*=\s*0\s+0\s+([\d.]+)\s+([\d.]+)\s*$',
+                      Path(config).read_text(), re.M)
+    if not match:
+        sys.exit(f'outline: no DIE_AREA from 0 0 in {config}')
+    return float(match.group(1)), float(match.group(2))
+
+
+def read_tile(lef_path, pinned):
     text = Path(lef_path).read_text()
     match = re.search(r'MACRO\s+sru_tile\b.*?SIZE\s+([\d.]+)\s+BY\s+([\d.]+)', text, re.S)
     if not match:
         sys.exit(f'outline: no SIZE of sru_tile in {lef_path}')
+    size = (float(match.group(1)), float(match.group(2)))
+    if any(abs(a - b) > 0.001 for a, b in zip(size, pinned)):
+        sys.exit(f'outline: the tile in {lef_path} is {size[0]} x {size[1]} um, '
+                 f'not its pinned {pinned[0]} x {pinned[1]} um')
     xs = []
     for pin in re.finditer(r'^\s*PIN\s+(\S+)(.*?)^\s*END\s+\1\b', text, re.S | re.M):
         body = pin.group(2)
@@ -67,7 +79,7 @@ def read_tile(lef_path):
     return float(match.group(1)), float(match.group(2)), (min(xs), max(xs))
 
 
-def derive(tile_w, tile_h, pins):
+def derive(tile_w, tile_h, pins, die):
     west = snap(WEST_STRIP, SITE)
     # Placing a tile moves it east by up to one M5 pitch, onto the tracks
     # of its pins, so the channels start that much under the limit.
@@ -77,6 +89,9 @@ def derive(tile_w, tile_h, pins):
 
     width = snap(west + 5 * tile_w + 4 * channel_x + EAST_STRIP, SITE)
     height = snap(south + 2 * tile_h + channel_y + NORTH_MARGIN, ROW)
+    if abs(width - die[0]) > 0.001 or abs(height - die[1]) > 0.001:
+        sys.exit(f'outline: the slots give a top of {width} x {height} um, '
+                 f'not its pinned {die[0]} x {die[1]} um')
     north = round(height - (south + 2 * tile_h + channel_y), 3)
 
     side = math.sqrt(KEEPOUT_SHARE * width * height)
@@ -159,15 +174,6 @@ def derive(tile_w, tile_h, pins):
     )
 
 
-def write_make(geometry, path):
-    width, height = geometry['die']
-    lines = [
-        f'export DIE_AREA = 0 0 {width:.3f} {height:.3f}',
-        f'export CORE_AREA = 0 0 {width:.3f} {height:.3f}',
-    ]
-    path.write_text('\n'.join(lines) + '\n')
-
-
 def write_tcl(geometry, path):
     g = geometry
     lines = [f'set sru_tile_size {{{g["tile"][0]:.3f} {g["tile"][1]:.3f}}}',
@@ -209,14 +215,16 @@ def report(geometry):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument('--config', required=True, help="the top's config.mk, with its DIE_AREA")
+    parser.add_argument('--tile-config', required=True, help="the tile's config.mk, with its DIE_AREA")
     parser.add_argument('tile_lef')
     parser.add_argument('out_dir')
     args = parser.parse_args()
 
-    geometry = derive(*read_tile(args.tile_lef))
+    tile = pinned_size(args.tile_config)
+    geometry = derive(*read_tile(args.tile_lef, tile), pinned_size(args.config))
     out_dir = Path(args.out_dir)
     out_dir.mkdir(parents=True, exist_ok=True)
-    write_make(geometry, out_dir / 'outline.mk')
     write_tcl(geometry, out_dir / 'outline.tcl')
     text = report(geometry)
     (out_dir / 'outline.txt').write_text(text + '\n')

@@ -4,8 +4,6 @@
 # it uses.
 
 TOP_THREADS := 4
-TOP_CPUS ?= 8-11
-TOP_RUN = taskset -c $(TOP_CPUS)
 
 TOP ?= $(CURDIR)/build/sru
 TOP_FLOW := flow/sru
@@ -20,8 +18,7 @@ abstract-tile synth-top floorplan-top place-top check-top-floorplan cts-top rout
   NUM_CORES := $(TOP_THREADS)
 
 # Tile views: the routed tile's once its views stand, else the placed tile's
-# abstracts. The top works from a copy of the LEF whose pins are cut out of
-# the obstructions that cover the whole tile.
+# abstracts
 TOP_TILE_ROUTED := $(TILE)/views
 ifneq ($(wildcard $(TOP_TILE_ROUTED)/sru_tile.gds),)
 TOP_TILE_VIEW_LEF := $(TOP_TILE_ROUTED)/sru_tile.lef
@@ -32,7 +29,7 @@ TOP_TILE_VIEW_LEF := $(TOP)/abstract/sru_tile.lef
 TOP_TILE_LIB = $(TOP)/abstract/sru_tile_$(1).lib
 TOP_TILE_GDS :=
 endif
-TOP_TILE_LEF := $(TOP)/tile/sru_tile.lef
+TOP_TILE_LEF := $(TOP_TILE_VIEW_LEF)
 TOP_TILE_VIEWS := $(TOP_TILE_VIEW_LEF) $(call TOP_TILE_LIB,SS) $(call TOP_TILE_LIB,FF) $(TOP_TILE_GDS)
 
 # Corner libraries, every Vt
@@ -45,16 +42,16 @@ TOP_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
             $(TOP_TILE_LEF)
 TOP_TIMING_LIBS := $(SS_LIBS) $(SRAM_LIBS) $(call TOP_TILE_LIB,SS)
 
-TOP_FLOORPLAN := $(TOP_FLOW)/config.mk $(TOP_FLOW)/tile_lef.py $(TOP_FLOW)/outline.py $(TOP_FLOW)/keepout.tcl \
+TOP_FLOORPLAN := $(TOP_FLOW)/config.mk flow/sru_tile/config.mk $(TOP_FLOW)/outline.py $(TOP_FLOW)/keepout.tcl \
                  $(TOP_FLOW)/macros.tcl $(TOP_FLOW)/pdn.tcl $(TOP_FLOW)/layer_rc.tcl \
-                 $(TOP_FLOW)/write_def.tcl $(TOP_FLOW)/sru.mk flow/scan_swap.tcl flow/check_layout.tcl
+                 $(TOP_FLOW)/write_def.tcl flow/scan_swap.tcl flow/check_layout.tcl
 TOP_PLACE := $(TOP_FLOW)/pins.tcl $(TOP_FLOW)/scan_stitch.tcl $(TOP_FLOW)/timing.tcl $(TOP_FLOW)/image.tcl \
              $(TOP_SDC)
 TOP_CTS := $(TOP_FLOW)/clock_trunk.tcl $(TOP_FLOW)/clock_balance.tcl $(TOP_FLOW)/tile_latency.tcl \
            $(TOP_FLOW)/cts_repair.tcl $(TOP_FLOW)/stage_report.tcl
 TOP_ROUTE := $(TOP_FLOW)/fastroute.tcl $(TOP_FLOW)/slew_repair.tcl flow/check_congestion.py
 
-ORFS_TOP = $(TOP_RUN) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+ORFS_TOP = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
            DESIGN_CONFIG=$(TOP_CONFIG) SRU_BUILD=$(TOP) SDC_FILE=$(CURDIR)/$(TOP_SDC) \
            SRU_LAYOUT_SDC=$(CURDIR)/$(TOP_SDC) SRU_TILE_LEF=$(TOP_TILE_LEF) \
            SRU_TILE_LIB_SS=$(call TOP_TILE_LIB,SS) SRU_TILE_LIB_FF=$(call TOP_TILE_LIB,FF) \
@@ -63,7 +60,7 @@ ORFS_TOP = $(TOP_RUN) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 # $(call top_def,STAGE) writes the DEF of a stage's database beside it
 top_def = SRU_ODB=$(TOP_RESULTS)/$(1).odb SRU_DEF=$(TOP_RESULTS)/$(1).def \
-          $(TOP_RUN) $(PNR) $(TOP_FLOW)/write_def.tcl > $(TOP_LOGS)/$(1).def.log
+          $(PNR) $(TOP_FLOW)/write_def.tcl > $(TOP_LOGS)/$(1).def.log
 
 # $(call top_report,STAGE,PARASITICS,MODES) writes the stage's figures in
 # each mode and prints their head
@@ -73,7 +70,7 @@ top_report = for mode in $(3); do \
                REPORT_FAST_LIBS='$(call corner_libs,FF) $(SRAM_LIBS) $(call TOP_TILE_LIB,FF)' \
                REPORT_TILE_LIB_SS=$(call TOP_TILE_LIB,SS) REPORT_LAYER_RC=$(TOP_FLOW)/layer_rc.tcl \
                REPORT_PARASITICS=$(2) REPORT_FILE=$(TOP_REPORTS)/$(1)_$$mode.txt PLATFORM_DIR=$(PLATFORM_DIR) \
-               $(TOP_RUN) $(PNR) $(TOP_FLOW)/stage_report.tcl > $(TOP_LOGS)/$(1)_$$mode.log \
+               $(PNR) $(TOP_FLOW)/stage_report.tcl > $(TOP_LOGS)/$(1)_$$mode.log \
                || { tail -20 $(TOP_LOGS)/$(1)_$$mode.log; exit 1; }; \
                head -7 $(TOP_REPORTS)/$(1)_$$mode.txt; \
              done
@@ -83,34 +80,35 @@ top_report = for mode in $(3); do \
 # Tile views from the placed tile, until it is routed
 abstract-tile: place-tile
 	$(call stage,top_abstract,$(TILE_RESULTS)/3_place.odb $(TILE_FLOW_SDC) $(TOP_FLOW)/abstract.tcl \
-	    $(TOP_FLOW)/sru.mk tools/tools.mk,\
-	  $(call corner_libs,SS) $(call corner_libs,TT) $(call corner_libs,FF),\
+	    flow/sru_tile/clear_pins.py,\
+	  $(call corner_libs,SS) $(call corner_libs,TT) $(call corner_libs,FF) $(OPENROAD_EXE),\
 	  mkdir -p $(TOP)/abstract; \
 	  sed '/^ *set_driving_cell/d' $(TILE_FLOW_SDC) > $(TOP)/abstract/sru_tile.sdc \
 	  $(foreach corner,SS TT FF,; \
 	    ABSTRACT_DB=$(TILE_RESULTS)/3_place.odb ABSTRACT_SDC=$(TOP)/abstract/sru_tile.sdc \
 	    ABSTRACT_LIBS='$(call corner_libs,$(corner))' ABSTRACT_CORNER=$(corner) ABSTRACT_DIR=$(TOP)/abstract \
-	    $(TOP_RUN) $(PNR) $(TOP_FLOW)/abstract.tcl > $(TOP)/abstract/$(corner).log \
-	    || { tail -20 $(TOP)/abstract/$(corner).log; exit 1; }))
+	    $(PNR) $(TOP_FLOW)/abstract.tcl > $(TOP)/abstract/$(corner).log \
+	    || { tail -20 $(TOP)/abstract/$(corner).log; exit 1; }); \
+	  python3 flow/sru_tile/clear_pins.py $(TOP)/abstract/sru_tile_covered.lef $(TOP)/abstract/sru_tile.lef)
 
 # Tiles as black boxes, timed by their slow view
 synth-top: abstract-tile
 	$(call stage,top_synth,$(TOP_SOURCES) $(TOP_SDC) $(TOP)/abstract/sru_tile_SS.lib \
-	    tools/synth.tcl tools/tools.mk $(TOP_FLOW)/sru.mk,\
+	    tools/synth.tcl tools/tools.mk,\
 	  $(SS_LIBS) $(SRAM_LIBS) $(SYNTH_DONT_USE),\
 	  mkdir -p $(TOP)/synth; \
 	  SYNTH_TOP=sru SYNTH_SOURCES='$(TOP_SOURCES)' SYNTH_SDC=$(TOP_SDC) SYNTH_BLACKBOXES=sru_tile \
 	  SYNTH_RESULTS=$(TOP)/synth SYNTH_LIBS='$(SS_LIBS)' \
 	  SYNTH_MACRO_LIBS='$(SRAM_LIBS) $(TOP)/abstract/sru_tile_SS.lib' \
-	  SYNTH_DONT_USE='$(SYNTH_DONT_USE)' $(TOP_RUN) $(SYNTH) 2>&1 | tee $(TOP)/synth/synth.log)
+	  SYNTH_DONT_USE='$(SYNTH_DONT_USE)' $(SYNTH) 2>&1 | tee $(TOP)/synth/synth.log)
 
 floorplan-top: synth-top
 	$(call stage,top_floorplan,$(STAMPS)/top_synth $(TOP)/synth/sru.v $(TOP_TILE_VIEWS) \
-	    $(TOP_SDC) $(TOP_FLOORPLAN) tools/tools.mk,\
-	  $(LAYOUT_DONT_USE),\
+	    $(TOP_SDC) $(TOP_FLOORPLAN),\
+	  $(LAYOUT_DONT_USE) $(OPENROAD_EXE),\
 	  mkdir -p $(TOP_LOGS); \
-	  python3 $(TOP_FLOW)/tile_lef.py $(TOP_TILE_VIEW_LEF) $(TOP_TILE_LEF); \
-	  python3 $(TOP_FLOW)/outline.py $(TOP_TILE_LEF) $(TOP)/floorplan; \
+	  python3 $(TOP_FLOW)/outline.py --config $(TOP_FLOW)/config.mk --tile-config flow/sru_tile/config.mk \
+	    $(TOP_TILE_LEF) $(TOP)/floorplan; \
 	  $(ORFS_TOP) do-yosys; \
 	  $(ORFS_TOP) do-1_synth; \
 	  $(ORFS_TOP) do-floorplan; \
@@ -125,11 +123,11 @@ place-top: floorplan-top
 	  done; \
 	  TIMING_DB=$(TOP_RESULTS)/3_place.odb TIMING_LIBS='$(TOP_TIMING_LIBS)' TIMING_SDC=$(TOP_SDC) \
 	  TIMING_REPORT=$(TOP_REPORTS)/3_place_timing.txt \
-	  $(TOP_RUN) $(PNR) $(TOP_FLOW)/timing.tcl > $(TOP_LOGS)/3_place_timing.log; \
+	  $(PNR) $(TOP_FLOW)/timing.tcl > $(TOP_LOGS)/3_place_timing.log; \
 	  head -20 $(TOP_REPORTS)/3_place_timing.txt; \
 	  SRU_LEFS='$(TOP_LEFS)' SRU_DEF=$(TOP_RESULTS)/3_place.def SRU_IMAGE=$(TOP)/sru_placed.png \
 	  SRU_IMAGE_RESOLUTION=0.2 QT_QPA_PLATFORM=offscreen \
-	  $(TOP_RUN) openroad -no_init -exit $(TOP_FLOW)/image.tcl > $(TOP_LOGS)/3_place_image.log)
+	  openroad -no_init -exit $(TOP_FLOW)/image.tcl > $(TOP_LOGS)/3_place_image.log)
 
 # Always run: the placed top and its flow settings against the floorplan targets
 check-top-floorplan: place-top
@@ -158,7 +156,7 @@ route-top: cts-top
 	  $(call top_report,6_final,$(TOP_RESULTS)/6_final.spef,func shift); \
 	  SRU_LEFS='$(TOP_LEFS)' SRU_DEF=$(TOP_RESULTS)/6_final.def SRU_IMAGE=$(TOP)/sru_routed.png \
 	  SRU_IMAGE_RESOLUTION=0.2 QT_QPA_PLATFORM=offscreen \
-	  $(TOP_RUN) openroad -no_init -exit $(TOP_FLOW)/image.tcl > $(TOP_LOGS)/6_final_image.log)
+	  openroad -no_init -exit $(TOP_FLOW)/image.tcl > $(TOP_LOGS)/6_final_image.log)
 
 # The tiles' own GDS goes into the top's, so the routed tile's views must
 # stand. The merge doubles the cells that both levels hold, which the second
@@ -167,6 +165,6 @@ gds-top: route-top
 	$(call stage,top_gds,$(STAMPS)/top_route $(TOP_TILE_VIEWS) $(TOP_FLOW)/gds_dedupe.py,,\
 	  test -n "$(TOP_TILE_GDS)" || { echo "gds-top: the routed tile has no GDS in $(TOP_TILE_ROUTED)"; exit 1; }; \
 	  $(ORFS_TOP) do-gds; \
-	  $(TOP_RUN) klayout -zz -rd gds=$(TOP_RESULTS)/6_final.gds -rd tile=$(TOP_TILE_GDS) \
+	  klayout -zz -rd gds=$(TOP_RESULTS)/6_final.gds -rd tile=$(TOP_TILE_GDS) \
 	    -r $(TOP_FLOW)/gds_dedupe.py; \
 	  ls -l $(TOP_RESULTS)/6_final.gds)

@@ -16,7 +16,11 @@ export ASAP7_USE_VT = RVT LVT SLVT
 export CORNER = WC
 
 # Floorplan
-include $(WORK_HOME)/outline.mk
+# The outline was frozen with the RTL: the scan netlist at 60% utilization,
+# as derived in the specification (Floorplan, Sizes). It is no longer
+# recomputed from the netlist, so a new synthesis or an ECO cannot move it.
+export DIE_AREA = 0 0 33.102 70.740
+export CORE_AREA = 0 0 33.102 70.740
 export POST_FLOORPLAN_TCL = $(PROJECT)/flow/scan_swap.tcl
 export PDN_TCL = $(TILE_FLOW)/pdn.tcl
 export POST_PDN_TCL = $(TILE_FLOW)/pdn_pins.tcl

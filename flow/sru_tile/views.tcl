@@ -17,5 +17,5 @@ set corner $::env(VIEWS_CORNER)
 write_timing_model -library_name sru_tile_$corner -cell_name sru_tile \
   $::env(VIEWS_DIR)/sru_tile_$corner.lib
 if { $corner eq "SS" } {
-  write_abstract_lef -bloat_occupied_layers $::env(VIEWS_DIR)/sru_tile.lef
+  write_abstract_lef -bloat_occupied_layers $::env(VIEWS_DIR)/sru_tile_covered.lef
 }

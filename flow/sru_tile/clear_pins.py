@@ -1,5 +1,10 @@
 #!/usr/bin/env python3
-"""Tile LEF for the top, with its pins cleared of the tile's obstructions."""
+"""Tile LEF with its pins cut out of the obstructions that cover the tile.
+
+The abstract writer covers each used layer with one obstruction, pins
+included, so the top's router could not reach them. This LEF is the one
+that the top is laid out and signed off with, and the one handed off.
+"""
 
 import argparse
 import re
