@@ -32,7 +32,11 @@ if { ![llength $paths] } {
 set out [open $::env(LOOP_REPORT) w]
 puts $out "accumulate loops, [llength $registers] registers, corner SS, extracted parasitics"
 puts $out [format "%-8s %5s %5s %5s %5s  %-40s %s" slack_ps cells SLVT LVT RVT from to]
+set late 0
 foreach path $paths {
+  if { [$path slack] < 0 } {
+    incr late
+  }
   set mix [dict create SL 0 L 0 R 0]
   set cells 0
   foreach point [$path points] {
@@ -50,3 +54,9 @@ foreach path $paths {
     [get_full_name [[$path startpoint] instance]] [get_full_name [[$path endpoint] instance]]]
 }
 close $out
+
+# Every loop path must meet the clock
+if { $late } {
+  error "loop report: $late of the [llength $paths] worst loop paths miss the clock,\
+ worst [format %.1f [expr { 1e12 * [[lindex $paths 0] slack] }]] ps"
+}

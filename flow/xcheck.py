@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Four-state run of the top from an unknown state: control outputs after both resets."""
+"""Four-state run of the top from an unknown state: control outputs through and after both resets."""
 
 import argparse
 import glob
@@ -112,10 +112,10 @@ module xcheck_tb;
     end
   endtask
 
+  // Edges count from time zero, where both resets are already low, so that
+  // an output still unknown in the last cycles of a reset is caught too.
   always @(core_side) begin
-    if (rst_n) begin
-      core_edges++;
-    end
+    core_edges++;
     core_open = core_edges > LAG;
     if (core_open) begin
       look("in_ready", core_side.in_ready);
@@ -127,9 +127,7 @@ module xcheck_tb;
   end
 
   always @(apb_side) begin
-    if (apb_presetn) begin
-      apb_edges++;
-    end
+    apb_edges++;
     apb_open = apb_edges > LAG;
     if (apb_open) begin
       look("apb_pready", apb_side.apb_pready);
