@@ -13,6 +13,7 @@ TOP_REPORTS := $(TOP)/orfs/reports/asap7/sru/base
 TOP_LOGS := $(TOP)/logs
 TOP_SOURCES := rtl/sru_pkg.sv $(filter-out rtl/sru_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 TOP_SDC := constraints/sru/flow.sdc
+TOP_MODE_SDC := constraints/sru/func.sdc constraints/sru/shift.sdc
 
 abstract-tile synth-top floorplan-top place-top check-top-floorplan cts-top route-top gds-top: \
   NUM_CORES := $(TOP_THREADS)
@@ -46,7 +47,7 @@ TOP_FLOORPLAN := $(TOP_FLOW)/config.mk flow/sru_tile/config.mk $(TOP_FLOW)/outli
                  $(TOP_FLOW)/macros.tcl $(TOP_FLOW)/pdn.tcl $(TOP_FLOW)/layer_rc.tcl \
                  $(TOP_FLOW)/write_def.tcl flow/scan_swap.tcl flow/check_layout.tcl
 TOP_PLACE := $(TOP_FLOW)/pins.tcl $(TOP_FLOW)/scan_stitch.tcl $(TOP_FLOW)/timing.tcl $(TOP_FLOW)/image.tcl \
-             $(TOP_SDC)
+             $(TOP_SDC) $(TOP_MODE_SDC) flow/check_sdc.tcl
 TOP_CTS := $(TOP_FLOW)/clock_trunk.tcl $(TOP_FLOW)/clock_balance.tcl $(TOP_FLOW)/tile_latency.tcl \
            $(TOP_FLOW)/cts_repair.tcl $(TOP_FLOW)/stage_report.tcl
 TOP_ROUTE := $(TOP_FLOW)/fastroute.tcl $(TOP_FLOW)/slew_repair.tcl flow/check_congestion.py
@@ -61,6 +62,14 @@ ORFS_TOP = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # $(call top_def,STAGE) writes the DEF of a stage's database beside it
 top_def = SRU_ODB=$(TOP_RESULTS)/$(1).odb SRU_DEF=$(TOP_RESULTS)/$(1).def \
           $(PNR) $(TOP_FLOW)/write_def.tcl > $(TOP_LOGS)/$(1).def.log
+
+# $(call top_check_sdc,STAGE) holds every SDC of the top to a stage's
+# database: each query must match, and every endpoint must be constrained
+top_check_sdc = for sdc in $(TOP_SDC) $(TOP_MODE_SDC); do \
+                  CHECK_DB=$(TOP_RESULTS)/$(1).odb CHECK_LIBS='$(TOP_TIMING_LIBS)' CHECK_SDC=$$sdc CHECK_ENDPOINTS=1 \
+                  $(PNR) flow/check_sdc.tcl > $(TOP_LOGS)/$(1).$$(basename $$sdc .sdc).check.log \
+                  || { tail -20 $(TOP_LOGS)/$(1).$$(basename $$sdc .sdc).check.log; exit 1; }; \
+                done
 
 # $(call top_report,STAGE,PARASITICS,MODES) writes the stage's figures in
 # each mode and prints their head
@@ -121,6 +130,7 @@ place-top: floorplan-top
 	  for step in 3_3_place_gp 3_place; do \
 	    $(call top_def,$$step); \
 	  done; \
+	  $(call top_check_sdc,3_place); \
 	  TIMING_DB=$(TOP_RESULTS)/3_place.odb TIMING_LIBS='$(TOP_TIMING_LIBS)' TIMING_SDC=$(TOP_SDC) \
 	  TIMING_REPORT=$(TOP_REPORTS)/3_place_timing.txt \
 	  $(PNR) $(TOP_FLOW)/timing.tcl > $(TOP_LOGS)/3_place_timing.log; \
