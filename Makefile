@@ -286,3 +286,4 @@ ci-scan-shift-tile: scan-shift-tile
 ci-check-tile-vt: check-tile-vt
 
 include flow/signoff.mk
+include flow/clock_report.mk

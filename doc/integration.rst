@@ -1,0 +1,515 @@
+Bohol-SRU integration notes
+===========================
+
+Bohol-SRU is the BFV scale-and-round unit of the accelerator, and every
+compute cluster carries one, so the accelerator places sixteen. Each unit is
+one hard macro, the top ``sru``, which holds seven SRAMs and eight copies of
+the hardened tile ``sru_tile``. It runs at 1.0 GHz on ``clk``, takes the
+tensor-product stage's input stream on its west edge, hands its results to
+the base-conversion unit on its east edge, and is configured over APB on its
+own clock. Both levels pass the whole sign-off. What the unit does at its
+ports is specified in the interface description (Bohol-SRU interface), and
+the floorplan and clocking are derived in the specification (Bohol-SRU
+specification). These notes cover what the cluster needs to place, power,
+clock, reset and test the unit.
+
+Figures stand in tables, each with the run that made it, and the runs are
+described at the end.
+
+Outline and pins
+----------------
+
+The top is a 3:2 rectangle with its origin at the lower left corner. It is
+laid out as R0, and everything below assumes it is placed that way. A
+mirrored placement swaps the stream edges and moves the supply straps off
+the offsets given under "Power".
+
+==============================  =====================  ======================
+item                            size (um)              run
+==============================  =====================  ======================
+top ``sru``                     272.214 x 181.440      sign-off
+tile ``sru_tile``               33.102 x 70.740        tile sign-off
+monitor keep-out                49.694 square, x       floorplan check
+                                84.038 to 133.733, y
+                                84.017 to 133.711
+==============================  =====================  ======================
+
+Signal pins sit on three edges. The west and east pins alternate between M4
+and M6, and the south pins are on M5. Positions are pin centres along the
+edge, from the routed DEF.
+
+=====================================  =====  ======  ============================
+ports                                  edge   layers  position along the edge (um)
+=====================================  =====  ======  ============================
+``in_valid``, ``in_ready``,            west   M4, M6  y 86.416 to 96.300
+``in_data[111:0]``
+``out_valid``, ``out_ready``,          east   M4, M6  y 76.716 to 94.480
+``out_data[55:0]``
+``rst_n``                              south  M5      x 67.212
+``apb_pclk``, ``apb_presetn`` and the  south  M5      x 80.268 to 108.012
+81 APB bus pins
+``clk``                                south  M5      x 108.876
+``scan_en``, ``scan_in[8:0]``,         south  M5      x 97.740 to 146.316
+``scan_out[8:0]``
+=====================================  =====  ======  ============================
+
+The unit routes signals on M2 to M7 and keeps M8 and M9 for its power
+straps. Every stream and APB output leaves a register, so no path runs
+straight from an input to one of them.
+
+The specification estimated 226,000 placed cells, and the design came out at
+about half of that (see "Vt mix"). The outline above was derived from the
+real tile area and frozen with the RTL, so it is the one to plan for.
+
+Power
+-----
+
+The unit has one supply pair, ``VDD`` and ``VSS``. Its supply pins are M9
+straps that run the full height and M8 straps that run the full width, both
+on a 21.6 um pitch, as the routed DEF gives them below. Each M8 strap is
+joined to every M9 strap of its net where they cross. Below them, M7 straps
+(0.544 um on a 10.8 um pitch) reach down to the rails, the SRAMs' own
+straps and the tiles' M6 supply pins.
+
+=====  ========  =====  ======  ==============================  ======  ============
+layer  runs      net    width   offset from the origin          pitch   straps
+=====  ========  =====  ======  ==============================  ======  ============
+M9     N to S    VSS    1.6 um  x = 3.2 um                      21.6    13
+M9     N to S    VDD    1.6 um  x = 6.4 um                      21.6    13
+M8     W to E    VSS    1.6 um  y = 3.2 um                      21.6    9
+M8     W to E    VDD    1.6 um  y = 6.4 um                      21.6    9
+=====  ========  =====  ======  ==============================  ======  ============
+
+The cluster's M8 and M9 grid should carry on the unit's straps. With the unit
+placed so that its origin falls on a multiple of 21.6 um of the cluster's
+grid, and the cluster's VSS and VDD straps 3.2 um and 6.4 um past that line,
+the straps run straight through the unit and meet its M9 straps at the north
+and south edges and its M8 straps at the west and east edges. Where the
+grids don't line up, the cluster must strap down onto the unit's M9 straps
+from above. Note that the static drop analysis held every M9 strap at the
+full supply along its whole length, so any drop that the cluster's grid has
+at those straps adds to the unit's own.
+
+The routed DEF also holds short ``VDD`` and ``VSS`` pin shapes where the M1
+and M2 rails end at the west and east edges, and where SRAM straps end on M5
+at the north edge and on M6 at the west edge. The grid generator leaves
+these, and they are not meant for connection.
+
+The 3% static drop per rail is shared between the levels, because their
+drops add: 2% for the top's grid and 1% for the tile's. The analysis ran on
+the typical corner at 0.7 V, with the workload's power below, and it took
+the specification's SRAM power, 4 mW for each 256x64 SRAM and 6 mW for the
+64x256 table.
+
+======================  =====  ==================  ============================  =============
+rail                    share  drop                worst place                   run
+======================  =====  ==================  ============================  =============
+top, ``VDD``            2%     1.69% (11.8 mV)     output SRAM ``u_odd``         sign-off
+top, ``VSS``            2%     1.57% (11.0 mV)     output SRAM ``u_even``        sign-off
+tile, each rail         1%     0.43%                                             tile sign-off
+======================  =====  ==================  ============================  =============
+
+Power on the workload (bench run ``test=workload``, typical corner) adds up
+as follows. The SRAMs count twice in it, once with what their Liberty views
+give and once with the specification's figures, so the SRAM share is an
+estimate and probably too high.
+
+===========================================================  =======  ==============
+part                                                         mW       run
+===========================================================  =======  ==============
+the top's own cells, from the workload's activity            6.1      sign-off
+eight tiles at 1.757 mW each, from the tile's own run        14.1     sign-off
+seven SRAMs, from their Liberty views                        19.8     sign-off
+seven SRAMs, from the specification (6 x 4 mW + 6 mW)        30.0     sign-off
+total                                                        70.0     sign-off
+===========================================================  =======  ==============
+
+Monitor keep-out
+----------------
+
+The cluster's process and thermal monitor sits in the keep-out, whose
+place is given under "Outline and pins". Inside it the unit has no cell and
+no wire on M1 to M7, so all of those layers belong to the monitor. Only the
+unit's M8 and M9 power straps cross it, with the vias between them. A strip
+between the keep-out and the south tile row (y 78.840 to 84.017) is also
+free of cells, but it carries the unit's own wires between the two halves
+of the centre channel and is not part of the keep-out.
+
+The unit reserves no M1 to M7 channel from its edge to the keep-out, since
+the tiles, the table SRAM and the top logic surround it and use those
+layers. The monitor's own wires can reach it only from above, on M8 or M9
+in the lanes between the unit's straps, and drop into the keep-out by via
+stacks. The lanes over the keep-out are:
+
+=====  ==================================================================
+layer  free lanes over the keep-out (um)
+=====  ==================================================================
+M9     x 84.038 to 89.6, x 94.4 to 111.2, x 116.0 to 132.8
+M8     y 84.017 to 89.6, y 94.4 to 111.2, y 116.0 to 132.8
+=====  ==================================================================
+
+Between its straps, every 21.6 um, the unit leaves a 16.8 um lane free on
+both layers across its whole area. The specification keeps M8 and M9 for
+power at the top, so the monitor's route is an open item for the cluster.
+
+Clocks
+------
+
+=============  =================  ===========================================
+clock          frequency          relation
+=============  =================  ===========================================
+``clk``        1.0 GHz            core, the streams, the tiles and the SRAMs
+``apb_pclk``   100 MHz            asynchronous to ``clk``
+both           100 MHz in shift   scan shift with ``scan_en`` at 1
+=============  =================  ===========================================
+
+The two clocks are asynchronous. Every crossing between them goes through
+the APB handshake, whose request and acknowledge each pass a two-flop
+synchronizer while the buses beside them are held. Our SDC bounds each
+crossing path by 1 ns and checks no hold across, and the cluster should keep
+those exceptions (they come with the hand-off SDC) and never time the two
+clocks as related.
+
+The unit builds its own tree from the ``clk`` pin. A trunk along the south
+margin climbs the channels to the tiles' clock pins, and the tiles add their
+own tree inside. The SRAM clock pins hang on the register tree. The table
+gives the insertion delay from the ``clk`` pin, measured on the final layout
+with its extracted parasitics. Each sink counts midway between its early and
+late arrival, and the last row gives the extremes with the 5% derate of the
+SDC. A tile's registers are its clock pin plus the latency that its timing
+view gives.
+
+===========================================  ==========================  ==========================
+sinks                                        SS: min / mean / max (ps)   FF: min / mean / max (ps)
+===========================================  ==========================  ==========================
+top registers on ``clk`` (4,242)             295.3 / 324.0 / 349.8       164.5 / 195.1 / 216.5
+SRAM clock pins (7)                          328.3 / 339.9 / 354.3       177.0 / 184.4 / 190.5
+tile clock pins (8)                          114.9 / 130.0 / 137.8       72.0 / 79.0 / 82.7
+latency inside a tile, from its view         207.6 / 210.2 / 218.3       110.2 / 111.8 / 117.0
+tile registers, pin and view (8)             331.5 / 340.2 / 345.4       187.7 / 190.8 / 192.9
+``clk`` extremes, earliest early and latest  268.4 and 377.8             152.3 and 232.7
+late
+top registers on ``apb_pclk`` (84)           109.6 / 112.1 / 113.2       55.3 / 61.1 / 63.6
+===========================================  ==========================  ==========================
+
+All of these figures come from the clock report. They were measured
+with the SDC's driver (``BUFx2_ASAP7_75t_R``) on the clock pins, so the
+cluster's own driver shifts them by the difference in its first stage.
+
+The port budgets count from the mean clock arrival at the top's registers
+(the SDC takes the register nearest that mean as its reference). The port
+registers are the registers behind ``in_*``, ``out_*`` and ``apb_*``, the
+APB reset and clock aside. This table gives how far they lie from that
+mean. ``in_valid`` also enables a clock gate, and two APB inputs do the same,
+so those gates' clock arrival is listed too.
+
+====================================  ======  ==================  =========  ==================  =========
+port registers                        count   SS range (ps)       SS worst   FF range (ps)       FF worst
+                                                                  offset                         offset
+====================================  ======  ==================  =========  ==================  =========
+behind ``in_*``, on ``clk``           125     334.6 to 341.0      17.1       191.6 to 205.4      10.4
+behind ``out_*``, on ``clk``          64      320.1 to 321.7      3.9        187.2 to 190.2      7.8
+behind ``apb_*``, on ``apb_pclk``     80      109.6 to 113.2      2.5        55.4 to 63.6        5.7
+clock gate enabled by ``in_valid``    1       281.7               42.3       166.2               28.8
+clock gates enabled from APB          2       61.9 to 72.0        50.2       30.2 to 34.7        30.9
+every port, scan ports included, on   205                         27.5                           24.9
+``clk`` (the sign-off's own check)
+====================================  ======  ==================  =========  ==================  =========
+
+The last row comes from the sign-off run, and the others from the clock
+report.
+
+The cluster's tree must clock the neighbours' registers at the same time as
+our port registers, so it should reach our ``clk`` pin earlier than those
+registers by our mean insertion delay. That delay is much shorter at FF than
+at SS, so the balance is exact at both corners only if the cluster's branch
+to its neighbours scales the same way. Whatever is left over is skew, and it
+comes out of the port budgets.
+
+Port budgets
+------------
+
+Each port's budget is the share of the cycle that the neighbour uses,
+counted from the mean clock arrival given under "Clocks". The unit keeps the
+rest of the cycle, less the 30 ps setup uncertainty. The minimum delay of
+every port is 0 ns.
+
+=========================================  =====  ============  =======  =======  ======================
+ports                                      dir    clock         outside  inside   neighbour
+=========================================  =====  ============  =======  =======  ======================
+``in_valid``, ``in_data``                  in     ``clk``       450 ps   520 ps   tensor-product stage
+``in_ready``                               out    ``clk``       450 ps   520 ps   tensor-product stage
+``out_ready``                              in     ``clk``       400 ps   570 ps   base-conversion unit
+``out_valid``, ``out_data``                out    ``clk``       400 ps   570 ps   base-conversion unit
+``apb_paddr``, ``apb_psel``,               in     ``apb_pclk``  5 ns     4.97 ns  APB master
+``apb_penable``, ``apb_pwrite``,
+``apb_pwdata``
+``apb_prdata``, ``apb_pready``,            out    ``apb_pclk``  5 ns     4.97 ns  APB master
+``apb_pslverr``
+``scan_in[7:0]``, ``scan_out[7:0]``        both   ``clk``       500 ps   470 ps   tester, functional mode
+``scan_in[8]``, ``scan_out[8]``            both   ``apb_pclk``  5 ns     4.97 ns  tester, functional mode
+all but the clocks and resets              both   both          5 ns     4.97 ns  tester, shift mode
+=========================================  =====  ============  =======  =======  ======================
+
+For an input, the neighbour launches from a register on the same clock, and
+its clock-to-output and wire must bring the data to our pin within the
+outside budget. For an output, the neighbour's wire, logic and setup must
+fit in the outside budget. The minimum delay of 0 ns means that our hold
+checks let an input change right at the reference edge, and that an output
+of ours may change as early as that edge. A neighbour whose registers are
+clocked earlier than ours, or that needs hold time of its own, must cover
+that with its own wire and cell delay.
+
+``scan_en`` must be held at 0 outside scan shift, since the functional mode
+is timed with it at 0. ``rst_n`` and ``apb_presetn`` are asynchronous. Each
+enters a two-flop synchronizer, and the SDC bounds the path to the first
+stage by 1 ns.
+
+The sign-off run leaves these margins at the ports, worst over every port of
+the kind, the scan ports included:
+
+============================================  ========  ========  ==============================
+check                                         corner    slack     port
+============================================  ========  ========  ==============================
+setup to an output, functional mode           SS        250.3 ps  ``in_ready``
+hold at an output, functional mode            FF        43.7 ps   ``apb_prdata[15]``
+hold from an input, functional mode           FF        1.3 ps    ``scan_in[7]``
+============================================  ========  ========  ==============================
+
+Resets
+------
+
+``rst_n`` resets the core domain and ``apb_presetn`` the APB domain. Both are
+active low and asynchronous, and each is synchronized by two flops in every
+domain that it resets and used there as a synchronous reset. Both clocks
+must run while either reset is asserted. The resets may be asserted
+together or one alone, in any order.
+
+=================  ==================================================
+reset              minimum assertion
+=================  ==================================================
+``rst_n``          16 ``clk`` cycles
+``apb_presetn``    4 ``apb_pclk`` cycles and 16 ``clk`` cycles
+=================  ==================================================
+
+The lengths cover the synchronizers, the registered distribution of the
+core reset into the tiles (a register at the top and one at the tile pin)
+and the deepest pipeline that a reset must clear. At the functional clocks
+that is 16 ns for ``rst_n`` and 40 ns for ``apb_presetn``, and in shift mode
+160 ns for both.
+
+A core reset alone clears the datapath, both buffers, every tile and the
+registers, while the table keeps its contents. Every partial block in the
+buffers is lost, ``in_ready`` and ``out_valid`` stay low, and the core counts
+as in reset until four ``clk`` cycles after ``rst_n`` rises. The APB side
+keeps answering meanwhile, with ``PSLVERR``. Every written flag is cleared,
+so software must write the parameter-set select, the moduli and the Barrett
+constants again before it can enable the unit.
+
+An APB reset alone clears the APB slave and the core side of the
+handshake. The core and both streams keep running. An access in progress
+when ``apb_presetn`` falls gets no response, and ``apb_pready`` stays low
+until the handshake is out of reset, so an access that starts right after
+the reset is held and then carried out normally.
+
+The unit counts input beats from its last core reset, so the stream
+neighbours must follow its resets. The tensor-product stage must be reset
+with ``rst_n``, or restart at a block boundary (256 beats, 64 coefficients)
+after every core reset. The base-conversion unit must do the same on the
+output side, because results that were still in the unit are lost and the
+next beat it gets is the first of a coefficient taken after the reset.
+
+Scan
+----
+
+In shift mode ``scan_en`` is 1 and both clocks run at 100 MHz. There are
+nine chains. Chains 0 to 7 shift on ``clk`` and each passes through the
+chain of the same number in all eight tiles. Chain 8 shifts on
+``apb_pclk`` and holds only the APB domain. Every flop is a scan flop with a
+synchronous reset, and the clock gates take ``scan_en`` as their test
+enable.
+
+=====  ============  ==========  =====================  ======
+chain  clock         top flops   tile flops             length
+=====  ============  ==========  =====================  ======
+0      ``clk``       526         8 x 143                1,670
+1      ``clk``       530         8 x 143                1,674
+2      ``clk``       531         8 x 143                1,675
+3      ``clk``       533         8 x 143                1,677
+4      ``clk``       528         8 x 143                1,672
+5      ``clk``       531         8 x 143                1,675
+6      ``clk``       529         8 x 143                1,673
+7      ``clk``       534         8 x 144                1,686
+8      ``apb_pclk``  84                                 84
+=====  ============  ==========  =====================  ======
+
+The lengths come from the scan stitch logs of both levels, and the longest
+chain sets the time to load a pattern. From ``scan_in[k]``, each clock chain
+runs clockwise round the keep-out from the south edge and meets the tiles in
+this order, with the top's own flops between them:
+
+====================  ====  ====  ====  ====  ====  ====  ====  ====
+position              1     2     3     4     5     6     7     8
+====================  ====  ====  ====  ====  ====  ====  ====  ====
+slot                  T1S   T0S   T0N   T3N   T4N   T4S   T3S   T2S
+tile (``g_tile[j]``)  1     0     7     6     5     4     3     2
+====================  ====  ====  ====  ====  ====  ====  ====  ====
+
+The kit's scan flop has only an inverted output, so every flop inverts the
+shifted data. Whether a chain returns a pattern inverted follows from the
+inversions along it, which the scan shift simulation of ``make signoff``
+traces from the netlist. That simulation shifted a pattern through every
+chain of both levels in the clean-checkout run. The first stage of each
+synchronizer is stitched straight into its second stage, so no chain ends
+on a first stage.
+
+Vt mix
+------
+
+The cluster's Vt mix allows at most 25% SLVT cells in the tile and at the
+top. LVT and RVT are not limited. Taps, fill and decaps are left out of the
+counts.
+
+==================  =======  ======  ======  ======  =====
+level               cells    SLVT    LVT     RVT     SLVT
+==================  =======  ======  ======  ======  =====
+tile, each copy     10,277   1,410   3,970   4,897   13.7%
+top's own cells     28,428   2,341   3,536   22,551  8.2%
+whole unit          110,644  13,621  35,296  61,727  12.3%
+==================  =======  ======  ======  ======  =====
+
+The whole-unit row adds eight tiles to the top's own cells. All rows come
+from the Vt check.
+
+Throughput
+----------
+
+With two coefficient lanes in each tile the unit finishes one coefficient
+every four ``clk`` cycles, which is 250 million coefficients a second at
+1.0 GHz. The input takes one beat (four residues) a cycle and the output
+gives one beat (two results) a cycle at that rate. The contract holds when
+the tensor-product stage keeps ``in_valid`` high and sends whole blocks of
+64 coefficients, and the base-conversion unit keeps ``out_ready`` high. The
+unit then loses no cycle at a block boundary once it has taken the first
+block. With ``out_ready`` low one cycle in ten it delivers 90% of the rate,
+and no result is lost or repeated however long ``out_ready`` stays low. The
+latency from input to output is not part of the interface.
+
+=======================================================  ============  ========
+figure                                                   value         run
+=======================================================  ============  ========
+coefficients a microsecond, the specification's goal     at least 249
+coefficients a microsecond, bench ``test=workload``      250           sign-off
+=======================================================  ============  ========
+
+What rests on estimates
+-----------------------
+
+These figures are estimates and should be read as such:
+
+- The SRAMs have typical views only. Their timing at SS and FF is that view
+  with a 10% cell derate each way, and their power is what the view gives
+  plus the specification's figure (see "Power").
+- The static drop takes the SRAM power from the specification, and the
+  tiles' power from the tile's own run.
+- The top was laid out and signed off against the tile's views, its LEF
+  abstract and one Liberty model per corner written from the routed tile.
+  Flat timing of both netlists, each tile with its own parasitics, stands
+  beside it (table below).
+- The power comes from a run without cell delays, so glitch power is left
+  out, and one set of RC rules serves both the slow and the fast corner.
+
+Known weaknesses and open items
+-------------------------------
+
+===============================================  ===========================  ====================
+figure                                           value                        run
+===============================================  ===========================  ====================
+setup slack, top, SS                             +30.8 ps                     sign-off
+hold slack, top, worst mode and corner           +1.3 ps                      sign-off
+setup and hold slack, tile                       +35.0 ps and +9.9 ps         tile sign-off
+flat timing, setup (func SS) and hold (func FF)  +20.2 ps and +5.2 ps         flat timing
+===============================================  ===========================  ====================
+
+- Hold at ``scan_in[7]`` leaves only the margin in the table above. It
+  rests on the minimum input delay of 0 ns, so the scan source in the
+  cluster must not launch earlier than our reference edge.
+- The final database no longer carries the keep-out's M1 to M7 obstructions,
+  which stood until the clock tree. No wire lies inside the keep-out, but
+  the top's hand-off LEF must draw the keep-out itself rather than take it
+  from the database.
+- Besides the straps, the routed DEF gives ``VDD`` and ``VSS`` pin shapes on
+  M1, M2, M5 and M6 at the edges (see "Power"). The top's hand-off LEF must
+  give the supply pins on the M8 and M9 straps only, and the cluster should
+  connect there.
+- The monitor's wires can reach the keep-out only on M8 or M9, which the
+  specification keeps for power at the top. Their route is for the cluster
+  to decide.
+- The power on the workload counts the SRAMs twice, once by their views and
+  once by the specification's figures, so which SRAM figure the cluster
+  budgets is open.
+- The strip between the keep-out and the south tile row carries every wire
+  between the two halves of the centre channel, so an ECO there has no
+  routing room.
+- The unit's insertion delay is much shorter at FF than at SS, so the
+  cluster's tree must be balanced against it at both corners (see
+  "Clocks").
+
+Hand-off files
+--------------
+
+``make handoff`` writes the hand-off views of both levels. The table is
+filled from it when the release is built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 40 20
+
+   * - file
+     - use
+     - make target
+   * -
+     - layout of the top with the tiles merged in (GDS)
+     -
+   * -
+     - abstract of the top for the cluster's floorplan (LEF)
+     -
+   * -
+     - timing model of the top at SS, TT and FF (Liberty)
+     -
+   * -
+     - netlists of the top and the tile
+     -
+   * -
+     - parasitics of the top and the tile (SPEF)
+     -
+   * -
+     - constraints of the functional and shift modes (SDC)
+     -
+   * -
+     - layout, abstract and timing models of the tile
+     -
+
+Runs behind the figures
+-----------------------
+
+==================  =================================================================
+run                 what it is
+==================  =================================================================
+sign-off            the whole sign-off of the top recorded in ``runs/signoff.csv``
+                    (SIGNOFF PASS), its report and the routed top that it judged
+tile sign-off       the whole sign-off of the tile recorded in ``runs/signoff.csv``
+                    (SIGNOFF PASS)
+clean checkout      ``make signoff`` from a clean checkout of commit 09f82ac, which
+                    repeated both verdicts and passed the scan shift of both levels
+                    (see the README)
+clock report        ``make clock-report`` on the routed top of the sign-off run, each
+                    corner in a session of its own, with the sign-off's parasitics
+Vt check            ``make check-vt`` on the routed DEFs of both levels of the sign-off
+                    run
+floorplan check     ``make check-top-floorplan`` (see the README)
+flat timing         ``make flat-timing`` at commit a767735 (see the README)
+routed DEF          the routed top's DEF of the sign-off run, read for these notes
+                    for the pin positions and the supply straps
+stitch logs         the scan stitch logs of the placements behind both layouts
+==================  =================================================================
