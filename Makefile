@@ -287,3 +287,4 @@ ci-check-tile-vt: check-tile-vt
 
 include flow/signoff.mk
 include flow/clock_report.mk
+include flow/handoff.mk

@@ -1,0 +1,117 @@
+# Hand-off views of both levels for chip integration
+# Included at the end of the Makefile. The views come from each level's
+# final database and the files that its sign-off run read. Nothing here
+# rebuilds a stage: run the whole sign-off first.
+
+HANDOFF := $(CURDIR)/build/handoff
+HANDOFF_LOGS := $(HANDOFF)/logs
+HANDOFF_SIGNOFF := $(CURDIR)/build/signoff
+HANDOFF_CORNERS := SS TT FF
+HANDOFF_MODES := func shift
+
+handoff handoff-tile handoff-top: NUM_CORES := 1
+
+# $(call handoff_need,FILES) stops on the first file that is missing
+handoff_need = for file in $(1); do \
+                 test -f $$file || { echo "$@: $$file is missing"; exit 1; }; \
+               done
+
+# $(call handoff_signed,LEVEL,FILES) stops unless the level's sign-off run
+# read the files given and every build and constraint file that it read is
+# unchanged
+handoff_signed = python3 flow/handoff/match_signoff.py $(HANDOFF_SIGNOFF)/$(1)/report.json --root $(CURDIR) \
+                   --require $(patsubst $(CURDIR)/%,%,$(2))
+
+# $(call handoff_netlists,LEVEL,DATABASE,FOLDER) writes the netlist without
+# and with supply pins
+handoff_netlists = HANDOFF_DB=$(2) HANDOFF_NETLIST=$(3)/$(1).v HANDOFF_PG_NETLIST=$(3)/$(1).pg.v \
+                   $(PNR) flow/handoff/netlist.tcl > $(HANDOFF_LOGS)/$(1).netlist.log \
+                   || { tail -20 $(HANDOFF_LOGS)/$(1).netlist.log; exit 1; }
+
+# $(call handoff_sdc,LEVEL,DATABASE,FOLDER,LIBRARIES) resolves each mode's
+# SDC on the database, with every corner's libraries (LIBRARIES is a
+# function of the corner) and the sign-off's parasitics
+handoff_sdc = $(foreach mode,$(HANDOFF_MODES),\
+                HANDOFF_CORNERS='$(HANDOFF_CORNERS)' \
+                $(foreach corner,$(HANDOFF_CORNERS),HANDOFF_LIBS_$(corner)='$(call $(4),$(corner))') \
+                HANDOFF_DB=$(2) HANDOFF_SPEF=$(HANDOFF_SIGNOFF)/$(1)/parasitics/CORNER.spef \
+                HANDOFF_MODE_SDC=constraints/$(1)/$(mode).sdc HANDOFF_OUTPUT=$(3)/$(1)_$(mode).sdc \
+                HANDOFF_TARGET='make $@' \
+                $(PNR) flow/handoff/sdc.tcl > $(HANDOFF_LOGS)/$(1)_$(mode).sdc.log \
+                || { tail -20 $(HANDOFF_LOGS)/$(1)_$(mode).sdc.log; exit 1; };)
+
+# $(call handoff_spef,LEVEL,FOLDER) copies the sign-off's parasitics
+handoff_spef = $(foreach corner,$(HANDOFF_CORNERS),\
+                 cp $(HANDOFF_SIGNOFF)/$(1)/parasitics/$(corner).spef $(2)/$(1)_$(corner).spef;)
+
+.PHONY: handoff handoff-tile handoff-top
+
+handoff: handoff-tile handoff-top
+	ls -l $(HANDOFF)/sru_tile $(HANDOFF)/sru
+
+# Tile
+# Each level is built in a folder of its own beside the last one and
+# replaces it only once every view stands, so a failed run leaves no mix.
+# The tile's views are signed off with the top, whose run must have read
+# these.
+HANDOFF_TILE := $(HANDOFF)/sru_tile
+HANDOFF_TILE_LIB = $(TILE)/views/sru_tile_$(1).lib
+HANDOFF_TILE_VIEWS := $(TOP_TILE_LEF) $(TILE)/views/sru_tile.gds \
+                      $(foreach corner,$(HANDOFF_CORNERS),$(call HANDOFF_TILE_LIB,$(corner)))
+HANDOFF_TILE_INPUTS := $(TILE_RESULTS)/6_final.odb $(TILE_RESULTS)/6_final.def $(TILE_RESULTS)/6_final.gds \
+                       $(HANDOFF_TILE_VIEWS) \
+                       $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_SIGNOFF)/sru_tile/parasitics/$(corner).spef) \
+                       $(foreach mode,$(HANDOFF_MODES),constraints/sru_tile/$(mode).sdc)
+
+handoff-tile:
+	@$(call handoff_need,$(HANDOFF_TILE_INPUTS))
+	$(call handoff_signed,sru_tile,$(TILE_RESULTS)/6_final.def $(TILE_RESULTS)/6_final.gds)
+	$(call handoff_signed,sru,$(HANDOFF_TILE_VIEWS))
+	cmp $(TILE)/views/sru_tile.gds $(TILE_RESULTS)/6_final.gds
+	rm -rf $(HANDOFF_TILE).new
+	mkdir -p $(HANDOFF_TILE).new $(HANDOFF_LOGS)
+	cp $(TILE)/views/sru_tile.gds $(HANDOFF_TILE).new/sru_tile.gds
+	cp $(TOP_TILE_LEF) $(HANDOFF_TILE).new/sru_tile.lef
+	$(foreach corner,$(HANDOFF_CORNERS),cp $(call HANDOFF_TILE_LIB,$(corner)) $(HANDOFF_TILE).new/sru_tile_$(corner).lib;)
+	$(call handoff_netlists,sru_tile,$(TILE_RESULTS)/6_final.odb,$(HANDOFF_TILE).new)
+	$(call handoff_spef,sru_tile,$(HANDOFF_TILE).new)
+	$(call handoff_sdc,sru_tile,$(TILE_RESULTS)/6_final.odb,$(HANDOFF_TILE).new,tile_libs)
+	rm -rf $(HANDOFF_TILE)
+	mv $(HANDOFF_TILE).new $(HANDOFF_TILE)
+
+# Top
+# The supply pins are the M8 and M9 straps, where the cluster's grid lands.
+# The timing model's SDC is the layout's, without set_driving_cell, whose
+# driver the model would count into every arc of the clock port.
+HANDOFF_TOP := $(HANDOFF)/sru
+HANDOFF_SUPPLY_LAYERS := M8 M9
+HANDOFF_TOP_LIBS = $(call corner_libs,$(1)) $(SRAM_LIBS) $(call HANDOFF_TILE_LIB,$(1))
+HANDOFF_TOP_SIGNED := $(TOP_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.gds $(HANDOFF_TILE_VIEWS)
+HANDOFF_TOP_INPUTS := $(TOP_RESULTS)/6_final.odb $(HANDOFF_TOP_SIGNED) $(TOP_SDC) $(SRAM_LIBS) \
+                      $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_SIGNOFF)/sru/parasitics/$(corner).spef) \
+                      $(foreach mode,$(HANDOFF_MODES),constraints/sru/$(mode).sdc)
+
+handoff-top:
+	@$(call handoff_need,$(HANDOFF_TOP_INPUTS))
+	$(call handoff_signed,sru,$(HANDOFF_TOP_SIGNED))
+	rm -rf $(HANDOFF_TOP).new
+	mkdir -p $(HANDOFF_TOP).new $(HANDOFF_LOGS)
+	cp $(TOP_RESULTS)/6_final.gds $(HANDOFF_TOP).new/sru.gds
+	HANDOFF_DB=$(TOP_RESULTS)/6_final.odb HANDOFF_RAW_LEF=$(HANDOFF_LOGS)/sru.abstract.lef \
+	HANDOFF_SHAPES=$(HANDOFF_LOGS)/sru.abstract.txt HANDOFF_SUPPLY_LAYERS='$(HANDOFF_SUPPLY_LAYERS)' \
+	  $(PNR) flow/handoff/abstract.tcl > $(HANDOFF_LOGS)/sru.abstract.log \
+	  || { tail -20 $(HANDOFF_LOGS)/sru.abstract.log; exit 1; }
+	python3 flow/handoff/top_lef.py $(HANDOFF_LOGS)/sru.abstract.lef $(HANDOFF_LOGS)/sru.abstract.txt \
+	  $(HANDOFF_TOP).new/sru.lef --supply-layers $(HANDOFF_SUPPLY_LAYERS)
+	sed '/^ *set_driving_cell/d' $(TOP_SDC) > $(HANDOFF_LOGS)/sru.model.sdc
+	$(foreach corner,$(HANDOFF_CORNERS),\
+	  HANDOFF_LIBS='$(call HANDOFF_TOP_LIBS,$(corner))' HANDOFF_DB=$(TOP_RESULTS)/6_final.odb \
+	  HANDOFF_SPEF=$(HANDOFF_SIGNOFF)/sru/parasitics/$(corner).spef HANDOFF_SDC=$(HANDOFF_LOGS)/sru.model.sdc \
+	  HANDOFF_CORNER=$(corner) HANDOFF_LIB=$(HANDOFF_TOP).new/sru_$(corner).lib \
+	  $(PNR) flow/handoff/timing_model.tcl > $(HANDOFF_LOGS)/sru_$(corner).lib.log \
+	  || { tail -20 $(HANDOFF_LOGS)/sru_$(corner).lib.log; exit 1; };)
+	$(call handoff_netlists,sru,$(TOP_RESULTS)/6_final.odb,$(HANDOFF_TOP).new)
+	$(call handoff_spef,sru,$(HANDOFF_TOP).new)
+	$(call handoff_sdc,sru,$(TOP_RESULTS)/6_final.odb,$(HANDOFF_TOP).new,HANDOFF_TOP_LIBS)
+	rm -rf $(HANDOFF_TOP)
+	mv $(HANDOFF_TOP).new $(HANDOFF_TOP)
