@@ -66,7 +66,9 @@ east (the case of DR-9). Global routing overflowed there until placement
 was kept out of the strip, its rows cut, the layer reserve there dropped to
 zero and placement density lowered to 0.40. The router's repair on global
 routes added 3,480 buffers and overflowed the strip again, so it is off,
-and a slew repair of the few long nets takes its place.
+and a slew repair of the few long nets takes its place. The global density
+of 0.40 was later replaced by a local measure at the strip's mouths, as
+recorded in ``runs/top_density.rst``.
 
 Third run
 ---------

@@ -63,10 +63,12 @@ export PRE_IO_PLACEMENT_TCL = $(SRU_FLOW)/pins.tcl
 export IO_PLACER_H = M4 M6
 export IO_PLACER_V = M5
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(SRU_FLOW)/scan_stitch.tcl
-# The platform's 60% packed the logic at the mouths of the strip under the
-# keep-out, where every wire between the two halves of the centre channel
-# passes, and global routing overflowed there
-export PLACE_DENSITY = 0.40
+# The platform's density of 0.60 stands. Only the mouths of the strip under
+# the keep-out, where every wire between the two halves of the centre channel
+# passes, are held at about half of it, by soft blockages with a density
+# limit that live for global placement alone.
+export PRE_GLOBAL_PLACE_TCL = $(SRU_FLOW)/strip_density.tcl
+export POST_GLOBAL_PLACE_TCL = $(SRU_FLOW)/strip_density.tcl
 export POST_DETAIL_PLACE_TCL = $(SRU_ROOT)/flow/check_layout.tcl
 
 # Clock tree
