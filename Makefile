@@ -184,17 +184,22 @@ gds-tile: route-tile
 
 finish-tile: gds-tile
 
-# Views for the top, from the routed tile: LEF, and Liberty for each corner
-# from an SDC without set_driving_cell, whose driver the model would count
-# into every arc of the clock port. The LEF's pins are cut out of the
+# Views for the top, from the routed tile once its sign-off has run on it:
+# LEF, and Liberty for each corner from an SDC without set_driving_cell,
+# whose driver the model would count into every arc of the clock port. The
+# Liberty views take the sign-off's parasitics, with which they time the
+# tile's edge within 2 ps of flat timing; from the router's own the paths
+# out of the tile were up to 7 ps slow. The LEF's pins are cut out of the
 # obstructions, and the top, its sign-off and the hand-off all take this one.
 views-tile: gds-tile
-	$(call stage,tile_views,$(STAMPS)/tile_finish $(TILE_FLOW_SDC) $(TILE_VIEWS),\
+	$(call stage,tile_views,$(STAMPS)/tile_finish $(TILE_FLOW_SDC) $(TILE_VIEWS) \
+	    $(foreach corner,SS TT FF,$(call FINAL_TILE_SPEF,$(corner))),\
 	  $(call tile_libs,SS) $(call tile_libs,TT) $(call tile_libs,FF) $(OPENROAD_EXE),\
+	  test -n "$(TILE_SIGNED)" || { echo "views-tile: the tile's sign-off has not run on this layout"; exit 1; }; \
 	  mkdir -p $(TILE)/views; \
 	  sed '/^ *set_driving_cell/d' $(TILE_FLOW_SDC) > $(TILE)/views/sru_tile.sdc; \
 	  $(foreach corner,SS TT FF,\
-	    VIEWS_DB=$(TILE_RESULTS)/6_final.odb VIEWS_SPEF=$(TILE_RESULTS)/6_final.spef \
+	    VIEWS_DB=$(TILE_RESULTS)/6_final.odb VIEWS_SPEF=$(call FINAL_TILE_SPEF,$(corner)) \
 	    VIEWS_SDC=$(TILE)/views/sru_tile.sdc VIEWS_LIBS='$(call tile_libs,$(corner))' \
 	    VIEWS_CORNER=$(corner) VIEWS_DIR=$(TILE)/views \
 	    $(PNR) flow/sru_tile/views.tcl > $(TILE)/views/$(corner).log \
@@ -202,12 +207,12 @@ views-tile: gds-tile
 	  python3 flow/sru_tile/clear_pins.py $(TILE)/views/sru_tile_covered.lef $(TILE)/views/sru_tile.lef; \
 	  cp $(TILE_RESULTS)/6_final.gds $(TILE)/views/sru_tile.gds; \
 	  cp $(TILE_RESULTS)/6_final.v $(TILE)/views/sru_tile.v; \
-	  cp $(TILE_RESULTS)/6_final.spef $(TILE)/views/sru_tile.spef; \
+	  cp $(call FINAL_TILE_SPEF,SS) $(TILE)/views/sru_tile.spef; \
 	  ls -l $(TILE)/views)
 
 # The whole sign-off of the tile, one run at a time on the machine.
 # SIGNOFF_ARGS=--record renews the tile's row of runs/signoff.csv.
-signoff-tile: views-tile
+signoff-tile: gds-tile
 	$(call stage,tile_signoff,$(STAMPS)/tile_finish $(TILE_SIGNOFF),,\
 	  signoff run signoff/sru_tile.toml -j $(NUM_CORES) $(SIGNOFF_ARGS) 2>&1 \
 	    | tee $(TILE)/logs/signoff.log)
@@ -286,5 +291,6 @@ ci-scan-shift-tile: scan-shift-tile
 ci-check-tile-vt: check-tile-vt
 
 include flow/signoff.mk
-include flow/clock_report.mk
+include flow/boundary.mk
 include flow/handoff.mk
+include flow/clock_report.mk

@@ -123,8 +123,8 @@ signoff-top: gds-top
 # as done for them (-o).
 SIGNOFF_BUILDS := synth-tile floorplan-tile place-tile cts-tile route-tile gds-tile views-tile signoff-tile \
                   abstract-tile synth-top floorplan-top place-top cts-top route-top gds-top
-SIGNOFF_STEPS := signoff-tile gds-top signoff-top flat-timing xcheck check-vt scan-shift-tile scan-shift-top \
-                 check-tile-floorplan check-top-floorplan \
+SIGNOFF_STEPS := signoff-tile views-tile gds-top signoff-top flat-timing boundary-timing xcheck check-vt \
+                 scan-shift-tile scan-shift-top check-tile-floorplan check-top-floorplan \
                  loop-report-top
 
 signoff:
