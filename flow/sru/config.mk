@@ -90,3 +90,4 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 200 -verbose
 # last one before detailed routing
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(SRU_FLOW)/slew_repair.tcl
+export POST_DETAIL_ROUTE_TCL = $(SRU_FLOW)/route_hold.tcl

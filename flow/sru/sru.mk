@@ -50,7 +50,7 @@ TOP_PLACE := $(TOP_FLOW)/pins.tcl $(TOP_FLOW)/strip_density.tcl $(TOP_FLOW)/scan
              $(TOP_SDC) $(TOP_MODE_SDC) flow/check_sdc.tcl
 TOP_CTS := $(TOP_FLOW)/clock_trunk.tcl $(TOP_FLOW)/clock_balance.tcl $(TOP_FLOW)/tile_latency.tcl \
            $(TOP_FLOW)/cts_repair.tcl $(TOP_FLOW)/stage_report.tcl
-TOP_ROUTE := $(TOP_FLOW)/fastroute.tcl $(TOP_FLOW)/slew_repair.tcl flow/check_congestion.py
+TOP_ROUTE := $(TOP_FLOW)/fastroute.tcl $(TOP_FLOW)/slew_repair.tcl $(TOP_FLOW)/route_hold.tcl flow/check_congestion.py
 
 ORFS_TOP = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
            DESIGN_CONFIG=$(TOP_CONFIG) SRU_BUILD=$(TOP) SDC_FILE=$(CURDIR)/$(TOP_SDC) \
