@@ -69,8 +69,10 @@ TILE_CTS := flow/sru_tile/cts_repair.tcl
 TILE_ROUTE := flow/check_congestion.py
 TILE_FINISH := flow/sru_tile/image.tcl flow/loop_report.tcl
 TILE_VIEWS := flow/sru_tile/views.tcl flow/sru_tile/clear_pins.py
+# The bench and its vectors, which both sign-offs run
+BENCH_FILES := $(sort $(wildcard tb/*.sv tb/models/*.sv tests/cases/*.hex))
 TILE_SIGNOFF := signoff/sru_tile.toml signoff/sru_tile.limits.toml signoff/designs/sru_tile.json \
-                signoff/pending $(TILE_RTL)
+                $(wildcard signoff/pending) $(TILE_RTL) $(BENCH_FILES)
 
 ORFS_TILE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
             DESIGN_CONFIG=$(CURDIR)/flow/sru_tile/config.mk WORK_HOME=$(TILE) \

@@ -109,7 +109,7 @@ scan-shift-top:
 	  --chains 9 --lengths $$lengths,$$apb --work $(CHECKS)/scan_top --simulator '$(SIM_NETLIST)'
 
 # Sign-off of the top, after the tile's
-TOP_SIGNOFF := signoff/sru.toml signoff/sru.limits.toml signoff/designs/sru.json signoff/pending $(TOP_SOURCES)
+TOP_SIGNOFF := signoff/sru.toml signoff/sru.limits.toml signoff/designs/sru.json $(wildcard signoff/pending) $(TOP_SOURCES) $(BENCH_FILES)
 
 signoff-top: gds-top
 	$(call stage,top_signoff,$(STAMPS)/top_gds $(STAMPS)/tile_signoff $(TOP_SIGNOFF),,\
