@@ -11,6 +11,9 @@ SHELL := /bin/bash
 # at the same thread count.
 export NUM_CORES := 6
 
+# The sign-off runs alone and takes every core
+SIGNOFF_CORES := $(shell nproc)
+
 export FLOW_HOME ?= /opt/orfs/flow
 export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
@@ -216,7 +219,7 @@ views-tile: gds-tile
 # SIGNOFF_ARGS=--record renews the tile's row of runs/signoff.csv.
 signoff-tile: gds-tile
 	$(call stage,tile_signoff,$(STAMPS)/tile_finish $(TILE_SIGNOFF),,\
-	  signoff run signoff/sru_tile.toml -j $(NUM_CORES) $(SIGNOFF_ARGS) 2>&1 \
+	  signoff run signoff/sru_tile.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) 2>&1 \
 	    | tee $(TILE)/logs/signoff.log)
 
 # Top level

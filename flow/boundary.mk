@@ -3,7 +3,7 @@
 
 .PHONY: boundary-timing
 
-boundary-timing: NUM_CORES := 1
+boundary-timing: private NUM_CORES := 1
 
 # Views and output folder can be given on the command line, to hold another
 # set of views to the flat layout

@@ -7,7 +7,7 @@ CLOCK_REPORT_SDC := constraints/sru/func.sdc
 
 .PHONY: clock-report
 
-clock-report: NUM_CORES := 1
+clock-report: private NUM_CORES := 1
 
 clock-report:
 	@mkdir -p $(CLOCK_REPORT_DIR)

@@ -9,7 +9,7 @@ HANDOFF_SIGNOFF := $(CURDIR)/build/signoff
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES := func shift
 
-handoff handoff-tile handoff-top: NUM_CORES := 1
+handoff handoff-tile handoff-top: private NUM_CORES := 1
 
 # $(call handoff_need,FILES) stops on the first file that is missing
 handoff_need = for file in $(1); do \

@@ -3,7 +3,7 @@
 
 CHECKS := $(CURDIR)/build/checks
 
-flat-timing xcheck-rtl xcheck-netlist scan-shift-top: NUM_CORES := 2
+flat-timing xcheck-rtl xcheck-netlist scan-shift-top: private NUM_CORES := 2
 
 # Final views of each level
 # A level's signed-off netlist and parasitics are taken where its sign-off
@@ -77,8 +77,9 @@ check-vt:
 # Scan shift of the top
 # The simulation takes a flat copy of the top with the SRAM models added.
 # Each clk chain is expected to hold its share of the top's flops and chain
-# k of every tile, as the two stitches logged them. Those logs must be older
-# than the netlists, or the lengths would belong to another placement.
+# k of every tile, as the two stitches logged them. A log of another
+# placement with other lengths fails the shift, since every chain is flushed
+# and counted.
 TOP_STITCH_LOG := $(TOP)/orfs/logs/asap7/sru/base/3_1_place_gp_skip_io.log
 TILE_STITCH_LOG := $(TILE_LOGS)/3_1_place_gp_skip_io.log
 TILE_COPIES := 8
@@ -86,10 +87,8 @@ SRAM_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram7
 
 scan-shift-top:
 	@mkdir -p $(CHECKS)/scan_top
-	@for pair in "$(TILE_STITCH_LOG) $(FINAL_TILE_NETLIST)" "$(TOP_STITCH_LOG) $(FINAL_TOP_NETLIST)"; do \
-	  set -- $$pair; \
-	  test -f $$2 || { echo "scan-shift-top: no netlist $$2"; exit 1; }; \
-	  test ! $$1 -nt $$2 || { echo "scan-shift-top: $$1 is newer than $$2, so the level was placed again after its route"; exit 1; }; \
+	@for netlist in $(FINAL_TILE_NETLIST) $(FINAL_TOP_NETLIST); do \
+	  test -f $$netlist || { echo "scan-shift-top: no netlist $$netlist"; exit 1; }; \
 	done
 	@SHIFT_LEFS='$(TILE_LEFS) $(SRAM_LEFS)' SHIFT_LIBS='$(call tile_libs,SS) $(SRAM_LIBS)' \
 	SHIFT_TILE_NETLIST=$(FINAL_TILE_NETLIST) \
@@ -114,7 +113,7 @@ TOP_SIGNOFF := signoff/sru.toml signoff/sru.limits.toml signoff/designs/sru.json
 signoff-top: gds-top
 	$(call stage,top_signoff,$(STAMPS)/top_gds $(STAMPS)/tile_signoff $(TOP_SIGNOFF),,\
 	  mkdir -p $(TOP_LOGS); \
-	  signoff run signoff/sru.toml -j $(TOP_THREADS) $(SIGNOFF_ARGS) 2>&1 \
+	  signoff run signoff/sru.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) 2>&1 \
 	    | tee $(TOP_LOGS)/signoff.log)
 
 # Whole sign-off

@@ -15,8 +15,10 @@ TOP_SOURCES := rtl/sru_pkg.sv $(filter-out rtl/sru_pkg.sv,$(sort $(wildcard rtl/
 TOP_SDC := constraints/sru/flow.sdc
 TOP_MODE_SDC := constraints/sru/func.sdc constraints/sru/shift.sdc
 
+# Private, so that the tile's stages, which these reach as prerequisites, keep
+# their own thread count and with it their stage keys
 abstract-tile synth-top floorplan-top place-top check-top-floorplan cts-top route-top gds-top: \
-  NUM_CORES := $(TOP_THREADS)
+  private NUM_CORES := $(TOP_THREADS)
 
 # Tile views: the routed tile's once its views stand, else the placed tile's
 # abstracts
