@@ -1,18 +1,18 @@
 name,figure,value
 sru,bench_coefficients_per_us,250
-sru,cell_area_um2,3972.85
+sru,cell_area_um2,3838.48
 sru,core_area_um2,49390.5
 sru,die_area_um2,49390.5
 sru,excepted_endpoints,332
 sru,exceptions,14
-sru,hold_slack_ns,0.00128
+sru,hold_slack_ns,0.018799
 sru,max_delays_ns,1
 sru,period_ns,1
-sru,power_mw,69.9969
-sru,setup_slack_ns,0.030799
+sru,power_mw,69.4617
+sru,setup_slack_ns,0.041143
 sru,synth_cells,15009
 sru,timed_endpoints,21926
-sru,wire_length_um,312968
+sru,wire_length_um,256810
 sru_tile,bench_coefficients_per_us,250
 sru_tile,cell_area_um2,1522.36
 sru_tile,core_area_um2,2341.64
