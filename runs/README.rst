@@ -6,8 +6,11 @@ the slow corner (SS) with 5% OCV and 30 ps uncertainty, hold at the corner
 given. A dash is a figure the stage does not give yet. Records of the runs
 are beside this table: ``sizing.rst`` (cell counts and the lane count),
 ``placement.rst`` (first placement of both levels), ``tile_routing.rst``
-(the tile from placement to sign-off) and ``top_routing.rst`` (the top from
-placement to sign-off).
+(the tile from placement to sign-off), ``top_routing.rst`` (the top from
+placement to sign-off), ``top_density.rst`` (the top's placement density),
+``boundary_timing.rst`` (the tile's views against flat timing),
+``top_hold.rst`` (hold at the top after routing), ``own_checks.rst`` (each
+own check on a bad input), ``loop_report.rst`` and ``release_1_0.rst``.
 
 =======  ========  ============  ========  ========  ==========  ========  ===  ==========  ======
 commit   level     stage         WNS (ps)  TNS (ps)  hold (ps)   overflow  DRC  area (um2)  cells
@@ -21,6 +24,13 @@ a767735  sru       clock tree    0         0         +19.9 (FF)  \-        \-   
 a767735  sru       global route  -91.7     -91.7     -23.7 (FF)  0         \-   49,390      28,428
 a767735  sru       routed        0         0         +5.2 (FF)   0         0    49,390      28,428
 a767735  sru       sign-off      0         0         +1.3        0         0    49,390      28,428
+151d515  sru       global route  0         0         +5.6 (FF)   0         \-   49,390      27,124
+8d55f83  sru       routed        0         0         -1.2 (FF)   0         0    49,390      26,762
+8d55f83  sru       sign-off      \-        \-        -8.4 (FF)   0         \-   49,390      26,762
+9ef62fa  sru       clock tree    0         0         +16.1 (FF)  \-        \-   49,390      26,762
+9ef62fa  sru       global route  0         0         -7.4 (FF)   0         \-   49,390      26,762
+9ef62fa  sru       routed        0         0         +19.1 (FF)  0         0    49,390      28,249
+9ef62fa  sru       sign-off      0         0         +18.8       0         0    49,390      28,249
 =======  ========  ============  ========  ========  ==========  ========  ===  ==========  ======
 
 Area is the die: 33.102 x 70.740 um for the tile and 272.214 x 181.440 um
