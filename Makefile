@@ -228,7 +228,7 @@ include flow/sru/sru.mk
 # Continuous integration: every step runs, and the summary line counts them
 TILE_PLACED_DEF := $(TILE_RESULTS)/3_place.def
 TOP_PLACED_DEF := $(TOP_RESULTS)/3_place.def
-CI_STEPS := model vectors bench-top bench-tile place-tile check-tile-floorplan equiv-tile \
+CI_STEPS := model vectors bench-top bench-tile bench-output-buffer place-tile check-tile-floorplan equiv-tile \
             scan-shift-tile check-tile-vt early-tile place-top check-top-floorplan early-top
 
 .PHONY: ci $(addprefix ci-,$(CI_STEPS))
@@ -245,6 +245,8 @@ ci:
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+ci-bench-output-buffer: bench-output-buffer
 
 ci-model:
 	/usr/bin/python3 -m pytest -q tests/test_model.py
@@ -299,3 +301,4 @@ include flow/signoff.mk
 include flow/boundary.mk
 include flow/handoff.mk
 include flow/clock_report.mk
+include tb/bench.mk

@@ -5,8 +5,8 @@ The plan was read against the requirements by reviewers with no part in
 it, who worked concrete cases through it and reported only faults they
 could show. The table keeps each fault, its fix in the plan and the test or
 run that covers it. DR-10 and DR-11 come from a second reading of the plan
-after the interface was specified, and DR-12 and DR-13 from the unit
-benches of the control and output RTL.
+after the interface was specified, and DR-12 and DR-13 were found while
+the control and output RTL were written.
 
 .. list-table::
    :header-rows: 1
@@ -121,16 +121,19 @@ benches of the control and output RTL.
    * - DR-13
      - medium
      - With the ring full, the sequencer issues in bursts and the ring's
-       writer pauses about one cycle a group. Each pause puts the reader
+       writer pauses about one cycle a group. Each pause can put the reader
        back in phase with the writer, and with ``out_ready`` low one cycle in
-       ten the unit delivers 89.8% of full rate, not 90%.
+       ten the unit then delivers 89.4% of full rate, not 90% (with a
+       result loop of 30 cycles).
      - When the writer holds the SRAM of the word the reader wants, the
        reader takes the next word from the other SRAM first and the skipped
        word in the following cycle. It waits only when the FIFO is full or
        the ring holds a single word.
-     - the output buffer's unit bench (89.8% without the skip, 90.0% with
-       it). At the top, bench run ``out_stall`` holds the rate at exactly
-       90%, but it passes without the skip as well, because there the
-       sequencer does not leave the writer the pauses that the unit bench
-       drew. The skip's mutant therefore survives at the top and is listed
-       in the test plan.
+     - the output buffer's unit bench (``make bench-output-buffer``), which
+       runs the buffer behind a model of the sequencer's credits with
+       ``out_ready`` low one cycle in ten. At a loop of 30 cycles it gives
+       90.0% with the skip and 89.4% without. At the top's own loop of 27
+       cycles it gives 90.0% either way, and bench run ``out_stall`` holds
+       exactly 90% at the top but passes without the skip as well. The
+       skip's mutant therefore survives the top's sign-off and is listed in
+       the test plan.
