@@ -38,28 +38,30 @@ Signal pins sit on three edges. The west and east pins alternate between M4
 and M6, and the south pins are on M5. Positions are pin centres along the
 edge, from the routed DEF.
 
-=====================================  =====  ======  ============================
-ports                                  edge   layers  position along the edge (um)
-=====================================  =====  ======  ============================
-``in_valid``, ``in_ready``,            west   M4, M6  y 86.416 to 96.300
-``in_data[111:0]``
-``out_valid``, ``out_ready``,          east   M4, M6  y 76.716 to 94.480
-``out_data[55:0]``
-``rst_n``                              south  M5      x 67.212
-``apb_pclk``, ``apb_presetn`` and the  south  M5      x 80.268 to 108.012
-81 APB bus pins
-``clk``                                south  M5      x 108.876
-``scan_en``, ``scan_in[8:0]``,         south  M5      x 97.740 to 146.316
-``scan_out[8:0]``
-=====================================  =====  ======  ============================
+=====================================================  =====  ======  ============================
+ports                                                  edge   layers  position along the edge (um)
+=====================================================  =====  ======  ============================
+``in_valid``, ``in_ready``, ``in_data[111:0]``         west   M4, M6  y 86.700 to 96.300
+``out_valid``, ``out_ready``, ``out_data[55:0]``       east   M4, M6  y 78.924 to 93.968
+``rst_n``                                              south  M5      x 78.252
+``apb_pclk``, ``apb_presetn`` and the 81 APB bus pins  south  M5      x 91.212 to 105.804
+``clk``                                                south  M5      x 108.876
+``scan_en``, ``scan_in[8:0]``, ``scan_out[8:0]``       south  M5      x 95.916 to 129.708
+=====================================================  =====  ======  ============================
+
+The scan pins lie among the APB pins, with ``scan_en`` apart at the east
+end of the group. Only ``clk`` is fixed by the floorplan. The other pins are
+placed with the cells inside their edge's region, so a new layout can move
+them along it.
 
 The unit routes signals on M2 to M7 and keeps M8 and M9 for its power
 straps. Every stream and APB output leaves a register, so no path runs
 straight from an input to one of them.
 
 The specification estimated 226,000 placed cells, and the design came out at
-about half of that (see "Vt mix"). The outline above was derived from the
-real tile area and frozen with the RTL, so it is the one to plan for.
+about half of that, 110,465 (see "Vt mix"). The outline above was derived
+from the real tile area and frozen with the RTL, so it is the one to plan
+for.
 
 Power
 -----
@@ -93,7 +95,8 @@ at those straps adds to the unit's own.
 The routed DEF also holds short ``VDD`` and ``VSS`` pin shapes where the M1
 and M2 rails end at the west and east edges, and where SRAM straps end on M5
 at the north edge and on M6 at the west edge. The grid generator leaves
-these, and they are not meant for connection.
+these, and they are not meant for connection. The hand-off LEF leaves them
+out and gives the supply pins on the M8 and M9 straps only.
 
 The 3% static drop per rail is shared between the levels, because their
 drops add: 2% for the top's grid and 1% for the tile's. The analysis ran on
@@ -117,11 +120,11 @@ estimate and probably too high.
 ===========================================================  =======  ==============
 part                                                         mW       run
 ===========================================================  =======  ==============
-the top's own cells, from the workload's activity            6.1      sign-off
+the top's own cells, from the workload's activity            5.6      sign-off
 eight tiles at 1.757 mW each, from the tile's own run        14.1     sign-off
 seven SRAMs, from their Liberty views                        19.8     sign-off
 seven SRAMs, from the specification (6 x 4 mW + 6 mW)        30.0     sign-off
-total                                                        70.0     sign-off
+total                                                        69.5     sign-off
 ===========================================================  =======  ==============
 
 Monitor keep-out
@@ -175,26 +178,28 @@ margin climbs the channels to the tiles' clock pins, and the tiles add their
 own tree inside. The SRAM clock pins hang on the register tree. The table
 gives the insertion delay from the ``clk`` pin, measured on the final layout
 with its extracted parasitics. Each sink counts midway between its early and
-late arrival, and the last row gives the extremes with the 5% derate of the
-SDC. A tile's registers are its clock pin plus the latency that its timing
-view gives.
+late arrival, and the extremes row gives the earliest and latest arrival
+with the 5% derate of the SDC. A tile's registers are its clock pin plus the
+latency that its timing view gives.
 
 ===========================================  ==========================  ==========================
 sinks                                        SS: min / mean / max (ps)   FF: min / mean / max (ps)
 ===========================================  ==========================  ==========================
-top registers on ``clk`` (4,242)             295.3 / 324.0 / 349.8       164.5 / 195.1 / 216.5
-SRAM clock pins (7)                          328.3 / 339.9 / 354.3       177.0 / 184.4 / 190.5
-tile clock pins (8)                          114.9 / 130.0 / 137.8       72.0 / 79.0 / 82.7
-latency inside a tile, from its view         207.6 / 210.2 / 218.3       110.2 / 111.8 / 117.0
-tile registers, pin and view (8)             331.5 / 340.2 / 345.4       187.7 / 190.8 / 192.9
-``clk`` extremes, earliest early and latest  268.4 and 377.8             152.3 and 232.7
-late
-top registers on ``apb_pclk`` (84)           109.6 / 112.1 / 113.2       55.3 / 61.1 / 63.6
+top registers on ``clk`` (4,242)             307.9 / 326.6 / 355.0       172.6 / 195.1 / 231.0
+SRAM clock pins (7)                          320.5 / 332.4 / 345.4       171.1 / 179.2 / 184.1
+tile clock pins (8)                          114.0 / 125.8 / 133.5       72.2 / 76.4 / 81.0
+latency inside a tile, from its view         207.2 / 210.2 / 217.2       110.1 / 111.8 / 116.3
+tile registers, pin and view (8)             330.1 / 336.0 / 341.1       185.0 / 188.3 / 191.3
+``clk`` extremes, earliest and latest        283.3 and 383.7             159.4 and 249.1
+top registers on ``apb_pclk`` (84)           87.8 / 90.7 / 92.1          44.8 / 52.0 / 54.6
 ===========================================  ==========================  ==========================
 
 All of these figures come from the clock report. They were measured
 with the SDC's driver (``BUFx2_ASAP7_75t_R``) on the clock pins, so the
 cluster's own driver shifts them by the difference in its first stage.
+Both extremes fall on the top's own registers. The sign-off records a
+clock skew of 58.4 ps, which matches the spread of the top's ``clk``
+registers at FF in the table.
 
 The port budgets count from the mean clock arrival at the top's registers
 (the SDC takes the register nearest that mean as its reference). The port
@@ -203,18 +208,17 @@ APB reset and clock aside. This table gives how far they lie from that
 mean. ``in_valid`` also enables a clock gate, and two APB inputs do the same,
 so those gates' clock arrival is listed too.
 
-====================================  ======  ==================  =========  ==================  =========
-port registers                        count   SS range (ps)       SS worst   FF range (ps)       FF worst
-                                                                  offset                         offset
-====================================  ======  ==================  =========  ==================  =========
-behind ``in_*``, on ``clk``           125     334.6 to 341.0      17.1       191.6 to 205.4      10.4
-behind ``out_*``, on ``clk``          64      320.1 to 321.7      3.9        187.2 to 190.2      7.8
-behind ``apb_*``, on ``apb_pclk``     80      109.6 to 113.2      2.5        55.4 to 63.6        5.7
-clock gate enabled by ``in_valid``    1       281.7               42.3       166.2               28.8
-clock gates enabled from APB          2       61.9 to 72.0        50.2       30.2 to 34.7        30.9
-every port, scan ports included, on   205                         27.5                           24.9
-``clk`` (the sign-off's own check)
-====================================  ======  ==================  =========  ==================  =========
+======================================================================  ======  ==================  =========  ==================  =========
+port registers                                                          count   SS range (ps)       SS worst   FF range (ps)       FF worst
+                                                                                                    offset                         offset
+======================================================================  ======  ==================  =========  ==================  =========
+behind ``in_*``, on ``clk``                                             125     332.5 to 334.0      7.3        189.1 to 197.8      6.0
+behind ``out_*``, on ``clk``                                            64      334.9 to 337.7      11.1       196.8 to 200.5      5.4
+behind ``apb_*``, on ``apb_pclk``                                       80      88.0 to 92.1        2.7        45.0 to 54.6        7.0
+clock gate enabled by ``in_valid``                                      1       276.1               50.5       160.2               34.9
+clock gates enabled from APB                                            2       43.0 to 51.8        47.7       22.3 to 26.9        29.6
+every port, scan ports included, on ``clk`` (the sign-off's own check)  205                         17.4                           22.5
+======================================================================  ======  ==================  =========  ==================  =========
 
 The last row comes from the sign-off run, and the others from the clock
 report.
@@ -234,22 +238,21 @@ counted from the mean clock arrival given under "Clocks". The unit keeps the
 rest of the cycle, less the 30 ps setup uncertainty. The minimum delay of
 every port is 0 ns.
 
-=========================================  =====  ============  =======  =======  ======================
-ports                                      dir    clock         outside  inside   neighbour
-=========================================  =====  ============  =======  =======  ======================
-``in_valid``, ``in_data``                  in     ``clk``       450 ps   520 ps   tensor-product stage
-``in_ready``                               out    ``clk``       450 ps   520 ps   tensor-product stage
-``out_ready``                              in     ``clk``       400 ps   570 ps   base-conversion unit
-``out_valid``, ``out_data``                out    ``clk``       400 ps   570 ps   base-conversion unit
-``apb_paddr``, ``apb_psel``,               in     ``apb_pclk``  5 ns     4.97 ns  APB master
-``apb_penable``, ``apb_pwrite``,
-``apb_pwdata``
-``apb_prdata``, ``apb_pready``,            out    ``apb_pclk``  5 ns     4.97 ns  APB master
-``apb_pslverr``
-``scan_in[7:0]``, ``scan_out[7:0]``        both   ``clk``       500 ps   470 ps   tester, functional mode
-``scan_in[8]``, ``scan_out[8]``            both   ``apb_pclk``  5 ns     4.97 ns  tester, functional mode
-all but the clocks and resets              both   both          5 ns     4.97 ns  tester, shift mode
-=========================================  =====  ============  =======  =======  ======================
+============================================================================  =====  ============  =======  =======  ======================
+ports                                                                         dir    clock         outside  inside   neighbour
+============================================================================  =====  ============  =======  =======  ======================
+``in_valid``, ``in_data``                                                     in     ``clk``       450 ps   520 ps   tensor-product stage
+``in_ready``                                                                  out    ``clk``       450 ps   520 ps   tensor-product stage
+``out_ready``                                                                 in     ``clk``       400 ps   570 ps   base-conversion unit
+``out_valid``, ``out_data``                                                   out    ``clk``       400 ps   570 ps   base-conversion unit
+``apb_paddr``, ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_pwdata``  in     ``apb_pclk``  5 ns     4.97 ns  APB master
+``apb_prdata``, ``apb_pready``, ``apb_pslverr``                               out    ``apb_pclk``  5 ns     4.97 ns  APB master
+``scan_in[7:0]``, ``scan_out[7:0]``                                           both   ``clk``       500 ps   470 ps   tester, functional
+                                                                                                                     mode
+``scan_in[8]``, ``scan_out[8]``                                               both   ``apb_pclk``  5 ns     4.97 ns  tester, functional
+                                                                                                                     mode
+all but the clocks and resets                                                 both   both          5 ns     4.97 ns  tester, shift mode
+============================================================================  =====  ============  =======  =======  ======================
 
 For an input, the neighbour launches from a register on the same clock, and
 its clock-to-output and wire must bring the data to our pin within the
@@ -266,15 +269,25 @@ enters a two-flop synchronizer, and the SDC bounds the path to the first
 stage by 1 ns.
 
 The sign-off run leaves these margins at the ports, worst over every port of
-the kind, the scan ports included:
+the kind, the scan ports included. The shift mode gives the same hold
+figures and far more setup margin.
 
 ============================================  ========  ========  ==============================
 check                                         corner    slack     port
 ============================================  ========  ========  ==============================
-setup to an output, functional mode           SS        250.3 ps  ``in_ready``
-hold at an output, functional mode            FF        43.7 ps   ``apb_prdata[15]``
-hold from an input, functional mode           FF        1.3 ps    ``scan_in[7]``
+setup from an input, functional mode          SS        41.1 ps   ``in_valid``
+setup to an output, functional mode           SS        262.0 ps  ``scan_out[1]``
+hold at an output, functional mode            FF        40.9 ps   ``apb_pslverr``
+hold from an input, functional mode           FF        21.6 ps   ``scan_in[8]``
+hold from a ``clk`` input, functional mode    FF        43.1 ps   ``in_data[97]``
 ============================================  ========  ========  ==============================
+
+The first row is also the top's worst setup path. It runs from ``in_valid``
+into the register of ``in_ready``, so the top's setup margin depends on the
+tensor-product stage keeping to its 450 ps. The worst hold from an input is
+the APB chain's ``scan_in[8]`` into its first flop
+(``u_control.u_apb.apb_prdata[11]``). Both hold rows rest on the minimum
+input delay of 0 ns.
 
 Resets
 ------
@@ -333,20 +346,22 @@ enable.
 chain  clock         top flops   tile flops             length
 =====  ============  ==========  =====================  ======
 0      ``clk``       526         8 x 143                1,670
-1      ``clk``       530         8 x 143                1,674
-2      ``clk``       531         8 x 143                1,675
-3      ``clk``       533         8 x 143                1,677
+1      ``clk``       532         8 x 143                1,676
+2      ``clk``       528         8 x 143                1,672
+3      ``clk``       534         8 x 143                1,678
 4      ``clk``       528         8 x 143                1,672
-5      ``clk``       531         8 x 143                1,675
+5      ``clk``       530         8 x 143                1,674
 6      ``clk``       529         8 x 143                1,673
-7      ``clk``       534         8 x 144                1,686
+7      ``clk``       535         8 x 144                1,687
 8      ``apb_pclk``  84                                 84
 =====  ============  ==========  =====================  ======
 
 The lengths come from the scan stitch logs of both levels, and the longest
-chain sets the time to load a pattern. From ``scan_in[k]``, each clock chain
-runs clockwise round the keep-out from the south edge and meets the tiles in
-this order, with the top's own flops between them:
+chain sets the time to load a pattern. The top's flops are stitched by
+placement, so their split between the chains can change with a new layout.
+From ``scan_in[k]``, each clock chain runs clockwise round the keep-out from
+the south edge and meets the tiles in this order, with the top's own flops
+between them:
 
 ====================  ====  ====  ====  ====  ====  ====  ====  ====
 position              1     2     3     4     5     6     7     8
@@ -359,7 +374,7 @@ The kit's scan flop has only an inverted output, so every flop inverts the
 shifted data. Whether a chain returns a pattern inverted follows from the
 inversions along it, which the scan shift simulation of ``make signoff``
 traces from the netlist. That simulation shifted a pattern through every
-chain of both levels in the clean-checkout run. The first stage of each
+chain of both levels in the release run. The first stage of each
 synchronizer is stitched straight into its second stage, so no chain ends
 on a first stage.
 
@@ -374,8 +389,8 @@ counts.
 level               cells    SLVT    LVT     RVT     SLVT
 ==================  =======  ======  ======  ======  =====
 tile, each copy     10,277   1,410   3,970   4,897   13.7%
-top's own cells     28,428   2,341   3,536   22,551  8.2%
-whole unit          110,644  13,621  35,296  61,727  12.3%
+top's own cells     28,249   1,443   2,090   24,716  5.1%
+whole unit          110,465  12,723  33,850  63,892  11.5%
 ==================  =======  ======  ======  ======  =====
 
 The whole-unit row adds eight tiles to the top's own cells. All rows come
@@ -407,15 +422,19 @@ What rests on estimates
 
 These figures are estimates and should be read as such:
 
-- The SRAMs have typical views only. Their timing at SS and FF is that view
-  with a 10% cell derate each way, and their power is what the view gives
-  plus the specification's figure (see "Power").
-- The static drop takes the SRAM power from the specification, and the
-  tiles' power from the tile's own run.
-- The top was laid out and signed off against the tile's views, its LEF
-  abstract and one Liberty model per corner written from the routed tile.
-  Flat timing of both netlists, each tile with its own parasitics, stands
-  beside it (table below).
+- The top's setup and hold slack and the top's Liberty model rest on the
+  SRAMs' timing views, which are typical only. At SS and FF we take the
+  typical view with a 10% cell derate each way, so no SRAM path has been
+  timed at a real slow or fast corner.
+- The top's timing through the tiles rests on the tile's views, its LEF
+  abstract and one Liberty view per corner written from the tile sign-off's
+  parasitics. Flat timing of both netlists, each tile with its own
+  parasitics, and the boundary timing check stand beside it (table below).
+  They agree with the views to within 1.8 ps on every path across a tile's
+  edge.
+- The power and the static drop take the SRAM power from the
+  specification's figures rather than from a model of the real memories.
+  The tiles count with the power of the tile's own run.
 - The power comes from a run without cell delays, so glitch power is left
   out, and one set of RC rules serves both the slow and the fast corner.
 
@@ -425,29 +444,28 @@ Known weaknesses and open items
 ===============================================  ===========================  ====================
 figure                                           value                        run
 ===============================================  ===========================  ====================
-setup slack, top, SS                             +30.8 ps                     sign-off
-hold slack, top, worst mode and corner           +1.3 ps                      sign-off
+setup slack, top, SS                             +41.1 ps                     sign-off
+hold slack, top, worst mode and corner           +18.8 ps                     sign-off
 setup and hold slack, tile                       +35.0 ps and +9.9 ps         tile sign-off
-flat timing, setup (func SS) and hold (func FF)  +20.2 ps and +5.2 ps         flat timing
+flat timing, setup (func SS) and hold (func FF)  +30.2 ps and +9.9 ps         flat timing
+tile's edge, view against flat, largest gap      1.77 ps (5 ps allowed)       boundary timing
 ===============================================  ===========================  ====================
 
-- Hold at ``scan_in[7]`` leaves only the margin in the table above. It
-  rests on the minimum input delay of 0 ns, so the scan source in the
-  cluster must not launch earlier than our reference edge.
-- The final database no longer carries the keep-out's M1 to M7 obstructions,
-  which stood until the clock tree. No wire lies inside the keep-out, but
-  the top's hand-off LEF must draw the keep-out itself rather than take it
-  from the database.
-- Besides the straps, the routed DEF gives ``VDD`` and ``VSS`` pin shapes on
-  M1, M2, M5 and M6 at the edges (see "Power"). The top's hand-off LEF must
-  give the supply pins on the M8 and M9 straps only, and the cluster should
-  connect there.
-- The monitor's wires can reach the keep-out only on M8 or M9, which the
-  specification keeps for power at the top. Their route is for the cluster
-  to decide.
+The flat hold figure at FF lies inside a tile and is the tile's own. The
+top's worst hold is a scan hop in the core side of the APB bridge
+(``u_control.u_bridge.access_wdata[17]`` to ``access_wdata[3]``) at FF.
+The worst port hold path has +21.6 ps (see "Port budgets").
+
+- The top's hold rests on the repair that runs on the routed and extracted
+  layout. It keeps 15 ps in hand, because the sign-off's extraction reads
+  such paths up to 8 ps worse than the router's. An ECO on the routed top
+  must run that repair again.
 - The power on the workload counts the SRAMs twice, once by their views and
   once by the specification's figures, so which SRAM figure the cluster
   budgets is open.
+- The monitor's wires can reach the keep-out only on M8 or M9, which the
+  specification keeps for power at the top. Their route is for the cluster
+  to decide.
 - The strip between the keep-out and the south tile row carries every wire
   between the two halves of the centre channel, so an ECO there has no
   routing room.
@@ -458,58 +476,87 @@ flat timing, setup (func SS) and hold (func FF)  +20.2 ps and +5.2 ps         fl
 Hand-off files
 --------------
 
-``make handoff`` writes the hand-off views of both levels. The table is
-filled from it when the release is built.
+``make handoff`` writes the views of both levels, and ``make handoff-tile``
+and ``make handoff-top`` write one level each. A level is written only when
+its sign-off report names the same final files as the build, so no view
+comes from a layout that was not signed off. The tile's files are in
+``build/handoff/sru_tile/``.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 40 40 20
+===============================  ===============================================================
+file                             contents
+===============================  ===============================================================
+``sru_tile.gds``                 tile layout as signed off
+``sru_tile.lef``                 abstract that the top was routed with, pins cut out of its
+                                 obstruction
+``sru_tile_{SS,TT,FF}.lib``      timing view, one corner each, from the sign-off's parasitics
+``sru_tile.v``                   netlist without supplies, physical cells left out
+``sru_tile.pg.v``                netlist with ``VDD``, ``VSS`` and every cell, for LVS
+``sru_tile_{SS,TT,FF}.spef``     the sign-off's parasitics
+``sru_tile_{func,shift}.sdc``    constraints of each mode, resolved and standalone
+===============================  ===============================================================
 
-   * - file
-     - use
-     - make target
-   * -
-     - layout of the top with the tiles merged in (GDS)
-     -
-   * -
-     - abstract of the top for the cluster's floorplan (LEF)
-     -
-   * -
-     - timing model of the top at SS, TT and FF (Liberty)
-     -
-   * -
-     - netlists of the top and the tile
-     -
-   * -
-     - parasitics of the top and the tile (SPEF)
-     -
-   * -
-     - constraints of the functional and shift modes (SDC)
-     -
-   * -
-     - layout, abstract and timing models of the tile
-     -
+The top's files are in ``build/handoff/sru/``.
+
+===============================  ===============================================================
+file                             contents
+===============================  ===============================================================
+``sru.gds``                      top merged with the tiles' GDS, as signed off
+``sru.lef``                      abstract, M1 to M7 obstructed over the logic with the monitor
+                                 keep-out open, ``VDD`` and ``VSS`` pins on the M8 and M9 straps
+``sru_{SS,TT,FF}.lib``           timing model of the top, one corner each, an estimate (see
+                                 "What rests on estimates")
+``sru.v``, ``sru.pg.v``          netlists, as for the tile
+``sru_{SS,TT,FF}.spef``          the sign-off's parasitics
+``sru_{func,shift}.sdc``         constraints of each mode, as for the tile
+===============================  ===============================================================
+
+Note the following when using them:
+
+- The Liberty arcs are referenced to the ``clk`` port and include the unit's
+  insertion delay. Input hold requirements are therefore large, about
+  240 ps at SS and 150 ps at FF.
+- The models already hold the 5% OCV derate of the SDC and the SRAMs' 10%.
+  They must not be derated again.
+- The top's model leaves out exceptions with ``-to`` or ``-through``, which
+  are the clock-crossing bounds, so it may be slightly pessimistic.
+- The SS, TT and FF SPEF files are identical, because the kit has one set of
+  extraction rules.
+- The hand-off SDC files name internal register clock pins through
+  ``-reference_pin``, so they must be read with the netlist.
+- The layout reaches up to 27 nm past the outline on the north and south
+  edges, where rails and straps end.
+- The tile's supply pins are on M6 under its full-die M6 obstruction, and
+  are reached from M7.
+- The placement-only strip below the keep-out is not shown in the LEF, and
+  it carries top nets.
 
 Runs behind the figures
 -----------------------
 
+Every figure comes from the release run or from a check on its layout. The
+release run's commit is given in ``runs/release_1_0.rst``.
+
 ==================  =================================================================
 run                 what it is
 ==================  =================================================================
-sign-off            the whole sign-off of the top recorded in ``runs/signoff.csv``
-                    (SIGNOFF PASS), its report and the routed top that it judged
-tile sign-off       the whole sign-off of the tile recorded in ``runs/signoff.csv``
-                    (SIGNOFF PASS)
-clean checkout      ``make signoff`` from a clean checkout of commit 09f82ac, which
-                    repeated both verdicts and passed the scan shift of both levels
-                    (see the README)
-clock report        ``make clock-report`` on the routed top of the sign-off run, each
+release run         ``make signoff`` from a clean checkout, then
+                    ``signoff run --release`` on both levels and ``make handoff``
+sign-off            the whole sign-off of the top in the release run (SIGNOFF PASS),
+                    its report and the routed top that it judged, also recorded in
+                    ``runs/signoff.csv``
+tile sign-off       the whole sign-off of the tile in the release run (SIGNOFF PASS),
+                    also recorded in ``runs/signoff.csv``
+clock report        ``make clock-report`` on the routed top of the release run, each
                     corner in a session of its own, with the sign-off's parasitics
-Vt check            ``make check-vt`` on the routed DEFs of both levels of the sign-off
+Vt check            ``make check-vt`` on the routed DEFs of both levels of the release
                     run
 floorplan check     ``make check-top-floorplan`` (see the README)
-flat timing         ``make flat-timing`` at commit a767735 (see the README)
-routed DEF          the routed top's DEF of the sign-off run, read for these notes
+flat timing         ``make flat-timing`` in the release run
+boundary timing     ``make boundary-timing`` in the release run, the top through the
+                    tile's views against each tile timed flat, at SS and FF
+hand-off            ``make handoff`` in the release run, with the warnings of its view
+                    builder
+routed DEF          the routed top's DEF of the release run, read for these notes
                     for the pin positions and the supply straps
 stitch logs         the scan stitch logs of the placements behind both layouts
 ==================  =================================================================

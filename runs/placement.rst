@@ -47,18 +47,18 @@ path, and about 130 ps of it is the clear flag fanning out to 63 bits.
 What was changed
 ----------------
 
-=============================================  ========================  ========================
-change                                         before                    after
-=============================================  ========================  ========================
-top: macro halo 10 um to 1.08 um (the soft     WNS -215 ps, TNS -2,723   WNS 0, TNS 0
-blockages closed both strips and every         ps, 27 failing endpoints
-channel; reset, ring write and root copies
-ran round them over 460 to 600 um)
-tile: input registers banded beside their      up to 61 um from the pin  at most 9.5 um
-pin groups
-tile: pins on M5 only (a mirrored copy could   top floorplan stopped     T2S placed on track
-not put M3 and M5 pins on track)
-=============================================  ========================  ========================
+=====================================================  =================================================  ===================
+change                                                 before                                             after
+=====================================================  =================================================  ===================
+top: macro halo 10 um to 1.08 um                       WNS -215 ps, TNS -2,723 ps, 27 failing endpoints   WNS 0, TNS 0
+tile: input registers banded beside their pin groups   up to 61 um from the pin                           at most 9.5 um
+tile: pins on M5 only                                  top floorplan stopped                              T2S placed on track
+=====================================================  =================================================  ===================
+
+The platform's 10 um halo soft-blocked both strips and every channel, so
+the reset, ring write and root copies ran round them over 460 to 600 um. A
+mirrored tile could not put M3 and M5 pins on track, so the tile's pins are
+on M5 alone.
 
 No RTL change was needed for placement timing. The margins suggest two
 cheap RTL changes if routing or the clock tree eats the slack: a copy of
