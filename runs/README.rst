@@ -31,12 +31,22 @@ a767735  sru       sign-off      0         0         +1.3        0         0    
 9ef62fa  sru       global route  0         0         -7.4 (FF)   0         \-   49,390      26,762
 9ef62fa  sru       routed        0         0         +19.1 (FF)  0         0    49,390      28,249
 9ef62fa  sru       sign-off      0         0         +18.8       0         0    49,390      28,249
+5239c03  sru_tile  sign-off      0         0         +9.9 (FF)   0         0    2,342       10,277
+5239c03  sru       sign-off      0         0         +18.8       0         0    49,390      28,249
 =======  ========  ============  ========  ========  ==========  ========  ===  ==========  ======
 
 Area is the die: 33.102 x 70.740 um for the tile and 272.214 x 181.440 um
 for the top.
 
+The top's setup and hold figures are estimates, since every top path
+through an SRAM rests on the SRAMs' typical-only timing views and the top
+is timed through the tiles' Liberty views, and its power and static drop
+are estimates too, since they take the specification's SRAM power on top
+of the SRAMs' own. The tile's figures rest on no such model.
+
 A clean checkout of commit 09f82ac rebuilt both levels with ``make
 signoff`` and repeated both verdicts (``sru_tile`` PASS with 27 checks,
 ``sru`` PASS with 30, the top's figures within 2% of ``runs/signoff.csv``),
 with every own check passing: 9 steps passed, 0 failed, in 40 minutes.
+Release 1.0 (commit 5239c03) was built the same way, and its run is
+recorded in ``release_1_0.rst``.

@@ -16,8 +16,8 @@ outputs, for hold and for setup. The check fails where hold at either
 corner or setup at SS differs by more than 5 ps. Setup at FF is reported
 but not judged.
 
-All figures come from the routed databases signed off at commit c998cca.
-Both corners take about 20 s on one thread.
+The figures up to "On the release layout" come from the routed databases
+signed off at commit c998cca. Both corners take about 20 s on one thread.
 
 Results with the current views
 ------------------------------
@@ -191,17 +191,30 @@ ran the check on them. It failed at both corners, on the outputs only::
 
 A missing view fails at once with ``can't read``.
 
+On the release layout
+---------------------
+
+The views written from the sign-off's parasitics went into the flow, the
+top was laid out again with them (at the platform's placement density, and
+with hold repaired after routing), and ``make boundary-timing`` ran as part
+of ``make signoff`` on release 1.0 (commit 5239c03)::
+
+    boundary timing func SS: hold into +1.30 out of -0.92, setup into -1.06 out of +1.77 ps flat against the view, largest judged +1.77 ps, passes
+    boundary timing func FF: hold into +1.06 out of -0.90, setup into -0.87 out of +1.25 ps flat against the view, largest judged +1.06 ps, passes
+
+On that layout the worst hold across a tile's edge at FF is +41.8 ps into
+a tile (a broadcast copy into ``bc_round``) and +46.7 ps out of one flat
+(``res_data`` into a result register). The ten worst hold paths of the top
+through the views are all scan hops between top registers, from +18.8 ps,
+and none of them rests on a port's delay. The port paths that led the list
+above (``scan_in`` and ``in_data`` at 0 ns minimum input delay) now have
++21.6 ps or more, so integration can change the top's worst hold only
+through those port budgets, as the integration notes say.
+
 Not run
 -------
 
-The views target was not changed or run, and the top was not signed off
-with the new views. The new views exist only as this run's own copies. The
-check runs in the router's timer, whose worst hold at FF through the
-current views is +1.41 ps against the sign-off's +1.28 ps on the same
-path. Its worst FF setup differs by 2.6 ps on an input port path, where
-the two timers pick different reference registers for the port delays.
-Flat, the mean clock arrival takes in the tiles' registers, so port
-budgets move and port paths are not compared between the two timings.
-For the same reason the flat worst hold at FF is +1.01 ps on
-``scan_in[7]``. TT, the shift mode and an integration SDC with other
-derates were not compared.
+TT and the shift mode were not compared, nor an integration SDC with other
+derates. The first comparison used the layouts signed off at commit
+c998cca; the views built outside the flow for it were thrown away once the
+flow wrote its own.

@@ -5,10 +5,15 @@ The accumulate loops close on themselves every cycle and carry no timing
 exception. These are the 20 worst register-to-register paths through them
 on the routed databases at the slow corner (SS, 0.63 V, 100 C) with
 extracted parasitics, 5% OCV and 30 ps setup uncertainty, with the Vt mix
-of the cells on each path. Every path meets 1.0 GHz.
+of the cells on each path. Every path meets 1.0 GHz, and the report fails
+if one does not.
 
-Tile lane accumulators (layout of commit 118f469, written by ``make
-gds-tile`` with ``flow/loop_report.tcl``)::
+Both reports come from ``make signoff`` run from a clean checkout of
+commit 5239c03, the release 1.0 run recorded in ``runs/release_1_0.rst``.
+The flip-flops' ``$_DFF_P_`` suffix is left out of the names.
+
+Tile lane accumulators (written by ``make gds-tile`` with
+``flow/loop_report.tcl``)::
 
    accumulate loops, 118 registers, corner SS, extracted parasitics
    slack_ps cells  SLVT   LVT   RVT  from                                     to
@@ -33,28 +38,35 @@ gds-tile`` with ``flow/loop_report.tcl``)::
    129.8       23     3    14     6  lanes[0].u_lane.accumulator[0]   lanes[0].u_lane.accumulator[14]
    133.3       23     3    14     6  lanes[0].u_lane.accumulator[0]   lanes[0].u_lane.accumulator[15]
 
-Fraction lane accumulators of the top (layout of commit a767735, written by
-``make loop-report-top``)::
+Fraction lane accumulators of the top (written by ``make
+loop-report-top``)::
 
    accumulate loops, 126 registers, corner SS, extracted parasitics
    slack_ps cells  SLVT   LVT   RVT  from                                     to
-   70.3        29    20     9     0  g_lane[0].u_fraction.sum[0]      g_lane[0].u_fraction.sum[62]
-   84.9        29    20     9     0  g_lane[0].u_fraction.sum[0]      g_lane[0].u_fraction.sum[61]
-   110.1       28    18    10     0  g_lane[0].u_fraction.sum[0]      g_lane[0].u_fraction.sum[60]
-   132.5       25    12    11     2  g_lane[0].u_fraction.sum[0]      g_lane[0].u_fraction.sum[54]
-   134.8       25    12    10     3  g_lane[0].u_fraction.sum[0]      g_lane[0].u_fraction.sum[47]
-   137.2       26    16    10     0  g_lane[0].u_fraction.sum[0]      g_lane[0].u_fraction.sum[59]
-   150.2       24    12    10     2  g_lane[0].u_fraction.sum[0]      g_lane[0].u_fraction.sum[46]
-   159.0       24    12    10     2  g_lane[0].u_fraction.sum[0]      g_lane[0].u_fraction.sum[43]
-   160.9       24    12     9     3  g_lane[0].u_fraction.sum[0]      g_lane[0].u_fraction.sum[50]
-   161.0       24    12    10     2  g_lane[0].u_fraction.sum[0]      g_lane[0].u_fraction.sum[55]
-   163.8       24    12    10     2  g_lane[0].u_fraction.sum[0]      g_lane[0].u_fraction.sum[45]
-   165.2       24    12     9     3  g_lane[0].u_fraction.sum[0]      g_lane[0].u_fraction.sum[39]
-   167.6       24    12    11     1  g_lane[0].u_fraction.sum[0]      g_lane[0].u_fraction.sum[53]
-   173.3       24    12    10     2  g_lane[0].u_fraction.sum[0]      g_lane[0].u_fraction.sum[42]
-   177.5       23     9    12     2  g_lane[0].u_fraction.sum[0]      g_lane[0].u_fraction.sum[26]
-   178.2       24    11     9     4  g_lane[0].u_fraction.sum[0]      g_lane[0].u_fraction.sum[35]
-   179.6       23     9    12     2  g_lane[0].u_fraction.sum[0]      g_lane[0].u_fraction.sum[27]
-   183.7       18     4     5     9  g_lane[1].u_fraction.sum[29]     g_lane[1].u_fraction.sum[54]
-   192.1       23    12    10     1  g_lane[0].u_fraction.sum[0]      g_lane[0].u_fraction.sum[44]
-   195.7       20    10     3     7  g_lane[1].u_fraction.sum[29]     g_lane[1].u_fraction.sum[62]
+   67.5        27     9    16     2  g_lane[1].u_fraction.sum[0]      g_lane[1].u_fraction.sum[60]
+   79.3        26    10    15     1  g_lane[1].u_fraction.sum[0]      g_lane[1].u_fraction.sum[62]
+   81.2        29    11    14     4  g_lane[0].u_fraction.sum[0]      g_lane[0].u_fraction.sum[61]
+   96.1        25     9    15     1  g_lane[1].u_fraction.sum[0]      g_lane[1].u_fraction.sum[61]
+   96.3        28    12    12     4  g_lane[0].u_fraction.sum[0]      g_lane[0].u_fraction.sum[62]
+   112.4       28    11    13     4  g_lane[0].u_fraction.sum[0]      g_lane[0].u_fraction.sum[60]
+   125.7       24     8    13     3  g_lane[1].u_fraction.sum[0]      g_lane[1].u_fraction.sum[58]
+   137.6       23     8    13     2  g_lane[1].u_fraction.sum[0]      g_lane[1].u_fraction.sum[59]
+   140.7       23     7    10     6  g_lane[0].u_fraction.sum[0]      g_lane[0].u_fraction.sum[54]
+   145.2       21     5    12     4  g_lane[1].u_fraction.sum[0]      g_lane[1].u_fraction.sum[54]
+   151.7       25    10    10     5  g_lane[0].u_fraction.sum[0]      g_lane[0].u_fraction.sum[59]
+   154.1       23     7    10     6  g_lane[0].u_fraction.sum[0]      g_lane[0].u_fraction.sum[47]
+   159.9       22     7     7     8  g_lane[0].u_fraction.sum[0]      g_lane[0].u_fraction.sum[39]
+   161.7       23     7    11     5  g_lane[0].u_fraction.sum[0]      g_lane[0].u_fraction.sum[46]
+   163.8       21     5    13     3  g_lane[1].u_fraction.sum[0]      g_lane[1].u_fraction.sum[47]
+   163.9       22     7     9     6  g_lane[0].u_fraction.sum[0]      g_lane[0].u_fraction.sum[42]
+   164.9       21     5     7     9  g_lane[0].u_fraction.sum[0]      g_lane[0].u_fraction.sum[26]
+   166.0       23     7     8     8  g_lane[0].u_fraction.sum[0]      g_lane[0].u_fraction.sum[35]
+   169.1       20     5    11     4  g_lane[1].u_fraction.sum[0]      g_lane[1].u_fraction.sum[42]
+   169.4       21     5    10     6  g_lane[1].u_fraction.sum[0]      g_lane[1].u_fraction.sum[35]
+
+The worst tile loop path is unchanged from the first routed tile (+71.8 ps),
+since the tile's layout is the same. The top's worst loop path is +67.5 ps,
+against +70.3 ps on the layout placed at a density of 0.40. The worst paths
+run from the low bits of the sum to its top bits through the carry chain.
+A quarter to two fifths of their cells are SLVT, which the level's overall
+share of 25% at most leaves room for (13.7% in the tile, 5.1% at the top).

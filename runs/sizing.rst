@@ -50,3 +50,10 @@ cell was added to reach the figure, and nothing was cut. The top is larger
 than planned mainly because its launch registers are copied for every tile
 (1,440 flops) and placement adds buffers on the long wires between the
 strips and the tiles (15,029 cells after synthesis, 23,849 placed).
+
+At release 1.0 (commit 5239c03) the routed levels hold 10,277 cells in
+each tile and 28,249 at the top, 110,465 in all, 49% of the estimate. The
+top's count moved with two layout changes: the platform's placement
+density in place of 0.40 took it from 28,428 to 26,762 after the clock
+tree (``top_density.rst``), and the hold repair after routing added 1,487
+delay buffers (``top_hold.rst``).
