@@ -128,3 +128,35 @@ flat timing in func FF, shift SS and shift FF, the four-state check on a
 bad netlist, the SDC check with ``flow.sdc`` and ``shift.sdc``, and the
 congestion and Vt checks on the top. These use the same scripts on other
 files.
+
+Checks added later
+------------------
+
+Four checks were written after this record. Each was seen to fail on a
+bad input where it was written, and its record says how:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 50 25
+
+   * - check
+     - bad input and result
+     - record
+   * - ``make boundary-timing``
+     - tile views with every clock-to-output table 10 ps slow: fails at SS
+       and FF (up to -10.3 ps)
+     - ``boundary_timing.rst``
+   * - ``make clock-report``
+     - no SPEF, and a tile view without its clock tree path: both stop with
+       ``Error:``
+     - no record beyond this line
+   * - ``make bench-output-buffer``
+     - the ring's skip inverted: loop 30 reads 89.35%, and make exits 2
+     - ``tb/README.rst``
+   * - ``make handoff``, its sign-off match
+     - a sign-off report whose DEF hash differs, and an empty sign-off
+       folder: both stop
+     - no record beyond this line
+
+The SDC check of the top's placement is ``check_sdc.tcl`` above, now also
+called on the top's three SDC files by ``make place-top``.
