@@ -46,8 +46,8 @@ the control and output RTL were written.
      - A clock gate that stays shut through a synchronous reset leaves its
        registers at their power-up values. A four-state simulation hides it.
      - The gate wrapper ORs the domain's synchronized reset into the enable.
-     - bench run ``random_start`` under a random two-state start, and the
-       gate-level runs from random starts
+     - bench run ``random_start``, started from random register values as
+       the test plan describes
    * - DR-5
      - high
      - A core reset during an APB transfer clears the core side of the
@@ -82,7 +82,9 @@ the control and output RTL were written.
      - Margins of 8 um south and 20 um north; the channel is two pieces; the
        clock trunk runs along the south margin and up the T0S-T1S and
        T2S-T3S channels.
-     - floorplan check of the top; clock tree report of the first routed top
+     - floorplan check of the top (``make check-top-floorplan``); the clock
+       trunk lines that ``make cts-top`` prints, and ``make clock-report`` on
+       the routed top
    * - DR-9
      - medium
      - T1S's pin group reaches under the keep-out unless the west strip is
