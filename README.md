@@ -69,7 +69,7 @@ and Python 3.
 | command | what it does |
 |---|---|
 | `bash .ci/run` | the test command: installs what it uses and runs `make ci` |
-| `make ci` | model tests, vector check, benches with coverage and mutants, both levels through placement with their checks (SDC, floorplan, Vt mix), equivalence and scan shift of the placed tile, `signoff --early` of both levels |
+| `make ci` | model tests, vector check, benches with coverage and mutants, the output buffer's unit bench, both levels through placement with their checks (SDC, floorplan, Vt mix), equivalence and scan shift of the placed tile, `signoff --early` of both levels |
 | `make signoff` | both levels to GDS, the whole sign-off of each, the tile's views, flat timing, the views against flat timing, the four-state check, the Vt mix, the scan shift of both levels, the floorplan checks and the loop report |
 | `make handoff` | the hand-off views of both levels in `build/handoff/` (after `make signoff`) |
 | `make clock-report` | insertion delay and port-register skew of the routed top |
