@@ -76,9 +76,10 @@ What was not run
 
 ``make clock-report`` was run on the release build afterwards, and gave
 the same figures as on the build of 9ef62fa that the integration notes
-quote. CI was run on commit 0203108 in a fresh clone with an empty home
-folder (13 steps passed, 6.5 minutes), and again on the commit that adds
-this record. No second seed of the mutants and no other thread count were
+quote. CI was run in a fresh clone with an empty home folder on commit
+0203108 (13 steps passed, 6.5 minutes) and on dfe144e, the commit that
+adds this record, with the unit bench as its 14th step (14 passed, 6.0
+minutes). No second seed of the mutants and no other thread count were
 tried. The hand-off views were read back when ``make handoff`` was written
 (LEF and Liberty in a fresh session, the SDC against the final database),
 not again on the release build.
