@@ -9,7 +9,8 @@ are beside this table: ``sizing.rst`` (cell counts and the lane count),
 (the tile from placement to sign-off), ``top_routing.rst`` (the top from
 placement to sign-off), ``top_density.rst`` (the top's placement density),
 ``boundary_timing.rst`` (the tile's views against flat timing),
-``top_hold.rst`` (hold at the top after routing), ``own_checks.rst`` (each
+``top_hold.rst`` (hold at the top after routing), ``flow_closure.rst``
+(pinned outlines, one tile LEF, rebuilds), ``own_checks.rst`` (each
 own check on a bad input), ``loop_report.rst`` and ``release_1_0.rst``.
 
 =======  ========  ============  ========  ========  ==========  ========  ===  ==========  ======
