@@ -1,0 +1,8 @@
+# Repair settings of the top, kept in the database from the first placement
+
+# No crosstalk cures
+# Without set_signoff_aim, laypnr's repairs still buffer weak drivers, tile
+# inputs and wires over the tiles against coupling noise, though no limit or
+# sign-off check asks for it. At the top that was some 7,000 buffers in
+# global placement alone, most of them behind FAx1, INVx1 and SDFHx1 outputs.
+set_signoff_parts -noise_cures 0
