@@ -62,6 +62,8 @@ export MAX_ROUTING_LAYER = M7
 export PRE_IO_PLACEMENT_TCL = $(SRU_FLOW)/pins.tcl
 export IO_PLACER_H = M4 M6
 export IO_PLACER_V = M5
+# Repair settings for every later step, set before the first placement
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(SRU_ROOT)/tools/top_repair.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(SRU_FLOW)/scan_stitch.tcl
 # The platform's density of 0.60 stands. Only the mouths of the strip under
 # the keep-out, where every wire between the two halves of the centre channel

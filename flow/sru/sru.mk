@@ -48,7 +48,7 @@ TOP_TIMING_LIBS := $(SS_LIBS) $(SRAM_LIBS) $(call TOP_TILE_LIB,SS)
 TOP_FLOORPLAN := $(TOP_FLOW)/config.mk flow/sru_tile/config.mk $(TOP_FLOW)/outline.py $(TOP_FLOW)/keepout.tcl \
                  $(TOP_FLOW)/macros.tcl $(TOP_FLOW)/pdn.tcl $(TOP_FLOW)/layer_rc.tcl \
                  $(TOP_FLOW)/write_def.tcl flow/scan_swap.tcl flow/check_layout.tcl
-TOP_PLACE := $(TOP_FLOW)/pins.tcl $(TOP_FLOW)/strip_density.tcl $(TOP_FLOW)/scan_stitch.tcl $(TOP_FLOW)/timing.tcl $(TOP_FLOW)/image.tcl \
+TOP_PLACE := tools/top_repair.tcl $(TOP_FLOW)/pins.tcl $(TOP_FLOW)/strip_density.tcl $(TOP_FLOW)/scan_stitch.tcl $(TOP_FLOW)/timing.tcl $(TOP_FLOW)/image.tcl \
              $(TOP_SDC) $(TOP_MODE_SDC) flow/check_sdc.tcl
 TOP_CTS := $(TOP_FLOW)/clock_trunk.tcl $(TOP_FLOW)/clock_balance.tcl $(TOP_FLOW)/tile_latency.tcl \
            $(TOP_FLOW)/cts_repair.tcl $(TOP_FLOW)/stage_report.tcl
