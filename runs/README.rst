@@ -11,7 +11,8 @@ placement to sign-off), ``top_density.rst`` (the top's placement density),
 ``boundary_timing.rst`` (the tile's views against flat timing),
 ``top_hold.rst`` (hold at the top after routing), ``flow_closure.rst``
 (pinned outlines, one tile LEF, rebuilds), ``own_checks.rst`` (each
-own check on a bad input), ``loop_report.rst`` and ``release_1_0.rst``.
+own check on a bad input), ``top_long_wires.rst`` (buffers of the top's
+repairs), ``loop_report.rst`` and ``release_1_0.rst``.
 
 =======  ========  ============  ========  ========  ==========  ========  ===  ==========  ======
 commit   level     stage         WNS (ps)  TNS (ps)  hold (ps)   overflow  DRC  area (um2)  cells
@@ -34,6 +35,9 @@ a767735  sru       sign-off      0         0         +1.3        0         0    
 9ef62fa  sru       sign-off      0         0         +18.8       0         0    49,390      28,249
 5239c03  sru_tile  sign-off      0         0         +9.9 (FF)   0         0    2,342       10,277
 5239c03  sru       sign-off      0         0         +18.8       0         0    49,390      28,249
+e704c66  sru       global route  0         0         -5.9 (FF)   0         \-   49,390      19,822
+e3ddcda  sru       global route  0         0         -6.3 (FF)   0         \-   49,390      19,591
+e3ddcda  sru       routed        0         0         +17.8 (FF)  0         0    49,390      20,343
 =======  ========  ============  ========  ========  ==========  ========  ===  ==========  ======
 
 Area is the die: 33.102 x 70.740 um for the tile and 272.214 x 181.440 um
