@@ -228,7 +228,7 @@ include flow/sru/sru.mk
 # Continuous integration: every step runs, and the summary line counts them
 TILE_PLACED_DEF := $(TILE_RESULTS)/3_place.def
 TOP_PLACED_DEF := $(TOP_RESULTS)/3_place.def
-CI_STEPS := model vectors bench-top bench-tile bench-output-buffer place-tile check-tile-floorplan equiv-tile \
+CI_STEPS := model vectors bench-top bench-tile bench-output-buffer bench-interface place-tile check-tile-floorplan equiv-tile \
             scan-shift-tile check-tile-vt early-tile place-top check-top-floorplan early-top
 
 .PHONY: ci $(addprefix ci-,$(CI_STEPS))
@@ -247,6 +247,8 @@ ci:
 	test $$failed -eq 0
 
 ci-bench-output-buffer: bench-output-buffer
+
+ci-bench-interface: bench-interface
 
 ci-model:
 	/usr/bin/python3 -m pytest -q tests/test_model.py

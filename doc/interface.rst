@@ -42,8 +42,8 @@ port                    dir   width  clock       use
 
 Both streams follow the usual valid/ready rule: a beat is transferred in a
 cycle where valid and ready are both high at a rising edge of ``clk``. A
-source must not withdraw a beat it offered until it is taken. ``in_ready``
-and ``out_valid`` are low while the core is in reset.
+source must not withdraw a beat it offered until it is taken. A core reset
+holds ``in_ready`` and ``out_valid`` low, in the cycles that Resets gives.
 
 Results
 -------
@@ -122,6 +122,12 @@ domain. An access that completes with ``PSLVERR`` high has no effect at all,
 and a read that fails returns an undefined ``PRDATA``. Every register is 32
 bits wide and word aligned. Reserved bits read as zero and ignore writes.
 
+``apb_pready`` comes from a register and is high for exactly one
+``apb_pclk`` cycle per access, the last one. It is low in every other
+cycle: in the setup cycle, in the access cycles before the response and in
+every cycle in which ``apb_psel`` is low. ``apb_pslverr`` is low whenever
+``apb_pready`` is low.
+
 Register map
 ~~~~~~~~~~~~
 
@@ -189,6 +195,9 @@ An access completes with ``PSLVERR`` and changes nothing when:
 Reads of every register are allowed in every state but the first. A read of
 TCMD returns 0.
 
+Rule 5 compares the whole written word. A write of 0x00000101 or 0xFFFF0001
+to TCMD therefore fails, and runs neither a COMMIT nor a FETCH.
+
 Enable, disable and configuration
 ---------------------------------
 
@@ -230,26 +239,47 @@ Resets
 ------
 
 The two resets are asynchronous inputs, each synchronized into its own
-clock domain and used as a synchronous reset there. Both clocks must run
-while a reset is asserted.
+clock domain by two flops and used as a synchronous reset there. Both clocks
+must run while a reset is asserted. Below, edge n of a reset is the n-th
+rising edge of the domain's clock that samples the reset input low, and edge
+n of a release the n-th that samples it high.
 
 ``rst_n`` resets the core domain: the datapath, both buffers, every tile,
 and the registers (CTRL, STATUS, PSET, FLAGS, TROW, STAGE, MOD and BARRETT).
 Every partial block in both buffers is lost. The table keeps its contents.
 The APB side and the handshake stay out of reset, so accesses made while
-the core is in reset complete with ``PSLVERR``. The core counts as in reset
-from the ``clk`` edge that samples ``rst_n`` low until four ``clk`` cycles
-after ``rst_n`` rises. An access whose request reaches the core in that
-window fails (rule 1). An access that was carried out before the reset
-completes with its normal response, and a write's effect is then cleared by
-the reset.
+the core is in reset complete with ``PSLVERR``. The register file counts
+as in reset from edge 3 of ``rst_n`` to edge 4 of its release, both
+included. An access whose request reaches it in that window fails (rule 1).
+An access that was carried out before the reset completes with its normal
+response, and a write's effect is then cleared by the reset.
 
 ``apb_presetn`` resets the APB side and the core side of the handshake. The
 core domain and the streams keep running. An access in progress when
-``apb_presetn`` falls gets no response, and a write of it may or may not
-have taken effect. ``apb_pready`` stays low while the APB side is in reset,
-so an access that starts in the first cycle after ``apb_presetn`` rises is
-held until the handshake is out of reset, then carried out normally.
+``apb_presetn`` falls gets a response only in the first edges of the reset,
+as below, and a write of it may or may not have taken effect.
+
+The ports are registers behind the synchronizers, so they follow a reset
+late:
+
+===========================  ==========================  ==========================================
+port                         reset                       release
+===========================  ==========================  ==========================================
+``in_ready``, ``out_valid``  as in normal operation at   low until the unit is enabled again
+                             edges 1 to 3 of ``rst_n``,
+                             low from edge 4 on
+``apb_pready``               as in normal operation at   low until an access completes
+                             edges 1 to 3 of
+                             ``apb_presetn``, low from
+                             edge 4 on
+===========================  ==========================  ==========================================
+
+A beat or an APB response can therefore still be transferred at edges 1 to
+3 of a reset. Input beats taken there are lost with their block. Output
+beats taken there carry correct results, and the rest of their coefficient
+is lost. An
+access that starts in the first cycle after ``apb_presetn`` rises is held
+until edge 3 of the release, then carried out normally.
 
 ==================  ======================================================
 reset               minimum assertion

@@ -29,3 +29,22 @@ bench-output-buffer:
 	  fi; \
 	done; \
 	test $$failed -eq 0
+
+# Port timing around both resets, TCMD values and PREADY, at the top
+INTERFACE_FILES := rtl/sru_pkg.sv $(filter-out rtl/sru_pkg.sv,$(sort $(wildcard rtl/*.sv))) \
+                   tb/models/fakeram_256x64.sv tb/models/fakeram7_64x256.sv \
+                   tb/sru_tb_pkg.sv tb/sru_interface_tb.sv
+
+.PHONY: bench-interface
+
+bench-interface:
+	@mkdir -p $(BENCH_DIR)
+	@log=$(BENCH_DIR)/interface.log; \
+	if $(SIM_BENCH) sru_interface_tb $(BENCH_CELLS) $(INTERFACE_FILES) > $$log 2>&1 \
+	   && grep -qx 'BENCH PASS' $$log; then \
+	  echo "interface: passed"; \
+	else \
+	  echo "interface: FAILED, see $$log"; \
+	  grep -iE 'error|fatal' $$log | head -5; \
+	  exit 1; \
+	fi
