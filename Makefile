@@ -303,4 +303,5 @@ include flow/signoff.mk
 include flow/boundary.mk
 include flow/handoff.mk
 include flow/clock_report.mk
+include flow/accounting.mk
 include tb/bench.mk
