@@ -147,6 +147,666 @@ class Layout:
         return area
 
 
+# Shapes against the outline
+
+class DefError(ValueError):
+    pass
+
+
+LEF_NAMED_BLOCKS = {"LAYER", "VIA", "VIARULE", "MACRO", "SITE", "NONDEFAULTRULE", "ARRAY"}
+LEF_KEYWORD_BLOCKS = {"UNITS", "PROPERTYDEFINITIONS", "SPACING", "NOISETABLE", "CORRECTIONTABLE", "IRDROP"}
+
+
+def read_lef_geometry(paths):
+    """Default width and wire extension of each layer, the box of each via on each of its
+    layers, and the size of each macro and site, all in um."""
+    geometry = {"widths": {}, "extensions": {}, "vias": {}, "sizes": {}}
+    for path in paths:
+        block = end = layer = None
+        with open(path) as text:
+            for number, line in enumerate(text, 1):
+                words = line.split("#")[0].split()
+                if not words:
+                    continue
+                if block is None:
+                    if words[-1].endswith(";") or words[0] == "END":
+                        continue
+                    if words[0] in LEF_NAMED_BLOCKS and len(words) >= 2:
+                        block, end = words[0], words[1]
+                    elif words[0] in LEF_KEYWORD_BLOCKS:
+                        block, end = words[0], words[0]
+                    else:
+                        raise DefError(f"{path} line {number}: no reader for the LEF block {words[0]}")
+                    if block == "VIA":
+                        geometry["vias"][end] = {}
+                    continue
+                if words[:2] == ["END", end]:
+                    block = end = layer = None
+                elif block == "LAYER":
+                    if words[0] == "WIDTH" and len(words) == 3 and end not in geometry["widths"]:
+                        geometry["widths"][end] = float(words[1])
+                    elif words[0] == "WIREEXTENSION":
+                        geometry["extensions"][end] = float(words[1])
+                elif block == "VIA":
+                    if words[0] == "LAYER":
+                        layer = words[1]
+                    elif words[0] == "RECT":
+                        box = [float(value) for value in words[-5:-1]]
+                        known = geometry["vias"][end].get(layer)
+                        geometry["vias"][end][layer] = merge(known, box) if known else box
+                    elif words[0] not in ("DEFAULT", "RESISTANCE", "PROPERTY"):
+                        raise DefError(f"{path} line {number}: no reader for {words[0]} in the via {end}")
+                elif block in ("MACRO", "SITE") and words[0] == "SIZE":
+                    geometry["sizes"][end] = (float(words[1]), float(words[3]))
+    return geometry
+
+
+def merge(box, other):
+    return [min(box[0], other[0]), min(box[1], other[1]), max(box[2], other[2]), max(box[3], other[3])]
+
+
+def turn(box, orient):
+    a, b, c, d = ORIENTS[orient]
+    xs = (a * box[0] + b * box[1], a * box[2] + b * box[3])
+    ys = (c * box[0] + d * box[1], c * box[2] + d * box[3])
+    return [min(xs), min(ys), max(xs), max(ys)]
+
+
+def shift(box, x, y):
+    return [box[0] + x, box[1] + y, box[2] + x, box[3] + y]
+
+
+class Statement:
+    """The words of one DEF statement. A word that the reader does not expect is an error
+    that names its line."""
+
+    def __init__(self, words, lines, path):
+        self.words, self.lines, self.path, self.index = words, lines, path, 0
+
+    def line(self, index=None):
+        index = min(self.index if index is None else index, len(self.words) - 1)
+        return next(number for start, number in reversed(self.lines) if start <= index)
+
+    def fail(self, what):
+        word = self.words[self.index] if self.index < len(self.words) else "the end of the statement"
+        raise DefError(f"{self.path} line {self.line()}: {what}, found {word}")
+
+    def more(self):
+        return self.index < len(self.words)
+
+    def peek(self, ahead=0):
+        index = self.index + ahead
+        return self.words[index] if index < len(self.words) else None
+
+    def take(self):
+        if self.index >= len(self.words):
+            self.fail("the statement ends early")
+        self.index += 1
+        return self.words[self.index - 1]
+
+    def expect(self, *words):
+        for word in words:
+            if self.peek() != word:
+                self.fail(f"{word} expected")
+            self.index += 1
+
+    def number(self):
+        word = self.take()
+        try:
+            return int(word)
+        except ValueError:
+            try:
+                return float(word)
+            except ValueError:
+                self.index -= 1
+                self.fail("a number expected")
+
+    def text(self):
+        """A word, or a quoted string of several."""
+        word = self.take()
+        while word.startswith('"') and not (len(word) > 1 and word.endswith('"')) and self.more():
+            word += " " + self.take()
+        return word
+
+    def point(self, last=None):
+        """( x y [extension] ), in which * repeats the last point's value."""
+        self.expect("(")
+        values = []
+        while self.peek() != ")" or len(values) < 2:
+            if len(values) == 3:
+                self.fail("a point of two or three values expected")
+            if self.peek() == "*" and last is not None and len(values) < 2:
+                self.index += 1
+                values.append(last[len(values)])
+            else:
+                values.append(self.number())
+        self.index += 1
+        return values
+
+    def rectangle(self):
+        x1, y1 = self.point()[:2]
+        x2, y2 = self.point()[:2]
+        return [min(x1, x2), min(y1, y2), max(x1, x2), max(y1, y2)]
+
+    def deltas(self):
+        """( dx1 dy1 dx2 dy2 ) of a RECT on a wire."""
+        self.expect("(")
+        values = [self.number() for _ in range(4)]
+        self.expect(")")
+        return [min(values[0], values[2]), min(values[1], values[3]), max(values[0], values[2]),
+                max(values[1], values[3])]
+
+    def polygon(self):
+        points = []
+        while self.peek() == "(":
+            points.append(self.point(points[-1] if points else None))
+        if len(points) < 3:
+            self.fail("a polygon of three or more points expected")
+        xs, ys = [point[0] for point in points], [point[1] for point in points]
+        return [min(xs), min(ys), max(xs), max(ys)]
+
+    def mask(self):
+        if self.peek() == "MASK":
+            self.index += 1
+            self.number()
+
+
+DEF_SECTIONS = {"PROPERTYDEFINITIONS", "VIAS", "STYLES", "NONDEFAULTRULES", "REGIONS", "COMPONENTS", "PINS",
+                "PINPROPERTIES", "BLOCKAGES", "SLOTS", "FILLS", "SPECIALNETS", "NETS", "SCANCHAINS", "GROUPS"}
+DEF_HEADER = {"VERSION", "DIVIDERCHAR", "BUSBITCHARS", "DESIGN", "TECHNOLOGY", "UNITS", "HISTORY", "DIEAREA",
+              "ROW", "TRACKS", "GCELLGRID", "COMPONENTMASKSHIFT"}
+# Sections that draw nothing
+DEF_NO_SHAPES = {"PROPERTYDEFINITIONS", "REGIONS", "PINPROPERTIES", "BLOCKAGES", "SLOTS", "SCANCHAINS", "GROUPS"}
+PIN_ANTENNA = {"ANTENNAPINPARTIALMETALAREA", "ANTENNAPINPARTIALMETALSIDEAREA", "ANTENNAPINPARTIALCUTAREA",
+               "ANTENNAPINDIFFAREA", "ANTENNAPINGATEAREA", "ANTENNAPINMAXAREACAR", "ANTENNAPINMAXSIDEAREACAR",
+               "ANTENNAPINMAXCUTCAR"}
+
+
+def statements_of(path):
+    """Each statement of a DEF as (section, Statement); the header's have no section."""
+    section, words, lines = None, [], []
+    with open(path) as text:
+        for number, line in enumerate(text, 1):
+            parts = line.split()
+            if not parts or parts[0].startswith("#"):
+                continue
+            if not words and parts[0] == "END":
+                if len(parts) == 2 and (parts[1] == section or (section is None and parts[1] == "DESIGN")):
+                    section = None
+                    continue
+                raise DefError(f"{path} line {number}: {line.strip()} closes no open section")
+            if not words and section is None and parts[0] in DEF_SECTIONS:
+                section = parts[0]
+                continue
+            lines.append((len(words), number))
+            for part in parts:
+                if part == ";":
+                    yield section, Statement(words, lines, path)
+                    words, lines = [], [(0, number)]
+                else:
+                    words.append(part)
+            if not words:
+                lines = []
+    if words or section:
+        raise DefError(f"{path}: the file ends inside {section or 'a statement'}")
+
+
+class Outline:
+    """Every shape of a DEF held to its die area: components by their LEF size, pins,
+    special and regular wiring with their vias, and fill. Of the shapes past the die the
+    farthest on each layer is kept with its name."""
+
+    def __init__(self, path, lef_paths):
+        self.path = path
+        self.lef = read_lef_geometry(lef_paths)
+        self.dbu = self.die = None
+        self.vias = {}
+        self.rules = {}
+        self.past = {}
+        self.shapes = 0
+        readers = {"VIAS": self.read_via, "NONDEFAULTRULES": self.read_rule, "COMPONENTS": self.read_component,
+                   "PINS": self.read_pin, "SPECIALNETS": self.read_special_net, "NETS": self.read_net,
+                   "FILLS": self.read_fill}
+        for section, statement in statements_of(path):
+            if section is None:
+                self.read_header(statement)
+            elif section in readers:
+                if self.die is None:
+                    statement.fail(f"{section} before DIEAREA")
+                readers[section](statement)
+            elif section not in DEF_NO_SHAPES:
+                statement.fail(f"no reader for {section}")
+        if self.die is None:
+            raise DefError(f"{path}: no DIEAREA")
+
+    def add(self, layer, box, owner, detail, statement):
+        """detail names the shape. It is called only for a shape past the die, and the
+        statement then gives its line."""
+        self.shapes += 1
+        west, south, east, north = self.die
+        if box[0] >= west and box[1] >= south and box[2] <= east and box[3] <= north:
+            return
+        sides = {"west": west - box[0], "south": south - box[1], "east": box[2] - east, "north": box[3] - north}
+        entry = self.past.setdefault(layer, {"count": 0, "sides": {}, "worst": None})
+        entry["count"] += 1
+        for side, distance in sides.items():
+            if distance > 0:
+                entry["sides"][side] = max(entry["sides"].get(side, 0), distance)
+        farthest = max(sides.values())
+        if entry["worst"] is None or farthest > entry["worst"][0]:
+            box_text = " ".join(self.um(value) for value in box)
+            entry["worst"] = (farthest, f"{owner}, {detail()}, box {box_text} (line {statement.line()})")
+
+    def um(self, value):
+        return f"{value / self.dbu:g}"
+
+    def at(self, x, y):
+        return f"({self.um(x)} {self.um(y)})"
+
+    def add_via(self, via, x, y, owner, statement, orient="N"):
+        for layer, box in self.vias[via].items():
+            self.add(layer, shift(turn(box, orient), x, y), owner, lambda: f"via {via} at {self.at(x, y)}",
+                     statement)
+
+    def faults(self):
+        faults = []
+        for layer, entry in sorted(self.past.items(), key=lambda item: -item[1]["worst"][0]):
+            what = f"shapes on {layer}" if layer else "component boxes"
+            sides = ", ".join(f"{side} {1000 * distance / self.dbu:g}" for side, distance in entry["sides"].items())
+            farthest, name = entry["worst"]
+            faults.append(f"{entry['count']} {what} pass the outline by up to "
+                          f"{1000 * farthest / self.dbu:g} nm ({sides}), the farthest {name}")
+        return faults
+
+    # Header, vias and rules
+
+    def read_header(self, statement):
+        keyword = statement.peek()
+        if keyword not in DEF_HEADER:
+            statement.fail("a DEF header statement expected")
+        statement.index += 1
+        if keyword == "UNITS":
+            statement.expect("DISTANCE", "MICRONS")
+            self.dbu = statement.number()
+            self.vias = {name: {layer: [value * self.dbu for value in box] for layer, box in via.items()}
+                         for name, via in self.lef["vias"].items()}
+        elif keyword == "DIEAREA":
+            if self.dbu is None:
+                statement.fail("UNITS must come before DIEAREA")
+            self.die = statement.rectangle()
+            if statement.more():
+                statement.fail("a rectangular die expected")
+
+    def read_via(self, statement):
+        statement.expect("-")
+        name = statement.take()
+        via = self.vias[name] = {}
+        rule = {"ROWCOL": (1, 1), "ORIGIN": (0, 0), "OFFSET": (0, 0, 0, 0)}
+        while statement.more():
+            statement.expect("+")
+            keyword = statement.take()
+            if keyword in ("RECT", "POLYGON"):
+                layer = statement.take()
+                if statement.peek() == "+" and statement.peek(1) == "MASK":
+                    statement.index += 3
+                box = statement.rectangle() if keyword == "RECT" else statement.polygon()
+                via[layer] = merge(via[layer], box) if layer in via else box
+            elif keyword in ("VIARULE", "PATTERN"):
+                statement.take()
+            elif keyword == "LAYERS":
+                rule[keyword] = [statement.take() for _ in range(3)]
+            elif keyword in ("CUTSIZE", "CUTSPACING", "ROWCOL", "ORIGIN"):
+                rule[keyword] = (statement.number(), statement.number())
+            elif keyword in ("ENCLOSURE", "OFFSET"):
+                rule[keyword] = tuple(statement.number() for _ in range(4))
+            else:
+                statement.index -= 1
+                statement.fail("an item of a via definition expected")
+        if "LAYERS" in rule:
+            if not all(key in rule for key in ("CUTSIZE", "CUTSPACING", "ENCLOSURE")):
+                statement.fail(f"the via {name} lacks its cut size, spacing or enclosure")
+            rows, columns = rule["ROWCOL"]
+            width = columns * rule["CUTSIZE"][0] + (columns - 1) * rule["CUTSPACING"][0]
+            height = rows * rule["CUTSIZE"][1] + (rows - 1) * rule["CUTSPACING"][1]
+            x, y = rule["ORIGIN"]
+            cut = [x - width / 2, y - height / 2, x + width / 2, y + height / 2]
+            bottom, cut_layer, top = rule["LAYERS"]
+            enclosure, offset = rule["ENCLOSURE"], rule["OFFSET"]
+            via[cut_layer] = cut
+            via[bottom] = [cut[0] - enclosure[0] + offset[0], cut[1] - enclosure[1] + offset[1],
+                           cut[2] + enclosure[0] + offset[0], cut[3] + enclosure[1] + offset[1]]
+            via[top] = [cut[0] - enclosure[2] + offset[2], cut[1] - enclosure[3] + offset[3],
+                        cut[2] + enclosure[2] + offset[2], cut[3] + enclosure[3] + offset[3]]
+        if not via:
+            statement.fail(f"the via {name} has no shapes")
+
+    def read_rule(self, statement):
+        statement.expect("-")
+        rule = self.rules.setdefault(statement.take(), {})
+        while statement.more():
+            statement.expect("+")
+            keyword = statement.take()
+            if keyword == "LAYER":
+                layer = statement.take()
+                width, extension = None, None
+                while statement.more() and statement.peek() != "+":
+                    key = statement.take()
+                    value = statement.number()
+                    if key == "WIDTH":
+                        width = value
+                    elif key == "WIREEXT":
+                        extension = value
+                    elif key not in ("SPACING", "DIAGWIDTH"):
+                        statement.index -= 2
+                        statement.fail("a width, spacing or extension of a rule expected")
+                rule[layer] = (width, extension)
+            elif keyword in ("VIA", "VIARULE"):
+                statement.take()
+            elif keyword == "MINCUTS":
+                statement.take()
+                statement.number()
+            elif keyword == "PROPERTY":
+                while statement.more() and statement.peek() != "+":
+                    statement.text()
+            elif keyword != "HARDSPACING":
+                statement.index -= 1
+                statement.fail("an item of a non-default rule expected")
+
+    # Components, pins and fill
+
+    def read_component(self, statement):
+        statement.expect("-")
+        name, master = statement.take(), statement.take()
+        if master not in self.lef["sizes"]:
+            statement.index -= 1
+            statement.fail("a master with a LEF size expected")
+        while statement.more():
+            statement.expect("+")
+            keyword = statement.take()
+            if keyword in ("PLACED", "FIXED", "COVER"):
+                x, y = statement.point()[:2]
+                orient = statement.take()
+                if orient not in ORIENTS:
+                    statement.index -= 1
+                    statement.fail("an orientation expected")
+                width, height = (self.dbu * value for value in self.lef["sizes"][master])
+                if orient in ("W", "E", "FW", "FE"):
+                    width, height = height, width
+                self.add(None, [x, y, x + width, y + height], f"component {name} ({master})",
+                         lambda: f"placed at {self.at(x, y)} {orient}", statement)
+            elif keyword in ("EEQMASTER", "SOURCE", "WEIGHT", "REGION"):
+                statement.take()
+            elif keyword == "UNPLACED":
+                pass
+            elif keyword == "HALO":
+                if statement.peek() == "SOFT":
+                    statement.index += 1
+                for _ in range(4):
+                    statement.number()
+            elif keyword == "ROUTEHALO":
+                statement.number()
+                statement.take()
+                statement.take()
+            elif keyword == "PROPERTY":
+                while statement.more() and statement.peek() != "+":
+                    statement.text()
+            else:
+                statement.index -= 1
+                statement.fail("an item of a component expected")
+
+    def read_pin(self, statement):
+        statement.expect("-")
+        name = statement.take()
+        owner = f"pin {name}"
+        shapes = []
+        while statement.more():
+            statement.expect("+")
+            keyword = statement.take()
+            if keyword in ("LAYER", "POLYGON"):
+                layer = statement.take()
+                while statement.peek() in ("MASK", "SPACING", "DESIGNRULEWIDTH"):
+                    statement.index += 1
+                    statement.number()
+                shapes.append((layer, statement.rectangle() if keyword == "LAYER" else statement.polygon()))
+            elif keyword == "VIA":
+                via = statement.take()
+                statement.mask()
+                if via not in self.vias:
+                    statement.fail(f"the via {via} is not defined")
+                x, y = statement.point()[:2]
+                shapes += [(layer, shift(box, x, y)) for layer, box in self.vias[via].items()]
+            elif keyword in ("PLACED", "FIXED", "COVER"):
+                x, y = statement.point()[:2]
+                orient = statement.take()
+                if orient not in ORIENTS:
+                    statement.index -= 1
+                    statement.fail("an orientation expected")
+                for layer, box in shapes:
+                    self.add(layer, shift(turn(box, orient), x, y), owner,
+                             lambda: f"placed at {self.at(x, y)} {orient}", statement)
+                shapes = []
+            elif keyword == "PORT":
+                shapes = []
+            elif keyword in ("NET", "DIRECTION", "USE", "SUPPLYSENSITIVITY", "GROUNDSENSITIVITY", "ANTENNAMODEL"):
+                statement.take()
+            elif keyword == "NETEXPR":
+                statement.text()
+            elif keyword == "SPECIAL":
+                pass
+            elif keyword in PIN_ANTENNA:
+                statement.number()
+                if statement.peek() == "LAYER":
+                    statement.index += 2
+            else:
+                statement.index -= 1
+                statement.fail("an item of a pin expected")
+
+    def read_fill(self, statement):
+        statement.expect("-")
+        keyword = statement.take()
+        owner = "fill"
+        if keyword == "LAYER":
+            layer = statement.take()
+            while statement.peek() == "+":
+                statement.index += 1
+                if statement.take() == "MASK":
+                    statement.number()
+            while statement.more():
+                kind = statement.take()
+                if kind not in ("RECT", "POLYGON"):
+                    statement.index -= 1
+                    statement.fail("RECT or POLYGON expected")
+                box = statement.rectangle() if kind == "RECT" else statement.polygon()
+                self.add(layer, box, owner, lambda: kind.lower(), statement)
+        elif keyword == "VIA":
+            via = statement.take()
+            while statement.peek() == "+":
+                statement.index += 1
+                if statement.take() == "MASK":
+                    statement.number()
+            if via not in self.vias:
+                statement.fail(f"the via {via} is not defined")
+            while statement.more():
+                x, y = statement.point()[:2]
+                self.add_via(via, x, y, owner, statement)
+        else:
+            statement.index -= 1
+            statement.fail("LAYER or VIA expected")
+
+    # Wiring
+
+    def read_path(self, statement, layer, width, extension, owner):
+        """The points, vias and rectangles of one wire, up to NEW, + or the end."""
+        last = None
+        half = width / 2
+        while statement.more() and statement.peek() not in ("NEW", "+"):
+            statement.mask()
+            word = statement.peek()
+            if word == "(":
+                point = statement.point(last)
+                if last is not None:
+                    self.add_segment(statement, layer, half, extension, last, point, owner)
+                last = point
+            elif word == "RECT":
+                statement.index += 1
+                if last is None:
+                    statement.fail("a point before RECT expected")
+                self.add(layer, shift(statement.deltas(), last[0], last[1]), owner,
+                         lambda: f"rectangle on a wire at {self.at(last[0], last[1])}", statement)
+            elif word == "VIRTUAL":
+                statement.index += 1
+                last = statement.point(last)
+            elif last is None:
+                statement.fail("a first point expected")
+            elif word not in self.vias:
+                statement.fail("a point, RECT, VIRTUAL or a known via expected")
+            else:
+                statement.index += 1
+                orient = "N"
+                if statement.peek() in ORIENTS:
+                    orient = statement.take()
+                if statement.peek() == "DO":
+                    statement.index += 1
+                    columns = statement.number()
+                    statement.expect("BY")
+                    rows = statement.number()
+                    statement.expect("STEP")
+                    step_x, step_y = statement.number(), statement.number()
+                    for column in range(columns):
+                        for row in range(rows):
+                            self.add_via(word, last[0] + column * step_x, last[1] + row * step_y, owner, statement,
+                                         orient)
+                else:
+                    self.add_via(word, last[0], last[1], owner, statement, orient)
+        if last is None:
+            statement.fail("a wire with no point")
+
+    def add_segment(self, statement, layer, half, extension, start, end, owner):
+        start_extension = start[2] if len(start) == 3 else extension
+        end_extension = end[2] if len(end) == 3 else extension
+        if start[1] == end[1]:
+            (west, west_extension), (east, east_extension) = sorted(
+                [(start[0], start_extension), (end[0], end_extension)])
+            box = [west - west_extension, start[1] - half, east + east_extension, start[1] + half]
+        elif start[0] == end[0]:
+            (south, south_extension), (north, north_extension) = sorted(
+                [(start[1], start_extension), (end[1], end_extension)])
+            box = [start[0] - half, south - south_extension, start[0] + half, north + north_extension]
+        else:
+            statement.fail("a wire along x or y expected")
+        self.add(layer, box, owner, lambda: f"wire of width {self.um(2 * half)} from {self.at(start[0], start[1])} "
+                 f"to {self.at(end[0], end[1])}", statement)
+
+    def read_special_net(self, statement):
+        statement.expect("-")
+        name = statement.take()
+        owner = f"special net {name}"
+        while statement.peek() == "(":
+            while statement.take() != ")":
+                pass
+        while statement.more():
+            statement.expect("+")
+            keyword = statement.take()
+            if keyword in ("ROUTED", "FIXED", "COVER", "SHIELD"):
+                if keyword == "SHIELD":
+                    statement.take()
+                while True:
+                    layer = statement.take()
+                    width = statement.number()
+                    while statement.peek() == "+" and statement.peek(1) in ("SHAPE", "MASK", "STYLE"):
+                        if statement.peek(1) == "STYLE":
+                            statement.index += 1
+                            statement.fail("a special wire without STYLE expected")
+                        statement.index += 3
+                    self.read_path(statement, layer, width, 0, owner)
+                    if statement.peek() != "NEW":
+                        break
+                    statement.index += 1
+            elif keyword in ("RECT", "POLYGON"):
+                layer = statement.take()
+                if statement.peek() == "+" and statement.peek(1) == "MASK":
+                    statement.index += 3
+                box = statement.rectangle() if keyword == "RECT" else statement.polygon()
+                self.add(layer, box, owner, lambda: keyword.lower(), statement)
+            elif keyword == "VIA":
+                via = statement.take()
+                if statement.peek() == "+" and statement.peek(1) == "MASK":
+                    statement.index += 3
+                if via not in self.vias:
+                    statement.fail(f"the via {via} is not defined")
+                orient = statement.take() if statement.peek() in ORIENTS else "N"
+                while statement.peek() == "(":
+                    x, y = statement.point()[:2]
+                    self.add_via(via, x, y, owner, statement, orient)
+            elif keyword in ("USE", "SOURCE", "PATTERN", "ORIGINAL", "VOLTAGE", "WEIGHT", "ESTCAP"):
+                statement.take()
+            elif keyword == "FIXEDBUMP":
+                pass
+            elif keyword == "PROPERTY":
+                while statement.more() and statement.peek() != "+":
+                    statement.text()
+            else:
+                statement.index -= 1
+                statement.fail("an item of a special net expected")
+
+    def read_net(self, statement):
+        statement.expect("-")
+        name = statement.take()
+        owner = f"net {name}"
+        rule = {}
+        while statement.peek() in ("(", "MUSTJOIN"):
+            if statement.take() == "MUSTJOIN":
+                statement.expect("(")
+            while statement.take() != ")":
+                pass
+        while statement.more():
+            statement.expect("+")
+            keyword = statement.take()
+            if keyword in ("ROUTED", "FIXED", "COVER", "NOSHIELD"):
+                while True:
+                    layer = statement.take()
+                    layer_rule = rule
+                    if statement.peek() == "TAPER":
+                        statement.index += 1
+                        layer_rule = {}
+                    elif statement.peek() == "TAPERRULE":
+                        statement.index += 1
+                        taper = statement.take()
+                        if taper not in self.rules:
+                            statement.index -= 1
+                            statement.fail("a known non-default rule expected")
+                        layer_rule = self.rules[taper]
+                    if statement.peek() == "STYLE":
+                        statement.fail("a wire without STYLE expected")
+                    if layer not in self.lef["widths"]:
+                        statement.fail(f"the layer {layer} has no width in the LEF")
+                    width, extension = layer_rule.get(layer, (None, None))
+                    width = width if width is not None else self.dbu * self.lef["widths"][layer]
+                    if extension is None:
+                        extension = self.dbu * self.lef["extensions"].get(layer, 0) or width / 2
+                    self.read_path(statement, layer, width, extension, owner)
+                    if statement.peek() != "NEW":
+                        break
+                    statement.index += 1
+            elif keyword == "NONDEFAULTRULE":
+                ndr = statement.take()
+                if ndr not in self.rules:
+                    statement.index -= 1
+                    statement.fail("a known non-default rule expected")
+                rule = self.rules[ndr]
+            elif keyword in ("USE", "SOURCE", "PATTERN", "ORIGINAL", "SHIELDNET", "XTALK", "FREQUENCY",
+                             "WEIGHT", "ESTCAP"):
+                statement.take()
+            elif keyword == "FIXEDBUMP":
+                pass
+            elif keyword == "PROPERTY":
+                while statement.more() and statement.peek() != "+":
+                    statement.text()
+            else:
+                statement.index -= 1
+                statement.fail("an item of a net expected")
+
+
 # Checks
 
 def check_utilization(layout, settings, target, lef_sizes):
@@ -383,6 +1043,7 @@ def main():
             lefs.append(f"{platform}/lef/asap7_tech_1x_201209.lef")
         lef_sizes = read_lef_sizes(lefs)
         design = re.search(r"^DESIGN\s+(\S+)", open(args.layout).read(4000), re.M).group(1)
+        outline = Outline(args.layout, lefs)
     except (OSError, AttributeError, ValueError, KeyError) as error:
         sys.exit(f"check floorplan: can't read the inputs: {error}")
     if design not in LEVELS:
@@ -391,6 +1052,8 @@ def main():
     faults = []
     for check in CHECKS:
         faults += [f"{check.__name__[6:]}: {fault}" for fault in check(layout, settings, LEVELS[design], lef_sizes)]
+    print(f"{outline.shapes} shapes held to the die")
+    faults += [f"shapes: {fault}" for fault in outline.faults()]
     for fault in faults:
         print(f"FAIL {fault}")
     print(f"check floorplan: {design} {'fails' if faults else 'passes'} ({len(faults)} faults)")

@@ -7,6 +7,8 @@ import re
 import sys
 from pathlib import Path
 
+from check_floorplan import Outline
+
 KEEPOUT_SHARE = 0.05
 KEEPOUT_CENTRE = (0.4, 0.6)
 KEEPOUT_LAYERS = [f'M{n}' for n in range(1, 8)]
@@ -153,6 +155,12 @@ def check(def_path, lef_paths, config_path):
     # Outline
     aspect = width / height
     report.check(abs(aspect / ASPECT - 1) < 0.01, f'die {width:.3f} x {height:.3f} um, W/H {aspect:.4f} (3:2 within 1%)')
+    outline = Outline(def_path, lef_paths)
+    past = outline.faults()
+    if not past:
+        report.check(True, f'all {outline.shapes} shapes inside the die')
+    for fault in past:
+        report.check(False, fault)
 
     # Keep-out
     side = math.sqrt(KEEPOUT_SHARE * width * height)
