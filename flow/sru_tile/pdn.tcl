@@ -1,5 +1,29 @@
 # Power grid of the tile
 
+# Edge rows
+# The rows on the south and north edges go, with the taps and end caps that
+# were placed in them. The outer rail of such a row is centred on the die
+# edge, so that rail, the cells' own rails and every via that feeds them
+# would pass the outline by 9 to 23 nm. Nothing may pass it, because the
+# tile is a hard macro of the top.
+set block [ord::get_db_block]
+set die [$block getDieArea]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if { [$box yMin] > [$die yMin] && [$box yMax] < [$die yMax] } {
+    continue
+  }
+  foreach inst [$block getInsts] {
+    set cell [$inst getBBox]
+    if { [$inst isPlaced] && ![[$inst getMaster] isBlock] &&
+         [$cell xMin] >= [$box xMin] && [$cell xMax] <= [$box xMax] &&
+         [$cell yMin] >= [$box yMin] && [$cell yMax] <= [$box yMax] } {
+      odb::dbInst_destroy $inst
+    }
+  }
+  odb::dbRow_destroy $row
+}
+
 # Supplies
 add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
