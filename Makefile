@@ -63,13 +63,13 @@ TILE_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
              $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 TILE_REPORTS := $(TILE)/reports/asap7/sru_tile/base
 TILE_LOGS := $(TILE)/logs/asap7/sru_tile/base
-TILE_FLOORPLAN := flow/sru_tile/config.mk flow/sru_tile/layer_rc.tcl flow/sru_tile/fastroute.tcl \
+TILE_FLOORPLAN := flow/sru_tile/config.mk flow/sru_tile/layer_rc.tcl tools/layout_settings.tcl flow/sru_tile/fastroute.tcl \
                   flow/sru_tile/pdn.tcl flow/sru_tile/pdn_pins.tcl flow/scan_swap.tcl \
                   flow/check_layout.tcl flow/check_sdc.tcl
 TILE_PLACE := flow/sru_tile/port_registers.tcl flow/sru_tile/port_buffers.tcl flow/sru_tile/pins.tcl \
               flow/scan_stitch.tcl flow/report_timing.tcl
 TILE_CTS := flow/sru_tile/cts_repair.tcl
-TILE_ROUTE := flow/check_congestion.py
+TILE_ROUTE := flow/check_congestion.py flow/extract.tcl
 TILE_FINISH := flow/sru_tile/image.tcl flow/loop_report.tcl
 TILE_VIEWS := flow/sru_tile/views.tcl flow/sru_tile/clear_pins.py
 # The bench and its vectors, which both sign-offs run
@@ -135,6 +135,12 @@ check-tile-floorplan: place-tile
 tile_libs = $(foreach vt,RVT LVT SLVT,$(filter-out %_250407.lib.gz,\
               $(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_*_$(vt)_$(1)_nldm_2*))))
 
+# $(call extract,LEFS,DEF,SPEF) extracts a routed layout from its DEF with
+# OpenROAD, as the sign-off does
+extract = EXTRACT_LEFS='$(1)' EXTRACT_DEF=$(2) EXTRACT_SPEF=$(3) \
+          openroad -no_init -no_splash -threads $(NUM_CORES) -exit flow/extract.tcl > $(3:.spef=.extract.log) \
+          || { tail -5 $(3:.spef=.extract.log); exit 1; }
+
 # $(call tile_timing,STAGE,PARASITICS,MODES) times a stage behind the tree in
 # each mode, setup and hold at the slow corner and hold at the fast one, each
 # corner in a session of its own
@@ -170,16 +176,18 @@ route-tile: cts-tile
 	  done; \
 	  grep 'Number of violations' $(TILE_LOGS)/5_2_route.log | tail -1; \
 	  grep 'ANT-000[12]' $(TILE_LOGS)/5_2_route.log | tail -2; \
-	  $(call tile_timing,5_route,extracted,func))
+	  $(call extract,$(TILE_LEFS),$(TILE_RESULTS)/5_route.def,$(TILE_RESULTS)/5_route.spef); \
+	  $(call tile_timing,5_route,$(TILE_RESULTS)/5_route.spef,func))
 
 # Final database, its DEF and SPEF, the merged GDS, a picture and the loop report
 gds-tile: route-tile
 	$(call stage,tile_finish,$(STAMPS)/tile_route $(TILE_FINISH),,\
 	  $(ORFS_TILE) do-finish; \
 	  $(ORFS_TILE) do-gds; \
-	  $(call tile_timing,6_final,$(TILE_RESULTS)/6_final.spef,func shift); \
+	  $(call extract,$(TILE_LEFS),$(TILE_RESULTS)/6_final.def,$(TILE_RESULTS)/6_final_rcx.spef); \
+	  $(call tile_timing,6_final,$(TILE_RESULTS)/6_final_rcx.spef,func shift); \
 	  LOOP_DB=$(TILE_RESULTS)/6_final.odb LOOP_LIBS='$(call tile_libs,SS)' LOOP_SDC=constraints/sru_tile/func.sdc \
-	  LOOP_SPEF=$(TILE_RESULTS)/6_final.spef LOOP_REPORT=$(TILE_REPORTS)/loop_report.txt \
+	  LOOP_SPEF=$(TILE_RESULTS)/6_final_rcx.spef LOOP_REPORT=$(TILE_REPORTS)/loop_report.txt \
 	  $(PNR) flow/loop_report.tcl > $(TILE)/logs/loop_report.log \
 	  || { tail -20 $(TILE)/logs/loop_report.log; exit 1; }; \
 	  head -12 $(TILE_REPORTS)/loop_report.txt; \

@@ -97,6 +97,7 @@ foreach lib [concat $::env(BOUNDARY_LIBS) $::env(BOUNDARY_TILE_LIB)] {
 require $::env(BOUNDARY_TOP_NETLIST)
 read_verilog $::env(BOUNDARY_TOP_NETLIST)
 link_design sru
+source $::env(SRU_LAYOUT_SETTINGS)
 
 set tiles [get_cells -filter "ref_name == sru_tile" *]
 if { ![llength $tiles] } {
@@ -161,6 +162,7 @@ foreach { delay side pins } [list min into $tile_inputs min "out of" $tile_outpu
 require $::env(BOUNDARY_TILE_NETLIST)
 read_verilog $::env(BOUNDARY_TILE_NETLIST)
 link_design sru
+source $::env(SRU_LAYOUT_SETTINGS)
 
 set tiles [get_cells -filter "ref_name == sru_tile" *]
 foreach tile $tiles {

@@ -19,6 +19,7 @@ foreach library $::env(CLOCK_LIBS) {
   read_liberty $library
 }
 read_db $::env(CLOCK_DB)
+source $::env(SRU_LAYOUT_SETTINGS)
 read_spef $::env(CLOCK_SPEF)
 
 # Drivers without parasitics. Outputs that drive nothing, such as an unused

@@ -20,6 +20,7 @@ require $::env(FLAT_TOP_NETLIST)
 read_verilog $::env(FLAT_TILE_NETLIST)
 read_verilog $::env(FLAT_TOP_NETLIST)
 link_design sru
+source $::env(SRU_LAYOUT_SETTINGS)
 
 set tiles [get_cells -filter "ref_name == sru_tile" *]
 if { ![llength $tiles] } {

@@ -3,6 +3,7 @@ foreach library $::env(LOOP_LIBS) {
   read_liberty $library
 }
 read_db $::env(LOOP_DB)
+source $::env(SRU_LAYOUT_SETTINGS)
 read_spef $::env(LOOP_SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(LOOP_SDC)

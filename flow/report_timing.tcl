@@ -1,5 +1,6 @@
 # Timing of a stage at one corner, in one sign-off mode
 read_db $::env(REPORT_DB)
+source $::env(SRU_LAYOUT_SETTINGS)
 foreach library $::env(REPORT_LIBS) {
   read_liberty $library
 }

@@ -7,7 +7,8 @@ flat-timing xcheck-rtl xcheck-netlist scan-shift-top: private NUM_CORES := 2
 
 # Final views of each level
 # A level's signed-off netlist and parasitics are taken where its sign-off
-# report names the final DEF with the same content, else the router's own.
+# report names the final DEF with the same content, else the flow's own
+# extraction, which is the sign-off's.
 # Either can be given on the command line (FINAL_TOP_SPEF= times the top
 # without parasitics).
 signed_off = $(shell test -f build/signoff/$(1)/parasitics/SS.spef \
@@ -16,11 +17,11 @@ TILE_SIGNED = $(call signed_off,sru_tile,$(TILE_RESULTS)/6_final.def)
 TOP_SIGNED = $(call signed_off,sru,$(TOP_RESULTS)/6_final.def)
 
 FINAL_TILE_NETLIST = $(if $(TILE_SIGNED),build/signoff/sru_tile/layout/final.v,$(TILE_RESULTS)/6_final.v)
-FINAL_TILE_SPEF = $(if $(TILE_SIGNED),build/signoff/sru_tile/parasitics/$(1).spef,$(TILE_RESULTS)/6_final.spef)
+FINAL_TILE_SPEF = $(if $(TILE_SIGNED),build/signoff/sru_tile/parasitics/$(1).spef,$(TILE_RESULTS)/6_final_rcx.spef)
 FINAL_TOP_NETLIST = $(if $(TOP_SIGNED),build/signoff/sru/layout/final.v,$(TOP_RESULTS)/6_final.v)
-FINAL_TOP_SPEF = $(if $(TOP_SIGNED),build/signoff/sru/parasitics/$(1).spef,$(TOP_RESULTS)/6_final.spef)
+FINAL_TOP_SPEF = $(if $(TOP_SIGNED),build/signoff/sru/parasitics/$(1).spef,$(TOP_RESULTS)/6_final_rcx.spef)
 
-.PHONY: flat-timing xcheck xcheck-rtl xcheck-netlist check-vt scan-shift-top signoff-top signoff
+.PHONY: flat-timing slack-agreement release-targets xcheck xcheck-rtl xcheck-netlist check-vt scan-shift-top signoff-top signoff
 
 # Flat timing
 # Every mode at both corners, each in a session of its own. All four run,
@@ -41,6 +42,48 @@ flat-timing:
 	  sed -n '/^FAIL\|^Error\|^flat timing/p' $(CHECKS)/flat_timing/$(mode)_$(corner).log;)) \
 	echo "flat-timing: $$((SECONDS - start)) s, reports in $(CHECKS)/flat_timing"; \
 	test $$failed -eq 0
+
+# Routed slack of the flow against the sign-off's
+# The flow times each level's final database on its own extraction, and the
+# worst 100 setup and hold endpoints of the sign-off must lie within 3 ps of
+# it, in the functional mode at SS and FF. Each session has one corner, and
+# every comparison runs before the target fails.
+SLACK_DIR := $(CHECKS)/slack_agreement
+
+slack-agreement: private NUM_CORES := 2
+
+slack-agreement:
+	@mkdir -p $(SLACK_DIR)
+	@test -n "$(TILE_SIGNED)" || { echo "slack-agreement: the tile's sign-off is not of its final layout"; exit 1; }
+	@test -n "$(TOP_SIGNED)" || { echo "slack-agreement: the top's sign-off is not of its final layout"; exit 1; }
+	@start=$$SECONDS; failed=0; \
+	$(foreach corner,SS FF,\
+	  SLACK_DB=$(TILE_RESULTS)/6_final.odb SLACK_SPEF=$(TILE_RESULTS)/6_final_rcx.spef \
+	  SLACK_SDC=constraints/sru_tile/func.sdc SLACK_LIBS='$(call tile_libs,$(corner))' \
+	  SLACK_FILE=$(SLACK_DIR)/sru_tile_$(corner).tsv \
+	  $(PNR) flow/endpoint_slack.tcl > $(SLACK_DIR)/sru_tile_$(corner).log || failed=1; \
+	  echo "tile, func, $(corner):"; \
+	  python3 flow/compare_slack.py $(SLACK_DIR)/sru_tile_$(corner).tsv \
+	    build/signoff/sru_tile/timing/func/$(corner)/sta.tsv > $(SLACK_DIR)/sru_tile_$(corner).txt || failed=1; \
+	  head -3 $(SLACK_DIR)/sru_tile_$(corner).txt; grep '^FAIL' $(SLACK_DIR)/sru_tile_$(corner).txt; \
+	  SLACK_DB=$(TOP_RESULTS)/6_final.odb SLACK_SPEF=$(TOP_RESULTS)/6_final_rcx.spef \
+	  SLACK_SDC=constraints/sru/func.sdc \
+	  SLACK_LIBS='$(call corner_libs,$(corner)) $(SRAM_LIBS) $(call TOP_TILE_LIB,$(corner))' \
+	  SLACK_FILE=$(SLACK_DIR)/sru_$(corner).tsv \
+	  $(PNR) flow/endpoint_slack.tcl > $(SLACK_DIR)/sru_$(corner).log || failed=1; \
+	  echo "top, func, $(corner):"; \
+	  python3 flow/compare_slack.py $(SLACK_DIR)/sru_$(corner).tsv \
+	    build/signoff/sru/timing/func/$(corner)/sta.tsv > $(SLACK_DIR)/sru_$(corner).txt || failed=1; \
+	  head -3 $(SLACK_DIR)/sru_$(corner).txt; grep '^FAIL' $(SLACK_DIR)/sru_$(corner).txt;) \
+	echo "slack-agreement: $$((SECONDS - start)) s, reports in $(SLACK_DIR)"; \
+	test $$failed -eq 0
+
+# Targets of the release beside the sign-off's goals: the power of the
+# top's own cells on the workload, and the hold repair after routing
+release-targets:
+	@test -n "$(TOP_SIGNED)" || { echo "release-targets: the top's sign-off is not of its final layout"; exit 1; }
+	python3 flow/release_targets.py --report build/signoff/sru/report.json \
+	  --route-log $(TOP)/orfs/logs/asap7/sru/base/5_2_route.log --own-power-mw 4.75 --route-hold-cells 150
 
 # Four-state run
 # From an unknown state through both resets, on the RTL and on the final
@@ -122,7 +165,8 @@ signoff-top: gds-top
 # as done for them (-o).
 SIGNOFF_BUILDS := synth-tile floorplan-tile place-tile cts-tile route-tile gds-tile views-tile signoff-tile \
                   abstract-tile synth-top floorplan-top place-top cts-top route-top gds-top
-SIGNOFF_STEPS := signoff-tile views-tile gds-top signoff-top flat-timing boundary-timing xcheck check-vt \
+SIGNOFF_STEPS := signoff-tile views-tile gds-top signoff-top flat-timing boundary-timing slack-agreement \
+                 release-targets xcheck check-vt \
                  scan-shift-tile scan-shift-top check-tile-floorplan check-top-floorplan \
                  loop-report-top
 
@@ -147,7 +191,7 @@ signoff:
 loop-report-top:
 	mkdir -p $(TOP_REPORTS)
 	LOOP_LIBS='$(TOP_TIMING_LIBS)' LOOP_DB=$(TOP_RESULTS)/6_final.odb \
-	LOOP_SPEF=$(TOP_RESULTS)/6_final.spef LOOP_SDC=constraints/sru/func.sdc \
+	LOOP_SPEF=$(TOP_RESULTS)/6_final_rcx.spef LOOP_SDC=constraints/sru/func.sdc \
 	LOOP_PATTERN='^g_lane\[\d+\]\.u_fraction\.sum\[' LOOP_REPORT=$(TOP_REPORTS)/loop_report.txt \
 	  $(PNR) flow/loop_report.tcl > $(TOP_LOGS)/loop_report.log \
 	  || { tail -20 $(TOP_LOGS)/loop_report.log; exit 1; }

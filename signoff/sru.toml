@@ -66,3 +66,16 @@ reason = "held by the APB side from before the request rises until the acknowled
 scheme = "qualified"
 from = ["u_control.u_bridge.response_rdata", "u_control.u_bridge.response_error"]
 reason = "held by the core side from before the acknowledge rises until the request falls; taken behind a gate that the synchronized acknowledge opens"
+
+# Release 1.1: cells and margins that the release keeps
+[[goal]]
+figure = "placed_cells"
+max = 23000
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.020
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.005

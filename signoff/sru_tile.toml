@@ -48,3 +48,17 @@ model = ["tb/models/fakeram_256x64.sv"]
 [[macro]]
 name = "fakeram7_64x256"
 model = ["tb/models/fakeram7_64x256.sv"]
+
+# Release 1.1: no more power than release 1.0 on the same workload, and the
+# margins that the release keeps
+[[goal]]
+figure = "power_mw"
+max = 1.757
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.020
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.005

@@ -5,6 +5,7 @@ foreach library $::env(HANDOFF_LIBS) {
   read_liberty $library
 }
 read_db $::env(HANDOFF_DB)
+source $::env(SRU_LAYOUT_SETTINGS)
 read_spef $::env(HANDOFF_SPEF)
 
 # The SDC has no set_driving_cell, since the model would count the driver

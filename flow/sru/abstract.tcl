@@ -5,6 +5,7 @@ foreach library $::env(ABSTRACT_LIBS) {
   read_liberty $library
 }
 read_db $::env(ABSTRACT_DB)
+source $::env(SRU_LAYOUT_SETTINGS)
 
 # The SDC has no set_driving_cell, since the model would count the driver
 # into every arc of the clock port.

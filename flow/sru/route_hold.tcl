@@ -1,14 +1,18 @@
 # Hold on the routed layout
-# On the routed wires the clock reaches the output buffer's gated registers
-# later than any estimate before routing showed, and a few scan hops into
-# them missed hold at FF in the sign-off (-8.4 ps). The routed layout is
-# therefore extracted, hold is repaired with 15 ps in hand, since the
-# sign-off's extraction reads such paths up to 8 ps worse than ours, and
-# only the nets that the repair touched are routed again.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+# On the routed wires the clock reaches some gated registers later than the
+# estimates before routing showed. The routed layout is therefore extracted
+# as the sign-off extracts it, from its DEF by OpenROAD with the platform's
+# rules, and hold is repaired with 7 ps in hand: the 5 ps that the release
+# keeps at sign-off, and 2 ps for the timer, which on this extraction reads
+# no endpoint of release 1.0 more than 1.1 ps better than the sign-off.
+# Only the nets that the repair touched are routed again.
+set root [file normalize [file join [file dirname [info script]] .. ..]]
+set def $::env(RESULTS_DIR)/5_2_route_hold.def
 set spef $::env(RESULTS_DIR)/5_2_route_hold.spef
-write_spef $spef
+write_def $def
+set lefs [concat [list $::env(TECH_LEF)] $::env(SC_LEF) $::env(ADDITIONAL_LEFS)]
+exec env EXTRACT_LEFS=$lefs EXTRACT_DEF=$def EXTRACT_SPEF=$spef \
+  openroad -no_init -no_splash -threads $::env(NUM_CORES) -exit $root/flow/extract.tcl >@ stdout 2>@ stderr
 read_spef $spef
 
 set block [ord::get_db_block]
@@ -18,7 +22,7 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
-repair_timing -hold -hold_margin 15 -verbose
+repair_timing -hold -hold_margin 7 -verbose
 
 # Only new and resized cells may move while they are legalized
 set changed {}
@@ -59,4 +63,11 @@ global_route -end_incremental
 if { [llength $changed] } {
   detailed_route {*}$::all_args
 }
-puts "route hold: [llength $changed] cells added or resized, [llength $nets] nets routed again"
+set added 0
+foreach inst $changed {
+  if { ![dict exists $masters [$inst getName]] } {
+    incr added
+  }
+}
+puts "route hold: $added cells added, [expr { [llength $changed] - $added }] resized,\
+  [llength $nets] nets routed again"

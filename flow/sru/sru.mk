@@ -46,13 +46,14 @@ TOP_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 TOP_TIMING_LIBS := $(SS_LIBS) $(SRAM_LIBS) $(call TOP_TILE_LIB,SS)
 
 TOP_FLOORPLAN := $(TOP_FLOW)/config.mk flow/sru_tile/config.mk $(TOP_FLOW)/outline.py $(TOP_FLOW)/keepout.tcl \
-                 $(TOP_FLOW)/macros.tcl $(TOP_FLOW)/pdn.tcl $(TOP_FLOW)/layer_rc.tcl \
+                 $(TOP_FLOW)/macros.tcl $(TOP_FLOW)/pdn.tcl $(TOP_FLOW)/layer_rc.tcl tools/layout_settings.tcl \
                  $(TOP_FLOW)/write_def.tcl flow/scan_swap.tcl flow/check_layout.tcl
-TOP_PLACE := tools/top_repair.tcl $(TOP_FLOW)/pins.tcl $(TOP_FLOW)/strip_density.tcl $(TOP_FLOW)/scan_stitch.tcl $(TOP_FLOW)/timing.tcl $(TOP_FLOW)/image.tcl \
+TOP_PLACE := $(TOP_FLOW)/pins.tcl $(TOP_FLOW)/strip_density.tcl $(TOP_FLOW)/scan_stitch.tcl $(TOP_FLOW)/timing.tcl $(TOP_FLOW)/image.tcl \
              $(TOP_SDC) $(TOP_MODE_SDC) flow/check_sdc.tcl
 TOP_CTS := $(TOP_FLOW)/clock_trunk.tcl $(TOP_FLOW)/clock_balance.tcl $(TOP_FLOW)/tile_latency.tcl \
            $(TOP_FLOW)/cts_repair.tcl $(TOP_FLOW)/stage_report.tcl
-TOP_ROUTE := $(TOP_FLOW)/fastroute.tcl $(TOP_FLOW)/slew_repair.tcl $(TOP_FLOW)/route_hold.tcl flow/check_congestion.py
+TOP_ROUTE := $(TOP_FLOW)/fastroute.tcl $(TOP_FLOW)/slew_repair.tcl $(TOP_FLOW)/route_hold.tcl flow/extract.tcl \
+             flow/check_congestion.py
 
 ORFS_TOP = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
            DESIGN_CONFIG=$(TOP_CONFIG) SRU_BUILD=$(TOP) SDC_FILE=$(CURDIR)/$(TOP_SDC) \
@@ -165,7 +166,8 @@ route-top: cts-top
 	  $(ORFS_TOP) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc; \
 	  echo "router: $$(grep -c 'violation type' $(TOP_REPORTS)/5_route_drc.rpt || true) markers left"; \
 	  $(ORFS_TOP) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report; \
-	  $(call top_report,6_final,$(TOP_RESULTS)/6_final.spef,func shift); \
+	  $(call extract,$(TOP_LEFS),$(TOP_RESULTS)/6_final.def,$(TOP_RESULTS)/6_final_rcx.spef); \
+	  $(call top_report,6_final,$(TOP_RESULTS)/6_final_rcx.spef,func shift); \
 	  SRU_LEFS='$(TOP_LEFS)' SRU_DEF=$(TOP_RESULTS)/6_final.def SRU_IMAGE=$(TOP)/sru_routed.png \
 	  SRU_IMAGE_RESOLUTION=0.2 QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -exit $(TOP_FLOW)/image.tcl > $(TOP_LOGS)/6_final_image.log)

@@ -3,6 +3,7 @@ foreach library $::env(TIMING_LIBS) {
   read_liberty $library
 }
 read_db $::env(TIMING_DB)
+source $::env(SRU_LAYOUT_SETTINGS)
 read_sdc $::env(TIMING_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement

@@ -5,6 +5,7 @@ foreach library $::env(VIEWS_LIBS) {
   read_liberty $library
 }
 read_db $::env(VIEWS_DB)
+source $::env(SRU_LAYOUT_SETTINGS)
 read_spef $::env(VIEWS_SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(VIEWS_SDC)
