@@ -58,6 +58,17 @@ set_output_delay {*}$core_outside -min 0 $core_chain_ends
 # input, so that the shift paths between flops get hold repair in the flow.
 set_input_delay {*}$core_outside -max 500 [get_ports scan_en]
 set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
+# scan_en also reaches the APB domain's flops and clock gates, where apb_pclk
+# gives it half its period as in the other chains of that domain. Launched on
+# clk, it would have to arrive there one core period before an apb_pclk edge,
+# which no mode asks (both clocks shift at 100 MHz), and the repair after the
+# tree stopped on that end. Setup between the two clocks through scan_en is
+# therefore dropped, and hold only from apb_pclk into the core domain, where
+# the core's own launch keeps the check.
+set_input_delay {*}$apb_outside -max 5000 [get_ports scan_en] -add_delay
+set_input_delay {*}$apb_outside -min 0 [get_ports scan_en] -add_delay
+set_false_path -setup -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks apb_pclk]
+set_false_path -from [get_clocks apb_pclk] -through [get_ports scan_en] -to [get_clocks clk]
 set_input_delay {*}$apb_outside -max 5000 [get_ports {scan_in[8]}]
 set_input_delay {*}$apb_outside -min 0 [get_ports {scan_in[8]}]
 set_output_delay {*}$apb_outside -max 5000 [get_ports {scan_out[8]}]

@@ -1,15 +1,17 @@
 # Balance of the clk tree at the slow corner
 # Each tap's tree is balanced in itself, but the taps serve areas of very
-# different size, and the tree builder puts the tiles' clock pins near the
-# top of their tap. Delay cells go in ahead of every group that arrives early
-# (a tap's registers, a tile clock pin with the tile's own latency added, an
-# SRAM clock pin) until each meets the latest group.
+# different size, the tiles' registers lie a tile's tree behind their pins,
+# and the trees behind the clock gates differ in depth. Delay cells go in
+# ahead of every group that arrives early (a tap's own registers, a tile
+# clock pin with the tile's own latency added, an SRAM clock pin, a gate's
+# registers) until each meets the latest of the first three.
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set delay_cells {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R
-                 BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
-set tolerance 5.0
-set most_cells 12
+set ::dbu [$block getDbUnitsPerMicron]
+set dbu $::dbu
+set ::delay_cells {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R
+                   BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set ::tolerance 5.0
+set ::most_cells 12
 
 source [file join [file dirname [info script]] tile_latency.tcl]
 
@@ -27,8 +29,9 @@ proc location { term dbu } {
   list [expr { double($x) / $dbu }] [expr { double($y) / $dbu }]
 }
 
-# Tap behind a clock pin, through the tree and the clock gates
-proc tap_of { net } {
+# Tap and first clock gate behind a clock pin, through the tree
+proc branch_of { net } {
+  set gate ""
   while { $net ne "NULL" } {
     set term [driver $net]
     if { $term eq "" } {
@@ -36,9 +39,12 @@ proc tap_of { net } {
     }
     set inst [$term getInst]
     if { [string match clk_tap_* [$inst getName]] } {
-      return [$inst getName]
+      return [list [$inst getName] $gate]
     }
     if { [string match ICG* [[$inst getMaster] getName]] } {
+      if { $gate eq "" } {
+        set gate [$inst getName]
+      }
       set net [[$inst findITerm CLK] getNet]
     } else {
       set net [[$inst findITerm A] getNet]
@@ -77,24 +83,65 @@ foreach pin $::sru_ram_clocks {
   puts [format "clock balance: %s/%s on %s, %.1f um away" $name $term_name [$best getName] $best_distance]
 }
 
-# Groups, by the pin where delay goes in
-set groups [dict create]
+# Groups, by the pin where delay goes in: a tap's input, a clock gate's clock
+# pin, a tile's or an SRAM's clock pin, and the clock pins of the registers
+# that one leaf of a tap's tree drives without a gate. Delay at a tap moves
+# everything behind it, so a tap counts by the latest of its leaves and its
+# gates, and each leaf and gate then catches up on its own.
+set tap_members [dict create]
+set gate_members [dict create]
+set gate_tap [dict create]
 foreach pin [get_pins -hierarchical */CLK] {
   if { ![string match SDFH* [get_property [$pin instance] ref_name]] } {
     continue
   }
-  set tap [tap_of [[sta::sta_to_db_pin $pin] getNet]]
-  if { $tap ne "" } {
-    dict lappend groups $tap/A $pin
+  set branch [branch_of [[sta::sta_to_db_pin $pin] getNet]]
+  if { $branch eq "" } {
+    continue
+  }
+  lassign $branch tap gate
+  if { $gate eq "" } {
+    dict lappend tap_members $tap $pin
+  } else {
+    dict lappend gate_members $gate $pin
+    dict set gate_tap $gate $tap
   }
 }
+set tap_leaves [dict create]
+dict for { tap pins } $tap_members {
+  set leaves [dict create]
+  foreach pin $pins {
+    dict lappend leaves [[[sta::sta_to_db_pin $pin] getNet] getName] $pin
+  }
+  dict set tap_leaves $tap $leaves
+}
+set groups [dict create]
+foreach tap [lsort -unique [concat [dict keys $tap_members] [dict values $gate_tap]]] {
+  set parts [lmap gate [dict keys [dict filter $gate_tap value $tap]] { dict get $gate_members $gate }]
+  if { [dict exists $tap_leaves $tap] } {
+    lappend parts {*}[dict values [dict get $tap_leaves $tap]]
+  }
+  dict set groups $tap/A $parts
+}
 foreach pin [get_pins -hierarchical */clk] {
-  dict set groups [get_full_name $pin] [list $pin]
+  dict set groups [get_full_name $pin] [list [list $pin]]
+}
+set gate_groups [dict create]
+dict for { gate pins } $gate_members {
+  dict set gate_groups $gate/CLK [list $pins]
+}
+set ::load_pins [dict create]
+dict for { tap leaves } $tap_leaves {
+  dict for { net loads } $leaves {
+    dict set gate_groups leaf:$net [list $loads]
+    dict set ::load_pins leaf:$net $loads
+  }
 }
 
-# Mean arrival of a group; a tile's registers see its own latency on top,
-# which the slow view gives against the slew at its pin
-proc latency { pins } {
+# Mean arrival of a set of pins; a tile's registers see its own latency on
+# top, which the slow view gives against the slew at its pin. A group with
+# several sets counts by its latest.
+proc mean_arrival { pins } {
   set total 0.0
   foreach pin $pins {
     set arrival [get_property $pin arrival_max_rise]
@@ -106,10 +153,14 @@ proc latency { pins } {
   expr { $total / [llength $pins] }
 }
 
+proc latency { parts } {
+  tcl::mathfunc::max {*}[lmap pins $parts { mean_arrival $pins }]
+}
+
 proc latencies { groups } {
   estimate_parasitics -placement
-  dict map { name pins } $groups {
-    latency $pins
+  dict map { name parts } $groups {
+    latency $parts
   }
 }
 
@@ -119,13 +170,13 @@ proc report_groups { values label } {
   }
 }
 
-set before [latencies $groups]
+set before [latencies [dict merge $groups $gate_groups]]
 report_groups $before before
-set target [tcl::mathfunc::max {*}[dict values $before]]
+set target [tcl::mathfunc::max {*}[dict values [latencies $groups]]]
 
-# One delay cell at a time ahead of the group's pin, of the size that comes
-# nearest the target without passing it by more than the tolerance. Cells
-# put in for one group load the tree of others, so a second pass follows.
+# One delay cell at a time ahead of a group's pin, of the size that comes
+# nearest the target, on either side. Cells put in for one group load the
+# tree of others, so a second pass follows.
 proc take_out { cell } {
   set inst [sta::sta_to_db_inst $cell]
   set input [[$inst findITerm A] getNet]
@@ -140,40 +191,54 @@ proc take_out { cell } {
   odb::dbNet_destroy $output
 }
 
+proc add_delay { name parts target } {
+  set value [latency $parts]
+  set added 0
+  if { [dict exists $::load_pins $name] } {
+    set loads [dict get $::load_pins $name]
+  } else {
+    set loads [get_pins $name]
+  }
+  for { set count 0 } { $target - $value > $::tolerance && $count < $::most_cells } { incr count } {
+    lassign [location [sta::sta_to_db_pin [lindex $loads 0]] $::dbu] x y
+    set cell [insert_buffer -buffer_cell [lindex $::delay_cells 0] -load_pins $loads \
+                -location [list $x $y] -buffer_name clk_delay -net_name clk_delay]
+    set best ""
+    set best_error [expr { abs($target - $value) }]
+    foreach master $::delay_cells {
+      replace_cell $cell $master
+      estimate_parasitics -placement
+      set trial [latency $parts]
+      if { abs($target - $trial) < $best_error } {
+        set best $master
+        set best_error [expr { abs($target - $trial) }]
+      }
+    }
+    if { $best eq "" } {
+      take_out $cell
+      estimate_parasitics -placement
+      break
+    }
+    replace_cell $cell $best
+    estimate_parasitics -placement
+    set value [latency $parts]
+    incr added
+  }
+  return $added
+}
+
 set added 0
 for { set pass 0 } { $pass < 2 } { incr pass } {
   estimate_parasitics -placement
-  dict for { name pins } $groups {
-    set value [latency $pins]
-    for { set count 0 } { $target - $value > $tolerance && $count < $most_cells } { incr count } {
-      lassign [location [sta::sta_to_db_pin [get_pins $name]] $dbu] x y
-      set cell [insert_buffer -buffer_cell [lindex $delay_cells 0] -load_pins [get_pins $name] \
-                  -location [list $x $y] -buffer_name clk_delay -net_name clk_delay]
-      set best ""
-      set best_value $value
-      foreach master $delay_cells {
-        replace_cell $cell $master
-        estimate_parasitics -placement
-        set trial [latency $pins]
-        if { $trial <= $target + $tolerance && $trial > $best_value } {
-          set best $master
-          set best_value $trial
-        }
-      }
-      if { $best eq "" } {
-        take_out $cell
-        estimate_parasitics -placement
-        break
-      }
-      replace_cell $cell $best
-      estimate_parasitics -placement
-      set value [latency $pins]
-      incr added
-    }
+  dict for { name parts } $groups {
+    incr added [add_delay $name $parts $target]
+  }
+  dict for { name parts } $gate_groups {
+    incr added [add_delay $name $parts $target]
   }
 }
 
-set after [latencies $groups]
+set after [latencies [dict merge $groups $gate_groups]]
 report_groups $after after
 set values [dict values $after]
 puts [format "clock balance: %d delay cells, target %.1f ps, groups from %.1f to %.1f ps" $added $target \

@@ -128,6 +128,40 @@ foreach term $sinks {
   puts [format "clock trunk: %s on the %s trunk, %.1f um away" [[$term getInst] getName] $best $best_distance]
 }
 
+# Clock gates at the centre of their registers
+# The placer puts a gate beside the logic of its enable, up to 70 um from the
+# registers that it clocks, and the tree behind it then grows a level or two
+# deeper than its neighbours' (52 and 63 ps at FF behind the output buffer's
+# and the result's gates, against 10 to 30 ps elsewhere). Each gate moves to
+# the mean place of its registers, and the flow's legalization after the
+# tree finds it a site.
+foreach inst [$block getInsts] {
+  if { ![string match ICG* [[$inst getMaster] getName]] } {
+    continue
+  }
+  set gated_net [[$inst findITerm GCLK] getNet]
+  set sum_x 0.0
+  set sum_y 0.0
+  set count 0
+  foreach term [$gated_net getITerms] {
+    if { [$term isInputSignal] } {
+      lassign [$term getAvgXY] found x y
+      set sum_x [expr { $sum_x + $x }]
+      set sum_y [expr { $sum_y + $y }]
+      incr count
+    }
+  }
+  if { $count } {
+    set box [$inst getBBox]
+    set x [expr { round($sum_x / $count - ([$box xMax] - [$box xMin]) / 2.0) }]
+    set y [expr { round($sum_y / $count - ([$box yMax] - [$box yMin]) / 2.0) }]
+    lassign [$inst getLocation] old_x old_y
+    $inst setLocation $x $y
+    puts [format "clock trunk: %s moved %.1f um to the centre of %d registers" [$inst getName] \
+            [expr { (abs($x - $old_x) + abs($y - $old_y)) / double($dbu) }] $count]
+  }
+}
+
 # Each register and clock gate goes to the nearest tap
 set counts [dict create]
 foreach term $registers {

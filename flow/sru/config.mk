@@ -62,8 +62,6 @@ export MAX_ROUTING_LAYER = M7
 export PRE_IO_PLACEMENT_TCL = $(SRU_FLOW)/pins.tcl
 export IO_PLACER_H = M4 M6
 export IO_PLACER_V = M5
-# Repair settings for every later step, set before the first placement
-export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(SRU_ROOT)/tools/top_repair.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(SRU_FLOW)/scan_stitch.tcl
 # The platform's density of 0.60 stands. Only the mouths of the strip under
 # the keep-out, where every wire between the two halves of the centre channel
@@ -82,14 +80,14 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_slew 50
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(SRU_FLOW)/cts_repair.tcl
 export SETUP_SLACK_MARGIN = 20
-export HOLD_SLACK_MARGIN = 20
+export HOLD_SLACK_MARGIN = 10
 
 # Routing
 export FASTROUTE_TCL = $(SRU_FLOW)/fastroute.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 200 -verbose
-# Repair on global routes buffered some 3,500 long nets at the mouths of the
-# strip and overflowed it again, so the repair after the tree stands as the
-# last one before detailed routing
+# The flow's repair on global routes buffered some 3,500 long nets at the
+# mouths of the strip and overflowed it again, so it is left out. Our hook
+# after global routing repairs slew and hold there instead.
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(SRU_FLOW)/slew_repair.tcl
 export POST_DETAIL_ROUTE_TCL = $(SRU_FLOW)/route_hold.tcl

@@ -234,6 +234,58 @@ proc nearest_path { units x y } {
   return $path
 }
 
+# First clock gate behind a flop's clock pin, or none
+proc clock_gate { inst } {
+  set net [[$inst findITerm CLK] getNet]
+  while { $net ne "NULL" && ![llength [$net getBTerms]] } {
+    set term [driver $net]
+    if { $term eq "" } {
+      return ""
+    }
+    set gate [$term getInst]
+    if { [string match ICG* [[$gate getMaster] getName]] } {
+      return [$gate getName]
+    }
+    set input [$gate findITerm A]
+    if { $input eq "NULL" } {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+# Path that takes the flops of one clock gate together, so that a hop joins
+# two branches of the tree only where one gate's flops end and the next
+# gate's begin. Each gate's flops are run through nearest first, and the
+# next gate is the one whose nearest flop lies closest.
+proc branch_path { units x y } {
+  set branches [dict create]
+  foreach unit $units {
+    dict lappend branches [clock_gate [lindex $unit end]] $unit
+  }
+  set path {}
+  while { [dict size $branches] } {
+    set best ""
+    set best_distance inf
+    dict for { gate members } $branches {
+      foreach unit $members {
+        lassign [centre [lindex $unit end]] unit_x unit_y
+        set distance [expr { abs($unit_x - $x) + abs($unit_y - $y) }]
+        if { $distance < $best_distance } {
+          set best $gate
+          set best_distance $distance
+        }
+      }
+    }
+    set run [nearest_path [dict get $branches $best] $x $y]
+    lappend path {*}$run
+    lassign [centre [lindex [lindex $run end] end]] x y
+    dict unset branches $best
+  }
+  return $path
+}
+
 proc stitch_unit { block unit previous } {
   foreach inst $unit {
     set term [$inst findITerm SI]
@@ -323,7 +375,7 @@ foreach index $core_chains {
     set total [llength $item]
     set first [expr { $position * $total / $count }]
     set last [expr { ($position + 1) * $total / $count - 1 }]
-    foreach unit [nearest_path [lrange $item $first $last] $x $y] {
+    foreach unit [branch_path [lrange $item $first $last] $x $y] {
       set previous [stitch_unit $block $unit $previous]
       incr flops [llength $unit]
       lassign [centre [lindex $unit end]] x y
@@ -342,7 +394,7 @@ puts "scan stitch: tiles in chain order [join $order {, }]"
 puts "scan stitch: clk chains [join $core_chains {, }] hold [join $lengths {, }] top flops"
 
 # apb_pclk chains, from the south edge
-set units [nearest_path [units $domain(apb_pclk) partner second] $start_x $start_y]
+set units [branch_path [units $domain(apb_pclk) partner second] $start_x $start_y]
 set count [llength $apb_chains]
 set total [llength $units]
 set lengths {}

@@ -65,7 +65,27 @@ for { set pass 0 } { $pass < 4 } { incr pass } {
 }
 set left [llength [slow_pins]]
 set_max_transition $limit [current_design]
+
+# Setup on the global routes
+# The repair after the tree goes by the placement's estimates, which read a
+# few long control paths, such as the register read into the APB bridge, up
+# to 90 ps better than the global routes. Setup is repaired again here with
+# 10 ps in hand, by sizes and buffers but not by Vt, ahead of hold. With Vt
+# swaps and 20 ps it changed 2,231 cells and overflowed the strip.
+repair_timing -setup -setup_margin 10 -skip_vt_swap -verbose
+
+# Hold on the global routes
+# Estimates on the global routes read the clock within about 7 ps of the
+# routed layout, where those on the placement read the trees behind some
+# gates 16 ps early at FF. Hold is therefore repaired here, with 12 ps in
+# hand, so that little is left for the repair after detailed routing, which
+# reroutes every net that it touches.
+set cells_before [llength [$block getInsts]]
+repair_timing -hold -hold_margin 12 -verbose
+set hold_cells [expr { [llength [$block getInsts]] - $cells_before }]
+
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
 puts "slew repair: $grown drivers grown, $buffered buffered, $left loads still over $aim ps"
+puts "hold repair on the global routes: $hold_cells cells added"
