@@ -47,7 +47,9 @@ export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
 export LAYER_PARASITICS_FILE = $(TILE_FLOW)/layer_rc.tcl
-export SETUP_SLACK_MARGIN = 10
+# The repairs keep the 20 ps of setup that the release asks at sign-off, and
+# a little more, since the flow's timer now reads as the sign-off does.
+export SETUP_SLACK_MARGIN = 25
 export HOLD_SLACK_MARGIN = 10
 
 # Clock tree

@@ -11,9 +11,16 @@ set band_end [expr { [$die xMin] + int(0.4 * ([$die xMax] - [$die xMin])) }]
 
 # The input band also takes the port buffers and the hold buffers that the
 # fast corner needs at the input ports. At 8 um it was full before hold
-# closed. The output band holds far fewer registers, so it is shallower.
-set input_depth [expr { int(9 * $micron) }]
+# closed, and at 9 um below the outer row its deepest register lay 12.2 um
+# from its pin. The output band holds far fewer registers, so it is
+# shallower.
+set input_depth [expr { int(8.5 * $micron) }]
 set output_depth [expr { int(5 * $micron) }]
+
+# The bands count from the outer rows, since the edge rows of the die carry
+# no cells
+set rows_low [tcl::mathfunc::min {*}[lmap row [$block getRows] { [$row getBBox] yMin }]]
+set rows_high [tcl::mathfunc::max {*}[lmap row [$block getRows] { [$row getBBox] yMax }]]
 
 proc repeater { inst } {
   regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]
@@ -88,8 +95,8 @@ foreach port [$block getBTerms] {
 
 # Bands along the pin groups
 foreach { name insts y_low y_high } [list \
-    inputs [lsort -unique $inputs] [expr { [$die yMax] - $input_depth }] [$die yMax] \
-    outputs [lsort -unique $outputs] [$die yMin] [expr { [$die yMin] + $output_depth }]] {
+    inputs [lsort -unique $inputs] [expr { $rows_high - $input_depth }] $rows_high \
+    outputs [lsort -unique $outputs] $rows_low [expr { $rows_low + $output_depth }]] {
   set region [odb::dbRegion_create $block $name]
   $region setRegionType INCLUSIVE
   odb::dbBox_create $region [$die xMin] $y_low $band_end $y_high
