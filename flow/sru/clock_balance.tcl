@@ -8,8 +8,9 @@
 set block [ord::get_db_block]
 set ::dbu [$block getDbUnitsPerMicron]
 set dbu $::dbu
-set ::delay_cells {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R
-                   BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+# Small cells only: at 1 GHz a BUFx12f ahead of one pin took 6 uW, a BUFx2
+# well under half of that.
+set ::delay_cells {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R}
 set ::tolerance 5.0
 set ::most_cells 12
 
@@ -126,15 +127,70 @@ foreach tap [lsort -unique [concat [dict keys $tap_members] [dict values $gate_t
 foreach pin [get_pins -hierarchical */clk] {
   dict set groups [get_full_name $pin] [list [list $pin]]
 }
+
+# A gate's delay goes in behind it, ahead of its tree, where it switches only
+# while the gate is open. Ahead of the gates of the configuration registers,
+# which open a few times in a run, each delay cell took 5 uW on every cycle.
+set ::load_pins [dict create]
 set gate_groups [dict create]
 dict for { gate pins } $gate_members {
+  set gated_net [get_nets -of_objects [get_pins $gate/GCLK]]
+  dict set ::load_pins $gate/CLK [get_pins -of_objects $gated_net -filter "direction == input"]
   dict set gate_groups $gate/CLK [list $pins]
 }
-set ::load_pins [dict create]
+
+# Trunk stages
+# Each side's stage ahead of its taps feeds every tap and SRAM of that side,
+# but no tile. The bulk of the delay that the top's registers need to meet
+# the tiles' goes in there, in a few cells, and the groups behind it then
+# take only what is left.
+set stage_groups [dict create]
+dict for { name parts } $groups {
+  set net [get_nets -quiet -of_objects [get_pins $name]]
+  while { [llength $net] } {
+    set source [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if { ![llength $source] } {
+      break
+    }
+    set cell [get_cells -of_objects $source]
+    if { [string match clk_trunk_*_top [get_full_name $cell]] } {
+      set key [get_full_name $cell]/A
+      dict set stage_groups $key [concat [expr { [dict exists $stage_groups $key] ? [dict get $stage_groups $key] : {} }] $parts]
+      break
+    }
+    set inputs [get_pins -of_objects $cell -filter "direction == input"]
+    if { [llength $inputs] != 1 } {
+      break
+    }
+    set net [get_nets -quiet -of_objects $inputs]
+  }
+}
+
+# A leaf's delay goes in ahead of the buffer that drives it, so that the
+# flops keep the buffer's sharp edge and the delay cell drives one pin. On
+# the flops themselves, delay cells with their slow edges raised the power
+# of the top's clock and registers by 0.57 mW. Gates on the leaf move with
+# it and count among its parts.
+set leaf_groups [dict create]
 dict for { tap leaves } $tap_leaves {
   dict for { net loads } $leaves {
-    dict set gate_groups leaf:$net [list $loads]
-    dict set ::load_pins leaf:$net $loads
+    set parts [list $loads]
+    set leaf_net [get_nets -of_objects [lindex $loads 0]]
+    foreach term [get_pins -of_objects $leaf_net -filter "direction == input"] {
+      set gate [get_full_name [$term instance]]
+      if { [dict exists $gate_members $gate] } {
+        lappend parts [dict get $gate_members $gate]
+      }
+    }
+    set driver_pin [get_pins -of_objects $leaf_net -filter "direction == output"]
+    set driver [get_cells -of_objects $driver_pin]
+    set inputs [get_pins -of_objects $driver -filter "direction == input"]
+    if { [llength $inputs] == 1 && ![string match clk_tap_* [get_full_name $driver]] } {
+      dict set ::load_pins leaf:$net $inputs
+    } else {
+      dict set ::load_pins leaf:$net $loads
+    }
+    dict set leaf_groups leaf:$net $parts
   }
 }
 
@@ -170,7 +226,7 @@ proc report_groups { values label } {
   }
 }
 
-set before [latencies [dict merge $groups $gate_groups]]
+set before [latencies [dict merge $stage_groups $groups $leaf_groups $gate_groups]]
 report_groups $before before
 set target [tcl::mathfunc::max {*}[dict values [latencies $groups]]]
 
@@ -230,7 +286,13 @@ proc add_delay { name parts target } {
 set added 0
 for { set pass 0 } { $pass < 2 } { incr pass } {
   estimate_parasitics -placement
+  dict for { name parts } $stage_groups {
+    incr added [add_delay $name $parts $target]
+  }
   dict for { name parts } $groups {
+    incr added [add_delay $name $parts $target]
+  }
+  dict for { name parts } $leaf_groups {
     incr added [add_delay $name $parts $target]
   }
   dict for { name parts } $gate_groups {
@@ -238,7 +300,7 @@ for { set pass 0 } { $pass < 2 } { incr pass } {
   }
 }
 
-set after [latencies [dict merge $groups $gate_groups]]
+set after [latencies [dict merge $stage_groups $groups $leaf_groups $gate_groups]]
 report_groups $after after
 set values [dict values $after]
 puts [format "clock balance: %d delay cells, target %.1f ps, groups from %.1f to %.1f ps" $added $target \

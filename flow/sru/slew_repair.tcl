@@ -75,17 +75,55 @@ set_max_transition $limit [current_design]
 repair_timing -setup -setup_margin 10 -skip_vt_swap -verbose
 
 # Hold on the global routes
-# Estimates on the global routes read the clock within about 7 ps of the
-# routed layout, where those on the placement read the trees behind some
-# gates 16 ps early at FF. Hold is therefore repaired here, with 12 ps in
-# hand, so that little is left for the repair after detailed routing, which
-# reroutes every net that it touches.
+# Estimates on the placement read the trees behind some gates 16 ps early at
+# FF, so hold is repaired again here, with 12 ps in hand, and little is left
+# for the repair after detailed routing, which reroutes every net that it
+# touches. The global routes still read the trees of the widest gates (the
+# result's, the output buffer's collect and the table row's, 200 flops and
+# more over up to 177 um) up to 9 ps early against the routed layout, and
+# their flops were most of what that repair took. They get those 9 ps more
+# by a hold uncertainty on their clock pins, for this repair alone.
+proc gated_flops { net } {
+  set flops {}
+  set nets [list $net]
+  while { [llength $nets] } {
+    set next {}
+    foreach net $nets {
+      foreach term [$net getITerms] {
+        if { [$term getIoType] ne "INPUT" } {
+          continue
+        }
+        set inst [$term getInst]
+        set master [[$inst getMaster] getName]
+        if { [string match SDFH* $master] } {
+          lappend flops [$inst getName]/CLK
+        } elseif { [regexp {^(BUF|INV)} $master] } {
+          lappend next [[$inst findITerm Y] getNet]
+        }
+      }
+    }
+    set nets $next
+  }
+  return $flops
+}
+
+set wide_pins {}
+foreach inst [$block getInsts] {
+  if { [string match ICG* [[$inst getMaster] getName]] } {
+    set flops [gated_flops [[$inst findITerm GCLK] getNet]]
+    if { [llength $flops] >= 200 } {
+      lappend wide_pins {*}$flops
+    }
+  }
+}
+set_clock_uncertainty -hold 17 [get_pins $wide_pins]
 set cells_before [llength [$block getInsts]]
 repair_timing -hold -hold_margin 12 -verbose
+unset_clock_uncertainty -hold [get_pins $wide_pins]
 set hold_cells [expr { [llength [$block getInsts]] - $cells_before }]
 
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
 puts "slew repair: $grown drivers grown, $buffered buffered, $left loads still over $aim ps"
-puts "hold repair on the global routes: $hold_cells cells added"
+puts "hold repair on the global routes: $hold_cells cells added, [llength $wide_pins] flops behind the widest gates with 9 ps more"
