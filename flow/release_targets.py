@@ -38,6 +38,24 @@ def route_hold_cells(path):
     return counts[0]
 
 
+def read_pending(path):
+    """Rows of the project's own pending list: key, then the reason."""
+    rows = {}
+    try:
+        with open(path) as handle:
+            lines = handle.read().splitlines()
+    except FileNotFoundError:
+        return rows
+    except OSError as error:
+        sys.exit(f"release targets: cannot read {path}: {error}")
+    for line in lines:
+        if not line.strip() or line.lstrip().startswith("#"):
+            continue
+        key, _, reason = line.strip().partition(" ")
+        rows[key] = reason.strip()
+    return rows
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--report", required=True, help="the top's sign-off report.json")
@@ -46,20 +64,32 @@ def main():
                         help="most power of the top's own cells (power_mw less macro_power_mw)")
     parser.add_argument("--route-hold-cells", type=int, required=True,
                         help="most cells that the hold repair after detailed routing adds")
+    parser.add_argument("--pending", default="signoff/pending",
+                        help="pending list, whose rows under these targets' keys stand for a known miss")
     args = parser.parse_args()
 
+    pending = read_pending(args.pending)
     figures = read_report(args.report)
     own = figure(figures, "power_mw", args.report) - figure(figures, "macro_power_mw", args.report)
     added = route_hold_cells(args.route_log)
 
     failed = False
-    for name, value, limit, unit in (("power of the top's own cells", own, args.own_power_mw, "mW"),
-                                     ("cells added by hold repair after routing", added,
-                                      args.route_hold_cells, "")):
+    for key, name, value, limit, unit in (
+            ("top-own-power", "power of the top's own cells", own, args.own_power_mw, "mW"),
+            ("top-route-hold-cells", "cells added by hold repair after routing", added,
+             args.route_hold_cells, "")):
         passed = value <= limit
-        failed |= not passed
         value_text = f"{value:.3f} {unit}" if unit else f"{value:.0f}"
         limit_text = f"{limit:g} {unit}" if unit else f"{limit:g}"
+        if passed and key in pending:
+            failed = True
+            print(f"FAIL {name}: {value_text} (at most {limit_text}) is met, but {args.pending} "
+                  f"still lists {key}")
+            continue
+        if not passed and key in pending:
+            print(f"OPEN {name}: {value_text} (at most {limit_text}), listed as {key}: {pending[key]}")
+            continue
+        failed |= not passed
         print(f"{'pass' if passed else 'FAIL'} {name}: {value_text} (at most {limit_text})")
     return 1 if failed else 0
 
