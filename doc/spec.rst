@@ -226,6 +226,13 @@ as goals on the die area (2,345 um2 for the tile, 49,400 um2 for the top),
 and the floorplan checks hold the 60% start, the 3:2 ratio, the channels
 and the keep-out against the pinned outline.
 
+Both levels are hard macros, and the top is abutted to the cluster's own
+shapes, so no shape of either may pass its outline. The rows on the south
+and north edges of each die are removed before the power grid is built,
+because the outer rail of such a row, and every via that feeds it, would
+be centred on the edge. The cells therefore stand on 260 of the tile's 262
+rows and 670 of the top's 672.
+
 =====================  ======================================================
 item                   size
 =====================  ======================================================

@@ -12,7 +12,11 @@ placement to sign-off), ``top_density.rst`` (the top's placement density),
 ``top_hold.rst`` (hold at the top after routing), ``flow_closure.rst``
 (pinned outlines, one tile LEF, rebuilds), ``own_checks.rst`` (each
 own check on a bad input), ``top_long_wires.rst`` (buffers of the top's
-repairs), ``loop_report.rst`` and ``release_1_0.rst``.
+repairs), ``loop_report.rst``, ``release_1_0.rst``, ``cells_and_power.rst``
+(cells by stage and net group, power by part, at 1.0), ``parasitics.rst``
+(the flow's extraction and timer against the sign-off's), ``top_clock.rst``
+(hold at the top, at its cause), ``outline.rst`` (shapes past the outline)
+and ``release_1_1.rst``.
 
 =======  ========  ============  ========  ========  ==========  ========  ===  ==========  ======
 commit   level     stage         WNS (ps)  TNS (ps)  hold (ps)   overflow  DRC  area (um2)  cells
@@ -35,9 +39,14 @@ a767735  sru       sign-off      0         0         +1.3        0         0    
 9ef62fa  sru       sign-off      0         0         +18.8       0         0    49,390      28,249
 5239c03  sru_tile  sign-off      0         0         +9.9 (FF)   0         0    2,342       10,277
 5239c03  sru       sign-off      0         0         +18.8       0         0    49,390      28,249
-e704c66  sru       global route  0         0         -5.9 (FF)   0         \-   49,390      19,822
-e3ddcda  sru       global route  0         0         -6.3 (FF)   0         \-   49,390      19,591
-e3ddcda  sru       routed        0         0         +17.8 (FF)  0         0    49,390      20,343
+7bb527b  sru       global route  0         0         -5.9 (FF)   0         \-   49,390      19,822
+3f3f529  sru       global route  0         0         -6.3 (FF)   0         \-   49,390      19,591
+3f3f529  sru       routed        0         0         +17.8 (FF)  0         0    49,390      20,343
+f01571a  sru_tile  sign-off      0         0         +9.3 (FF)   0         0    2,342       10,223
+80f4797  sru       clock tree    0         0         +10.2 (FF)  \-        \-   49,390      17,943
+80f4797  sru       global route  0         0         +11.8 (FF)  0         \-   49,390      18,615
+80f4797  sru       routed        0         0         +11.2 (FF)  0         0    49,390      18,715
+80f4797  sru       sign-off      0         0         +11.2       0         0    49,390      18,715
 =======  ========  ============  ========  ========  ==========  ========  ===  ==========  ======
 
 Area is the die: 33.102 x 70.740 um for the tile and 272.214 x 181.440 um

@@ -75,8 +75,8 @@ routed top.
 Figures
 -------
 
-The 1.0 build against the builds of commit 1b7e023 (top, laid out with the
-1.0 tile) and f6debc6 (tile). Timing is the flow's final report in the
+The 1.0 build against the builds of commit 7e42f32 (top, laid out with the
+1.0 tile) and 326f96b (tile). Timing is the flow's final report in the
 functional mode, the grid and the static drop are the sign-off's own
 checks.
 
@@ -113,24 +113,25 @@ buffer near its north edge (3.0 mV on VDD, 1% allowed).
 What failed or was not run
 --------------------------
 
-The tile's floorplan check now fails on one port: ``bc_const[11]`` is
+The tile's floorplan check then failed on one port: ``bc_const[11]`` was
 registered 12.2 um from its pin, over the 12 um that the check allows. The
-input band of the port registers is 9 um deep from the die edge and has
-lost its top row. In a trial with the band 9.27 um deep, measured from the
-top row instead, the same register came 11.8 um from its pin and the check
-passed. That change is not made here.
+input band of the port registers was 9 um deep from the die edge and had
+lost its top row. With the band 9 um below the top row, another register
+(``bc_q[39]``) came 12.2 um from its pin in a later build. The band is now
+8.5 um deep below the top row (commit f01571a), and the farthest port
+register stands 9.9 um from its pin.
 
 Once the tile changes, the top is synthesized again against the new placed
-tile's abstract. In that build (commits 1b7e023 and f6debc6 together)
+tile's abstract. In that build (commits 7e42f32 and 326f96b together)
 detailed routing left one short on M4 at (83.905, 83.856) um, beside the
 west edge of the keep-out, and the flow stopped at the extraction after
 the hold repair, which keeps no parasitics for a layout with a short. The
 top's figures above are therefore from a build with the 1.0 tile.
 
-The tile's views were not renewed, because that needs the tile's sign-off.
-The top's GDS still holds the 1.0 tile, whose M5 stripes pass the tile's
-outline by 23 nm inside the top.
-
-Of the sign-off only the grid and IR checks ran, on each level alone. DRC,
-LVS, timing and the rest were not run on these layouts. The shapes of the
-cells themselves are seen only in the GDS, which was checked by hand.
+The tile's views were not renewed in these builds, because that needs the
+tile's sign-off, so the top's GDS still held the 1.0 tile. Of the sign-off
+only the grid and IR checks ran, on each level alone. The later builds with
+every change of release 1.1 passed the whole sign-off at both levels
+(``release_1_1.rst``), and the short on M4 did not return there. The
+shapes of the cells themselves are seen only in the GDS, which was checked
+by hand.

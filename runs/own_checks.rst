@@ -160,3 +160,72 @@ bad input where it was written, and its record says how:
 
 The SDC check of the top's placement is ``check_sdc.tcl`` above, now also
 called on the top's three SDC files by ``make place-top``.
+
+Checks of release 1.1
+---------------------
+
+The checks written for release 1.1 were run once each on a bad input in the
+same way, on copies of the release 1.0 build (commit 5239c03) or of the
+builds named in their records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 34 40 8
+
+   * - check
+     - bad input
+     - message
+     - exit
+   * - ``check_floorplan.py`` (shapes)
+     - placed top DEF of release 1.0
+     - ``FAIL 69 shapes on M7 pass the outline by up to 27 nm (south 27, north 27), ...``
+     - 1
+   * - ``check_floorplan.py`` (shapes)
+     - placed tile DEF with a stray word in a rail's statement
+     - ``line 11730: a point, RECT, VIRTUAL or a known via expected, found TRIM``
+     - 1
+   * - ``extract.tcl``
+     - missing DEF, and a DEF without routed wires
+     - ``extract: cannot read ...``, ``extract: ... holds no routed wires``
+     - 1
+   * - ``endpoint_slack.tcl``
+     - the tile's routed database with the top's SPEF, and a SPEF with one
+       net dropped
+     - ``endpoint slack: ... nets only partly in ...``
+     - 1
+   * - ``compare_slack.py``
+     - release 1.0, the router's own SPEF, tile at SS
+     - ``FAIL: endpoints missing or more than 3.0 ps apart`` (100 of 100 setup
+       endpoints over 3 ps)
+     - 1
+   * - ``compare_slack.py``
+     - a flow file with an unparsed line
+     - ``...: cannot parse ...``
+     - 1
+   * - ``release_targets.py``
+     - release 1.0's top report and a routing log with 1,487 cells added
+     - ``FAIL power of the top's own cells: 5.584 mW (at most 4.75 mW)`` and
+       ``FAIL cells added by hold repair after routing: 1487 (at most 150)``
+     - 1
+   * - ``release_targets.py``
+     - release 1.1 with a pending row for the met hold target
+     - ``FAIL cells added by hold repair after routing: 100 (at most 150) is
+       met, but ... still lists top-route-hold-cells``
+     - 1
+   * - ``release_targets.py``
+     - release 1.0's routing log, which has no line of the new count
+     - ``release targets: ... has 0 lines of the hold repair after routing, not one``
+     - 1
+   * - ``cell_classes.tcl``, ``cell_classes.py``
+     - a results folder without ``4_1_cts.odb``; a table line one field short
+     - ``Error: cell classes: can't read .../4_1_cts.odb``; ``...:5000: 16 fields, expected 17``
+     - 1
+   * - ``make bench-interface``
+     - RTL copy in which TCMD compares its low byte only (and four more
+       mutated copies)
+     - ``write of 00000101 to TCMD: PSLVERR 0, expected 1``
+     - 1
+
+``make slack-agreement`` and ``make release-targets`` fail on a miss unless
+``signoff/pending`` lists it under their key, and fail as well on a row
+under which nothing fails.

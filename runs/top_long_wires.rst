@@ -16,7 +16,7 @@ We traced every rebuffer back to the cell that drives its chain. Most sit
 behind weak outputs and far from any long wire:
 
 ====================================  ===========  =========
-driver of the chain                   release 1.0  e3ddcda
+driver of the chain                   release 1.0  3f3f529
 ====================================  ===========  =========
 FAx1 (SN, CON) of the fraction lanes  2,910        0
 SDFHx1 (QN)                           1,975        592
@@ -60,10 +60,11 @@ without the cures it met with 27.0 ps to spare.
 Fix
 ---
 
-The top's repair hook (``tools/top_repair.tcl``, named in
-``flow/sru/config.mk``) turns the cures off before the first placement. The
-setting stays in the database, so the tree's repair and the later steps keep
-it.
+A repair hook before the first placement (commit 7bb527b) turned the cures
+off. The setting stays in the database, so the tree's repair and the later
+steps keep it. Since commit d3b51ba the setting stands in the settings file
+of the tools, which each level's layer RC file reads in every step, so the
+tile runs without the cures too.
 
 That alone cost setup after the tree. The repair after the tree started from
 ``scan_en`` into the APB registers, 110.6 ps short in the flow's SDC (it
@@ -81,7 +82,7 @@ Figures
 Global route, functional mode, setup at SS and hold at FF:
 
 ==========================  ===========  =========  ==============
-figure                      release 1.0  e704c66    e3ddcda
+figure                      release 1.0  7bb527b    3f3f529
                             (9ef62fa)    cures off  and ends within
                                                     reach
 ==========================  ===========  =========  ==============
@@ -105,12 +106,12 @@ hold endpoints failing      12           1          1
 ==========================  ===========  =========  ==============
 
 The placed top has 17,343 cells in both new runs (24,652 in release 1.0).
-Routed, with the hold repair after routing, the top of e3ddcda has 20,343
+Routed, with the hold repair after routing, the top of 3f3f529 has 20,343
 cells against 28,249, setup +33.2 ps against +31.6 ps, hold at FF +17.8 ps
 against +19.1 ps, and the router leaves no marker. The hold repair after
 routing added or resized 1,196 cells, against 2,503.
 
-The sign-off's slack and electrical checks on the routed top of e3ddcda
+The sign-off's slack and electrical checks on the routed top of 3f3f529
 (``--only slack,electrical``) passed::
 
    PASS  electrical   13 of 13 items passed, 112 s
@@ -128,9 +129,9 @@ where the fraction lanes are placed.
 
    Rebuffers of the placed top, release 1.0 (9ef62fa), 9,121 cells.
 
-.. figure:: top_long_wires_e3ddcda.png
+.. figure:: top_long_wires_3f3f529.png
 
-   Rebuffers of the placed top, commit e3ddcda, 2,010 cells.
+   Rebuffers of the placed top, commit 3f3f529, 2,010 cells.
 
 Not tried
 ---------
@@ -150,7 +151,7 @@ at the median and up to 111 um (42.8 and 121 um in release 1.0), while the
 median. They were not moved, since the constant row's own path would then
 grow by as much and no buffer sits on them now.
 
-The 2,046 hold buffers of the tree's repair are unchanged. The tile still
-runs with the cures on. The whole sign-off was not run, so the GDS and
-DRC checks and the record of sign-off figures (``runs/signoff.csv``, which
-the new cell area no longer matches) are open.
+The 2,046 hold buffers of the tree's repair were unchanged in these runs.
+They were taken up next, in ``top_clock.rst``. The whole sign-off was not
+run on these layouts; release 1.1 (``release_1_1.rst``) signs off their
+successors.
