@@ -41,27 +41,27 @@ edge, from the routed DEF.
 =====================================================  =====  ======  ============================
 ports                                                  edge   layers  position along the edge (um)
 =====================================================  =====  ======  ============================
-``in_valid``, ``in_ready``, ``in_data[111:0]``         west   M4, M6  y 86.700 to 96.300
-``out_valid``, ``out_ready``, ``out_data[55:0]``       east   M4, M6  y 78.924 to 93.968
-``rst_n``                                              south  M5      x 78.252
-``apb_pclk``, ``apb_presetn`` and the 81 APB bus pins  south  M5      x 91.212 to 105.804
+``in_valid``, ``in_ready``, ``in_data[111:0]``         west   M4, M6  y 86.412 to 96.300
+``out_valid``, ``out_ready``, ``out_data[55:0]``       east   M4, M6  y 77.388 to 92.688
+``rst_n``                                              south  M5      x 159.852
+``apb_pclk``, ``apb_presetn`` and the 81 APB bus pins  south  M5      x 91.884 to 106.860
 ``clk``                                                south  M5      x 108.876
-``scan_en``, ``scan_in[8:0]``, ``scan_out[8:0]``       south  M5      x 95.916 to 129.708
+``scan_en``, ``scan_in[8:0]``, ``scan_out[8:0]``       south  M5      x 93.132 to 127.884
 =====================================================  =====  ======  ============================
 
-The scan pins lie among the APB pins, with ``scan_en`` apart at the east
-end of the group. Only ``clk`` is fixed by the floorplan. The other pins are
-placed with the cells inside their edge's region, so a new layout can move
-them along it.
+The scan pins lie among the APB pins and run on past ``clk`` to x 113.580,
+with ``scan_en`` apart at the east end of the group. Only ``clk`` is fixed
+by the floorplan. The other pins are placed with the cells inside their
+edge's region, so a new layout can move them along it.
 
 The unit routes signals on M2 to M7 and keeps M8 and M9 for its power
 straps. Every stream and APB output leaves a register, so no path runs
 straight from an input to one of them.
 
-The specification estimated 226,000 placed cells, and the design came out at
-about half of that, 110,465 (see "Vt mix"). The outline above was derived
-from the real tile area and frozen with the RTL, so it is the one to plan
-for.
+The specification estimated 226,000 placed cells, and the design came out
+at well under half of that, 100,499 (see "Vt mix"). The outline above was
+derived from the real tile area and frozen with the RTL, so it is the one to
+plan for.
 
 Power
 -----
@@ -109,7 +109,7 @@ rail                    share  drop                worst place                  
 ======================  =====  ==================  ============================  =============
 top, ``VDD``            2%     1.69% (11.8 mV)     output SRAM ``u_odd``         sign-off
 top, ``VSS``            2%     1.57% (11.0 mV)     output SRAM ``u_even``        sign-off
-tile, each rail         1%     0.43%                                             tile sign-off
+tile, each rail         1%     0.45% (3.2 mV)      a leaf clock buffer           tile sign-off
 ======================  =====  ==================  ============================  =============
 
 Power on the workload (bench run ``test=workload``, typical corner) adds up
@@ -120,11 +120,11 @@ estimate and probably too high.
 ===========================================================  =======  ==============
 part                                                         mW       run
 ===========================================================  =======  ==============
-the top's own cells, from the workload's activity            5.6      sign-off
-eight tiles at 1.757 mW each, from the tile's own run        14.1     sign-off
-seven SRAMs, from their Liberty views                        19.8     sign-off
-seven SRAMs, from the specification (6 x 4 mW + 6 mW)        30.0     sign-off
-total                                                        69.5     sign-off
+the top's own cells, from the workload's activity            5.15     sign-off
+eight tiles at 1.697 mW each, from the tile's own run        13.57    sign-off
+seven SRAMs, from their Liberty views                        19.82    sign-off
+seven SRAMs, from the specification (6 x 4 mW + 6 mW)        30.00    sign-off
+total                                                        68.55    sign-off
 ===========================================================  =======  ==============
 
 Monitor keep-out
@@ -175,7 +175,9 @@ clocks as related.
 
 The unit builds its own tree from the ``clk`` pin. A trunk along the south
 margin climbs the channels to the tiles' clock pins, and the tiles add their
-own tree inside. The SRAM clock pins hang on the register tree. The table
+own tree inside. The SRAM clock pins hang on the register tree. Each clock
+gate at the top is placed at the centre of its registers, and the delay that
+balances the tree is added per trunk stage, per gate and per leaf. The table
 gives the insertion delay from the ``clk`` pin, measured on the final layout
 with its extracted parasitics. Each sink counts midway between its early and
 late arrival, and the extremes row gives the earliest and latest arrival
@@ -185,21 +187,23 @@ latency that its timing view gives.
 ===========================================  ==========================  ==========================
 sinks                                        SS: min / mean / max (ps)   FF: min / mean / max (ps)
 ===========================================  ==========================  ==========================
-top registers on ``clk`` (4,242)             307.9 / 326.6 / 355.0       172.6 / 195.1 / 231.0
-SRAM clock pins (7)                          320.5 / 332.4 / 345.4       171.1 / 179.2 / 184.1
-tile clock pins (8)                          114.0 / 125.8 / 133.5       72.2 / 76.4 / 81.0
-latency inside a tile, from its view         207.2 / 210.2 / 217.2       110.1 / 111.8 / 116.3
-tile registers, pin and view (8)             330.1 / 336.0 / 341.1       185.0 / 188.3 / 191.3
-``clk`` extremes, earliest and latest        283.3 and 383.7             159.4 and 249.1
-top registers on ``apb_pclk`` (84)           87.8 / 90.7 / 92.1          44.8 / 52.0 / 54.6
+top registers on ``clk`` (4,242)             259.7 / 275.1 / 298.4       152.7 / 168.9 / 194.5
+SRAM clock pins (7)                          274.7 / 286.4 / 294.1       148.6 / 158.3 / 167.4
+tile clock pins (8)                          116.4 / 126.4 / 133.1       70.3 / 76.1 / 79.7
+latency inside a tile, from its view         151.9 / 153.9 / 160.5       82.1 / 83.5 / 88.0
+tile registers, pin and view (8)             272.6 / 280.2 / 285.1       152.4 / 159.6 / 164.5
+``clk`` extremes, earliest and latest        236.1 and 323.3             138.6 and 209.9
+top registers on ``apb_pclk`` (84)           64.7 / 66.5 / 68.0          37.3 / 41.1 / 42.5
 ===========================================  ==========================  ==========================
 
-All of these figures come from the clock report. They were measured
-with the SDC's driver (``BUFx2_ASAP7_75t_R``) on the clock pins, so the
-cluster's own driver shifts them by the difference in its first stage.
-Both extremes fall on the top's own registers. The sign-off records a
-clock skew of 58.4 ps, which matches the spread of the top's ``clk``
-registers at FF in the table.
+All of these figures come from the clock report. They were measured with the
+SDC's driver (``BUFx2_ASAP7_75t_R``) on the clock pins, so the cluster's own
+driver shifts them by the difference in its first stage. The latest arrival
+falls on the top's own registers at both corners, and so does the earliest
+at SS. At FF the earliest is an SRAM clock pin, and the earliest registers
+of the tiles and the top follow within 2.4 ps. The sign-off records a clock
+skew of 41.9 ps, which matches the spread of the top's ``clk`` registers at
+FF in the table.
 
 The port budgets count from the mean clock arrival at the top's registers
 (the SDC takes the register nearest that mean as its reference). The port
@@ -212,12 +216,12 @@ so those gates' clock arrival is listed too.
 port registers                                                          count   SS range (ps)       SS worst   FF range (ps)       FF worst
                                                                                                     offset                         offset
 ======================================================================  ======  ==================  =========  ==================  =========
-behind ``in_*``, on ``clk``                                             125     332.5 to 334.0      7.3        189.1 to 197.8      6.0
-behind ``out_*``, on ``clk``                                            64      334.9 to 337.7      11.1       196.8 to 200.5      5.4
-behind ``apb_*``, on ``apb_pclk``                                       80      88.0 to 92.1        2.7        45.0 to 54.6        7.0
-clock gate enabled by ``in_valid``                                      1       276.1               50.5       160.2               34.9
-clock gates enabled from APB                                            2       43.0 to 51.8        47.7       22.3 to 26.9        29.6
-every port, scan ports included, on ``clk`` (the sign-off's own check)  205                         17.4                           22.5
+behind ``in_*``, on ``clk``                                             125     277.9 to 279.8      4.6        160.7 to 171.2      8.2
+behind ``out_*``, on ``clk``                                            64      273.1 to 275.9      2.0        163.2 to 165.7      5.7
+behind ``apb_*``, on ``apb_pclk``                                       80      64.7 to 68.0        1.8        37.5 to 42.5        3.6
+clock gate enabled by ``in_valid``                                      1       227.3               47.8       137.0               31.9
+clock gates enabled from APB                                            2       31.0 to 31.3        35.6       18.8 to 19.2        22.3
+every port, scan ports included, on ``clk`` (the sign-off's own check)  205                         22.9                           25.6
 ======================================================================  ======  ==================  =========  ==================  =========
 
 The last row comes from the sign-off run, and the others from the clock
@@ -275,19 +279,21 @@ figures and far more setup margin.
 ============================================  ========  ========  ==============================
 check                                         corner    slack     port
 ============================================  ========  ========  ==============================
-setup from an input, functional mode          SS        41.1 ps   ``in_valid``
-setup to an output, functional mode           SS        262.0 ps  ``scan_out[1]``
-hold at an output, functional mode            FF        40.9 ps   ``apb_pslverr``
-hold from an input, functional mode           FF        21.6 ps   ``scan_in[8]``
-hold from a ``clk`` input, functional mode    FF        43.1 ps   ``in_data[97]``
+setup from an input, functional mode          SS        89.6 ps   ``in_valid``
+setup to an output, functional mode           SS        275.9 ps  ``scan_out[4]``
+hold at an output, functional mode            FF        49.8 ps   ``apb_pslverr``
+hold from an input, functional mode           FF        11.2 ps   ``apb_pwdata[5]``
+hold from a ``clk`` input, functional mode    FF        14.6 ps   ``scan_in[0]``
 ============================================  ========  ========  ==============================
 
-The first row is also the top's worst setup path. It runs from ``in_valid``
-into the register of ``in_ready``, so the top's setup margin depends on the
-tensor-product stage keeping to its 450 ps. The worst hold from an input is
-the APB chain's ``scan_in[8]`` into its first flop
-(``u_control.u_apb.apb_prdata[11]``). Both hold rows rest on the minimum
-input delay of 0 ns.
+The first row runs from ``in_valid`` into the register of ``in_ready``, so
+that margin depends on the tensor-product stage keeping to its 450 ps. The
+top's worst setup path (+32.1 ps) lies inside a fraction lane and touches no
+port. The worst hold from an input is ``apb_pwdata[5]`` into its request
+register (``u_control.u_apb.request_wdata[5]``), which is also the top's
+worst hold path, and the worst from a ``clk`` input is ``scan_in[0]`` into
+the first flop of its chain. Both hold rows rest on the minimum input delay
+of 0 ns.
 
 Resets
 ------
@@ -346,19 +352,22 @@ enable.
 chain  clock         top flops   tile flops             length
 =====  ============  ==========  =====================  ======
 0      ``clk``       526         8 x 143                1,670
-1      ``clk``       532         8 x 143                1,676
-2      ``clk``       528         8 x 143                1,672
-3      ``clk``       534         8 x 143                1,678
-4      ``clk``       528         8 x 143                1,672
+1      ``clk``       531         8 x 143                1,675
+2      ``clk``       529         8 x 143                1,673
+3      ``clk``       532         8 x 143                1,676
+4      ``clk``       530         8 x 143                1,674
 5      ``clk``       530         8 x 143                1,674
-6      ``clk``       529         8 x 143                1,673
-7      ``clk``       535         8 x 144                1,687
+6      ``clk``       530         8 x 143                1,674
+7      ``clk``       534         8 x 144                1,686
 8      ``apb_pclk``  84                                 84
 =====  ============  ==========  =====================  ======
 
 The lengths come from the scan stitch logs of both levels, and the longest
 chain sets the time to load a pattern. The top's flops are stitched by
-placement, so their split between the chains can change with a new layout.
+placement, and the flops of one clock gate are kept together within each
+chain's run between two tiles, so a hop joins two gates only where one
+gate's flops end and the next gate's begin. Their split between the chains
+can change with a new layout.
 From ``scan_in[k]``, each clock chain runs clockwise round the keep-out from
 the south edge and meets the tiles in this order, with the top's own flops
 between them:
@@ -374,7 +383,7 @@ The kit's scan flop has only an inverted output, so every flop inverts the
 shifted data. Whether a chain returns a pattern inverted follows from the
 inversions along it, which the scan shift simulation of ``make signoff``
 traces from the netlist. That simulation shifted a pattern through every
-chain of both levels in the release run. The first stage of each
+chain of both levels of release 1.1. The first stage of each
 synchronizer is stitched straight into its second stage, so no chain ends
 on a first stage.
 
@@ -388,9 +397,9 @@ counts.
 ==================  =======  ======  ======  ======  =====
 level               cells    SLVT    LVT     RVT     SLVT
 ==================  =======  ======  ======  ======  =====
-tile, each copy     10,277   1,410   3,970   4,897   13.7%
-top's own cells     28,249   1,443   2,090   24,716  5.1%
-whole unit          110,465  12,723  33,850  63,892  11.5%
+tile, each copy     10,223   1,382   4,041   4,800   13.5%
+top's own cells     18,715   1,461   2,783   14,471  7.8%
+whole unit          100,499  12,517  35,111  52,871  12.5%
 ==================  =======  ======  ======  ======  =====
 
 The whole-unit row adds eight tiles to the top's own cells. All rows come
@@ -430,7 +439,7 @@ These figures are estimates and should be read as such:
   abstract and one Liberty view per corner written from the tile sign-off's
   parasitics. Flat timing of both netlists, each tile with its own
   parasitics, and the boundary timing check stand beside it (table below).
-  They agree with the views to within 1.8 ps on every path across a tile's
+  They agree with the views to within 4.7 ps on every path across a tile's
   edge.
 - The power and the static drop take the SRAM power from the
   specification's figures rather than from a model of the real memories.
@@ -444,25 +453,46 @@ Known weaknesses and open items
 ===============================================  ===========================  ====================
 figure                                           value                        run
 ===============================================  ===========================  ====================
-setup slack, top, SS                             +41.1 ps                     sign-off
-hold slack, top, worst mode and corner           +18.8 ps                     sign-off
-setup and hold slack, tile                       +35.0 ps and +9.9 ps         tile sign-off
-flat timing, setup (func SS) and hold (func FF)  +30.2 ps and +9.9 ps         flat timing
-tile's edge, view against flat, largest gap      1.77 ps (5 ps allowed)       boundary timing
+setup slack, top, SS                             +32.1 ps                     sign-off
+hold slack, top, worst mode and corner           +11.2 ps                     sign-off
+setup and hold slack, tile                       +33.4 ps and +9.3 ps         tile sign-off
+flat timing, setup (func SS) and hold (func FF)  +32.0 ps and +8.3 ps         flat timing
+tile's edge, view against flat, largest gap      4.62 ps (5 ps allowed)       boundary timing
+top's own power on the workload                  5.15 mW (4.75 mW aimed at)   sign-off
 ===============================================  ===========================  ====================
 
-The flat hold figure at FF lies inside a tile and is the tile's own. The
-top's worst hold is a scan hop in the core side of the APB bridge
-(``u_control.u_bridge.access_wdata[17]`` to ``access_wdata[3]``) at FF.
-The worst port hold path has +21.6 ps (see "Port budgets").
+The top's worst hold is the input ``apb_pwdata[5]`` into its request
+register at FF, and it rests on the minimum input delay of 0 ns (see "Port
+budgets"). The flat hold figure at FF is ``scan_in[0]`` into the first flop
+of its chain, a path that the sign-off gives +14.6 ps. Flat timing takes the
+reference register of the port delays from all registers, the tiles'
+included, and the one it takes (in tile 6) is clocked earlier than the
+sign-off's, so the path reads 6.3 ps lower there. The tile's own worst hold
+in flat timing is +9.3 ps, as in its sign-off.
 
-- The top's hold rests on the repair that runs on the routed and extracted
-  layout. It keeps 15 ps in hand, because the sign-off's extraction reads
-  such paths up to 8 ps worse than the router's. An ECO on the routed top
-  must run that repair again.
+The largest gap at a tile's edge is the setup of a result path out of a
+tile at SS, which the view reads 4.62 ps worse than flat timing. On hold
+out of a tile the view reads up to 3.4 ps better than flat timing, and the
+worst such path keeps +34.4 ps in flat timing at FF.
+
+- The top's hold rests on the repair that runs after detailed routing. It
+  extracts the routed layout as the sign-off does, keeps 7 ps in hand and
+  adds about 100 cells (100 in this layout). An ECO on the routed top must
+  run that repair again.
+- The top's own cells take 5.15 mW on the workload, against the 4.75 mW
+  that release 1.1 aimed at (5.58 mW at release 1.0). What is left is
+  mostly the clock tree and the flops, and ``make release-targets`` reports
+  the miss as open.
+- The flow's timer reads setup at ``scan_out[0]`` to ``scan_out[7]`` up to
+  24 ps lower than the sign-off at FF, because it takes the clock arrival
+  of the reference register on the capture side. The error is on the
+  pessimistic side and every register endpoint agrees within 1.9 ps, but
+  ``make slack-agreement`` reports these eight ports as open.
 - The power on the workload counts the SRAMs twice, once by their views and
   once by the specification's figures, so which SRAM figure the cluster
   budgets is open.
+- The kit has one set of extraction rules, so the SS, TT and FF parasitics
+  are the same and no corner is timed with its own wire RC.
 - The monitor's wires can reach the keep-out only on M8 or M9, which the
   specification keeps for power at the top. Their route is for the cluster
   to decide.
@@ -513,8 +543,8 @@ file                             contents
 Note the following when using them:
 
 - The Liberty arcs are referenced to the ``clk`` port and include the unit's
-  insertion delay. Input hold requirements are therefore large, about
-  240 ps at SS and 150 ps at FF.
+  insertion delay. Input hold requirements on ``clk`` are therefore large,
+  up to about 230 ps at SS and 150 ps at FF.
 - The models already hold the 5% OCV derate of the SDC and the SRAMs' 10%.
   They must not be derated again.
 - The top's model leaves out exceptions with ``-to`` or ``-through``, which
@@ -523,8 +553,9 @@ Note the following when using them:
   extraction rules.
 - The hand-off SDC files name internal register clock pins through
   ``-reference_pin``, so they must be read with the netlist.
-- The layout reaches up to 27 nm past the outline on the north and south
-  edges, where rails and straps end.
+- No shape of either layout passes its outline. The rows on the north and
+  south edges of both levels hold no cells, so no rail or via stack lies on
+  the die edge.
 - The tile's supply pins are on M6 under its full-die M6 obstruction, and
   are reached from M7.
 - The placement-only strip below the keep-out is not shown in the LEF, and
@@ -533,30 +564,32 @@ Note the following when using them:
 Runs behind the figures
 -----------------------
 
-Every figure comes from the release run or from a check on its layout. The
-release run's commit is given in ``runs/release_1_0.rst``.
+Every figure comes from the layouts of release 1.1, the tile of commit
+f01571a and the top of commit 80f4797, or from a check on them. The release
+run rebuilds both from a clean checkout, and it is recorded in
+``runs/release_1_1.rst``.
 
 ==================  =================================================================
 run                 what it is
 ==================  =================================================================
 release run         ``make signoff`` from a clean checkout, then
                     ``signoff run --release`` on both levels and ``make handoff``
-sign-off            the whole sign-off of the top in the release run (SIGNOFF PASS),
-                    its report and the routed top that it judged, also recorded in
+sign-off            the whole sign-off of the top of release 1.1 (SIGNOFF PASS), its
+                    report and the routed top that it judged, also recorded in
                     ``runs/signoff.csv``
-tile sign-off       the whole sign-off of the tile in the release run (SIGNOFF PASS),
+tile sign-off       the whole sign-off of the tile of release 1.1 (SIGNOFF PASS),
                     also recorded in ``runs/signoff.csv``
-clock report        ``make clock-report`` on the routed top of the release run, each
+clock report        ``make clock-report`` on the routed top of release 1.1, each
                     corner in a session of its own, with the sign-off's parasitics
-Vt check            ``make check-vt`` on the routed DEFs of both levels of the release
-                    run
+Vt check            ``make check-vt`` on the routed DEFs of both levels of release
+                    1.1
 floorplan check     ``make check-top-floorplan`` (see the README)
-flat timing         ``make flat-timing`` in the release run
-boundary timing     ``make boundary-timing`` in the release run, the top through the
+flat timing         ``make flat-timing`` on both levels of release 1.1
+boundary timing     ``make boundary-timing`` on release 1.1, the top through the
                     tile's views against each tile timed flat, at SS and FF
-hand-off            ``make handoff`` in the release run, with the warnings of its view
+hand-off            ``make handoff`` on release 1.1, with the warnings of its view
                     builder
-routed DEF          the routed top's DEF of the release run, read for these notes
-                    for the pin positions and the supply straps
+routed DEF          the routed top's DEF of release 1.1, read for these notes for
+                    the pin positions and the supply straps
 stitch logs         the scan stitch logs of the placements behind both layouts
 ==================  =================================================================

@@ -47,6 +47,8 @@ f01571a  sru_tile  sign-off      0         0         +9.3 (FF)   0         0    
 80f4797  sru       global route  0         0         +11.8 (FF)  0         \-   49,390      18,615
 80f4797  sru       routed        0         0         +11.2 (FF)  0         0    49,390      18,715
 80f4797  sru       sign-off      0         0         +11.2       0         0    49,390      18,715
+d75a6ad  sru_tile  sign-off      0         0         +9.3 (FF)   0         0    2,342       10,223
+d75a6ad  sru       sign-off      0         0         +11.2       0         0    49,390      18,715
 =======  ========  ============  ========  ========  ==========  ========  ===  ==========  ======
 
 Area is the die: 33.102 x 70.740 um for the tile and 272.214 x 181.440 um
@@ -63,4 +65,5 @@ signoff`` and repeated both verdicts (``sru_tile`` PASS with 27 checks,
 ``sru`` PASS with 30, the top's figures within 2% of ``runs/signoff.csv``),
 with every own check passing: 9 steps passed, 0 failed, in 40 minutes.
 Release 1.0 (commit 5239c03) was built the same way, and its run is
-recorded in ``release_1_0.rst``.
+recorded in ``release_1_0.rst``; release 1.1 (commit d75a6ad) in
+``release_1_1.rst``.

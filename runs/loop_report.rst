@@ -9,7 +9,7 @@ of the cells on each path. Every path meets 1.0 GHz, and the report fails
 if one does not.
 
 Both reports come from ``make signoff`` run from a clean checkout of
-commit 5239c03, the release 1.0 run recorded in ``runs/release_1_0.rst``.
+commit d75a6ad, the release 1.1 run recorded in ``runs/release_1_1.rst``.
 The flip-flops' ``$_DFF_P_`` suffix is left out of the names.
 
 Tile lane accumulators (written by ``make gds-tile`` with
@@ -17,56 +17,59 @@ Tile lane accumulators (written by ``make gds-tile`` with
 
    accumulate loops, 118 registers, corner SS, extracted parasitics
    slack_ps cells  SLVT   LVT   RVT  from                                     to
-   71.8        22     9    13     0  lanes[1].u_lane.accumulator[26]  lanes[1].u_lane.accumulator[58]
-   79.2        23     7    15     1  lanes[0].u_lane.accumulator[16]  lanes[0].u_lane.accumulator[47]
-   85.6        26    14    12     0  lanes[0].u_lane.accumulator[0]   lanes[0].u_lane.accumulator[58]
-   87.5        19     3    16     0  lanes[1].u_lane.accumulator[26]  lanes[1].u_lane.accumulator[47]
-   87.7        23    10    12     1  lanes[0].u_lane.accumulator[16]  lanes[0].u_lane.accumulator[57]
-   90.3        20     3    17     0  lanes[1].u_lane.accumulator[26]  lanes[1].u_lane.accumulator[39]
-   92.2        23     7    15     1  lanes[0].u_lane.accumulator[16]  lanes[0].u_lane.accumulator[46]
-   94.6        21     9    12     0  lanes[1].u_lane.accumulator[26]  lanes[1].u_lane.accumulator[57]
-   97.6        20     3    15     2  lanes[0].u_lane.accumulator[16]  lanes[0].u_lane.accumulator[39]
-   99.3        19     3    15     1  lanes[1].u_lane.accumulator[26]  lanes[1].u_lane.accumulator[38]
-   100.5       19     3    16     0  lanes[1].u_lane.accumulator[26]  lanes[1].u_lane.accumulator[46]
-   101.0       23    10    12     1  lanes[0].u_lane.accumulator[16]  lanes[0].u_lane.accumulator[56]
-   107.9       21     9    12     0  lanes[1].u_lane.accumulator[26]  lanes[1].u_lane.accumulator[56]
-   113.8       23     7    15     1  lanes[0].u_lane.accumulator[16]  lanes[0].u_lane.accumulator[45]
-   118.1       22     6     9     7  lanes[0].u_lane.accumulator[0]   lanes[0].u_lane.accumulator[31]
-   119.2       19     3    14     2  lanes[0].u_lane.accumulator[16]  lanes[0].u_lane.accumulator[38]
-   126.4       19     3    16     0  lanes[1].u_lane.accumulator[26]  lanes[1].u_lane.accumulator[37]
-   127.0       19     3    16     0  lanes[1].u_lane.accumulator[26]  lanes[1].u_lane.accumulator[45]
-   129.8       23     3    14     6  lanes[0].u_lane.accumulator[0]   lanes[0].u_lane.accumulator[14]
-   133.3       23     3    14     6  lanes[0].u_lane.accumulator[0]   lanes[0].u_lane.accumulator[15]
+   50.2        22     7    15     0  lanes[1].u_lane.accumulator[26]  lanes[1].u_lane.accumulator[58]
+   70.8        23     6    16     1  lanes[0].u_lane.accumulator[18]  lanes[0].u_lane.accumulator[47]
+   71.2        19     2    16     1  lanes[1].u_lane.accumulator[26]  lanes[1].u_lane.accumulator[47]
+   74.1        21     7    14     0  lanes[1].u_lane.accumulator[26]  lanes[1].u_lane.accumulator[57]
+   81.3        20     3    16     1  lanes[1].u_lane.accumulator[26]  lanes[1].u_lane.accumulator[39]
+   84.1        23    10    12     1  lanes[0].u_lane.accumulator[18]  lanes[0].u_lane.accumulator[57]
+   84.3        24    11    12     1  lanes[0].u_lane.accumulator[18]  lanes[0].u_lane.accumulator[58]
+   84.6        19     2    16     1  lanes[1].u_lane.accumulator[26]  lanes[1].u_lane.accumulator[46]
+   85.3        23     6    16     1  lanes[0].u_lane.accumulator[18]  lanes[0].u_lane.accumulator[46]
+   88.7        21     7    14     0  lanes[1].u_lane.accumulator[26]  lanes[1].u_lane.accumulator[56]
+   99.0        23    10    12     1  lanes[0].u_lane.accumulator[18]  lanes[0].u_lane.accumulator[56]
+   105.2       23     6    16     1  lanes[0].u_lane.accumulator[18]  lanes[0].u_lane.accumulator[45]
+   110.8       19     2    16     1  lanes[1].u_lane.accumulator[26]  lanes[1].u_lane.accumulator[45]
+   112.8       20     2    16     2  lanes[0].u_lane.accumulator[18]  lanes[0].u_lane.accumulator[39]
+   112.9       20     7    12     1  lanes[1].u_lane.accumulator[26]  lanes[1].u_lane.accumulator[55]
+   116.7       19     2    15     2  lanes[0].u_lane.accumulator[18]  lanes[0].u_lane.accumulator[38]
+   118.5       19     3    16     0  lanes[1].u_lane.accumulator[26]  lanes[1].u_lane.accumulator[38]
+   130.6       19     3    16     0  lanes[1].u_lane.accumulator[26]  lanes[1].u_lane.accumulator[37]
+   134.2       20     3    10     7  lanes[0].u_lane.accumulator[18]  lanes[0].u_lane.accumulator[31]
+   135.2       19     1    12     6  lanes[1].u_lane.accumulator[16]  lanes[1].u_lane.accumulator[30]
 
 Fraction lane accumulators of the top (written by ``make
 loop-report-top``)::
 
    accumulate loops, 126 registers, corner SS, extracted parasitics
    slack_ps cells  SLVT   LVT   RVT  from                                     to
-   67.5        27     9    16     2  g_lane[1].u_fraction.sum[0]      g_lane[1].u_fraction.sum[60]
-   79.3        26    10    15     1  g_lane[1].u_fraction.sum[0]      g_lane[1].u_fraction.sum[62]
-   81.2        29    11    14     4  g_lane[0].u_fraction.sum[0]      g_lane[0].u_fraction.sum[61]
-   96.1        25     9    15     1  g_lane[1].u_fraction.sum[0]      g_lane[1].u_fraction.sum[61]
-   96.3        28    12    12     4  g_lane[0].u_fraction.sum[0]      g_lane[0].u_fraction.sum[62]
-   112.4       28    11    13     4  g_lane[0].u_fraction.sum[0]      g_lane[0].u_fraction.sum[60]
-   125.7       24     8    13     3  g_lane[1].u_fraction.sum[0]      g_lane[1].u_fraction.sum[58]
-   137.6       23     8    13     2  g_lane[1].u_fraction.sum[0]      g_lane[1].u_fraction.sum[59]
-   140.7       23     7    10     6  g_lane[0].u_fraction.sum[0]      g_lane[0].u_fraction.sum[54]
-   145.2       21     5    12     4  g_lane[1].u_fraction.sum[0]      g_lane[1].u_fraction.sum[54]
-   151.7       25    10    10     5  g_lane[0].u_fraction.sum[0]      g_lane[0].u_fraction.sum[59]
-   154.1       23     7    10     6  g_lane[0].u_fraction.sum[0]      g_lane[0].u_fraction.sum[47]
-   159.9       22     7     7     8  g_lane[0].u_fraction.sum[0]      g_lane[0].u_fraction.sum[39]
-   161.7       23     7    11     5  g_lane[0].u_fraction.sum[0]      g_lane[0].u_fraction.sum[46]
-   163.8       21     5    13     3  g_lane[1].u_fraction.sum[0]      g_lane[1].u_fraction.sum[47]
-   163.9       22     7     9     6  g_lane[0].u_fraction.sum[0]      g_lane[0].u_fraction.sum[42]
-   164.9       21     5     7     9  g_lane[0].u_fraction.sum[0]      g_lane[0].u_fraction.sum[26]
-   166.0       23     7     8     8  g_lane[0].u_fraction.sum[0]      g_lane[0].u_fraction.sum[35]
-   169.1       20     5    11     4  g_lane[1].u_fraction.sum[0]      g_lane[1].u_fraction.sum[42]
-   169.4       21     5    10     6  g_lane[1].u_fraction.sum[0]      g_lane[1].u_fraction.sum[35]
+   68.3        23     7    14     2  g_lane[0].u_fraction.sum[0]      g_lane[0].u_fraction.sum[62]
+   70.7        19     2     9     8  g_lane[1].u_fraction.sum[25]     g_lane[1].u_fraction.sum[62]
+   76.0        22     7    13     2  g_lane[0].u_fraction.sum[0]      g_lane[0].u_fraction.sum[61]
+   78.1        16     1     3    12  g_lane[1].u_fraction.sum[25]     g_lane[1].u_fraction.sum[54]
+   90.7        19     2     9     8  g_lane[1].u_fraction.sum[25]     g_lane[1].u_fraction.sum[60]
+   91.0        22     6    14     2  g_lane[0].u_fraction.sum[0]      g_lane[0].u_fraction.sum[60]
+   96.0        21     6    12     3  g_lane[0].u_fraction.sum[0]      g_lane[0].u_fraction.sum[54]
+   96.7        18     2     8     8  g_lane[1].u_fraction.sum[25]     g_lane[1].u_fraction.sum[61]
+   107.2       15     1     1    13  g_lane[1].u_fraction.sum[25]     g_lane[1].u_fraction.sum[55]
+   110.5       15     1     2    12  g_lane[1].u_fraction.sum[25]     g_lane[1].u_fraction.sum[53]
+   112.8       20     6    11     3  g_lane[0].u_fraction.sum[0]      g_lane[0].u_fraction.sum[53]
+   118.1       20     6    10     4  g_lane[0].u_fraction.sum[0]      g_lane[0].u_fraction.sum[55]
+   118.4       17     2     6     9  g_lane[1].u_fraction.sum[25]     g_lane[1].u_fraction.sum[59]
+   119.8       19     6     9     4  g_lane[0].u_fraction.sum[0]      g_lane[0].u_fraction.sum[50]
+   126.0       20     6    10     4  g_lane[0].u_fraction.sum[0]      g_lane[0].u_fraction.sum[49]
+   130.2       19     5     9     5  g_lane[0].u_fraction.sum[0]      g_lane[0].u_fraction.sum[47]
+   136.4       19     6    10     3  g_lane[0].u_fraction.sum[0]      g_lane[0].u_fraction.sum[52]
+   142.2       20     6    12     2  g_lane[0].u_fraction.sum[0]      g_lane[0].u_fraction.sum[59]
+   147.2       14     1     1    12  g_lane[1].u_fraction.sum[25]     g_lane[1].u_fraction.sum[52]
+   147.4       14     1     1    12  g_lane[1].u_fraction.sum[25]     g_lane[1].u_fraction.sum[50]
 
-The worst tile loop path is unchanged from the first routed tile (+71.8 ps),
-since the tile's layout is the same. The top's worst loop path is +67.5 ps,
-against +70.3 ps on the layout placed at a density of 0.40. The worst paths
-run from the low bits of the sum to its top bits through the carry chain.
-A quarter to two fifths of their cells are SLVT, which the level's overall
-share of 25% at most leaves room for (13.7% in the tile, 5.1% at the top).
+At release 1.0 the worst loop paths had +71.8 ps in the tile and +67.5 ps
+at the top. In release 1.1 the tile's worst is +50.2 ps: the tile was laid
+out again with the flow's timer and estimates set as the sign-off's, which
+no longer read its paths pessimistic, and its setup repair keeps 25 ps in
+hand for the whole level rather than more on these paths. The top's worst
+is +68.3 ps. The worst paths run from the low bits of the sum to its top
+bits through the carry chain. Up to two fifths of their cells are
+SLVT, which the level's overall share of 25% at most leaves room for
+(13.5% in the tile, 7.8% at the top).
