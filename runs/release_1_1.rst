@@ -140,6 +140,7 @@ What was not run
 ----------------
 
 CI was run in a fresh clone with an empty home folder on commit d75a6ad,
-side by side with the release run: 15 steps passed, 0 failed, in 8.8
-minutes. No second seed of the mutants and no other thread count were
+side by side with the release run (15 steps passed, 0 failed, in 8.8
+minutes), and again alone on commit 9a58d2d, which holds this record but
+for this paragraph (15 passed, 7.4 minutes). No second seed of the mutants and no other thread count were
 tried.
