@@ -144,6 +144,8 @@ offset         name         access  reset        contents
 0x020 + 4k     STAGE[k]     RW      0x00000000   staging bits 32k+31 to 32k, k = 0..7
 0x040 + 8j     MOD[j]       RW      0x00000000   bits 27:0 modulus of P modulus j, j = 0..7
 0x044 + 8j     BARRETT[j]   RW      0x00000000   bits 31:0 floor(2^60 / MOD[j]) - 2^32
+0x088          OUTCOUNT     RO/WC   0x00000000   coefficients delivered, modulo 2^32 (release 1.2)
+0x08C          STALLCOUNT   RO/WC   0x00000000   cycles of output held back, saturating (release 1.2)
 =============  ===========  ======  ===========  ================================================
 
 The reset column gives the value after a core reset. ID reads 0x535201 in bits
@@ -163,6 +165,34 @@ bits 23:16 for ``BARRETT[7:0]`` and bits 31:24 for ``STAGE[7:0]``. A
 successful write of a register sets its flag. A core reset clears them all,
 a COMMIT or FETCH clears the eight STAGE flags, and nothing else clears a
 flag.
+
+Output stream counters
+~~~~~~~~~~~~~~~~~~~~~~
+
+OUTCOUNT and STALLCOUNT are in the core domain and show how much the output
+stream has delivered and how long it has been held back, so that the cluster
+can find the stage that throttles it. Both exist from release 1.2 on. In
+release 1.1 their offsets name no register.
+
+* OUTCOUNT counts coefficients delivered since the last core reset or clear,
+  modulo 2^32. A coefficient counts in the cycle in which its fourth beat is
+  taken (``out_valid`` and ``out_ready`` high). Beats are counted from the
+  last core reset, in the stream's own order, so beat 3 of every coefficient
+  is the fourth beat taken after it, whatever the stalls.
+* STALLCOUNT counts ``clk`` cycles in which ``out_valid`` is high and
+  ``out_ready`` is low, since the last core reset or clear. It stops at
+  0xFFFFFFFF.
+
+The core side carries out each access in one ``clk`` cycle, the access
+cycle, which lies after the rising edge of ``apb_penable`` and before
+``apb_pready`` rises. A read returns the counter as it stands in the access
+cycle, with every event of the cycles before it and none of that cycle. A
+write of any value clears the counter that it names at the end of the access
+cycle, so an event in the access cycle itself is lost, and the count starts
+again from the next cycle. Writes to these two offsets complete without
+``PSLVERR``, set no flag and leave STATUS alone, in every state but core
+reset (rule 1). A core reset clears both counters. A clear of one counter
+leaves the other as it was.
 
 Table access
 ~~~~~~~~~~~~
@@ -233,6 +263,10 @@ enable while a required flag is clear                  PSLVERR, no effect (rule 
 core reset between two configuration writes            every flag clears, so enable is refused until PSET, the
                                                        moduli and the Barrett constants are all written again,
                                                        and COMMIT or FETCH until TROW is written again
+counter clear in the cycle of a counted event          the counter is 0 after the access cycle; the clear wins
+counter read in the cycle of a counted event           the read returns the count without that event
+core reset while the counters count                    both read 0 after the reset; events during the reset do
+                                                       not count, since ``out_valid`` is low then
 =====================================================  =============================================================
 
 Resets
