@@ -308,8 +308,10 @@ ci-scan-shift-tile: scan-shift-tile
 ci-check-tile-vt: check-tile-vt
 
 include flow/signoff.mk
+include flow/crosstalk.mk
 include flow/boundary.mk
 include flow/handoff.mk
 include flow/clock_report.mk
 include flow/accounting.mk
 include tb/bench.mk
+include eco/eco.mk
