@@ -62,6 +62,8 @@ def main():
     parser.add_argument("--route-log", required=True, help="log of the top's detailed routing step")
     parser.add_argument("--own-power-mw", type=float, required=True,
                         help="most power of the top's own cells (power_mw less macro_power_mw)")
+    parser.add_argument("--release-own-power-mw", type=float,
+                        help="most power of the top's own cells that this release allows, beside the standing target")
     parser.add_argument("--route-hold-cells", type=int, required=True,
                         help="most cells that the hold repair after detailed routing adds")
     parser.add_argument("--pending", default="signoff/pending",
@@ -73,11 +75,15 @@ def main():
     own = figure(figures, "power_mw", args.report) - figure(figures, "macro_power_mw", args.report)
     added = route_hold_cells(args.route_log)
 
+    targets = [("top-own-power", "power of the top's own cells", own, args.own_power_mw, "mW"),
+               ("top-route-hold-cells", "cells added by hold repair after routing", added,
+                args.route_hold_cells, "")]
+    if args.release_own_power_mw is not None:
+        targets.append(("release-own-power", "power of the top's own cells, this release",
+                        own, args.release_own_power_mw, "mW"))
+
     failed = False
-    for key, name, value, limit, unit in (
-            ("top-own-power", "power of the top's own cells", own, args.own_power_mw, "mW"),
-            ("top-route-hold-cells", "cells added by hold repair after routing", added,
-             args.route_hold_cells, "")):
+    for key, name, value, limit, unit in targets:
         passed = value <= limit
         value_text = f"{value:.3f} {unit}" if unit else f"{value:.0f}"
         limit_text = f"{limit:g} {unit}" if unit else f"{limit:g}"

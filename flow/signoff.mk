@@ -13,13 +13,17 @@ flat-timing xcheck-rtl xcheck-netlist scan-shift-top: private NUM_CORES := 2
 # without parasitics).
 signed_off = $(shell test -f build/signoff/$(1)/parasitics/SS.spef \
                && python3 flow/signed_off.py build/signoff/$(1)/report.json $(subst $(CURDIR)/,,$(2)))
-TILE_SIGNED = $(call signed_off,sru_tile,$(TILE_RESULTS)/6_final.def)
-TOP_SIGNED = $(call signed_off,sru,$(TOP_RESULTS)/6_final.def)
+# The checks run on the base's layouts unless an ECO's are named: the
+# results folders and the sign-off configurations of both levels
+TILE_SIGNOFF_NAME ?= sru_tile
+TOP_SIGNOFF_NAME ?= sru
+TILE_SIGNED = $(call signed_off,$(TILE_SIGNOFF_NAME),$(TILE_RESULTS)/6_final.def)
+TOP_SIGNED = $(call signed_off,$(TOP_SIGNOFF_NAME),$(TOP_RESULTS)/6_final.def)
 
-FINAL_TILE_NETLIST = $(if $(TILE_SIGNED),build/signoff/sru_tile/layout/final.v,$(TILE_RESULTS)/6_final.v)
-FINAL_TILE_SPEF = $(if $(TILE_SIGNED),build/signoff/sru_tile/parasitics/$(1).spef,$(TILE_RESULTS)/6_final_rcx.spef)
-FINAL_TOP_NETLIST = $(if $(TOP_SIGNED),build/signoff/sru/layout/final.v,$(TOP_RESULTS)/6_final.v)
-FINAL_TOP_SPEF = $(if $(TOP_SIGNED),build/signoff/sru/parasitics/$(1).spef,$(TOP_RESULTS)/6_final_rcx.spef)
+FINAL_TILE_NETLIST = $(if $(TILE_SIGNED),build/signoff/$(TILE_SIGNOFF_NAME)/layout/final.v,$(TILE_RESULTS)/6_final.v)
+FINAL_TILE_SPEF = $(if $(TILE_SIGNED),build/signoff/$(TILE_SIGNOFF_NAME)/parasitics/$(1).spef,$(TILE_RESULTS)/6_final_rcx.spef)
+FINAL_TOP_NETLIST = $(if $(TOP_SIGNED),build/signoff/$(TOP_SIGNOFF_NAME)/layout/final.v,$(TOP_RESULTS)/6_final.v)
+FINAL_TOP_SPEF = $(if $(TOP_SIGNED),build/signoff/$(TOP_SIGNOFF_NAME)/parasitics/$(1).spef,$(TOP_RESULTS)/6_final_rcx.spef)
 
 .PHONY: flat-timing slack-agreement release-targets xcheck xcheck-rtl xcheck-netlist check-vt scan-shift-top signoff-top signoff
 
@@ -65,7 +69,7 @@ slack-agreement:
 	  $(PNR) flow/endpoint_slack.tcl > $(SLACK_DIR)/sru_tile_$(corner).log || failed=1; \
 	  echo "tile, func, $(corner):"; \
 	  python3 flow/compare_slack.py $(SLACK_DIR)/sru_tile_$(corner).tsv \
-	    build/signoff/sru_tile/timing/func/$(corner)/sta.tsv > $(SLACK_DIR)/sru_tile_$(corner).txt || failed=1; \
+	    build/signoff/$(TILE_SIGNOFF_NAME)/timing/func/$(corner)/sta.tsv > $(SLACK_DIR)/sru_tile_$(corner).txt || failed=1; \
 	  head -3 $(SLACK_DIR)/sru_tile_$(corner).txt; sed -n '/^FAIL/p' $(SLACK_DIR)/sru_tile_$(corner).txt; \
 	  SLACK_DB=$(TOP_RESULTS)/6_final.odb SLACK_SPEF=$(TOP_RESULTS)/6_final_rcx.spef \
 	  SLACK_SDC=constraints/sru/func.sdc \
@@ -74,7 +78,7 @@ slack-agreement:
 	  $(PNR) flow/endpoint_slack.tcl > $(SLACK_DIR)/sru_$(corner).log || failed=1; \
 	  echo "top, func, $(corner):"; \
 	  python3 flow/compare_slack.py $(SLACK_DIR)/sru_$(corner).tsv \
-	    build/signoff/sru/timing/func/$(corner)/sta.tsv > $(SLACK_DIR)/sru_$(corner).txt || failed=1; \
+	    build/signoff/$(TOP_SIGNOFF_NAME)/timing/func/$(corner)/sta.tsv > $(SLACK_DIR)/sru_$(corner).txt || failed=1; \
 	  head -3 $(SLACK_DIR)/sru_$(corner).txt; sed -n '/^FAIL/p' $(SLACK_DIR)/sru_$(corner).txt;) \
 	echo "slack-agreement: $$((SECONDS - start)) s, reports in $(SLACK_DIR)"; \
 	listed=$$(sed -n 's/^slack-agreement  *//p' signoff/pending 2>/dev/null || true); \
@@ -90,8 +94,9 @@ slack-agreement:
 # top's own cells on the workload, and the hold repair after routing
 release-targets:
 	@test -n "$(TOP_SIGNED)" || { echo "release-targets: the top's sign-off is not of its final layout"; exit 1; }
-	python3 flow/release_targets.py --report build/signoff/sru/report.json \
-	  --route-log $(TOP)/orfs/logs/asap7/sru/base/5_2_route.log --own-power-mw 4.75 --route-hold-cells 150
+	python3 flow/release_targets.py --report build/signoff/$(TOP_SIGNOFF_NAME)/report.json \
+	  --route-log $(TOP)/orfs/logs/asap7/sru/base/5_2_route.log --own-power-mw 4.75 --route-hold-cells 150 \
+	  $(RELEASE_TARGETS_ARGS)
 
 # Four-state run
 # From an unknown state through both resets, on the RTL and on the final
@@ -134,6 +139,8 @@ check-vt:
 TOP_STITCH_LOG := $(TOP)/orfs/logs/asap7/sru/base/3_1_place_gp_skip_io.log
 TILE_STITCH_LOG := $(TILE_LOGS)/3_1_place_gp_skip_io.log
 TILE_COPIES := 8
+# An ECO's flops that joined a chain: the chain's index and their count
+TOP_CHAIN_ADDED ?=
 SRAM_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
 
 scan-shift-top:
@@ -152,8 +159,11 @@ scan-shift-top:
 	apb=$$(sed -n 's/^scan stitch: apb_pclk chains .* hold \(.*\) flops$$/\1/p' $(TOP_STITCH_LOG) | tr -d ' '); \
 	test -n "$$tile" -a -n "$$top" -a -n "$$apb" \
 	  || { echo "scan-shift-top: no chain lengths in the stitch logs"; exit 1; }; \
-	lengths=$$(awk -v top=$$top -v tile=$$tile -v copies=$(TILE_COPIES) 'BEGIN { \
-	  count = split(top, own, ","); split(tile, theirs, ","); \
+	extra=""; \
+	if [ -n "$(TOP_CHAIN_ADDED)" ]; then extra=$$(cat $(TOP_CHAIN_ADDED)); fi; \
+	lengths=$$(awk -v top=$$top -v tile=$$tile -v copies=$(TILE_COPIES) -v extra="$$extra" 'BEGIN { \
+	  count = split(top, own, ","); split(tile, theirs, ","); split(extra, added, " "); \
+	  if (added[1] != "") own[added[1] + 1] += added[2]; \
 	  for (chain = 1; chain <= count; chain++) printf "%s%d", (chain > 1 ? "," : ""), own[chain] + copies * theirs[chain] }'); \
 	python3 flow/scan_shift.py --netlist $(CHECKS)/scan_top/sru.v --top sru \
 	  --chains 9 --lengths $$lengths,$$apb --work $(CHECKS)/scan_top --simulator '$(SIM_NETLIST)'

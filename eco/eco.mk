@@ -1,0 +1,126 @@
+# Release 1.2: ECOs on release 1.1's routed layouts
+# Included from the Makefile after the base's targets. The base flow and RTL
+# stay as they are; the changed RTL and bench are patched copies under
+# build/eco/src, and every ECO database lives under build/eco.
+
+ECO := $(CURDIR)/build/eco
+ECO_SRC := build/eco/src
+ECO_PATCHES := eco/rtl.patch $(wildcard eco/tb.patch)
+
+# Patched copies of the RTL and the bench
+# The copy is laid anew on every call, so that it always matches the
+# committed patches; later stages key on its content, not its dates.
+.PHONY: eco-sources
+
+eco-sources:
+	@rm -rf $(ECO_SRC).new
+	@mkdir -p $(ECO_SRC).new
+	@cp -r rtl tb $(ECO_SRC).new/
+	@for patch in $(ECO_PATCHES); do \
+	  patch -s -p1 -d $(ECO_SRC).new < $$patch || { echo "eco-sources: $$patch does not apply"; exit 1; }; \
+	done
+	@rm -rf $(ECO_SRC)
+	@mv $(ECO_SRC).new $(ECO_SRC)
+	@echo "eco-sources: $(ECO_PATCHES) applied in $(ECO_SRC)"
+
+ECO_TOP_SOURCES = $(ECO_SRC)/rtl/sru_pkg.sv $(filter-out $(ECO_SRC)/rtl/sru_pkg.sv,$(sort $(wildcard $(ECO_SRC)/rtl/*.sv)))
+
+# Synthesis of the changed top, as the base's, with the same tile abstract
+# and settings. This netlist is what the top's ECO copies from and what its
+# sign-off proves the layout against.
+ECO_TOP := $(ECO)/sru
+
+.PHONY: eco-synth-top
+
+eco-synth-top: eco-sources synth-top
+	$(call stage,eco_top_synth,$(ECO_TOP_SOURCES) $(TOP_SDC) $(TOP)/abstract/sru_tile_SS.lib \
+	    tools/synth.tcl tools/tools.mk,\
+	  $(SS_LIBS) $(SRAM_LIBS) $(SYNTH_DONT_USE),\
+	  mkdir -p $(ECO_TOP)/synth; \
+	  SYNTH_TOP=sru SYNTH_SOURCES='$(ECO_TOP_SOURCES)' SYNTH_SDC=$(TOP_SDC) SYNTH_BLACKBOXES=sru_tile \
+	  SYNTH_RESULTS=$(ECO_TOP)/synth SYNTH_LIBS='$(SS_LIBS)' \
+	  SYNTH_MACRO_LIBS='$(SRAM_LIBS) $(TOP)/abstract/sru_tile_SS.lib' \
+	  SYNTH_DONT_USE='$(SYNTH_DONT_USE)' $(SYNTH) 2>&1 | tee $(ECO_TOP)/synth/synth.log)
+
+# Top's ECO on release 1.1's routed top
+# Each step saves its database in $(ECO_TOP_RESULTS). The last ones are named
+# as the flow names its own, so that its GDS step serves.
+ECO_TOP_RESULTS := $(ECO_TOP)/orfs/results/asap7/sru/eco
+ECO_TOP_REPORTS := $(ECO_TOP)/orfs/reports/asap7/sru/eco
+ECO_TOP_LOGS := $(ECO_TOP)/logs
+ECO_TILE_VIEWS := $(ECO)/sru_tile/views
+ECO_FILL_CELLS := $(foreach vt,R L SL,$(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,$(cell)_ASAP7_75t_$(vt)))
+ECO_TOP_LEFS := $(filter-out $(TOP_TILE_LEF),$(TOP_LEFS)) $(ECO_TILE_VIEWS)/sru_tile.lef
+
+eco-top-patch eco-top-spares eco-top-route eco-top-finish: private NUM_CORES := $(TOP_THREADS)
+
+.PHONY: eco-top-patch eco-top-spares eco-top-route eco-top-finish
+
+# The new paths are repaired on the placement's estimates with 60 ps in
+# hand, which the routed layout reads about 40 ps lower; every cell that was
+# there is held meanwhile.
+eco-top-patch: eco-synth-top gds-top
+	$(call stage,eco_top_patch,$(STAMPS)/eco_top_synth $(STAMPS)/top_gds $(ECO_TOP)/synth/sru.v \
+	    eco/cone.py eco/top_patch.tcl $(TOP_FLOW)/layer_rc.tcl constraints/sru/func.sdc \
+	    $(ECO_TILE_VIEWS)/sru_tile_SS.lib $(ECO_TILE_VIEWS)/sru_tile_FF.lib,$(OPENROAD_EXE),\
+	  mkdir -p $(ECO_TOP_RESULTS) $(ECO_TOP_LOGS); \
+	  python3 eco/cone.py $(ECO_TOP)/synth/sru.v --new 'u_control.u_counters.*' \
+	    --tcl $(ECO_TOP_RESULTS)/cone.tcl | tee $(ECO_TOP_LOGS)/cone.log; \
+	  ECO_SLOW_LIBS='$(call corner_libs,SS) $(SRAM_LIBS) $(ECO_TILE_VIEWS)/sru_tile_SS.lib' \
+	  ECO_FAST_LIBS='$(call corner_libs,FF) $(SRAM_LIBS) $(ECO_TILE_VIEWS)/sru_tile_FF.lib' \
+	  ECO_LAYER_RC=$(TOP_FLOW)/layer_rc.tcl ECO_SDC=constraints/sru/func.sdc \
+	  ECO_SETUP_MARGIN=60 ECO_HOLD_MARGIN=10 SRU_OUTLINE_TCL=$(TOP)/floorplan/outline.tcl \
+	  ECO_CONE_TCL=$(ECO_TOP_RESULTS)/cone.tcl ECO_IN_DB=$(TOP_RESULTS)/6_final.odb \
+	  ECO_OUT_DB=$(ECO_TOP_RESULTS)/7_1_patch.odb ECO_CHAIN_FILE=$(ECO_TOP_RESULTS)/chain.txt \
+	  ECO_FILL_LIST=$(ECO_TOP_RESULTS)/fill.txt \
+	    $(PNR) eco/top_patch.tcl > $(ECO_TOP_LOGS)/7_1_patch.log \
+	    || { tail -20 $(ECO_TOP_LOGS)/7_1_patch.log; exit 1; }; \
+	  grep '^top patch' $(ECO_TOP_LOGS)/7_1_patch.log)
+
+eco-top-route: eco-top-spares
+	$(call stage,eco_top_route,$(STAMPS)/eco_top_spares eco/route.tcl $(TOP_FLOW)/fastroute.tcl,\
+	  $(OPENROAD_EXE) $(ECO_FILL_CELLS),\
+	  ECO_IN_DB=$(ECO_TOP_RESULTS)/7_2_spares.odb ECO_OUT_DB=$(ECO_TOP_RESULTS)/7_3_route.odb \
+	  ECO_ROUTING_LAYERS=$(TOP_FLOW)/fastroute.tcl MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 \
+	  ECO_DRC_REPORT=$(ECO_TOP_REPORTS)/7_3_route_drc.rpt ECO_FILL_LIST=$(ECO_TOP_RESULTS)/fill.txt \
+	  ECO_FILL_CELLS='$(ECO_FILL_CELLS)' \
+	    $(PNR) eco/route.tcl > $(ECO_TOP_LOGS)/7_3_route.log \
+	    || { tail -20 $(ECO_TOP_LOGS)/7_3_route.log; exit 1; }; \
+	  grep 'Number of violations' $(ECO_TOP_LOGS)/7_3_route.log | tail -1; \
+	  grep '^eco route' $(ECO_TOP_LOGS)/7_3_route.log)
+
+# Final database, DEF, netlist, GDS with the tile ECO's own, extraction,
+# timing in both modes and a picture
+ORFS_ECO_TOP = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+               DESIGN_CONFIG=$(TOP_CONFIG) SRU_BUILD=$(ECO_TOP) FLOW_VARIANT=eco SDC_FILE=$(CURDIR)/$(TOP_SDC) \
+               SRU_TILE_LEF=$(ECO_TILE_VIEWS)/sru_tile.lef SRU_TILE_LIB_SS=$(ECO_TILE_VIEWS)/sru_tile_SS.lib \
+               SRU_TILE_LIB_FF=$(ECO_TILE_VIEWS)/sru_tile_FF.lib SRU_TILE_GDS=$(ECO_TILE_VIEWS)/sru_tile.gds \
+               DONT_USE_CELLS='$(LAYOUT_DONT_USE)' NUM_CORES=$(TOP_THREADS)
+
+eco_top_report = for mode in func shift; do \
+                   REPORT_DB=$(ECO_TOP_RESULTS)/6_final.odb REPORT_SDC=constraints/sru/$$mode.sdc \
+                   REPORT_SLOW_LIBS='$(call corner_libs,SS) $(SRAM_LIBS) $(ECO_TILE_VIEWS)/sru_tile_SS.lib' \
+                   REPORT_FAST_LIBS='$(call corner_libs,FF) $(SRAM_LIBS) $(ECO_TILE_VIEWS)/sru_tile_FF.lib' \
+                   REPORT_TILE_LIB_SS=$(ECO_TILE_VIEWS)/sru_tile_SS.lib REPORT_LAYER_RC=$(TOP_FLOW)/layer_rc.tcl \
+                   REPORT_PARASITICS=$(ECO_TOP_RESULTS)/6_final_rcx.spef REPORT_FILE=$(ECO_TOP_REPORTS)/6_final_$$mode.txt \
+                   PLATFORM_DIR=$(PLATFORM_DIR) \
+                   $(PNR) $(TOP_FLOW)/stage_report.tcl > $(ECO_TOP_LOGS)/6_final_$$mode.log \
+                   || { tail -20 $(ECO_TOP_LOGS)/6_final_$$mode.log; exit 1; }; \
+                   head -7 $(ECO_TOP_REPORTS)/6_final_$$mode.txt; \
+                 done
+
+eco-top-finish: eco-top-route
+	$(call stage,eco_top_finish,$(STAMPS)/eco_top_route $(ECO_TILE_VIEWS)/sru_tile.gds $(ECO_TILE_VIEWS)/sru_tile.lef \
+	    $(ECO_TILE_VIEWS)/sru_tile_SS.lib $(ECO_TILE_VIEWS)/sru_tile_FF.lib eco/finish.tcl flow/extract.tcl \
+	    $(TOP_FLOW)/gds_dedupe.py $(TOP_FLOW)/stage_report.tcl $(TOP_FLOW)/image.tcl,,\
+	  ECO_IN_DB=$(ECO_TOP_RESULTS)/7_3_route.odb ECO_OUT_DB=$(ECO_TOP_RESULTS)/6_final.odb \
+	  ECO_DEF=$(ECO_TOP_RESULTS)/6_final.def ECO_NETLIST=$(ECO_TOP_RESULTS)/6_final.v \
+	    $(PNR) eco/finish.tcl > $(ECO_TOP_LOGS)/6_final.log || { tail -20 $(ECO_TOP_LOGS)/6_final.log; exit 1; }; \
+	  $(ORFS_ECO_TOP) do-gds; \
+	  klayout -zz -rd gds=$(ECO_TOP_RESULTS)/6_final.gds -rd tile=$(ECO_TILE_VIEWS)/sru_tile.gds \
+	    -r $(TOP_FLOW)/gds_dedupe.py; \
+	  $(call extract,$(ECO_TOP_LEFS),$(ECO_TOP_RESULTS)/6_final.def,$(ECO_TOP_RESULTS)/6_final_rcx.spef); \
+	  $(eco_top_report); \
+	  SRU_LEFS='$(ECO_TOP_LEFS)' SRU_DEF=$(ECO_TOP_RESULTS)/6_final.def SRU_IMAGE=$(ECO_TOP)/sru_routed.png \
+	  SRU_IMAGE_RESOLUTION=0.2 QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit $(TOP_FLOW)/image.tcl > $(ECO_TOP_LOGS)/6_final_image.log)
