@@ -7,6 +7,14 @@ ECO := $(CURDIR)/build/eco
 ECO_SRC := build/eco/src
 ECO_PATCHES := eco/rtl.patch $(wildcard eco/tb.patch)
 
+# Release 1.1's routed layouts, rebuilt here by the unchanged flow
+# The DEFs must equal those of the release build of commit d75a6ad, whose
+# sha256 eco/base_defs.sha256 keeps; every ECO starts from them.
+.PHONY: eco-base
+
+eco-base: gds-tile gds-top
+	@sha256sum --check eco/base_defs.sha256 || { echo "eco-base: a rebuilt DEF differs from release 1.1's"; exit 1; }
+
 # Patched copies of the RTL and the bench
 # The copy is laid anew on every call, so that it always matches the
 # committed patches; later stages key on its content, not its dates.
@@ -33,11 +41,12 @@ ECO_TOP := $(ECO)/sru
 .PHONY: eco-synth-top
 
 eco-synth-top: eco-sources synth-top
-	$(call stage,eco_top_synth,$(ECO_TOP_SOURCES) $(TOP_SDC) $(TOP)/abstract/sru_tile_SS.lib \
+	$(call stage,eco_top_synth,$(ECO_TOP_SOURCES) $(TOP_SDC) eco/synth.sdc $(TOP)/abstract/sru_tile_SS.lib \
 	    tools/synth.tcl tools/tools.mk,\
 	  $(SS_LIBS) $(SRAM_LIBS) $(SYNTH_DONT_USE),\
 	  mkdir -p $(ECO_TOP)/synth; \
-	  SYNTH_TOP=sru SYNTH_SOURCES='$(ECO_TOP_SOURCES)' SYNTH_SDC=$(TOP_SDC) SYNTH_BLACKBOXES=sru_tile \
+	  cat $(TOP_SDC) eco/synth.sdc > $(ECO_TOP)/synth/synth.sdc; \
+	  SYNTH_TOP=sru SYNTH_SOURCES='$(ECO_TOP_SOURCES)' SYNTH_SDC=$(ECO_TOP)/synth/synth.sdc SYNTH_BLACKBOXES=sru_tile \
 	  SYNTH_RESULTS=$(ECO_TOP)/synth SYNTH_LIBS='$(SS_LIBS)' \
 	  SYNTH_MACRO_LIBS='$(SRAM_LIBS) $(TOP)/abstract/sru_tile_SS.lib' \
 	  SYNTH_DONT_USE='$(SYNTH_DONT_USE)' $(SYNTH) 2>&1 | tee $(ECO_TOP)/synth/synth.log)
@@ -52,16 +61,16 @@ ECO_TILE_VIEWS := $(ECO)/sru_tile/views
 ECO_FILL_CELLS := $(foreach vt,R L SL,$(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,$(cell)_ASAP7_75t_$(vt)))
 ECO_TOP_LEFS := $(filter-out $(TOP_TILE_LEF),$(TOP_LEFS)) $(ECO_TILE_VIEWS)/sru_tile.lef
 
-eco-top-patch eco-top-spares eco-top-route eco-top-finish: private NUM_CORES := $(TOP_THREADS)
+eco-top-patch eco-top-spares eco-top-route eco-top-repair eco-top-finish: private NUM_CORES := $(TOP_THREADS)
 
-.PHONY: eco-top-patch eco-top-spares eco-top-route eco-top-finish
+.PHONY: eco-top-patch eco-top-spares eco-top-route eco-top-repair eco-top-finish
 
 # The new paths are repaired on the placement's estimates with 60 ps in
 # hand, which the routed layout reads about 40 ps lower; every cell that was
 # there is held meanwhile.
 eco-top-patch: eco-synth-top gds-top
 	$(call stage,eco_top_patch,$(STAMPS)/eco_top_synth $(STAMPS)/top_gds $(ECO_TOP)/synth/sru.v \
-	    eco/cone.py eco/top_patch.tcl $(TOP_FLOW)/layer_rc.tcl constraints/sru/func.sdc \
+	    eco/cone.py eco/top_patch.tcl eco/fill.tcl $(TOP_FLOW)/layer_rc.tcl constraints/sru/func.sdc \
 	    $(ECO_TILE_VIEWS)/sru_tile_SS.lib $(ECO_TILE_VIEWS)/sru_tile_FF.lib,$(OPENROAD_EXE),\
 	  mkdir -p $(ECO_TOP_RESULTS) $(ECO_TOP_LOGS); \
 	  python3 eco/cone.py $(ECO_TOP)/synth/sru.v --new 'u_control.u_counters.*' \
@@ -72,13 +81,22 @@ eco-top-patch: eco-synth-top gds-top
 	  ECO_SETUP_MARGIN=60 ECO_HOLD_MARGIN=10 SRU_OUTLINE_TCL=$(TOP)/floorplan/outline.tcl \
 	  ECO_CONE_TCL=$(ECO_TOP_RESULTS)/cone.tcl ECO_IN_DB=$(TOP_RESULTS)/6_final.odb \
 	  ECO_OUT_DB=$(ECO_TOP_RESULTS)/7_1_patch.odb ECO_CHAIN_FILE=$(ECO_TOP_RESULTS)/chain.txt \
-	  ECO_FILL_LIST=$(ECO_TOP_RESULTS)/fill.txt \
+	  ECO_FILL_LIST=$(ECO_TOP_RESULTS)/fill.txt ECO_BASE_LIST=$(ECO_TOP_RESULTS)/base_cells.txt \
 	    $(PNR) eco/top_patch.tcl > $(ECO_TOP_LOGS)/7_1_patch.log \
 	    || { tail -20 $(ECO_TOP_LOGS)/7_1_patch.log; exit 1; }; \
 	  grep '^top patch' $(ECO_TOP_LOGS)/7_1_patch.log)
 
+eco-top-spares: eco-top-patch
+	$(call stage,eco_top_spares,$(STAMPS)/eco_top_patch eco/top_spares.tcl eco/fill.tcl,$(OPENROAD_EXE),\
+	  mkdir -p $(ECO_TOP_REPORTS); \
+	  SPARES_IN=$(ECO_TOP_RESULTS)/7_1_patch.odb SPARES_OUT=$(ECO_TOP_RESULTS)/7_2_spares.odb \
+	  SPARES_MAP=$(ECO_TOP_RESULTS)/spares.txt SRU_OUTLINE_TCL=$(TOP)/floorplan/outline.tcl \
+	    $(PNR) eco/top_spares.tcl > $(ECO_TOP_LOGS)/7_2_spares.log \
+	    || { tail -20 $(ECO_TOP_LOGS)/7_2_spares.log; exit 1; }; \
+	  grep '^top spares' $(ECO_TOP_LOGS)/7_2_spares.log || true)
+
 eco-top-route: eco-top-spares
-	$(call stage,eco_top_route,$(STAMPS)/eco_top_spares eco/route.tcl $(TOP_FLOW)/fastroute.tcl,\
+	$(call stage,eco_top_route,$(STAMPS)/eco_top_spares eco/route.tcl eco/fill.tcl $(TOP_FLOW)/fastroute.tcl,\
 	  $(OPENROAD_EXE) $(ECO_FILL_CELLS),\
 	  ECO_IN_DB=$(ECO_TOP_RESULTS)/7_2_spares.odb ECO_OUT_DB=$(ECO_TOP_RESULTS)/7_3_route.odb \
 	  ECO_ROUTING_LAYERS=$(TOP_FLOW)/fastroute.tcl MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 \
@@ -88,6 +106,28 @@ eco-top-route: eco-top-spares
 	    || { tail -20 $(ECO_TOP_LOGS)/7_3_route.log; exit 1; }; \
 	  grep 'Number of violations' $(ECO_TOP_LOGS)/7_3_route.log | tail -1; \
 	  grep '^eco route' $(ECO_TOP_LOGS)/7_3_route.log)
+
+# Repair on the routed layout's extraction: only the ECO's own cells change
+eco-top-repair: eco-top-route
+	$(call stage,eco_top_repair,$(STAMPS)/eco_top_route eco/routed_repair.tcl eco/fill.tcl flow/extract.tcl \
+	    $(ECO_TILE_VIEWS)/sru_tile_SS.lib $(ECO_TILE_VIEWS)/sru_tile_FF.lib $(ECO_TILE_VIEWS)/sru_tile.lef,\
+	  $(OPENROAD_EXE) $(ECO_FILL_CELLS),\
+	  ECO_IN_DB=$(ECO_TOP_RESULTS)/7_3_route.odb ECO_DEF=$(ECO_TOP_RESULTS)/7_3_route.def \
+	  ECO_NETLIST=$(ECO_TOP_RESULTS)/7_3_route.v \
+	    $(PNR) eco/finish.tcl > $(ECO_TOP_LOGS)/7_3_route_def.log; \
+	  $(call extract,$(ECO_TOP_LEFS),$(ECO_TOP_RESULTS)/7_3_route.def,$(ECO_TOP_RESULTS)/7_3_route_rcx.spef); \
+	  ECO_SLOW_LIBS='$(call corner_libs,SS) $(SRAM_LIBS) $(ECO_TILE_VIEWS)/sru_tile_SS.lib' \
+	  ECO_FAST_LIBS='$(call corner_libs,FF) $(SRAM_LIBS) $(ECO_TILE_VIEWS)/sru_tile_FF.lib' \
+	  ECO_SDC=constraints/sru/func.sdc ECO_SPEF=$(ECO_TOP_RESULTS)/7_3_route_rcx.spef \
+	  ECO_SETUP_MARGIN=25 ECO_HOLD_MARGIN=8 ECO_BASE_LIST=$(ECO_TOP_RESULTS)/base_cells.txt \
+	  ECO_IN_DB=$(ECO_TOP_RESULTS)/7_3_route.odb ECO_OUT_DB=$(ECO_TOP_RESULTS)/7_4_repair.odb \
+	  ECO_ROUTING_LAYERS=$(TOP_FLOW)/fastroute.tcl MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 \
+	  ECO_DRC_REPORT=$(ECO_TOP_REPORTS)/7_4_repair_drc.rpt ECO_FILL_LIST=$(ECO_TOP_RESULTS)/fill_repair.txt \
+	  ECO_FILL_CELLS='$(ECO_FILL_CELLS)' SRU_OUTLINE_TCL=$(TOP)/floorplan/outline.tcl \
+	    $(PNR) eco/routed_repair.tcl > $(ECO_TOP_LOGS)/7_4_repair.log \
+	    || { tail -20 $(ECO_TOP_LOGS)/7_4_repair.log; exit 1; }; \
+	  grep 'Number of violations' $(ECO_TOP_LOGS)/7_4_repair.log | tail -1; \
+	  grep '^eco repair' $(ECO_TOP_LOGS)/7_4_repair.log)
 
 # Final database, DEF, netlist, GDS with the tile ECO's own, extraction,
 # timing in both modes and a picture
@@ -109,13 +149,14 @@ eco_top_report = for mode in func shift; do \
                    head -7 $(ECO_TOP_REPORTS)/6_final_$$mode.txt; \
                  done
 
-eco-top-finish: eco-top-route
-	$(call stage,eco_top_finish,$(STAMPS)/eco_top_route $(ECO_TILE_VIEWS)/sru_tile.gds $(ECO_TILE_VIEWS)/sru_tile.lef \
+eco-top-finish: eco-top-repair
+	$(call stage,eco_top_finish,$(STAMPS)/eco_top_repair $(ECO_TILE_VIEWS)/sru_tile.gds $(ECO_TILE_VIEWS)/sru_tile.lef \
 	    $(ECO_TILE_VIEWS)/sru_tile_SS.lib $(ECO_TILE_VIEWS)/sru_tile_FF.lib eco/finish.tcl flow/extract.tcl \
 	    $(TOP_FLOW)/gds_dedupe.py $(TOP_FLOW)/stage_report.tcl $(TOP_FLOW)/image.tcl,,\
-	  ECO_IN_DB=$(ECO_TOP_RESULTS)/7_3_route.odb ECO_OUT_DB=$(ECO_TOP_RESULTS)/6_final.odb \
+	  ECO_IN_DB=$(ECO_TOP_RESULTS)/7_4_repair.odb ECO_OUT_DB=$(ECO_TOP_RESULTS)/6_final.odb \
 	  ECO_DEF=$(ECO_TOP_RESULTS)/6_final.def ECO_NETLIST=$(ECO_TOP_RESULTS)/6_final.v \
 	    $(PNR) eco/finish.tcl > $(ECO_TOP_LOGS)/6_final.log || { tail -20 $(ECO_TOP_LOGS)/6_final.log; exit 1; }; \
+	  mkdir -p $(ECO_TOP)/orfs/logs/asap7/sru/eco; \
 	  $(ORFS_ECO_TOP) do-gds; \
 	  klayout -zz -rd gds=$(ECO_TOP_RESULTS)/6_final.gds -rd tile=$(ECO_TILE_VIEWS)/sru_tile.gds \
 	    -r $(TOP_FLOW)/gds_dedupe.py; \
@@ -124,3 +165,31 @@ eco-top-finish: eco-top-route
 	  SRU_LEFS='$(ECO_TOP_LEFS)' SRU_DEF=$(ECO_TOP_RESULTS)/6_final.def SRU_IMAGE=$(ECO_TOP)/sru_routed.png \
 	  SRU_IMAGE_RESOLUTION=0.2 QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -exit $(TOP_FLOW)/image.tcl > $(ECO_TOP_LOGS)/6_final_image.log)
+
+# Whole sign-off of the top's ECO, after the tile ECO's
+ECO_TOP_SIGNOFF := signoff/sru_eco.toml signoff/sru.limits.toml signoff/designs/sru_eco.json \
+                   $(wildcard signoff/pending) $(ECO_TOP_SOURCES)
+
+.PHONY: eco-top-signoff
+
+eco-top-signoff: eco-top-finish
+	$(call stage,eco_top_signoff,$(STAMPS)/eco_top_finish $(STAMPS)/eco_tile_signoff $(ECO_TOP_SIGNOFF) \
+	    $(sort $(wildcard $(ECO_SRC)/tb/*.sv $(ECO_SRC)/tb/models/*.sv)),,\
+	  mkdir -p $(ECO_TOP_LOGS); \
+	  signoff run signoff/sru_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) 2>&1 \
+	    | tee $(ECO_TOP_LOGS)/signoff.log)
+
+# The own checks of make signoff on the ECOs' layouts: each runs as on the
+# base, with the ECOs' results, sign-offs and tile views named
+ECO_TILE_RESULTS := $(ECO)/sru_tile/results/asap7/sru_tile/eco
+ECO_CHECK_VARS = TILE_RESULTS=$(ECO_TILE_RESULTS) TOP_RESULTS=$(ECO_TOP_RESULTS) \
+                 TOP_REPORTS=$(ECO_TOP_REPORTS) TOP_LOGS=$(ECO_TOP_LOGS) \
+                 TILE_SIGNOFF_NAME=sru_tile_eco TOP_SIGNOFF_NAME=sru_eco \
+                 TOP_TILE_ROUTED=$(ECO_TILE_VIEWS) BOUNDARY_VIEWS=$(ECO_TILE_VIEWS) \
+                 CHECKS=$(CURDIR)/build/checks/eco TOP_CHAIN_ADDED=$(ECO_TOP_RESULTS)/chain.txt \
+                 RELEASE_TARGETS_ARGS='--release-own-power-mw 5.25' XCHECK_RTL='$(ECO_TOP_SOURCES)'
+
+.PHONY: eco-check-%
+
+eco-check-%:
+	$(MAKE) --no-print-directory $* $(ECO_CHECK_VARS)

@@ -12,60 +12,8 @@ puts "eco route: [check_wiring] wiring faults, [check_antennas] antenna violatio
 
 # Fill: the base's own cells go back where no new cell stands, and the gaps
 # left get new ones
-foreach inst [$block getInsts] {
-  if { [string match FILLER_* [$inst getName]] } {
-    odb::dbInst_destroy $inst
-  }
-}
-set taken {}
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if { [$master isBlock] || [string match TAPCELL* [$master getName]] } {
-    continue
-  }
-  set box [$inst getBBox]
-  lappend taken [list [$box yMin] [$box xMin] [$box xMax]]
-}
-set rows [dict create]
-foreach item $taken {
-  dict lappend rows [lindex $item 0] [lrange $item 1 2]
-}
-
-set kept 0
-set dropped 0
-set list [open $::env(ECO_FILL_LIST)]
-while { [gets $list line] >= 0 } {
-  lassign $line name master_name x y orient
-  set master [$db findMaster $master_name]
-  set x_end [expr { $x + [$master getWidth] }]
-  set covered 0
-  if { [dict exists $rows $y] } {
-    foreach span [dict get $rows $y] {
-      if { [lindex $span 0] < $x_end && [lindex $span 1] > $x } {
-        set covered 1
-        break
-      }
-    }
-  }
-  if { $covered } {
-    incr dropped
-    continue
-  }
-  set inst [odb::dbInst_create $block $master $name]
-  $inst setOrient $orient
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
-  incr kept
-}
-close $list
-filler_placement -prefix ECO_FILLER_ $::env(ECO_FILL_CELLS)
-set added 0
-foreach inst [$block getInsts] {
-  if { [string match ECO_FILLER_* [$inst getName]] } {
-    incr added
-  }
-}
+source [file join [file dirname [info script]] fill.tcl]
+lassign [eco_fill_put_back $::env(ECO_FILL_LIST) $::env(ECO_FILL_CELLS)] kept dropped added
 puts "eco route: $kept fill cells back in place, $dropped under new cells, $added new ones in the gaps"
 
-global_connect
 write_db $::env(ECO_OUT_DB)

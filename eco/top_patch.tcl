@@ -93,16 +93,8 @@ proc distance { a b } {
 
 # Fill out, so that the free sites are free. The list keeps every fill
 # cell, so that the routing step can put back those that nothing covers.
-set fillers 0
-set fill_list [open $::env(ECO_FILL_LIST) w]
-foreach inst [$block getInsts] {
-  if { [string match FILLER_* [$inst getName]] } {
-    puts $fill_list [list [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-    odb::dbInst_destroy $inst
-    incr fillers
-  }
-}
-close $fill_list
+source [file join [file dirname [info script]] fill.tcl]
+set fillers [eco_fill_take_out $::env(ECO_FILL_LIST)]
 puts "top patch: $fillers fill cells taken out"
 
 # Cells of the cone
@@ -202,6 +194,7 @@ proc front { register select select_n value name } {
   }
   disconnect $term
   set mux [add_cell $name AO22x1_ASAP7_75t_R]
+  dict set ::front_cells $mux 1
   connect $mux A1 $select
   connect $mux A2 $value
   connect $mux B1 $select_n
@@ -213,6 +206,7 @@ proc front { register select select_n value name } {
 }
 
 set front_registers {}
+set front_cells [dict create]
 for { set bit 0 } { $bit < 32 } { incr bit } {
   set stall [qn "u_control.u_counters.stall_count\[$bit\]\$_DFF_P_"]
   set count [qn "u_control.u_counters.out_count\[$bit\]\$_DFF_P_"]
@@ -234,12 +228,19 @@ foreach inst $new_insts {
 }
 set anchors [dict create]
 set neighbours [dict create]
+# A select in front of a register stands at the register, so that the old
+# driver keeps its own wire, now to the select, and the select drives only a
+# short one. Placed at the old driver instead, it was pushed out of the
+# keep-out's margin and its long output wire detoured (57 ps short).
 foreach inst $new_insts {
   dict set anchors $inst {}
   dict set neighbours $inst {}
   foreach term [$inst getITerms] {
     set net [$term getNet]
     if { $net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} } {
+      continue
+    }
+    if { [dict exists $front_cells $inst] && [[$term getMTerm] getName] ne "Y" } {
       continue
     }
     foreach other [$net getITerms] {
@@ -426,7 +427,7 @@ set band [odb::dbBlockage_create $block \
 set held {}
 foreach inst [$block getInsts] {
   if { ![dict exists $is_new $inst] && [$inst getPlacementStatus] eq "PLACED" } {
-    $inst setPlacementStatus FIRM
+    $inst setPlacementStatus LOCKED
     lappend held $inst
   }
 }
@@ -597,6 +598,7 @@ close $chain_file
 # are resized, rebuilt or buffered; then the new ones are legalized again.
 foreach inst $held {
   $inst setDoNotTouch 1
+  $inst setPlacementStatus LOCKED
 }
 set open_nets [dict create]
 foreach inst $new_insts {
@@ -623,7 +625,6 @@ repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 foreach inst $held {
   $inst setDoNotTouch 0
-  $inst setPlacementStatus FIRM
 }
 foreach net $held_nets {
   $net setDoNotTouch 0
@@ -636,11 +637,15 @@ estimate_parasitics -placement
 puts [format "top patch: after repair, setup %.1f ps, hold %.1f ps" \
   [expr { 1e12 * [sta::worst_slack_cmd max] }] [expr { 1e12 * [sta::worst_slack_cmd min] }]]
 
-# cells that the repair added, and the nets of every new cell
+# cells that the repair added, and the nets of every new cell; the names
+# of the cells that were there go to a list for the repair after routing
 set base [dict create]
+set base_list [open $::env(ECO_BASE_LIST) w]
 foreach inst $held {
   dict set base $inst 1
+  puts $base_list [$inst getName]
 }
+close $base_list
 set added 0
 foreach inst [$block getInsts] {
   if { [dict exists $base $inst] || [$inst getPlacementStatus] ne "PLACED" } {
