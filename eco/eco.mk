@@ -193,3 +193,34 @@ ECO_CHECK_VARS = TILE_RESULTS=$(ECO_TILE_RESULTS) TOP_RESULTS=$(ECO_TOP_RESULTS)
 
 eco-check-%:
 	$(MAKE) --no-print-directory $* $(ECO_CHECK_VARS)
+
+# Skew of the counters' registers to the control's own, at FF on the
+# sign-off's parasitics once the sign-off has run on this layout
+.PHONY: eco-counter-skew
+
+eco-counter-skew:
+	@test -f build/signoff/sru_eco/parasitics/FF.spef || { echo "eco-counter-skew: no sign-off parasitics of the top's ECO"; exit 1; }
+	mkdir -p $(ECO_TOP_REPORTS)
+	SKEW_LIBS='$(call corner_libs,FF) $(SRAM_LIBS) $(ECO_TILE_VIEWS)/sru_tile_FF.lib' SKEW_CORNER=FF \
+	SKEW_DB=$(ECO_TOP_RESULTS)/6_final.odb SKEW_SPEF=build/signoff/sru_eco/parasitics/FF.spef \
+	SKEW_SDC=constraints/sru/func.sdc SKEW_REPORT=$(ECO_TOP_REPORTS)/counter_skew.txt \
+	  $(PNR) eco/counter_skew.tcl > $(ECO_TOP_LOGS)/counter_skew.log \
+	  || { tail -20 $(ECO_TOP_LOGS)/counter_skew.log; exit 1; }
+	cat $(ECO_TOP_REPORTS)/counter_skew.txt
+
+# The locked bench as it is, on the changed RTL: the new offsets must not
+# change any response that it checks. The copy is laid again with both
+# patches afterwards.
+.PHONY: eco-locked-bench
+
+eco-locked-bench:
+	@failed=0; \
+	$(MAKE) --no-print-directory eco-sources ECO_PATCHES=eco/rtl.patch || failed=1; \
+	test $$failed -ne 0 || signoff run signoff/sru_eco.toml --only design,bench --out $(CURDIR)/build/checks/eco_locked_bench \
+	  || failed=1; \
+	$(MAKE) --no-print-directory eco-sources || failed=1; \
+	test $$failed -eq 0
+
+# Hand-off of release 1.2: both ECOs' layouts, sign-offs and tile views
+ECO_HANDOFF_VARS = $(ECO_CHECK_VARS) HANDOFF_TILE_NAME=sru_tile_eco HANDOFF_TOP_NAME=sru_eco \
+                   HANDOFF_TILE_VIEW_DIR=$(ECO_TILE_VIEWS)

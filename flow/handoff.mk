@@ -8,6 +8,11 @@ HANDOFF_LOGS := $(HANDOFF)/logs
 HANDOFF_SIGNOFF := $(CURDIR)/build/signoff
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES := func shift
+# The sign-off of each level and the tile views that the top read; an ECO
+# names its own
+HANDOFF_TILE_NAME ?= sru_tile
+HANDOFF_TOP_NAME ?= sru
+HANDOFF_TILE_VIEW_DIR ?= $(TILE)/views
 
 handoff handoff-tile handoff-top: private NUM_CORES := 1
 
@@ -28,25 +33,32 @@ handoff_netlists = HANDOFF_DB=$(2) HANDOFF_NETLIST=$(3)/$(1).v HANDOFF_PG_NETLIS
                    $(PNR) flow/handoff/netlist.tcl > $(HANDOFF_LOGS)/$(1).netlist.log \
                    || { tail -20 $(HANDOFF_LOGS)/$(1).netlist.log; exit 1; }
 
-# $(call handoff_sdc,LEVEL,DATABASE,FOLDER,LIBRARIES) resolves each mode's
-# SDC on the database, with every corner's libraries (LIBRARIES is a
-# function of the corner) and the sign-off's parasitics
+# $(call handoff_sdc,LEVEL,DATABASE,FOLDER,LIBRARIES,SIGNOFF) resolves each
+# mode's SDC on the database, with every corner's libraries (LIBRARIES is a
+# function of the corner) and the parasitics of the sign-off SIGNOFF
 handoff_sdc = $(foreach mode,$(HANDOFF_MODES),\
                 HANDOFF_CORNERS='$(HANDOFF_CORNERS)' \
                 $(foreach corner,$(HANDOFF_CORNERS),HANDOFF_LIBS_$(corner)='$(call $(4),$(corner))') \
-                HANDOFF_DB=$(2) HANDOFF_SPEF=$(HANDOFF_SIGNOFF)/$(1)/parasitics/CORNER.spef \
+                HANDOFF_DB=$(2) HANDOFF_SPEF=$(HANDOFF_SIGNOFF)/$(5)/parasitics/CORNER.spef \
                 HANDOFF_MODE_SDC=constraints/$(1)/$(mode).sdc HANDOFF_OUTPUT=$(3)/$(1)_$(mode).sdc \
                 HANDOFF_TARGET='make $@' \
                 $(PNR) flow/handoff/sdc.tcl > $(HANDOFF_LOGS)/$(1)_$(mode).sdc.log \
                 || { tail -20 $(HANDOFF_LOGS)/$(1)_$(mode).sdc.log; exit 1; };)
 
-# $(call handoff_spef,LEVEL,FOLDER) copies the sign-off's parasitics
+# $(call handoff_spef,LEVEL,FOLDER,SIGNOFF) copies the sign-off's parasitics
 handoff_spef = $(foreach corner,$(HANDOFF_CORNERS),\
-                 cp $(HANDOFF_SIGNOFF)/$(1)/parasitics/$(corner).spef $(2)/$(1)_$(corner).spef;)
+                 cp $(HANDOFF_SIGNOFF)/$(3)/parasitics/$(corner).spef $(2)/$(1)_$(corner).spef;)
 
-.PHONY: handoff handoff-tile handoff-top
+.PHONY: handoff handoff-base handoff-tile handoff-top
 
-handoff: handoff-tile handoff-top
+# Release 1.2's views are the ECOs' (eco/eco.mk names them); release 1.1's
+# come from the base layouts
+handoff:
+	$(MAKE) --no-print-directory handoff-tile handoff-top $(ECO_HANDOFF_VARS)
+	$(ECO_HANDOFF_EXTRA)
+	ls -l $(HANDOFF)/sru_tile $(HANDOFF)/sru
+
+handoff-base: handoff-tile handoff-top
 	ls -l $(HANDOFF)/sru_tile $(HANDOFF)/sru
 
 # Tile
@@ -55,27 +67,27 @@ handoff: handoff-tile handoff-top
 # The tile's views are signed off with the top, whose run must have read
 # these.
 HANDOFF_TILE := $(HANDOFF)/sru_tile
-HANDOFF_TILE_LIB = $(TILE)/views/sru_tile_$(1).lib
-HANDOFF_TILE_VIEWS := $(TOP_TILE_LEF) $(TILE)/views/sru_tile.gds \
+HANDOFF_TILE_LIB = $(HANDOFF_TILE_VIEW_DIR)/sru_tile_$(1).lib
+HANDOFF_TILE_VIEWS := $(TOP_TILE_LEF) $(HANDOFF_TILE_VIEW_DIR)/sru_tile.gds \
                       $(foreach corner,$(HANDOFF_CORNERS),$(call HANDOFF_TILE_LIB,$(corner)))
 HANDOFF_TILE_INPUTS := $(TILE_RESULTS)/6_final.odb $(TILE_RESULTS)/6_final.def $(TILE_RESULTS)/6_final.gds \
                        $(HANDOFF_TILE_VIEWS) \
-                       $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_SIGNOFF)/sru_tile/parasitics/$(corner).spef) \
+                       $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_SIGNOFF)/$(HANDOFF_TILE_NAME)/parasitics/$(corner).spef) \
                        $(foreach mode,$(HANDOFF_MODES),constraints/sru_tile/$(mode).sdc)
 
 handoff-tile:
 	@$(call handoff_need,$(HANDOFF_TILE_INPUTS))
-	$(call handoff_signed,sru_tile,$(TILE_RESULTS)/6_final.def $(TILE_RESULTS)/6_final.gds)
-	$(call handoff_signed,sru,$(HANDOFF_TILE_VIEWS))
-	cmp $(TILE)/views/sru_tile.gds $(TILE_RESULTS)/6_final.gds
+	$(call handoff_signed,$(HANDOFF_TILE_NAME),$(TILE_RESULTS)/6_final.def $(TILE_RESULTS)/6_final.gds)
+	$(call handoff_signed,$(HANDOFF_TOP_NAME),$(HANDOFF_TILE_VIEWS))
+	cmp $(HANDOFF_TILE_VIEW_DIR)/sru_tile.gds $(TILE_RESULTS)/6_final.gds
 	rm -rf $(HANDOFF_TILE).new
 	mkdir -p $(HANDOFF_TILE).new $(HANDOFF_LOGS)
-	cp $(TILE)/views/sru_tile.gds $(HANDOFF_TILE).new/sru_tile.gds
+	cp $(HANDOFF_TILE_VIEW_DIR)/sru_tile.gds $(HANDOFF_TILE).new/sru_tile.gds
 	cp $(TOP_TILE_LEF) $(HANDOFF_TILE).new/sru_tile.lef
 	$(foreach corner,$(HANDOFF_CORNERS),cp $(call HANDOFF_TILE_LIB,$(corner)) $(HANDOFF_TILE).new/sru_tile_$(corner).lib;)
 	$(call handoff_netlists,sru_tile,$(TILE_RESULTS)/6_final.odb,$(HANDOFF_TILE).new)
-	$(call handoff_spef,sru_tile,$(HANDOFF_TILE).new)
-	$(call handoff_sdc,sru_tile,$(TILE_RESULTS)/6_final.odb,$(HANDOFF_TILE).new,tile_libs)
+	$(call handoff_spef,sru_tile,$(HANDOFF_TILE).new,$(HANDOFF_TILE_NAME))
+	$(call handoff_sdc,sru_tile,$(TILE_RESULTS)/6_final.odb,$(HANDOFF_TILE).new,tile_libs,$(HANDOFF_TILE_NAME))
 	rm -rf $(HANDOFF_TILE)
 	mv $(HANDOFF_TILE).new $(HANDOFF_TILE)
 
@@ -88,12 +100,12 @@ HANDOFF_SUPPLY_LAYERS := M8 M9
 HANDOFF_TOP_LIBS = $(call corner_libs,$(1)) $(SRAM_LIBS) $(call HANDOFF_TILE_LIB,$(1))
 HANDOFF_TOP_SIGNED := $(TOP_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.gds $(HANDOFF_TILE_VIEWS)
 HANDOFF_TOP_INPUTS := $(TOP_RESULTS)/6_final.odb $(HANDOFF_TOP_SIGNED) $(TOP_SDC) $(SRAM_LIBS) \
-                      $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_SIGNOFF)/sru/parasitics/$(corner).spef) \
+                      $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_SIGNOFF)/$(HANDOFF_TOP_NAME)/parasitics/$(corner).spef) \
                       $(foreach mode,$(HANDOFF_MODES),constraints/sru/$(mode).sdc)
 
 handoff-top:
 	@$(call handoff_need,$(HANDOFF_TOP_INPUTS))
-	$(call handoff_signed,sru,$(HANDOFF_TOP_SIGNED))
+	$(call handoff_signed,$(HANDOFF_TOP_NAME),$(HANDOFF_TOP_SIGNED))
 	rm -rf $(HANDOFF_TOP).new
 	mkdir -p $(HANDOFF_TOP).new $(HANDOFF_LOGS)
 	cp $(TOP_RESULTS)/6_final.gds $(HANDOFF_TOP).new/sru.gds
@@ -106,12 +118,12 @@ handoff-top:
 	sed '/^ *set_driving_cell/d' $(TOP_SDC) > $(HANDOFF_LOGS)/sru.model.sdc
 	$(foreach corner,$(HANDOFF_CORNERS),\
 	  HANDOFF_LIBS='$(call HANDOFF_TOP_LIBS,$(corner))' HANDOFF_DB=$(TOP_RESULTS)/6_final.odb \
-	  HANDOFF_SPEF=$(HANDOFF_SIGNOFF)/sru/parasitics/$(corner).spef HANDOFF_SDC=$(HANDOFF_LOGS)/sru.model.sdc \
+	  HANDOFF_SPEF=$(HANDOFF_SIGNOFF)/$(HANDOFF_TOP_NAME)/parasitics/$(corner).spef HANDOFF_SDC=$(HANDOFF_LOGS)/sru.model.sdc \
 	  HANDOFF_CORNER=$(corner) HANDOFF_LIB=$(HANDOFF_TOP).new/sru_$(corner).lib \
 	  $(PNR) flow/handoff/timing_model.tcl > $(HANDOFF_LOGS)/sru_$(corner).lib.log \
 	  || { tail -20 $(HANDOFF_LOGS)/sru_$(corner).lib.log; exit 1; };)
 	$(call handoff_netlists,sru,$(TOP_RESULTS)/6_final.odb,$(HANDOFF_TOP).new)
-	$(call handoff_spef,sru,$(HANDOFF_TOP).new)
-	$(call handoff_sdc,sru,$(TOP_RESULTS)/6_final.odb,$(HANDOFF_TOP).new,HANDOFF_TOP_LIBS)
+	$(call handoff_spef,sru,$(HANDOFF_TOP).new,$(HANDOFF_TOP_NAME))
+	$(call handoff_sdc,sru,$(TOP_RESULTS)/6_final.odb,$(HANDOFF_TOP).new,HANDOFF_TOP_LIBS,$(HANDOFF_TOP_NAME))
 	rm -rf $(HANDOFF_TOP)
 	mv $(HANDOFF_TOP).new $(HANDOFF_TOP)
