@@ -148,7 +148,9 @@ offset         name         access  reset        contents
 0x08C          STALLCOUNT   RO/WC   0x00000000   cycles of output held back, saturating (release 1.2)
 =============  ===========  ======  ===========  ================================================
 
-The reset column gives the value after a core reset. ID reads 0x535201 in bits
+RO is read-only, RW read and write, WO write-only, W1C cleared by writing 1
+to the bit, and RO/WC read-only with a write of any value clearing the
+register. The reset column gives the value after a core reset. ID reads 0x535201 in bits
 31:8 and LANES in bits 7:0, so 0x53520102 with two lanes.
 
 STATUS.RUNNING equals CTRL.ENABLE. STATUS.IDLE is high when the input
@@ -176,16 +178,20 @@ release 1.1 their offsets name no register.
 
 * OUTCOUNT counts coefficients delivered since the last core reset or clear,
   modulo 2^32. A coefficient counts in the cycle in which its fourth beat is
-  taken (``out_valid`` and ``out_ready`` high). Beats are counted from the
-  last core reset, in the stream's own order, so beat 3 of every coefficient
-  is the fourth beat taken after it, whatever the stalls.
+  taken (``out_valid`` and ``out_ready`` high). The beats taken since the
+  last core reset are numbered 0, 1, 2, 3, 0 and so on, whatever the
+  stalls, and a coefficient counts when its beat 3 is taken. A clear does
+  not restart this numbering, so after a clear in the middle of a
+  coefficient the next count comes at that coefficient's beat 3.
 * STALLCOUNT counts ``clk`` cycles in which ``out_valid`` is high and
   ``out_ready`` is low, since the last core reset or clear. It stops at
-  0xFFFFFFFF.
+  0xFFFFFFFF until a clear or a core reset.
 
 The core side carries out each access in one ``clk`` cycle, the access
 cycle, which lies after the rising edge of ``apb_penable`` and before
-``apb_pready`` rises. A read returns the counter as it stands in the access
+``apb_pready`` rises. At a fixed ratio and phase of the two clocks it lies
+a fixed number of ``clk`` cycles after the ``apb_pclk`` edge at which
+``apb_penable`` rises. A read returns the counter as it stands in the access
 cycle, with every event of the cycles before it and none of that cycle. A
 write of any value clears the counter that it names at the end of the access
 cycle, so an event in the access cycle itself is lost, and the count starts
@@ -265,8 +271,11 @@ core reset between two configuration writes            every flag clears, so ena
                                                        and COMMIT or FETCH until TROW is written again
 counter clear in the cycle of a counted event          the counter is 0 after the access cycle; the clear wins
 counter read in the cycle of a counted event           the read returns the count without that event
-core reset while the counters count                    both read 0 after the reset; events during the reset do
-                                                       not count, since ``out_valid`` is low then
+core reset while the counters count                    both read 0 after the reset; a beat or a stall at edges 1
+                                                       to 3 of ``rst_n``, where ``out_valid`` can still be high,
+                                                       is cleared with the rest
+APB reset while the counters count                     both go on counting; a counter write cut off by the reset
+                                                       may or may not have cleared its counter
 =====================================================  =============================================================
 
 Resets
@@ -332,7 +341,9 @@ Scan
 In shift mode ``scan_en`` is 1 and both clocks run at 100 MHz. Chains 0 to 7
 hold the core-domain registers, with the tiles' chains joined into them, and
 chain 8 holds the APB-domain registers. In functional mode ``scan_en`` must
-be 0.
+be 0. From release 1.2 the output stream counters' 66 flops are one stretch
+of chain CHAIN_ECO, which is that much longer. Bohol-SRU integration notes
+give every chain's length (section "Scan").
 
 Tile interface
 --------------
