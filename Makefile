@@ -236,8 +236,8 @@ include flow/sru/sru.mk
 # Continuous integration: every step runs, and the summary line counts them
 TILE_PLACED_DEF := $(TILE_RESULTS)/3_place.def
 TOP_PLACED_DEF := $(TOP_RESULTS)/3_place.def
-CI_STEPS := model vectors bench-top bench-tile bench-output-buffer bench-interface place-tile check-tile-floorplan equiv-tile \
-            scan-shift-tile check-tile-vt early-tile place-top check-top-floorplan early-top
+CI_STEPS := model vectors bench-top bench-tile bench-eco bench-counters bench-output-buffer bench-interface place-tile \
+            check-tile-floorplan equiv-tile scan-shift-tile check-tile-vt early-tile place-top check-top-floorplan early-top
 
 .PHONY: ci $(addprefix ci-,$(CI_STEPS))
 
@@ -269,6 +269,12 @@ ci-bench-top:
 
 ci-bench-tile:
 	signoff run signoff/sru_tile.toml --only lock,design,bench
+
+# The top's ECO: the patched RTL and bench
+ci-bench-eco: eco-sources
+	signoff run signoff/sru_eco.toml --only lock,design,bench
+
+ci-bench-counters: bench-counters
 
 ci-place-tile: place-tile
 
@@ -315,3 +321,5 @@ include flow/clock_report.mk
 include flow/accounting.mk
 include tb/bench.mk
 include eco/eco.mk
+include eco/bench.mk
+include eco/tile.mk

@@ -87,13 +87,15 @@ eco-top-patch: eco-synth-top gds-top
 	  grep '^top patch' $(ECO_TOP_LOGS)/7_1_patch.log)
 
 eco-top-spares: eco-top-patch
-	$(call stage,eco_top_spares,$(STAMPS)/eco_top_patch eco/top_spares.tcl eco/fill.tcl,$(OPENROAD_EXE),\
+	$(call stage,eco_top_spares,$(STAMPS)/eco_top_patch eco/top_spares.tcl eco/spares.tcl eco/fill.tcl,\
+	  $(OPENROAD_EXE) $(TOP_SPARE_RADIUS),\
 	  mkdir -p $(ECO_TOP_REPORTS); \
 	  SPARES_IN=$(ECO_TOP_RESULTS)/7_1_patch.odb SPARES_OUT=$(ECO_TOP_RESULTS)/7_2_spares.odb \
-	  SPARES_MAP=$(ECO_TOP_RESULTS)/spares.txt SRU_OUTLINE_TCL=$(TOP)/floorplan/outline.tcl \
+	  SPARES_FILL_LIST=$(ECO_TOP_RESULTS)/fill_spares.txt SPARES_RADIUS=$(TOP_SPARE_RADIUS) \
+	  SRU_OUTLINE_TCL=$(TOP)/floorplan/outline.tcl \
 	    $(PNR) eco/top_spares.tcl > $(ECO_TOP_LOGS)/7_2_spares.log \
 	    || { tail -20 $(ECO_TOP_LOGS)/7_2_spares.log; exit 1; }; \
-	  grep '^top spares' $(ECO_TOP_LOGS)/7_2_spares.log || true)
+	  grep '^top spares' $(ECO_TOP_LOGS)/7_2_spares.log)
 
 eco-top-route: eco-top-spares
 	$(call stage,eco_top_route,$(STAMPS)/eco_top_spares eco/route.tcl eco/fill.tcl $(TOP_FLOW)/fastroute.tcl,\
@@ -151,11 +153,13 @@ eco_top_report = for mode in func shift; do \
 
 eco-top-finish: eco-top-repair
 	$(call stage,eco_top_finish,$(STAMPS)/eco_top_repair $(ECO_TILE_VIEWS)/sru_tile.gds $(ECO_TILE_VIEWS)/sru_tile.lef \
-	    $(ECO_TILE_VIEWS)/sru_tile_SS.lib $(ECO_TILE_VIEWS)/sru_tile_FF.lib eco/finish.tcl flow/extract.tcl \
+	    $(ECO_TILE_VIEWS)/sru_tile_SS.lib $(ECO_TILE_VIEWS)/sru_tile_FF.lib eco/finish.tcl flow/extract.tcl $(SPARE_CHECKS) \
 	    $(TOP_FLOW)/gds_dedupe.py $(TOP_FLOW)/stage_report.tcl $(TOP_FLOW)/image.tcl,,\
 	  ECO_IN_DB=$(ECO_TOP_RESULTS)/7_4_repair.odb ECO_OUT_DB=$(ECO_TOP_RESULTS)/6_final.odb \
 	  ECO_DEF=$(ECO_TOP_RESULTS)/6_final.def ECO_NETLIST=$(ECO_TOP_RESULTS)/6_final.v \
 	    $(PNR) eco/finish.tcl > $(ECO_TOP_LOGS)/6_final.log || { tail -20 $(ECO_TOP_LOGS)/6_final.log; exit 1; }; \
+	  python3 eco/check_spares.py --def $(ECO_TOP_RESULTS)/6_final.def --radius $(TOP_SPARE_RADIUS); \
+	  python3 eco/spare_map.py $(ECO_TOP_RESULTS)/6_final.def $(ECO_TOP_RESULTS)/sru_spares.csv; \
 	  mkdir -p $(ECO_TOP)/orfs/logs/asap7/sru/eco; \
 	  $(ORFS_ECO_TOP) do-gds; \
 	  klayout -zz -rd gds=$(ECO_TOP_RESULTS)/6_final.gds -rd tile=$(ECO_TILE_VIEWS)/sru_tile.gds \
@@ -181,7 +185,6 @@ eco-top-signoff: eco-top-finish
 
 # The own checks of make signoff on the ECOs' layouts: each runs as on the
 # base, with the ECOs' results, sign-offs and tile views named
-ECO_TILE_RESULTS := $(ECO)/sru_tile/results/asap7/sru_tile/eco
 ECO_CHECK_VARS = TILE_RESULTS=$(ECO_TILE_RESULTS) TOP_RESULTS=$(ECO_TOP_RESULTS) \
                  TOP_REPORTS=$(ECO_TOP_REPORTS) TOP_LOGS=$(ECO_TOP_LOGS) \
                  TILE_SIGNOFF_NAME=sru_tile_eco TOP_SIGNOFF_NAME=sru_eco \
@@ -224,3 +227,6 @@ eco-locked-bench:
 # Hand-off of release 1.2: both ECOs' layouts, sign-offs and tile views
 ECO_HANDOFF_VARS = $(ECO_CHECK_VARS) HANDOFF_TILE_NAME=sru_tile_eco HANDOFF_TOP_NAME=sru_eco \
                    HANDOFF_TILE_VIEW_DIR=$(ECO_TILE_VIEWS)
+# the spare maps of both levels go with the views
+ECO_HANDOFF_EXTRA = cp $(ECO_TILE_VIEWS)/sru_tile_spares.csv $(HANDOFF)/sru_tile/sru_tile_spares.csv; \
+                    cp $(ECO_TOP_RESULTS)/sru_spares.csv $(HANDOFF)/sru/sru_spares.csv

@@ -24,10 +24,15 @@ while { [gets $list name] >= 0 } {
 }
 close $list
 
+# spare groups stay where they were placed, and keep their dont_touch
 set held {}
+set spares {}
 set open_nets [dict create]
 foreach inst [$block getInsts] {
-  if { [dict exists $base [$inst getName]] } {
+  if { [string match spare_* [$inst getName]] } {
+    $inst setPlacementStatus LOCKED
+    lappend spares $inst
+  } elseif { [dict exists $base [$inst getName]] } {
     if { [$inst getPlacementStatus] eq "PLACED" } {
       $inst setDoNotTouch 1
       $inst setPlacementStatus LOCKED
@@ -88,6 +93,9 @@ foreach inst $held {
 }
 foreach net $held_nets {
   $net setDoNotTouch 0
+}
+foreach inst $spares {
+  $inst setPlacementStatus PLACED
 }
 
 set nets {}

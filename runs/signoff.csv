@@ -26,3 +26,16 @@ sru_tile,setup_slack_ns,0.033381
 sru_tile,synth_cells,9087
 sru_tile,timed_endpoints,4662
 sru_tile,wire_length_um,45332.5
+sru_tile_eco,bench_coefficients_per_us,250
+sru_tile_eco,cell_area_um2,1530.14
+sru_tile_eco,core_area_um2,2323.76
+sru_tile_eco,die_area_um2,2341.64
+sru_tile_eco,excepted_endpoints,0
+sru_tile_eco,exceptions,2
+sru_tile_eco,hold_slack_ns,0.009266
+sru_tile_eco,period_ns,1
+sru_tile_eco,power_mw,1.71323
+sru_tile_eco,setup_slack_ns,0.033398
+sru_tile_eco,synth_cells,9087
+sru_tile_eco,timed_endpoints,4662
+sru_tile_eco,wire_length_um,45456.5

@@ -74,8 +74,8 @@ reason = "held by the core side from before the acknowledge rises until the requ
 [frozen]
 start = "build/sru/orfs/results/asap7/sru/base/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_control.u_counters.*"]
-reason = "the output stream counters of release 1.2 are new registers with their own clock gates, on a leaf of the tap that clocks the control"
+except = ["u_control.u_counters.*", "spare_*"]
+reason = "the output stream counters of release 1.2 are new registers with their own clock gates, on a leaf of the tap that clocks the control; the spare groups are new cells in free sites, each group's clock gate on the nearest leaf of the tree"
 
 # Cells and margins that release 1.1 kept
 [[goal]]
