@@ -6,7 +6,10 @@ it, who worked concrete cases through it and reported only faults they
 could show. The table keeps each fault, its fix in the plan and the test or
 run that covers it. DR-10 and DR-11 come from a second reading of the plan
 after the interface was specified, and DR-12 and DR-13 were found while
-the control and output RTL were written.
+the control and output RTL were written. DR-14 to DR-18 come from a
+reading of the release 1.2 plan (counters by ECO, spare cells, crosstalk
+bound), and DR-19 to DR-24 are the other ways in which that release could
+fail, each with the run that would show it.
 
 .. list-table::
    :header-rows: 1
@@ -139,3 +142,98 @@ the control and output RTL were written.
        exactly 90% at the top but passes without the skip as well. The
        skip's mutant therefore survives the top's sign-off and is listed in
        the test plan.
+   * - DR-14
+     - high
+     - A counter changes the next state of the bridge's response data and
+       error registers, so copying the changed registers' fan-in cones
+       would replace the whole read mux and error decode, sweep hundreds of
+       start cells and reopen every read path's hold repair.
+     - Only the new registers and their cones are copied. A select in front
+       of the response registers and of STATUS.ERROR, active at the two new
+       offsets, joins them, and the old mux and decode stay.
+     - the top ECO's sign-off: ``frozen`` (no start cell removed or moved)
+       and ``equiv`` against the changed RTL's synthesis
+   * - DR-15
+     - high
+     - The sign-off bench already has twelve runs, the most allowed, and an
+       extra bench does not count at a release, so the counters' mutants
+       would survive and their coverage rest on nothing. A wrap at full
+       width needs 2^32 coefficients.
+     - The ECO's bench is the sign-off bench with a patch applied to a
+       copy, which adds counter checks to existing runs and removes none.
+       Wrap and saturation are shown by a unit bench of a 4-bit counter.
+     - the top ECO's sign-off with ``--release`` (coverage and both mutant
+       bars on the patched bench), ``make bench-counters``
+   * - DR-16
+     - high
+     - The ECO repairs only new paths and routes only touched nets, yet its
+       routing can push an old path below its margin (the top's hold was
+       +11.2 ps at release 1.1).
+     - Any path that the ECO or the crosstalk bound makes fail is repaired
+       and named in the record.
+     - the top ECO's sign-off (slack, with the goals of +20 ps setup and
+       +5 ps hold), ``make crosstalk`` on the ECO layouts
+   * - DR-17
+     - high
+     - Scaling one SPEF for a whole session moves the capture clock with
+       the data, so it bounds nothing, and leaves out hold at SS and the
+       tiles' own parasitics at the top.
+     - Doubled coupling as the late parasitics and none as the early ones
+       in one session, setup at SS and hold at SS and FF, the top bounded
+       flat with the tiles' parasitics scaled the same way.
+     - ``make crosstalk`` on release 1.1 and on the ECO layouts, seen
+       failing on bad inputs (``runs/crosstalk.rst``)
+   * - DR-18
+     - medium
+     - The tile ECO's views, written where the unchanged flow reads them,
+       would rebuild the base top on changed tile latencies, so its DEF
+       would no longer equal release 1.1's and the [frozen] start would be
+       a layout never released.
+     - The tile ECO writes its views to a folder of its own, read only by
+       the top's ECO, its configuration and the hand-off.
+     - ``make eco-base`` (both rebuilt DEFs against release 1.1's sha256)
+   * - DR-19
+     - high
+     - The locked testbench probes unmapped offsets, so counters placed at
+       one of them would make the unchanged bench fail.
+     - OUTCOUNT and STALLCOUNT take 0x088 and 0x08C, which the bench does
+       not probe.
+     - the locked bench, unpatched, on the changed RTL
+   * - DR-20
+     - medium
+     - A spare flop behind a clock gate held closed has a constant clock,
+       so the sign-off does not time it or the load it adds to its leaf.
+     - Each group's spare clock gate is held open (enable tied high, test
+       enable low), so its spare flops are clocked and timed.
+     - the sign-off of both ECOs (slack, clocks and electrical on the
+       spare flops' clock pins)
+   * - DR-21
+     - medium
+     - A register with no spare group near it needs long new wires for a
+       metal-only fix, which may then miss timing.
+     - Groups are placed so that every register has one within 25 um in
+       the tile and 40 um at the top.
+     - ``make check-spares``, seen failing on the base layouts
+   * - DR-22
+     - medium
+     - The counters' clock gates hang on a leaf of the control's tap, and
+       the added load shifts that leaf's arrival against the control's
+       registers.
+     - The skew between the counters' registers and the control's other
+       registers is measured at FF on the sign-off's parasitics.
+     - ``make eco-counter-skew``, and hold of the top ECO's sign-off
+   * - DR-23
+     - medium
+     - New flops left off the scan chains, or a chain whose length no
+       longer matches its record, leave the counters untested in
+       production.
+     - The new flops join the nearest ``clk`` chain as one stretch, and the
+       top's scan shift expects that chain to be longer by their count.
+     - ``make eco-check-scan-shift-top``
+   * - DR-24
+     - medium
+     - A clear in the same cycle as a count, a core reset while counting or
+       a read while counting returns a count that the document does not
+       state.
+     - The interface specification gives the outcome of each case.
+     - the patched bench (checks in its existing runs) and the unit bench

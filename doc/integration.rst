@@ -353,7 +353,7 @@ chain  clock         top flops   tile flops             length
 =====  ============  ==========  =====================  ======
 0      ``clk``       526         8 x 143                1,670
 1      ``clk``       531         8 x 143                1,675
-2      ``clk``       529         8 x 143                1,673
+2      ``clk``       595         8 x 143                1,739
 3      ``clk``       532         8 x 143                1,676
 4      ``clk``       530         8 x 143                1,674
 5      ``clk``       530         8 x 143                1,674
@@ -363,7 +363,10 @@ chain  clock         top flops   tile flops             length
 =====  ============  ==========  =====================  ======
 
 The lengths come from the scan stitch logs of both levels, and the longest
-chain sets the time to load a pattern. The top's flops are stitched by
+chain sets the time to load a pattern. Chain 2 holds the 66 flops of the
+output stream counters, which the ECO of release 1.2 joined as one stretch
+between two flops of the fraction lane 0 nearest them, so it is 66 flops
+longer than at release 1.1. The spare flops are on no chain. The top's flops are stitched by
 placement, and the flops of one clock gate are kept together within each
 chain's run between two tiles, so a hop joins two gates only where one
 gate's flops end and the next gate's begin. Their split between the chains
@@ -425,6 +428,78 @@ figure                                                   value         run
 coefficients a microsecond, the specification's goal     at least 249
 coefficients a microsecond, bench ``test=workload``      250           sign-off
 =======================================================  ============  ========
+
+Output stream counters
+----------------------
+
+From release 1.2 each unit counts the coefficients delivered on its output
+stream (OUTCOUNT, offset 0x088) and the ``clk`` cycles in which the stream
+was held back (STALLCOUNT, offset 0x08C), so that the cluster can find the
+base-conversion stage that throttles the accelerator. Both are read over
+APB, and a write of any value clears the one written. Bohol-SRU interface
+gives their exact behaviour (section "Output stream counters"). Every other
+offset answers as in release 1.1, and no port changed. The counters were
+added as an ECO on release 1.1's routed top, with every cell of release 1.1
+in its place, and their 66 flops are on scan chain 2.
+
+Spare cells
+-----------
+
+Both levels carry groups of spare cells for metal-only changes (Bohol-SRU
+specification, section "Spare cells", gives the mix and its reason). The tile has 5 groups (120
+cells) and the top 13 (312 cells), and the hand-off holds a map of each level
+(``sru_tile_spares.csv`` and ``sru_spares.csv``) with the group, instance,
+cell, place and orientation of every spare cell, and the clock net of each
+group's clock gate. Spare instances are named ``spare_NN_KIND_M``, for
+example ``spare_03_nand_1``. In the layout every input of a spare is tied
+to its group's tie cells, every output is open, and the flops are clocked
+through the group's open clock gate.
+
+A change on the spares is made on the routed database of the level, and no
+placed cell moves:
+
+1. Pick the cells in the group nearest to the logic that changes. A fix in
+   the tile changes all eight copies, since they are one macro.
+2. Clear dont_touch on the cells and tie nets that the fix uses. The layout
+   sets it on every spare in the database (the DEF does not carry it), and
+   the database refuses to connect a cell that has it (ODB-0369). The tree
+   builder also stops on a dont_touch flop (ODB-0370), so it must be
+   cleared before a tree is built again.
+3. Take the inputs that the fix uses off the tie nets, connect the cells
+   into the changed logic, and destroy the wires of every net whose pins
+   changed. Inputs left unused stay tied.
+4. Route those nets alone, as the ECO's routing step (``eco/route.tcl``)
+   does, and write the final database, GDS and netlist as the ECO targets
+   do.
+5. Run the level's whole sign-off with a ``[frozen]`` table that keeps
+   ``base_layers`` and ``placement`` against the previous release. Only
+   the metal and via masks may then differ.
+
+A spare flop keeps the clock of its group's gate. Where a fix needs another
+clock, the gate's CLK, or the flop's, is moved to that net in metal. Where
+the group's gate hangs behind one of the design's clock gates (the map
+gives its clock net), the spare flops are clocked only while that gate is
+open. Note that the spares are not on a scan chain, so a flop that a fix
+uses is not scanned unless the fix also stitches it into a chain.
+
+Crosstalk
+---------
+
+The sign-off times every coupling capacitance as a capacitance to ground and
+analyses no crosstalk. Release 1.1 was also built with the router's noise
+repair off, which had added about 7,100 buffers at the top. ``make
+crosstalk`` bounds the delay that crosstalk can add or take away. Each level
+is timed on two copies of its sign-off extraction, one with every coupling
+capacitance doubled, read as the late parasitics, and one with none, read as
+the early ones, so launch clock and data take one side and the capture clock
+the other. Setup is timed at SS and hold at SS and FF, in both modes, with
+the specification's uncertainties and OCV, and the top is timed flat with
+each tile's parasitics scaled the same way.
+
+Not analysed are glitch noise on quiet nets (resets, clock gate enables,
+``scan_en``), the timing windows of aggressors (every neighbour is taken to
+switch at the worst moment), couplings between the top's wires and the
+tiles' own wires, and setup at FF and TT.
 
 What rests on estimates
 -----------------------

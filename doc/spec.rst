@@ -329,3 +329,84 @@ the design's own checks (its assertions armed before the first reset) was
 mended in the testbench. The benches cover 100% of its lines and branches
 and pass the mutant bars. From here on an RTL change needs a reason from a
 report, a review or a failing test, and is recorded with that reason.
+
+Release 1.2
+-----------
+
+Release 1.2 is a change made on release 1.1's routed layouts, without
+moving what is there. The frozen RTL and scripts still build release 1.1.
+The changed RTL and bench are patches in ``eco/`` that make applies to a
+copy, and each ECO is a script on the base databases with its own sign-off
+configuration.
+
+Output stream counters
+~~~~~~~~~~~~~~~~~~~~~~
+
+The cluster reads, unit by unit, how many coefficients each output stream
+has delivered (OUTCOUNT) and for how many ``clk`` cycles it was held back
+(STALLCOUNT), to find the base-conversion stage that throttles the
+accelerator. Both are 32-bit registers of the control in the core domain,
+with a two-bit beat count beside OUTCOUNT, synchronous reset, a clock gate
+for each counter on its enable, and full scan. Their offsets (0x088 and
+0x08C) come from the register map's free space. Bohol-SRU interface
+gives their behaviour seen from the bus (section "Output stream
+counters").
+
+The register file's read mux and decode stay as they were. A select in
+front of the bridge's response registers and of STATUS.ERROR, active at the
+two new offsets, returns the counters and their error response instead.
+At the top this is an ECO: the new registers and their fan-in cones are
+copied from a synthesis of the changed RTL into the routed database, new
+cells go into free sites with every cell that was there held in place, and
+only the changed nets are routed again.
+
+Spare cells
+~~~~~~~~~~~
+
+Both levels carry spare cells, so that a logic fix
+found late can be made in the metal layers alone. The spares stand in
+groups of 24 cells. Every register has a group within 25 um in the tile
+and within 40 um at the top, measured along x and y from the register to
+the mean place of the group's cells, and the spares make 1 to 2% of a
+level's placed cells.
+
+We chose the mix from the fixes that this design is likely to need. Most of
+the control is decode and enable logic, where a wrong or missing term is
+mended with two-input NAND and NOR gates, AOI and OAI gates and inverters.
+A register that needs a new source takes a select in front of it, as the
+release 1.2 ECO put in front of the bridge's response registers, and an
+AO22 is that select. A counter bit, a parity or a compare takes XOR gates.
+A missing pipeline stage or status bit takes a few flops with their own
+clock gate, and a long or hold-critical net takes buffers.
+
+=====================================  =====  ==========================================
+cell                                   count  use
+=====================================  =====  ==========================================
+``SDFHx1`` (RVT)                       4      register bits, scan flops like every flop
+``ICGx1`` (RVT)                        1      clock gate of the group's flops
+``INVx2``, ``BUFx2`` (LVT)             2, 2   polarity, long and hold-critical nets
+``NAND2x1``, ``NOR2x1`` (LVT)          2, 2   decode and enable terms
+``AOI21x1``, ``OAI21x1`` (LVT)         1, 1   decode and enable terms
+``AOI22x1``, ``OAI22x1`` (LVT)         1, 1   decode and enable terms
+``XOR2x1`` (LVT)                       2      counter bit, parity, compare
+``AO22x1`` (LVT)                       2      select in front of a register
+``TIELOx1`` (RVT)                      2      one for the flops and the gate, one for the
+                                              other cells
+``TIEHIx1`` (RVT)                      1      the clock gate's enable
+=====================================  =====  ==========================================
+
+The gates are LVT, as most cells of the accumulate loops are, because a
+metal-only fix cannot change a cell's Vt. Every input is tied and every
+output is left open. The clock gate is held open (ENA high, SE low) and its
+CLK hangs on the nearest leaf of the clock tree, so the spare flops are
+clocked with the registers round them, and the sign-off times their clock
+pins and the load that they add to the leaf. A gate held closed would leave
+their clock constant, and the sign-off would not time them. The leaf may
+lie behind one of the design's own clock gates, and the spare flops are
+then gated with their neighbours, which are also the registers that a fix
+near them is likely to touch. The open gates and the flops behind them
+cost power: 16.7 uW (1.0%) on the workload in the tile, and up to 7 uW a
+group where the leaf runs every cycle.
+
+The Python model covers the arithmetic and no register, so release 1.2
+leaves it as it was.

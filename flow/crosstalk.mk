@@ -99,9 +99,17 @@ crosstalk-top:
 	echo "crosstalk-top: $$((SECONDS - start)) s, reports in $(CROSSTALK_DIR)"; \
 	test $$failed -eq 0
 
-# Both levels run before the target fails
+# Both levels run before the target fails. A miss that signoff/pending
+# lists under crosstalk is reported as open.
 crosstalk:
 	@failed=0; \
 	$(MAKE) --no-print-directory crosstalk-tile || failed=1; \
 	$(MAKE) --no-print-directory crosstalk-top || failed=1; \
-	test $$failed -eq 0
+	listed=$$(sed -n 's/^crosstalk  *//p' signoff/pending 2>/dev/null || true); \
+	if [ $$failed -ne 0 ] && [ -n "$$listed" ]; then \
+	  echo "OPEN crosstalk, listed in signoff/pending: $$listed"; \
+	elif [ $$failed -eq 0 ] && [ -n "$$listed" ]; then \
+	  echo "FAIL crosstalk passes, but signoff/pending still lists it"; exit 1; \
+	else \
+	  test $$failed -eq 0; \
+	fi

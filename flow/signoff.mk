@@ -178,15 +178,20 @@ signoff-top: gds-top
 	    | tee $(TOP_LOGS)/signoff.log)
 
 # Whole sign-off
-# Both levels are built to GDS and signed off, and every check then runs.
+# Both levels are built to GDS, both ECOs are made on them and signed off,
+# and every check then runs.
 # The checks must not start a failed build again, so make takes the builds
 # as done for them (-o).
 SIGNOFF_BUILDS := synth-tile floorplan-tile place-tile cts-tile route-tile gds-tile views-tile signoff-tile \
                   abstract-tile synth-top floorplan-top place-top cts-top route-top gds-top
-SIGNOFF_STEPS := signoff-tile views-tile gds-top signoff-top flat-timing boundary-timing slack-agreement \
-                 release-targets xcheck check-vt \
-                 scan-shift-tile scan-shift-top check-tile-floorplan check-top-floorplan \
-                 loop-report-top
+# Release 1.2: the base is rebuilt and held to release 1.1's DEFs, and the
+# sign-offs and own checks then run on the ECOs' layouts
+SIGNOFF_STEPS := signoff-tile views-tile gds-top eco-base bench-counters eco-locked-bench \
+                 eco-tile-signoff eco-tile-views eco-top-signoff eco-counter-skew \
+                 eco-check-flat-timing eco-check-boundary-timing eco-check-slack-agreement \
+                 eco-check-release-targets eco-check-xcheck eco-check-check-vt \
+                 scan-shift-tile eco-check-scan-shift-top check-tile-floorplan check-top-floorplan \
+                 eco-check-loop-report-top check-spares eco-check-crosstalk
 
 signoff:
 	@passed=0; failed=0; built=""; \
