@@ -60,24 +60,32 @@ proc slack { delay } {
 puts "eco repair: before, setup [slack max] ps, hold [slack min] ps"
 
 set masters [dict create]
+set places [dict create]
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
+  dict set places [$inst getName] [$inst getLocation]
 }
 source [file join [file dirname [info script]] fill.tcl]
 eco_fill_take_out $::env(ECO_FILL_LIST)
 global_route -start_incremental
+
+# The router also moves wires of nets that the ECO did not touch, and a
+# longer detour can break a slew limit (release 1.2: apb_prdata[17], 33 fF
+# against 16). Such nets take a new buffer; their drivers stay as they are.
+foreach net $held_nets {
+  if { [$net getSigType] ne "CLOCK" } {
+    $net setDoNotTouch 0
+  }
+}
+repair_design
+foreach net $held_nets {
+  $net setDoNotTouch 1
+}
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 
-# fillers give way to the new cells, which are legalized around the rest
-set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if { ![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName] } {
-    lappend changed $inst
-  }
-}
-# no new cell within 6 um of the keep-out, as in the patch
+# fillers give way to the new cells, which are legalized around the rest,
+# with no new cell within 6 um of the keep-out, as in the patch
 source $::env(SRU_OUTLINE_TCL)
 lassign $sru_keepout keepout_x0 keepout_y0 keepout_x1 keepout_y1
 set dbu [$block getDbUnitsPerMicron]
@@ -96,6 +104,16 @@ foreach net $held_nets {
 }
 foreach inst $spares {
   $inst setPlacementStatus PLACED
+}
+
+# cells added, resized or moved by legalization: their nets are routed again
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { ![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName] \
+       || [dict get $places $name] ne [$inst getLocation] } {
+    lappend changed $inst
+  }
 }
 
 set nets {}
@@ -117,5 +135,5 @@ detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_laye
   -output_drc $::env(ECO_DRC_REPORT)
 lassign [eco_fill_put_back $::env(ECO_FILL_LIST) $::env(ECO_FILL_CELLS)] kept dropped added
 puts "eco repair: $kept fill cells back in place, $dropped under new cells, $added new ones in the gaps"
-puts "eco repair: [llength $changed] cells added or resized, [llength $nets] nets routed again"
+puts "eco repair: [llength $changed] cells added, resized or moved, [llength $nets] nets routed again"
 write_db $::env(ECO_OUT_DB)

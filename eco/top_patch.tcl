@@ -52,7 +52,11 @@ proc pin_net { inst pin } {
   return $net
 }
 
+# Brackets in a register's name are escaped, as the flow's netlist reader
+# escapes them in the base's names; a DEF reader otherwise takes them for a
+# bus index and the name no longer matches the netlist or the parasitics.
 proc add_cell { name cell } {
+  set name [string map {[ \\[ ] \\]} $name]
   if { [$::block findInst $name] ne "NULL" } {
     error "top patch: $name is already in the layout"
   }
@@ -134,7 +138,14 @@ foreach entry $eco_cells {
           if { $port eq "NULL" || [$port getNet] eq "NULL" } {
             error "top patch: no net on port $target"
           }
-          connect $inst $pin [$port getNet]
+          # every input port has a buffer of its own: read its output
+          set net [$port getNet]
+          foreach term [$net getITerms] {
+            if { [string match BUF* [[[$term getInst] getMaster] getName]] } {
+              set net [pin_net [$term getInst] Y]
+            }
+          }
+          connect $inst $pin $net
         }
       }
     }

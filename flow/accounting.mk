@@ -4,7 +4,7 @@
 # layouts.
 CELL_REPORT_DIR := $(CHECKS)/cell_report
 CELL_SIGNOFF := build/signoff
-CELL_STAGES := 1_synth 2_1_floorplan 2_floorplan 3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp \
+CELL_STAGES ?= 1_synth 2_1_floorplan 2_floorplan 3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp \
                3_4_place_resized 3_5_place_dp 4_1_cts 5_1_grt 5_2_route 6_final
 
 .PHONY: cell-report
@@ -21,10 +21,10 @@ cell-report:
 	    $(PNR) flow/cell_classes.tcl > $(CELL_REPORT_DIR)/$$name.log \
 	    || { grep -m3 '^Error' $(CELL_REPORT_DIR)/$$name.log; exit 1; };) \
 	python3 flow/cell_classes.py --level tile --cells $(CELL_REPORT_DIR)/sru_tile.tsv \
-	  --stages $(CELL_REPORT_DIR)/sru_tile_stages.tsv --signoff $(CELL_SIGNOFF)/sru_tile \
+	  --stages $(CELL_REPORT_DIR)/sru_tile_stages.tsv --signoff $(CELL_SIGNOFF)/$(TILE_SIGNOFF_NAME) \
 	  --buffers $(CELL_REPORT_DIR)/sru_tile_buffers.tsv --out $(CELL_REPORT_DIR)/sru_tile.rst; \
 	python3 flow/cell_classes.py --level top --cells $(CELL_REPORT_DIR)/sru.tsv \
-	  --stages $(CELL_REPORT_DIR)/sru_stages.tsv --signoff $(CELL_SIGNOFF)/sru \
-	  --tile-signoff $(CELL_SIGNOFF)/sru_tile --limits signoff/sru.limits.toml \
+	  --stages $(CELL_REPORT_DIR)/sru_stages.tsv --signoff $(CELL_SIGNOFF)/$(TOP_SIGNOFF_NAME) \
+	  --tile-signoff $(CELL_SIGNOFF)/$(TILE_SIGNOFF_NAME) --limits signoff/sru.limits.toml \
 	  --buffers $(CELL_REPORT_DIR)/sru_buffers.tsv --out $(CELL_REPORT_DIR)/sru.rst; \
 	echo "cell-report: $$((SECONDS - start)) s, tables in $(CELL_REPORT_DIR)"
