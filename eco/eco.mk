@@ -189,7 +189,7 @@ ECO_CHECK_VARS = TILE_RESULTS=$(ECO_TILE_RESULTS) TOP_RESULTS=$(ECO_TOP_RESULTS)
                  TOP_REPORTS=$(ECO_TOP_REPORTS) TOP_LOGS=$(ECO_TOP_LOGS) \
                  TILE_SIGNOFF_NAME=sru_tile_eco TOP_SIGNOFF_NAME=sru_eco \
                  TOP_TILE_ROUTED=$(ECO_TILE_VIEWS) BOUNDARY_VIEWS=$(ECO_TILE_VIEWS) \
-                 CHECKS=$(CURDIR)/build/checks/eco TOP_CHAIN_ADDED=$(ECO_TOP_RESULTS)/chain.txt \
+                 CHECKS=$(CURDIR)/build/checks/eco TOP_CHAIN_ADDED=$(ECO_TOP_RESULTS)/chain.txt SCAN_UNCHAINED='spare_*' \
                  RELEASE_TARGETS_ARGS='--release-own-power-mw 5.25' XCHECK_RTL='$(ECO_TOP_SOURCES)'
 
 .PHONY: eco-check-%

@@ -2,6 +2,7 @@
 """Scan shift of a placed or routed netlist, traced and then simulated."""
 
 import argparse
+import fnmatch
 import glob
 import os
 import random
@@ -151,7 +152,13 @@ def next_links(netlist, net):
     return links
 
 
-def trace(netlist, chains):
+def unchained(cell, patterns):
+    """A cell that the caller leaves off the chains, by its own name."""
+    leaf = re.split(r"[./]", cell.lstrip("\\"))[-1]
+    return any(fnmatch.fnmatchcase(leaf, pattern) for pattern in patterns)
+
+
+def trace(netlist, chains, spared=()):
     """Each chain from scan_in[k], with its flops and inversions, and the faults."""
     faults = []
     traced = {}
@@ -190,21 +197,22 @@ def trace(netlist, chains):
                 break
             net = netlist.resolve(netlist.pins[(flop, "QN")])
 
-    scan_flops = {cell for cell, master in netlist.cells.items() if SCAN_FLOP.match(master)}
+    scan_flops = {cell for cell, master in netlist.cells.items()
+                  if SCAN_FLOP.match(master) and not unchained(cell, spared)}
     left = scan_flops - chained
     if left:
         faults.append(f"{len(left)} of {len(scan_flops)} scan flops are in no chain, such as {sorted(left)[0]}")
     return traced, faults, len(scan_flops)
 
 
-def check_scan_enable(netlist):
+def check_scan_enable(netlist, spared=()):
     """Every scan flop and clock gate takes scan_en, through repeaters that keep its sense."""
     faults = []
     if "scan_en" not in netlist.port_net:
         return ["no port scan_en"]
     source = netlist.port_net["scan_en"]
     for cell, master in sorted(netlist.cells.items()):
-        if not (SCAN_FLOP.match(master) or CLOCK_GATE.match(master)):
+        if not (SCAN_FLOP.match(master) or CLOCK_GATE.match(master)) or unchained(cell, spared):
             continue
         net = netlist.resolve(netlist.pins.get((cell, "SE"), ""))
         inversions = 0
@@ -310,6 +318,8 @@ def main():
     parser.add_argument("--simulator", required=True, help="command that takes a file list and a top")
     parser.add_argument("--models", help="the kit's cell models (default: the platform's verilog/stdcell)")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--unchained", action="append", default=[],
+                        help="name pattern of cells left off the chains, such as spare cells")
     args = parser.parse_args()
 
     try:
@@ -318,8 +328,11 @@ def main():
         sys.exit(f"scan shift: can't read {args.netlist}: {error}")
 
     # Trace
-    traced, faults, total = trace(netlist, args.chains)
-    faults += check_scan_enable(netlist)
+    traced, faults, total = trace(netlist, args.chains, args.unchained)
+    faults += check_scan_enable(netlist, args.unchained)
+    if args.unchained:
+        spared = [cell for cell in netlist.cells if unchained(cell, args.unchained)]
+        print(f"left off the chains by name ({', '.join(args.unchained)}): {len(spared)} cells")
     if args.lengths:
         lengths = [int(word) for word in args.lengths.split(",")]
         if len(lengths) != args.chains:

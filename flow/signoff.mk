@@ -141,6 +141,8 @@ TILE_STITCH_LOG := $(TILE_LOGS)/3_1_place_gp_skip_io.log
 TILE_COPIES := 8
 # An ECO's flops that joined a chain: the chain's index and their count
 TOP_CHAIN_ADDED ?=
+# Name patterns of cells that stay off the chains (an ECO's spare cells)
+SCAN_UNCHAINED ?=
 SRAM_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
 
 scan-shift-top:
@@ -166,7 +168,8 @@ scan-shift-top:
 	  if (added[1] != "") own[added[1] + 1] += added[2]; \
 	  for (chain = 1; chain <= count; chain++) printf "%s%d", (chain > 1 ? "," : ""), own[chain] + copies * theirs[chain] }'); \
 	python3 flow/scan_shift.py --netlist $(CHECKS)/scan_top/sru.v --top sru \
-	  --chains 9 --lengths $$lengths,$$apb --work $(CHECKS)/scan_top --simulator '$(SIM_NETLIST)'
+	  --chains 9 --lengths $$lengths,$$apb --work $(CHECKS)/scan_top --simulator '$(SIM_NETLIST)' \
+	  $(foreach pattern,$(SCAN_UNCHAINED),--unchained '$(pattern)')
 
 # Sign-off of the top, after the tile's
 TOP_SIGNOFF := signoff/sru.toml signoff/sru.limits.toml signoff/designs/sru.json $(wildcard signoff/pending) $(TOP_SOURCES) $(BENCH_FILES)

@@ -22,6 +22,8 @@ READS = [
     (0x020, "STAGE[0]"),
     (0x078, "MOD[7]"),
     (0x07C, "BARRETT[7]"),
+    (0x088, "OUTCOUNT from release 1.2"),
+    (0x08C, "STALLCOUNT from release 1.2"),
     (0x002, "not aligned"),
 ]
 
