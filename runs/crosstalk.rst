@@ -121,6 +121,45 @@ register, so the capture clock's whole late shift counts. From
 ``scan_in[3]`` to ``product_sum[12]`` at FF the capture clock moves from
 209.42 to 232.58 ps, and the slack from 22.22 to -20.34 ps.
 
+Release 1.2
+-----------
+
+``make eco-check-crosstalk`` runs the same check on the sign-off netlists
+and SPEFs of both ECOs (``build/checks/eco/crosstalk``), from the build of
+commit ad7fedd, whose layouts the release run rebuilt.
+
+=====  =====  ======  ======  ========  =======  ===========
+level  mode   check   corner  bound     plain    bound, 1.1
+=====  =====  ======  ======  ========  =======  ===========
+tile   func   setup   SS      -26.59    33.34    -26.57
+tile   func   hold    SS      -21.06    23.28    -21.03
+tile   func   hold    FF      -7.08     9.27     -7.07
+tile   shift  setup   SS      4712.31   4762.85  4718.73
+top    func   setup   SS      -161.30   24.69    -95.46
+top    func   hold    SS      -10.76    23.28    -14.66
+top    func   hold    FF      -31.72    8.74     -20.34
+top    shift  setup   SS      318.05    499.49   321.75
+=====  =====  ======  ======  ========  =======  ===========
+
+The tile's spare cells leave its bound as it was, since its worst paths
+still part at the clock port. At the top the bound fell by 66 ps on setup
+and 11 ps on hold at FF. The worst setup path is still the fraction adder of
+lane 0 (``operand_frac[11]`` to ``product_sum[30]``), whose plain slack fell
+from 72.97 to 40.9 ps in the flow's timing. The counters and their select
+stand next to lane 0, the nearest free room to the control, and the router
+moved 1,203 nets round them. Two nets of that adder grew: the last one,
+from ``rebuffer2316`` (INVx3) to ``_28141_`` (FAx1), carries 20.95 fF in
+the late copy, and the adder's output reaches the register with a slew of
+221 ps. The counters' own select paths come next, from
+``access_address[2]`` to ``response_rdata[15]`` at -150.79 ps, on the long
+wires of the select and the word decode, which the repair after routing
+buffered for the plain parasitics only. The worst hold paths at FF are again
+the ``scan_in`` ports into the lane 0 flops, down to -31.72 ps from
+``scan_in[3]``.
+
+The ECO does not meet the bound, so ``signoff/pending`` lists it under
+``crosstalk`` and ``make signoff`` reports it as open.
+
 Bad inputs
 ----------
 
