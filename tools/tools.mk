@@ -3,6 +3,7 @@
 # Layout: the flow's steps and our own sessions run on laypnr
 export OPENROAD_EXE := $(shell command -v laypnr)
 export SRU_LAYOUT_SETTINGS := $(CURDIR)/tools/layout_settings.tcl
+export SRU_ROUTE_CHECK := $(CURDIR)/tools/route_check.tcl
 PNR = $(OPENROAD_EXE) -no_init -no_splash -threads $(NUM_CORES) -exit
 
 # Synthesis
