@@ -8,7 +8,8 @@ set db [ord::get_db]
 global_route -congestion_iterations 200
 detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
   -output_drc $::env(ECO_DRC_REPORT)
-puts "eco route: [check_wiring] wiring faults, [check_antennas] antenna violations"
+source $::env(SRU_ROUTE_CHECK)
+puts "eco route: [eco_wiring_faults] wiring faults, [check_antennas] antenna violations"
 
 # Fill: the base's own cells go back where no new cell stands, and the gaps
 # left get new ones
