@@ -61,9 +61,9 @@ ECO_TILE_VIEWS := $(ECO)/sru_tile/views
 ECO_FILL_CELLS := $(foreach vt,R L SL,$(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,$(cell)_ASAP7_75t_$(vt)))
 ECO_TOP_LEFS := $(filter-out $(TOP_TILE_LEF),$(TOP_LEFS)) $(ECO_TILE_VIEWS)/sru_tile.lef
 
-eco-top-patch eco-top-spares eco-top-route eco-top-repair eco-top-finish: private NUM_CORES := $(TOP_THREADS)
+eco-top-patch eco-top-spares eco-top-route eco-top-repair eco-top-crosstalk eco-top-finish: private NUM_CORES := $(TOP_THREADS)
 
-.PHONY: eco-top-patch eco-top-spares eco-top-route eco-top-repair eco-top-finish
+.PHONY: eco-top-patch eco-top-spares eco-top-route eco-top-repair eco-top-crosstalk eco-top-finish
 
 # The new paths are repaired on the placement's estimates with 60 ps in
 # hand, which the routed layout reads about 40 ps lower; every cell that was
@@ -131,6 +131,23 @@ eco-top-repair: eco-top-route
 	  grep 'Number of violations' $(ECO_TOP_LOGS)/7_4_repair.log | tail -1; \
 	  grep '^eco repair' $(ECO_TOP_LOGS)/7_4_repair.log)
 
+# Crosstalk bound: larger drivers in place on the paths that it fails, and
+# delay on the scan inputs
+eco-top-crosstalk: eco-top-repair
+	$(call stage,eco_top_crosstalk,$(STAMPS)/eco_top_repair eco/crosstalk_top.tcl eco/crosstalk_hold.txt \
+	    eco/wires.tcl eco/fill.tcl flow/extract.tcl constraints/sru/func.sdc tools/layout_settings.tcl \
+	    $(ECO_TILE_VIEWS)/sru_tile_SS.lib $(ECO_TILE_VIEWS)/sru_tile.lef,\
+	  $(OPENROAD_EXE) $(ECO_FILL_CELLS),\
+	  ECO_LIBS='$(call corner_libs,SS) $(SRAM_LIBS) $(ECO_TILE_VIEWS)/sru_tile_SS.lib' ECO_LEFS='$(ECO_TOP_LEFS)' \
+	  ECO_SDC=constraints/sru/func.sdc ECO_SIZING_ROUNDS=300 ECO_HOLD_DELAYS=eco/crosstalk_hold.txt \
+	  ECO_IN_DB=$(ECO_TOP_RESULTS)/7_4_repair.odb ECO_OUT_DB=$(ECO_TOP_RESULTS)/7_5_crosstalk.odb \
+	  ECO_ROUTING_LAYERS=$(TOP_FLOW)/fastroute.tcl MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 \
+	  ECO_DRC_REPORT=$(ECO_TOP_REPORTS)/7_5_crosstalk_drc.rpt ECO_FILL_LIST=$(ECO_TOP_RESULTS)/fill_crosstalk.txt \
+	  ECO_FILL_CELLS='$(ECO_FILL_CELLS)' ECO_REPAIR_LIST=$(ECO_TOP_REPORTS)/7_5_crosstalk.txt \
+	    $(PNR) eco/crosstalk_top.tcl > $(ECO_TOP_LOGS)/7_5_crosstalk.log \
+	    || { tail -20 $(ECO_TOP_LOGS)/7_5_crosstalk.log; exit 1; }; \
+	  grep '^crosstalk top' $(ECO_TOP_LOGS)/7_5_crosstalk.log)
+
 # Final database, DEF, netlist, GDS with the tile ECO's own, extraction,
 # timing in both modes and a picture
 ORFS_ECO_TOP = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -151,11 +168,11 @@ eco_top_report = for mode in func shift; do \
                    head -7 $(ECO_TOP_REPORTS)/6_final_$$mode.txt; \
                  done
 
-eco-top-finish: eco-top-repair
-	$(call stage,eco_top_finish,$(STAMPS)/eco_top_repair $(ECO_TILE_VIEWS)/sru_tile.gds $(ECO_TILE_VIEWS)/sru_tile.lef \
+eco-top-finish: eco-top-crosstalk
+	$(call stage,eco_top_finish,$(STAMPS)/eco_top_crosstalk $(ECO_TILE_VIEWS)/sru_tile.gds $(ECO_TILE_VIEWS)/sru_tile.lef \
 	    $(ECO_TILE_VIEWS)/sru_tile_SS.lib $(ECO_TILE_VIEWS)/sru_tile_FF.lib eco/finish.tcl flow/extract.tcl $(SPARE_CHECKS) \
 	    $(TOP_FLOW)/gds_dedupe.py $(TOP_FLOW)/stage_report.tcl $(TOP_FLOW)/image.tcl,,\
-	  ECO_IN_DB=$(ECO_TOP_RESULTS)/7_4_repair.odb ECO_OUT_DB=$(ECO_TOP_RESULTS)/6_final.odb \
+	  ECO_IN_DB=$(ECO_TOP_RESULTS)/7_5_crosstalk.odb ECO_OUT_DB=$(ECO_TOP_RESULTS)/6_final.odb \
 	  ECO_DEF=$(ECO_TOP_RESULTS)/6_final.def ECO_NETLIST=$(ECO_TOP_RESULTS)/6_final.v \
 	    $(PNR) eco/finish.tcl > $(ECO_TOP_LOGS)/6_final.log || { tail -20 $(ECO_TOP_LOGS)/6_final.log; exit 1; }; \
 	  python3 eco/check_spares.py --def $(ECO_TOP_RESULTS)/6_final.def --radius $(TOP_SPARE_RADIUS); \

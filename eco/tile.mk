@@ -14,9 +14,9 @@ SPARE_CHECKS := eco/spare_def.py eco/check_spares.py eco/spare_map.py
 TILE_SPARE_RADIUS := 25
 TOP_SPARE_RADIUS := 40
 
-eco-tile-spares eco-tile-route eco-tile-finish eco-tile-views: private NUM_CORES := 4
+eco-tile-spares eco-tile-route eco-tile-crosstalk eco-tile-finish eco-tile-views: private NUM_CORES := 4
 
-.PHONY: eco-tile-spares eco-tile-route eco-tile-finish eco-tile-signoff eco-tile-views
+.PHONY: eco-tile-spares eco-tile-route eco-tile-crosstalk eco-tile-finish eco-tile-signoff eco-tile-views
 
 eco-tile-spares: gds-tile
 	$(call stage,eco_tile_spares,$(STAMPS)/tile_finish eco/spares.tcl eco/fill.tcl eco/tile_spares.tcl,\
@@ -44,6 +44,20 @@ eco-tile-route: eco-tile-spares
 	  grep 'Number of violations' $(ECO_TILE_LOGS)/7_2_route.log | tail -1 | grep -q 'violations = 0\.$$' \
 	    || { echo "eco-tile-route: the routed tile has violations"; exit 1; })
 
+# Crosstalk bound: wider spacing around the clock port's net, whose
+# neighbours are routed again
+eco-tile-crosstalk: eco-tile-route
+	$(call stage,eco_tile_crosstalk,$(STAMPS)/eco_tile_route eco/crosstalk_tile.tcl eco/wires.tcl eco/fill.tcl \
+	    flow/sru_tile/fastroute.tcl,$(OPENROAD_EXE) $(ECO_FILL_CELLS),\
+	  ECO_IN_DB=$(ECO_TILE_RESULTS)/7_2_route.odb ECO_OUT_DB=$(ECO_TILE_RESULTS)/7_3_crosstalk.odb \
+	  ECO_ROUTING_LAYERS=flow/sru_tile/fastroute.tcl MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M6 \
+	  ECO_DRC_REPORT=$(ECO_TILE_REPORTS)/7_3_crosstalk_drc.rpt ECO_FILL_LIST=$(ECO_TILE_RESULTS)/fill_crosstalk.txt \
+	  ECO_FILL_CELLS='$(ECO_FILL_CELLS)' ECO_REPAIR_LIST=$(ECO_TILE_REPORTS)/7_3_crosstalk.txt \
+	  ECO_CLOCK_PORT=clk ECO_CLOCK_SPACING='*12' \
+	    $(PNR) eco/crosstalk_tile.tcl > $(ECO_TILE_LOGS)/7_3_crosstalk.log \
+	    || { tail -20 $(ECO_TILE_LOGS)/7_3_crosstalk.log; exit 1; }; \
+	  grep '^crosstalk tile' $(ECO_TILE_LOGS)/7_3_crosstalk.log)
+
 # Final database, DEF and netlist, the merged GDS, extraction, timing in
 # both modes, the loop report and a picture
 ORFS_ECO_TILE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -59,10 +73,10 @@ eco_tile_timing = $(foreach mode,func shift,$(foreach corner,SS FF,\
                     || { tail -20 $(ECO_TILE_LOGS)/6_final_timing_$(mode)_$(corner).log; exit 1; }; \
                     head -6 $(ECO_TILE_REPORTS)/6_final_timing_$(mode)_$(corner).txt;))
 
-eco-tile-finish: eco-tile-route
-	$(call stage,eco_tile_finish,$(STAMPS)/eco_tile_route eco/finish.tcl flow/extract.tcl flow/report_timing.tcl \
+eco-tile-finish: eco-tile-crosstalk
+	$(call stage,eco_tile_finish,$(STAMPS)/eco_tile_crosstalk eco/finish.tcl flow/extract.tcl flow/report_timing.tcl \
 	    flow/loop_report.tcl $(TILE_FINISH),$(call tile_libs,SS) $(call tile_libs,FF),\
-	  ECO_IN_DB=$(ECO_TILE_RESULTS)/7_2_route.odb ECO_OUT_DB=$(ECO_TILE_RESULTS)/6_final.odb \
+	  ECO_IN_DB=$(ECO_TILE_RESULTS)/7_3_crosstalk.odb ECO_OUT_DB=$(ECO_TILE_RESULTS)/6_final.odb \
 	  ECO_DEF=$(ECO_TILE_RESULTS)/6_final.def ECO_NETLIST=$(ECO_TILE_RESULTS)/6_final.v \
 	    $(PNR) eco/finish.tcl > $(ECO_TILE_LOGS)/6_final.log || { tail -20 $(ECO_TILE_LOGS)/6_final.log; exit 1; }; \
 	  mkdir -p $(ECO_TILE_LOGS)/asap7/sru_tile/eco; \

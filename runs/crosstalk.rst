@@ -160,6 +160,281 @@ the ``scan_in`` ports into the lane 0 flops, down to -31.72 ps from
 The ECO does not meet the bound, so ``signoff/pending`` lists it under
 ``crosstalk`` and ``make signoff`` reports it as open.
 
+Repairs
+-------
+
+Two ECO steps repair the bound on routed databases, ``eco/crosstalk_tile.tcl``
+on the tile and ``eco/crosstalk_top.tcl`` on the top. In release 1.2 they run
+as ``make eco-tile-crosstalk``, between the tile's ECO route and its finish,
+and ``make eco-top-crosstalk``, between the top's repair and its finish. Each
+reads a routed database and writes another, takes the base's fill out and
+puts it back (``eco/fill.tcl``), routes again only what it changed, and stops
+on an unrouted net, a route marker, an illegal placement or an antenna
+violation. No cell of the start database moves. We ran both on release 1.1's
+databases and on release 1.2's ECO databases (the tile with its spares, DEF
+sha256 ``c1468dd4…``, and the top with the output counters, ``277eaa50…``).
+The results were extracted with ``flow/extract.tcl`` as the sign-off does, one
+extraction for SS and FF as there, and timed with ``make crosstalk-tile`` and
+``make crosstalk-top``, with the ``CROSSTALK_*`` variables pointed at the new
+netlists and SPEFs.
+
+Where the bound is lost
+~~~~~~~~~~~~~~~~~~~~~~~
+
+We found the nets that carry the loss by timing copies in which the couplings
+of chosen nets stay at their extracted value in both copies (factor 1), while
+every other coupling is doubled late and removed early as in the bound. On
+the tile of release 1.1, in ps:
+
+===================================  ========  =======  =======
+couplings kept at factor 1           setup SS  hold SS  hold FF
+===================================  ========  =======  =======
+none (the bound)                     -26.57    -21.03   -7.07
+the ``clk`` port's net               3.57      9.10     4.19
+all 64 clock nets                    15.69     23.00    8.98
+all nets but the 64 clock nets       -6.29     -18.88   -6.55
+===================================  ========  =======  =======
+
+The port's net alone holds the tile's miss. It runs 59.6 um from the pin on
+the north edge to the four root buffers, 18 and 58 um up the tile, 52.4 um of
+it on M5 under the tree's double-spacing rule ``CTS_NDR_0``, with 4.41 fF to
+ground and 2.81 fF of coupling. The tree parts at the port, so pessimism
+removal gives none of it back. With only that coupling scaled by 0.5 the
+bound still read -10.16 ps of setup, and with 0.25 it read -1.08 ps, so the
+coupling had to fall below a fifth.
+
+On the top of release 1.1, timed flat, in ps:
+
+=============================================================  ========  =======
+couplings kept at factor 1                                     setup SS  hold FF
+=============================================================  ========  =======
+none (the bound)                                               -95.46    -20.34
+all 517 clock nets of the top                                  -62.98    -8.77
+the 20 trunk, tap and tile nets, tile repaired                 -79.96    -6.94
+262 upper clock nets and the 253 data nets of the 20 failing   met       -6.55
+setup paths, tile repaired
+=============================================================  ========  =======
+
+The top's setup miss is mostly data. On the worst path the data arrives
+132 ps later in the bound, on long wires behind small drivers, and the
+clocks cost another 32 ps. At FF the scan inputs miss hold through their
+reference pin as before, and the rest of the top's clock coupling sits on
+the trunk and the taps.
+
+The tile
+~~~~~~~~
+
+The step gives the ``clk`` port's net a rule of 12 times the layer's spacing
+(``CROSSTALK_PORT``), keeps its wire, and routes again every other net with a
+segment on the same layer within that spacing. The router then leads these
+neighbours out of the rule's reach. On release 1.2 that took 122 neighbours,
+and the port's net now has 0.08 fF of coupling and 5.89 fF to ground, at
+59.4 um and 1,562 ohm (1,518 before). The port's share of a path is down
+from 21.75 ps to 5.4 ps::
+
+   8.78   72.62   29.26   29.26 ^ clk (in)        (launch, late)
+   7.87   65.65   23.87 1023.87 ^ clk (in)        (capture, early)
+
+We tried three ways, on release 1.1:
+
+=====================================================  ========  =======  =======  ======
+repair                                                 setup SS  hold SS  hold FF  plain
+                                                                                   setup
+=====================================================  ========  =======  =======  ======
+port's net routed again under 4x spacing               -18.61    -13.05   -5.31    \-
+the same under 8x, 12x and 16x spacing                 -5.58,    0.17,    -1.60,   32.20,
+                                                       0.91,     6.69,    2.77,    32.99,
+                                                       -1.82     3.59     0.82     32.75
+port's net and the 15 upper tree nets routed again     -87.81    -83.20   -86.10   -57.08
+(12x and 8x spacing)
+port's net kept under 12x spacing, neighbours routed   2.02      11.85    3.49     34.71
+again (kept)
+=====================================================  ========  =======  =======  ======
+
+Routed anew, the port's net left M5 for M3 in part and came out up to 22%
+longer and 90% more resistive, so its result went with the route. Routed
+anew, the lane gate's net ``_01149_`` grew from 158 to 180 um and one leaf
+buffer behind it took 167 ps. Respacing the tree's upper nets or the two
+long gate nets in place as well, with 300 to 700 neighbours routed again,
+gave hold more (up to 15.8 ps at SS and 6.2 ps at FF) but took setup to
+between -1.19 and -12.07 ps.
+
+The top
+~~~~~~~
+
+The step first resizes drivers in place on the paths that the bound fails.
+It extracts its input database, reads the extraction late with every
+coupling doubled and early with none (``read_spef -coupling_reduction_factor``),
+and then, round by round, takes the worst failing endpoint and tries every
+data cell of its path in each drive and Vt of its own family, where the
+larger cell fits into the free sites to its right once the fill is out. It
+keeps the one change that gains that endpoint most, provided it does not
+lower the worst setup slack and leaves the worst hold slack at or above the
+lower of zero and its value before. Registers, clock cells and the tiles
+stay as they are, and SLVT stays under the specification's quarter. Cells
+that only change Vt keep their wires, since the twins have the same pins.
+Then the scan inputs get delay cells in front of their load, as many as
+``eco/crosstalk_hold.txt`` lists, because their input delay counts from a
+register whose clock shares no cell with the capture register. The counts
+come from the flat bound at FF, since the mean clock arrival that the port
+delays count from includes the tiles' registers.
+
+On release 1.2 the step resized 123 cells, 74 of them to another Vt alone
+(such as ``_26370_`` from FAx1 in LVT to SLVT) and 49 to another drive (such
+as ``rebuffer1726`` from INVx2 to INVx4). It added 17 delay cells, two on each
+``scan_in`` and one on ``in_valid``, and routed 137 nets again. Every change is named in the step's repair list.
+``out_ready`` gets no delay in 1.2, because its path into the output
+counters' clock gate already misses setup at SS in the bound (-29.0 ps).
+
+We tried three ways, on release 1.1 with the repaired tile:
+
+==========================================================  ========  =======  =======  ======
+repair                                                      setup SS  hold SS  hold FF  plain
+                                                                                        setup
+==========================================================  ========  =======  =======  ======
+clock nets kept under a wider rule, neighbours routed
+again: 258 upper nets, 8x                                   -335.05   3.11     -35.21   -20.45
+131 nets from the port to the gates, 4x                     -179.01   2.32     -25.54   24.65
+46 trunk nets (``clock_trunk``), 4x                         -150.29   -0.71    -24.35   29.34
+the gate's root net ``clknet_0__05324_`` alone, 12x         -110.05   2.92     -43.17   1.94
+drivers resized in place                                    -41.84    3.15     -27.62   38.01
+drivers resized and delay on the scan inputs (kept)         -41.85    3.15     -11.11   38.01
+==========================================================  ========  =======  =======  ======
+
+Respacing failed at the top. The router writes the wires of a wide rule,
+as the trunk's ``clock_trunk`` is, as taper without the rule's spacing
+(DRT-9973), and the east channel tap's coupling fell only from 13.0 fF to
+between 9.0 and 12.4 fF. Elsewhere the neighbours are the fraction lanes' own
+wires, which came back longer and closer to each other, and the router moved
+the respaced nets too (the operand gate's root net from 162 to 190 um).
+Respacing the failing paths' gate nets after the resizing, with neighbours
+that have little setup slack left in place, gave -65.8 ps of setup and
+-37.8 ps of hold at FF. A first set of delay cells in RVT took
+``scan_in[3]`` to -5.1 ps of setup at SS, so the list uses SLVT cells, which
+cost the least setup at SS for their delay at FF.
+
+Results
+~~~~~~~
+
+Bound against plain, in ps, the top timed flat with the tile named.
+
+=======  ===========================  ==================  ==================  ==================  ===========
+release  layout                       setup SS            hold SS             hold FF             shift setup
+                                      (plain)             (plain)             (plain)             SS
+=======  ===========================  ==================  ==================  ==================  ===========
+1.1      tile                         -26.57 (33.32)      -21.03 (23.28)      -7.07 (9.27)        4718.73
+1.1      tile, repaired               2.02 (34.71)        11.85 (23.29)       3.49 (9.27)         4741.94
+1.2      tile                         -26.59 (33.34)      -21.06 (23.28)      -7.08 (9.27)        4712.31
+1.2      tile, repaired               2.95 (35.02)        11.27 (23.29)       2.58 (9.27)         4740.51
+1.1      top and tile                 -95.46 (31.98)      -14.66 (23.28)      -20.34 (8.32)       321.75
+1.1      top and tile, repaired       -41.85 (38.01)      3.15 (23.29)        -11.11 (9.27)       322.16
+1.2      top and tile                 -161.30 (24.69)     -10.76 (23.28)      -31.72 (8.74)       318.05
+1.2      top, tile repaired           -161.30 (24.69)     -3.61 (23.29)       -29.86 (7.72)       318.05
+1.2      top and tile, repaired       -100.04 (35.64)     3.21 (23.29)        -8.25 (9.27)        315.04
+=======  ===========================  ==================  ==================  ==================  ===========
+
+The tile meets the bound at both corners in both modes, on 1.1 and 1.2, and
+its plain slack went up. The top does not. No plain slack went down. The
+flow's own report of the top's ECO reads 51.9 ps of setup at SS after the
+step (24.7 before) and the same hold, 29.2 ps at SS and 11.2 ps at FF, and
+that of the tile's ECO is unchanged (35.0 ps, 23.3 and 9.3 ps). Slew,
+capacitance and fanout stay within their limits at SS and FF. SLVT is 8.4%
+of the top's cells and 13.4% of the tile's. The release 1.1 row of the
+repaired top used the list of 1.2, so ``out_ready`` (-11.11 ps) is its worst
+hold there.
+
+What remains
+~~~~~~~~~~~~
+
+On release 1.2 the repaired top misses setup at 16 endpoints, 11 of them in
+``g_lane[0]``'s fraction adder. The worst runs from ``operand_frac[9]`` to
+``product_sum[30]``. Its launch clock passes the east rise tap and the
+operand gate, whose root net ``clknet_0__05324_`` drives 50.5 fF in the late
+copy, and its capture clock the east channel tap, with pessimism removal
+only up to ``clk_trunk_east_top``. Its last adder drives ``_17548_``, whose
+coupling the counters' ECO raised from 1.39 to 2.62 fF (2.19 fF after the
+step)::
+
+  19.71   40.74   17.56 1170.33 v rebuffer2316/Y (INVx6_ASAP7_75t_SL)
+   6.11  197.87  142.83 1313.16 ^ _28141_/SN (FAx1_ASAP7_75t_SL)
+
+FAx1 has no larger size, the clock cells are frozen, and the respacing above
+did harm. The same resizing gave -93.0, -100.0 and -115.6 ps on three routes
+of the changed nets, so this path moves by some 20 ps with every route of its
+neighbourhood. ``out_ready`` into the counters' clock gate misses by
+22.0 ps and the bridge's response gate by 8.7 ps.
+
+Hold at FF misses at 75 endpoints, by at most 8.25 ps. They are the
+``result_data`` registers behind the tiles' outputs (12), the fraction lanes'
+scan inputs from the tiles, the counters and ``result_data`` (12), the input
+buffer's SRAM pins (35), ``g_tile[4]``'s own paths in flat timing (11), and
+five in the output buffer and the constant table. The copies above put their
+cause on the trunk and its taps. With those 20 nets at factor 1, hold at FF
+on release 1.1 missed only at the scan inputs and by 1.37 ps at the input
+buffer. The router can't respace them, so these misses and the top's setup
+stay open with these figures.
+
+Bad inputs
+~~~~~~~~~~
+
+Each step stopped with exit 1 on a bad input. The tile's with
+``ECO_CLOCK_PORT=clock_in``::
+
+   Error: crosstalk_tile.tcl, 14 crosstalk tile: no net on port clock_in
+
+the top's with a hold list that names ``scan_in[9]``::
+
+   Error: crosstalk_top.tcl, 253 crosstalk top: no port scan_in[9]
+
+and the route check that both share (``eco_route_check`` in
+``eco/wires.tcl``), called once with a router report that holds one marker
+and once with a net whose wire had been taken off::
+
+   1 route violations left, see .../fake_drc.rpt
+   not routed: clk
+
+With 200 times the spacing on the tile's port net, the router was still at
+17,662 violations after half an hour and was stopped.
+
+Cost
+~~~~
+
+On four threads, with the machine shared (load average 8 to 22):
+
+=======================================  ==========================================
+run                                      seconds
+=======================================  ==========================================
+tile step (``make eco-tile-crosstalk``)  4 to 5
+top step on 1.1 (52 rounds of sizing)    42 to 58
+top step on 1.2 (131 rounds)             180 to 210, of which detailed route 63
+(``make eco-top-crosstalk``)
+extraction of the top                    21
+``make crosstalk-tile``                  34
+``make crosstalk-top``                   109 to 198
+=======================================  ==========================================
+
+The steps' settings, beside ``ECO_IN_DB``, ``ECO_OUT_DB``, ``ECO_FILL_LIST``,
+``ECO_FILL_CELLS``, ``ECO_DRC_REPORT``, ``ECO_REPAIR_LIST``,
+``ECO_ROUTING_LAYERS``, ``MIN_ROUTING_LAYER`` and ``MAX_ROUTING_LAYER``, as in
+``eco/route.tcl``:
+
+=====  ======================  ==================================================
+step   variable                value in these runs
+=====  ======================  ==================================================
+tile   ``ECO_CLOCK_PORT``      ``clk``
+tile   ``ECO_CLOCK_SPACING``   ``*12``
+top    ``ECO_LIBS``            SS cell libraries, SRAMs, the tile's SS view
+top    ``ECO_LEFS``            the top's LEFs with the tile's, for the extraction
+top    ``ECO_SDC``             ``constraints/sru/func.sdc``
+top    ``ECO_SIZING_ROUNDS``   300 (the runs ended after 52 and 131)
+top    ``ECO_HOLD_DELAYS``     ``eco/crosstalk_hold.txt``
+=====  ======================  ==================================================
+
+Not checked: no sign-off has run on the repaired databases, so ``[frozen]``,
+the sign-off's timing, DRC, LVS and power are unchecked. Besides the bound,
+only the limits above, placement legality, route markers, antennas and the
+Vt mix were checked.
+
 Bad inputs
 ----------
 
