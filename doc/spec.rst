@@ -408,5 +408,18 @@ near them is likely to touch. The open gates and the flops behind them
 cost power: 16.7 uW (1.0%) on the workload in the tile, and up to 7 uW a
 group where the leaf runs every cycle.
 
+Crosstalk
+~~~~~~~~~
+
+The sign-off times coupling as grounded capacitance, so the project bounds
+crosstalk itself: each level is timed with every coupling doubled on the
+late side and removed on the early side. Both ECOs end with a repair step
+for that bound. The tile's clock port net takes a spacing rule of 12 times
+the layer's spacing, with its neighbours routed again, because the tree
+parts at the port and no pessimism removal gives that coupling back. The top
+resizes data cells in place on the paths that the bound fails and puts
+delay cells on the scan inputs. Bohol-SRU integration notes (section
+"Crosstalk") give what is bounded and what is not analysed.
+
 The Python model covers the arithmetic and no register, so release 1.2
 leaves it as it was.

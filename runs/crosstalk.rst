@@ -126,7 +126,8 @@ Release 1.2
 
 ``make eco-check-crosstalk`` runs the same check on the sign-off netlists
 and SPEFs of both ECOs (``build/checks/eco/crosstalk``), from the build of
-commit ad7fedd, whose layouts the release run rebuilt.
+commit ad7fedd, before the crosstalk steps. The first clean run of release
+1.2 (commit a78f358) rebuilt those layouts and gave the same figures.
 
 =====  =====  ======  ======  ========  =======  ===========
 level  mode   check   corner  bound     plain    bound, 1.1
@@ -342,6 +343,11 @@ capacitance and fanout stay within their limits at SS and FF. SLVT is 8.4%
 of the top's cells and 13.4% of the tile's. The release 1.1 row of the
 repaired top used the list of 1.2, so ``out_ready`` (-11.11 ps) is its worst
 hold there.
+
+In the release run (commit ab4152c, ``make eco-check-crosstalk``), with
+both steps in the ECOs' chains, the tile gave +2.95, +11.27 and +2.58 ps and
+the top -95.97 ps of setup, +3.15 ps of hold at SS and -7.89 ps at FF, with
+120 start cells resized, 17 delay cells added and plain setup at +35.64 ps.
 
 What remains
 ~~~~~~~~~~~~
