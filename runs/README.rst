@@ -15,8 +15,10 @@ own check on a bad input), ``top_long_wires.rst`` (buffers of the top's
 repairs), ``loop_report.rst``, ``release_1_0.rst``, ``cells_and_power.rst``
 (cells by stage and net group, power by part, at 1.0), ``parasitics.rst``
 (the flow's extraction and timer against the sign-off's), ``top_clock.rst``
-(hold at the top, at its cause), ``outline.rst`` (shapes past the outline)
-and ``release_1_1.rst``.
+(hold at the top, at its cause), ``outline.rst`` (shapes past the outline),
+``release_1_1.rst``, ``crosstalk.rst`` (the crosstalk bound of releases 1.1
+and 1.2), ``spares.rst`` (the spare cells) and ``release_1_2.rst``. ECO rows
+name the level's ECO; their cells include the spares.
 
 =======  ========  ============  ========  ========  ==========  ========  ===  ==========  ======
 commit   level     stage         WNS (ps)  TNS (ps)  hold (ps)   overflow  DRC  area (um2)  cells
@@ -49,6 +51,14 @@ f01571a  sru_tile  sign-off      0         0         +9.3 (FF)   0         0    
 80f4797  sru       sign-off      0         0         +11.2       0         0    49,390      18,715
 d75a6ad  sru_tile  sign-off      0         0         +9.3 (FF)   0         0    2,342       10,223
 d75a6ad  sru       sign-off      0         0         +11.2       0         0    49,390      18,715
+6cb91f0  tile ECO  routed        0         0         +9.3 (FF)   0         0    2,342       10,343
+6cb91f0  tile ECO  sign-off      0         0         +9.3 (FF)   0         0    2,342       10,343
+fb8c2b7  top ECO   routed        0         0         +11.2 (FF)  0         0    49,390      19,187
+ad7fedd  top ECO   routed        0         0         +11.2 (FF)  0         0    49,390      19,511
+ad7fedd  top ECO   sign-off      0         0         +11.2       0         0    49,390      19,511
+ab4152c  tile ECO  sign-off      0         0         +9.3 (FF)   0         0    2,342       10,343
+ab4152c  top ECO   routed        0         0         +11.2 (FF)  0         0    49,390      19,569
+ab4152c  top ECO   sign-off      0         0         +11.2       0         0    49,390      19,569
 =======  ========  ============  ========  ========  ==========  ========  ===  ==========  ======
 
 Area is the die: 33.102 x 70.740 um for the tile and 272.214 x 181.440 um
@@ -66,4 +76,5 @@ signoff`` and repeated both verdicts (``sru_tile`` PASS with 27 checks,
 with every own check passing: 9 steps passed, 0 failed, in 40 minutes.
 Release 1.0 (commit 5239c03) was built the same way, and its run is
 recorded in ``release_1_0.rst``; release 1.1 (commit d75a6ad) in
-``release_1_1.rst``.
+``release_1_1.rst``. Release 1.2 (commit ab4152c) was built the same way,
+with both ECOs, and its run is recorded in ``release_1_2.rst``.

@@ -14,7 +14,7 @@ sru,synth_cells,14990
 sru,timed_endpoints,21926
 sru,wire_length_um,250180
 sru_eco,bench_coefficients_per_us,250
-sru_eco,cell_area_um2,3193.27
+sru_eco,cell_area_um2,3199.67
 sru_eco,core_area_um2,49243.5
 sru_eco,die_area_um2,49390.5
 sru_eco,excepted_endpoints,332
@@ -22,11 +22,11 @@ sru_eco,exceptions,14
 sru_eco,hold_slack_ns,0.011243
 sru_eco,max_delays_ns,1
 sru_eco,period_ns,1
-sru_eco,power_mw,68.6004
-sru_eco,setup_slack_ns,0.024804
+sru_eco,power_mw,68.6198
+sru_eco,setup_slack_ns,0.051872
 sru_eco,synth_cells,15281
 sru_eco,timed_endpoints,22194
-sru_eco,wire_length_um,257901
+sru_eco,wire_length_um,258019
 sru_tile,bench_coefficients_per_us,250
 sru_tile,cell_area_um2,1512.14
 sru_tile,core_area_um2,2323.76
