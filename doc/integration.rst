@@ -7,7 +7,8 @@ one hard macro, the top ``sru``, which holds seven SRAMs and eight copies of
 the hardened tile ``sru_tile``. It runs at 1.0 GHz on ``clk``, takes the
 tensor-product stage's input stream on its west edge, hands its results to
 the base-conversion unit on its east edge, and is configured over APB on its
-own clock. Both levels pass the whole sign-off. What the unit does at its
+own clock. Both levels of release 1.2 pass the whole sign-off, and the
+top's crosstalk bound is the one target of the release that is open. What the unit does at its
 ports is specified in the interface description (Bohol-SRU interface), and
 the floorplan and clocking are derived in the specification (Bohol-SRU
 specification). These notes cover what the cluster needs to place, power,
@@ -120,11 +121,11 @@ estimate and probably too high.
 ===========================================================  =======  ==============
 part                                                         mW       run
 ===========================================================  =======  ==============
-the top's own cells, from the workload's activity            5.15     sign-off
-eight tiles at 1.697 mW each, from the tile's own run        13.57    sign-off
+the top's own cells, from the workload's activity            5.08     sign-off
+eight tiles at 1.715 mW each, from the tile's own run        13.72    sign-off
 seven SRAMs, from their Liberty views                        19.82    sign-off
 seven SRAMs, from the specification (6 x 4 mW + 6 mW)        30.00    sign-off
-total                                                        68.55    sign-off
+total                                                        68.62    sign-off
 ===========================================================  =======  ==============
 
 Monitor keep-out
@@ -400,9 +401,9 @@ counts.
 ==================  =======  ======  ======  ======  =====
 level               cells    SLVT    LVT     RVT     SLVT
 ==================  =======  ======  ======  ======  =====
-tile, each copy     10,223   1,382   4,041   4,800   13.5%
-top's own cells     18,715   1,461   2,783   14,471  7.8%
-whole unit          100,499  12,517  35,111  52,871  12.5%
+tile, each copy     10,343   1,382   4,121   4,840   13.4%
+top's own cells     19,569   1,652   2,965   14,952  8.4%
+whole unit          102,313  12,708  35,933  53,672  12.4%
 ==================  =======  ======  ======  ======  =====
 
 The whole-unit row adds eight tiles to the top's own cells. All rows come
@@ -496,6 +497,23 @@ the other. Setup is timed at SS and hold at SS and FF, in both modes, with
 the specification's uncertainties and OCV, and the top is timed flat with
 each tile's parasitics scaled the same way.
 
+Each ECO ends with a repair for this bound. The tile's clock port net runs
+under a spacing rule of 12 times the layer's spacing, with its neighbours
+routed again, and the top's data cells on the failing paths are resized in
+place, with delay cells on the scan inputs. Release 1.2 gives, in ps:
+
+=====  =============  ===========  ==========  ===========
+level  setup at SS    hold at SS   hold at FF  release 1.1
+=====  =============  ===========  ==========  ===========
+tile   +2.95          +11.27       +2.58       -26.6, -21.0, -7.1
+top    -96.0          +3.15        -7.89       -95.5, -14.7, -20.3
+=====  =============  ===========  ==========  ===========
+
+The top's setup miss lies in lane 0's fraction adder, whose last full adders
+have no larger size, and its hold misses at FF on the coupling of the clock
+trunk and its taps, which the router could not respace. The top's figures
+come from flat timing, with each tile's own parasitics scaled the same way.
+
 Not analysed are glitch noise on quiet nets (resets, clock gate enables,
 ``scan_en``), the timing windows of aggressors (every neighbour is taken to
 switch at the worst moment), couplings between the top's wires and the
@@ -528,12 +546,14 @@ Known weaknesses and open items
 ===============================================  ===========================  ====================
 figure                                           value                        run
 ===============================================  ===========================  ====================
-setup slack, top, SS                             +32.1 ps                     sign-off
+setup slack, top, SS                             +51.9 ps                     sign-off
 hold slack, top, worst mode and corner           +11.2 ps                     sign-off
 setup and hold slack, tile                       +33.4 ps and +9.3 ps         tile sign-off
-flat timing, setup (func SS) and hold (func FF)  +32.0 ps and +8.3 ps         flat timing
-tile's edge, view against flat, largest gap      4.62 ps (5 ps allowed)       boundary timing
-top's own power on the workload                  5.15 mW (4.75 mW aimed at)   sign-off
+flat timing, setup (func SS) and hold (func FF)  +35.6 ps and +9.3 ps         flat timing
+tile's edge, view against flat, largest gap      4.28 ps (5 ps allowed)       boundary timing
+top's own power on the workload                  5.08 mW (4.75 mW aimed at)   sign-off
+crosstalk bound, top setup and hold (FF)         -96.0 ps and -7.9 ps         crosstalk bound
+crosstalk bound, tile setup and hold (FF)        +2.95 ps and +2.58 ps        crosstalk bound
 ===============================================  ===========================  ====================
 
 The top's worst hold is the input ``apb_pwdata[5]`` into its request
@@ -554,8 +574,11 @@ worst such path keeps +34.4 ps in flat timing at FF.
   extracts the routed layout as the sign-off does, keeps 7 ps in hand and
   adds about 100 cells (100 in this layout). An ECO on the routed top must
   run that repair again.
-- The top's own cells take 5.15 mW on the workload, against the 4.75 mW
-  that release 1.1 aimed at (5.58 mW at release 1.0). What is left is
+- The top's own cells take 5.08 mW on the workload, against the 4.75 mW
+  that release 1.1 aimed at (5.58 mW at release 1.0, 5.15 mW at 1.1).
+- The top's crosstalk bound is negative (see "Crosstalk"). The sign-off
+  itself times coupling as grounded capacitance, so nothing else covers
+  crosstalk. What is left is
   mostly the clock tree and the flops, and ``make release-targets`` reports
   the miss as open.
 - The flow's timer reads setup at ``scan_out[0]`` to ``scan_out[7]`` up to
@@ -581,8 +604,9 @@ worst such path keeps +34.4 ps in flat timing at FF.
 Hand-off files
 --------------
 
-``make handoff`` writes the views of both levels, and ``make handoff-tile``
-and ``make handoff-top`` write one level each. A level is written only when
+``make handoff`` writes the views of both levels of release 1.2, from the
+ECOs' layouts, sign-offs and the tile ECO's views, and ``make handoff-base``
+those of release 1.1. A level is written only when
 its sign-off report names the same final files as the build, so no view
 comes from a layout that was not signed off. The tile's files are in
 ``build/handoff/sru_tile/``.
@@ -598,6 +622,7 @@ file                             contents
 ``sru_tile.pg.v``                netlist with ``VDD``, ``VSS`` and every cell, for LVS
 ``sru_tile_{SS,TT,FF}.spef``     the sign-off's parasitics
 ``sru_tile_{func,shift}.sdc``    constraints of each mode, resolved and standalone
+``sru_tile_spares.csv``          spare map: group, instance, cell, place, orientation, clock net
 ===============================  ===============================================================
 
 The top's files are in ``build/handoff/sru/``.
@@ -613,6 +638,7 @@ file                             contents
 ``sru.v``, ``sru.pg.v``          netlists, as for the tile
 ``sru_{SS,TT,FF}.spef``          the sign-off's parasitics
 ``sru_{func,shift}.sdc``         constraints of each mode, as for the tile
+``sru_spares.csv``               spare map of the top, as for the tile
 ===============================  ===============================================================
 
 Note the following when using them:
@@ -639,32 +665,37 @@ Note the following when using them:
 Runs behind the figures
 -----------------------
 
-Every figure comes from the layouts of release 1.1, the tile of commit
-f01571a and the top of commit 80f4797, or from a check on them. The release
-run rebuilds both from a clean checkout, and it is recorded in
-``runs/release_1_1.rst``.
+Every figure comes from the layouts of release 1.2, the ECOs of both
+levels on release 1.1's layouts, or from a check on them. The release run
+rebuilds both from a clean checkout of commit ab4152c, and it is recorded in
+``runs/release_1_2.rst``.
 
 ==================  =================================================================
 run                 what it is
 ==================  =================================================================
-release run         ``make signoff`` from a clean checkout, then
-                    ``signoff run --release`` on both levels and ``make handoff``
-sign-off            the whole sign-off of the top of release 1.1 (SIGNOFF PASS), its
-                    report and the routed top that it judged, also recorded in
-                    ``runs/signoff.csv``
-tile sign-off       the whole sign-off of the tile of release 1.1 (SIGNOFF PASS),
+release run         ``make signoff SIGNOFF_ARGS=--release`` from a clean checkout of
+                    commit ab4152c, the top ECO's record renewed and its sign-off
+                    run again with ``--release`` on commit 9eb7456, then
+                    ``make handoff``
+sign-off            the whole sign-off of the top's ECO of release 1.2 (SIGNOFF PASS,
+                    with ``--release``), its report and the routed top that it judged,
                     also recorded in ``runs/signoff.csv``
+tile sign-off       the whole sign-off of the tile's ECO of release 1.2, likewise
 clock report        ``make clock-report`` on the routed top of release 1.1, each
-                    corner in a session of its own, with the sign-off's parasitics
-Vt check            ``make check-vt`` on the routed DEFs of both levels of release
-                    1.1
-floorplan check     ``make check-top-floorplan`` (see the README)
-flat timing         ``make flat-timing`` on both levels of release 1.1
-boundary timing     ``make boundary-timing`` on release 1.1, the top through the
-                    tile's views against each tile timed flat, at SS and FF
-hand-off            ``make handoff`` on release 1.1, with the warnings of its view
+                    corner in a session of its own, with the sign-off's parasitics;
+                    not run again on release 1.2, whose tree only gained the
+                    counters' and the spares' gates on existing leaves
+Vt check            ``make eco-check-check-vt`` on the routed DEFs of both ECOs
+floorplan check     ``make check-top-floorplan`` (see the README), on the base,
+                    whose floorplan the ECOs keep
+flat timing         ``make eco-check-flat-timing`` on both ECOs
+boundary timing     ``make eco-check-boundary-timing``, the top through the tile
+                    ECO's views against each tile timed flat, at SS and FF
+crosstalk bound     ``make eco-check-crosstalk`` on both ECOs' sign-off parasitics
+spare check         ``make check-spares`` on both ECOs' DEFs
+hand-off            ``make handoff`` on release 1.2, with the warnings of its view
                     builder
-routed DEF          the routed top's DEF of release 1.1, read for these notes for
-                    the pin positions and the supply straps
+routed DEF          the routed top's DEF, read for these notes for the pin positions
+                    and the supply straps, which the ECO does not change
 stitch logs         the scan stitch logs of the placements behind both layouts
 ==================  =================================================================

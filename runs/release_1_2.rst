@@ -1,0 +1,240 @@
+Release 1.2
+===========
+
+Release 1.2 adds two counters of the output stream (OUTCOUNT and
+STALLCOUNT) as an ECO on release 1.1's routed top, spare cell groups at
+both levels for later metal-only changes, and a bound on crosstalk with a
+repair step in each ECO. The ECOs start from release 1.1's layouts, which
+the unchanged flow rebuilds in the same checkout: both rebuilt DEFs have the
+sha256 of the release build of commit d75a6ad (``eco/base_defs.sha256``,
+checked by ``make eco-base``). Nothing that was placed in release 1.1
+moved.
+
+The release was built from a clean checkout of commit ab4152c beside the
+locked limits, on a machine with 15 threads and with the flow's thread
+counts pinned. Its top sign-off then failed only its ``record`` check,
+because the crosstalk step had raised the setup slack from the recorded
+24.8 ps to 51.9 ps. The record was renewed by a whole run with ``--record``
+on the same build, committed, and the top's sign-off run again with
+``--release`` on the commit that holds it (below).
+
+Commands
+--------
+
+.. code-block:: text
+
+   git clone <main> repo && cd repo          # commit ab4152c
+   make signoff SIGNOFF_ARGS=--release
+   make handoff
+   signoff run signoff/sru_eco.toml --record -j 15
+   git pull                                  # commit 9eb7456, the renewed record
+   make eco-top-signoff SIGNOFF_ARGS=--release
+   make handoff
+
+With ``SIGNOFF_ARGS=--release`` every whole sign-off in ``make signoff`` is
+the release run of its level.
+
+===========================================  ==========  ==============================================
+step                                         time        result
+===========================================  ==========  ==============================================
+``make signoff``, all of it                  3,035 s     22 steps passed, 1 failed (the top's record)
+of which the tile to GDS and its sign-off    493 s       SIGNOFF PASS ``sru_tile``, 28 checks
+of which the top to GDS                      228 s       passed, and both DEFs equal release 1.1's
+of which the two benches                     54 s        counters' unit bench, locked bench on the
+                                                         changed RTL, both passed
+of which the tile's ECO and its sign-off     490 s       SIGNOFF PASS ``sru_tile_eco``, 29 checks
+of which the top's ECO and its sign-off      1,422 s     30 checks passed, ``record`` failed (setup
+                                                         slack 51.9 ps, recorded 24.8 ps)
+of which the own checks on the ECOs          350 s       all passed, three listed items open
+``make handoff``                             67 s        both folders built, spare maps included,
+                                                         and again after the top's second run
+``signoff --record`` on the top's ECO        1,014 s     SIGNOFF PASS ``sru_eco``, 30 checks, figures
+                                                         recorded (commit 9eb7456)
+top's sign-off again, ``--release``          943 s       SIGNOFF PASS ``sru_eco``, 31 checks
+===========================================  ==========  ==============================================
+
+The own checks were the counters' clock skew, flat timing in both modes at
+SS and FF, the tile ECO's views against flat timing, the flow's routed
+slack against the sign-off's, the release targets, the four-state run on
+the patched RTL and the final netlists, the Vt mix, the scan shift of both
+levels, the floorplan checks, the top's loop report, the spare check and
+the crosstalk bound. Three reported a miss that ``signoff/pending`` lists,
+and so passed as open::
+
+   OPEN slack-agreement, listed in signoff/pending: ...
+   OPEN power of the top's own cells: 5.079 mW (at most 4.75 mW), listed as top-own-power: ...
+   pass power of the top's own cells, this release: 5.079 mW (at most 5.25 mW)
+   OPEN crosstalk, listed in signoff/pending: ...
+
+A first clean run of commit a78f358, before the crosstalk steps, passed
+all 23 steps in 2,831 s (``sru_tile_eco`` and ``sru_eco`` SIGNOFF PASS with
+``--release``), with the bound at -161.3 ps of setup at the top.
+
+The top's ECO
+-------------
+
+``make eco-top-finish`` runs it in steps, each with a database of its own
+(``build/eco/sru/orfs/results/asap7/sru/eco``):
+
+=======================  ===========================================================
+step                     what it does
+=======================  ===========================================================
+``eco-sources``          patched copies of the RTL and the bench in ``build/eco/src``
+``eco-synth-top``        synthesis of the changed RTL, files.synth of the ECO's sign-off
+``eco-top-patch``        the counters' cones copied from that netlist, the select in front
+                         of the 32 response registers, the response error and
+                         STATUS.ERROR, places, clocks, scan, repair of the new cells on
+                         placement estimates (``7_1_patch``)
+``eco-top-spares``       13 spare groups, 312 cells (``7_2_spares``)
+``eco-top-route``        routing of the changed nets, fill put back (``7_3_route``)
+``eco-top-repair``       repair on the routed extraction, new cells only (``7_4_repair``)
+``eco-top-crosstalk``    the crosstalk bound's repair (``7_5_crosstalk``)
+``eco-top-finish``       final database, GDS, extraction, timing, spare check and map
+=======================  ===========================================================
+
+Cells that the ECO added or changed, by the sign-off's [frozen] table and
+the DEF:
+
+=====================================  =====
+class                                  cells
+=====================================  =====
+counters from synthesis                330
+select and decode                      79
+slew buffers on new nets               14
+hold buffers on new paths              102
+delay cells on the scan inputs and     17
+``in_valid`` (crosstalk step)
+spare cells                            312
+all added (cells_added)                854
+resized in place (crosstalk step)      120
+cells_removed, cells_moved             0, 0
+nets_rerouted                          1,593
+=====================================  =====
+
+The repairs were these. Each is in the script of its step.
+
+- The select in front of each response register first stood at the old
+  driver of the register's input, which lies on the keep-out's margin. It
+  was pushed 6 um out of the margin, and its long output wire detoured:
+  ``access_address[6]`` to ``response_rdata[22]`` missed by 57.3 ps (38.4 fF
+  on the last wire, 329 ps slew). The select now stands at its register,
+  and the old driver keeps its old wire.
+- Synthesis built the counters' adders as chains of 26 gates, which routed
+  200 ps short. ``eco/synth.sdc`` bounds the paths between their own
+  registers to 600 ps for synthesis alone, which gave 13 levels.
+- 14 buffers on the ECO's own nets (the AOI22s of the read data and the
+  select's drivers) and 102 hold buffers on new paths, by the repair after
+  routing, with every start cell held.
+- The counters read ``out_ready`` through the port's own buffer, which a
+  first try bypassed (the sign-off's ``electrical`` check failed on it).
+- Names of the new registers are escaped as the base's are. Without it the
+  DEF readers took the brackets for bus indices, and 139 nets had no
+  parasitics in the sign-off.
+- A slew repair after routing may buffer any net that the router moved,
+  the drivers left as they are. In one routed try ``apb_prdata[17]`` went
+  from 16 to 33 fF and broke the slew limit (363 ps against 320). In the
+  released layout nothing needed it.
+- The crosstalk step resized 120 start cells and 10 new ones in place (74
+  to another Vt alone, the rest to another drive) and added the 17 delay
+  cells. Its list is ``7_5_crosstalk.txt`` in the ECO's reports
+  (``runs/crosstalk.rst``).
+
+The counters' clock gates hang on leaves of the east channel's tap, which
+clocks the control. At FF, on the sign-off's parasitics, their 66
+registers are clocked at 169.9 to 179.1 ps and the control's other 871
+registers at 168.4 to 189.4 ps, so the largest skew between a counter and a
+control register is 19.5 ps (``make eco-counter-skew``). The 66 flops form
+one stretch of chain 2, between two flops of lane 0's fraction adder, with
+32.6 um more wire.
+
+The tile's ECO
+--------------
+
+``make eco-tile-views`` places five spare groups (120 cells) in the routed
+tile, routes them, puts its clock port's net under a wide spacing rule with
+its neighbours routed again, and writes the tile ECO's views into
+``build/eco/sru_tile/views``, which only the top's ECO, its sign-off and the
+hand-off read. [frozen]: 120 cells added, none removed, resized or moved,
+265 nets rerouted. Each group's clock gate is held open on its nearest leaf
+(``runs/spares.rst``).
+
+Release 1.1 against 1.2
+-----------------------
+
+Both columns come from release runs; the 1.1 column is that of
+``runs/release_1_1.rst``.
+
+Cells of the top:
+
+===========================  ===========  ===========
+class                        1.1          1.2
+===========================  ===========  ===========
+release 1.1's cells          18,715       18,715
+counters and select          \-           409
+repairs of the ECO           \-           133
+spare cells                  \-           312
+all                          18,715       19,569
+tile cells                   10,223       10,343
+===========================  ===========  ===========
+
+Power on the workload (mW), estimates as noted in the README:
+
+===========================  ===========  ===========
+part                         1.1          1.2
+===========================  ===========  ===========
+top: clock                   1.779        1.774
+top: registers               1.743        1.711
+top: combinational           1.629        1.594
+top's own cells              5.151        5.079
+one tile                     1.697        1.715
+all                          68.55        68.62
+===========================  ===========  ===========
+
+The workload is the patched bench's ``workload`` run, which reads both
+counters every 300 to 600 cycles, so the two columns do not run exactly
+the same APB traffic.
+
+Layout and timing:
+
+===========================  ===========  ===========
+figure                       1.1          1.2
+===========================  ===========  ===========
+top wire length              250,180 um   258,019 um
+tile wire length             45,333 um    45,290 um
+top cell area                3,087.0 um2  3,199.7 um2
+tile cell area               1,512.1 um2  1,530.1 um2
+top setup slack              +32.1 ps     +51.9 ps
+top hold slack               +11.2 ps     +11.2 ps
+tile setup slack             +33.4 ps     +35.0 ps
+tile hold slack              +9.3 ps      +9.3 ps
+flat timing, setup / hold    +32.0 /      +35.6 /
+                             +8.3 ps      +9.3 ps
+tile views against flat      4.6 ps       4.3 ps
+loop report, tile / top      +50.2 /      +47.4 /
+                             +68.3 ps     +70.6 ps
+SLVT, tile / top             13.5 / 7.8%  13.4 / 8.4%
+static drop, top VDD         1.69%        1.69%
+static drop, tile            0.45%        0.46%
+crosstalk bound, tile        -26.6 /      +2.95 /
+setup / hold at FF           -7.1 ps      +2.58 ps
+crosstalk bound, top         -95.5 /      -96.0 /
+setup / hold at FF           -20.3 ps     -7.9 ps
+===========================  ===========  ===========
+
+The top's setup slack rose because the crosstalk step resized the drivers
+of lane 0's fraction adder, whose paths are the worst in both releases.
+Before that step the ECO had cost those paths 7.3 ps, as the router moved
+their nets round the new cells.
+
+What was not run
+----------------
+
+CI was run in a fresh clone with an empty home folder on commit ab4152c,
+side by side with the release run (17 steps passed, 0 failed, in 628 s)).
+No second seed of the mutants and no other thread count were tried.
+Commits d75a6ad and 5239c03 were not built again in this release; the
+rebuilt base DEFs equal release 1.1's. The clock report and the cell
+report by stage were not run on the ECOs, whose databases have no stage
+history before the routed base. Coupling between the top's wires and the
+tiles' own wires, glitch noise and aggressors' timing windows are outside
+the crosstalk bound.

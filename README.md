@@ -8,53 +8,76 @@ reduced. It is hardened in ASAP7 at 1.0 GHz as a top (`sru`) with seven
 SRAMs and eight copies of a logic-only tile (`sru_tile`), and runs two
 coefficient lanes per tile, one coefficient every four cycles.
 
-<img src="runs/sru_routed.png" alt="routed top" width="480">
+<img src="runs/sru_eco_routed.png" alt="routed top of release 1.2" width="480">
 
-Release 1.1 is signed off, with two targets of its own listed as open. At
-commit d75a6ad, `make signoff` from a clean checkout gave SIGNOFF PASS for
-`sru_tile` and for `sru`, with every own check passing or open as listed,
-`signoff run --release` passed on both levels, and `make handoff` built every
-hand-off view (`runs/release_1_1.rst`). Release 1.0 is commit 5239c03, which
-still rebuilds it (`runs/release_1_0.rst`). The hand-off views are built under
-`build/handoff/`, and `doc/integration.rst` is the integration note that goes
-with them. The RTL is frozen at commit 9f69962.
+Release 1.2 is signed off at both levels, with the top's crosstalk bound and
+two targets of release 1.1 listed as open. It adds two counters of the output
+stream (OUTCOUNT and STALLCOUNT) as an ECO on release 1.1's routed top,
+groups of spare cells at both levels for metal-only changes, and a bound on
+crosstalk with a repair step in each ECO. From a clean checkout of commit
+ab4152c, `make signoff SIGNOFF_ARGS=--release` rebuilt release 1.1's
+layouts (their DEFs equal 1.1's), made both ECOs on them, gave SIGNOFF PASS
+with `--release` for `sru_tile_eco` and every own check passing or open as
+listed; the top's sign-off failed only its record, which the crosstalk step
+had left 27 ps behind. With the record renewed, the top's sign-off gave
+SIGNOFF PASS (31 checks) with `--release` on commit 9eb7456, which holds the
+renewed record, and `make handoff` built the hand-off views
+of release 1.2 (`runs/release_1_2.rst`). Release 1.1 is commit d75a6ad and
+release 1.0 commit 5239c03 (`runs/release_1_1.rst`, `runs/release_1_0.rst`).
+The hand-off views are built under `build/handoff/`, and `doc/integration.rst`
+is the integration note that goes with them. The frozen RTL of release 1.1 is
+at commit 9f69962; release 1.2's RTL and bench changes are patches in `eco/`
+that make applies to a copy.
 
-`signoff/pending` lists what release 1.1 aimed at and did not reach: the
-power of the top's own cells on the workload (5.15 mW against 4.75 mW, from
-5.58 mW at 1.0), and the flow's slack on the top's `scan_out` ports at FF,
-which the router reads 24 ps lower than the sign-off (every register
-endpoint agrees within 1.9 ps). `runs/top_clock.rst` and
-`runs/parasitics.rst` give the causes.
+`signoff/pending` lists what is open: the top's crosstalk bound (flat, setup
+-96.0 ps in lane 0's fraction adder and hold -7.9 ps at FF, against -95.5 and
+-20.3 ps at release 1.1; the tile now meets it, `runs/crosstalk.rst`); the
+power of the top's own cells on the workload (5.08 mW against the 4.75 mW of
+release 1.1; release 1.2 asks at most 5.25 mW, which it meets); and the
+flow's slack against the sign-off's on the top's `scan_out` ports at FF
+(15.5 ps) and, since the crosstalk step, on tile hold endpoints at SS (up to
+3.24 ps). `runs/top_clock.rst` and `runs/parasitics.rst` give the causes of
+the last two at release 1.1.
+
+The sign-off times coupling capacitance as grounded and analyses no
+crosstalk, and the router's noise repair is off at the top. `make
+crosstalk` bounds the delay change of crosstalk by timing each level with
+every coupling doubled on one side and removed on the other. Glitch noise
+and the timing windows of aggressors are not analysed.
 
 ## Targets and results
 
-| target | specification | release 1.0 (5239c03) | release 1.1 (d75a6ad) | check |
-|---|---|---|---|---|
-| clock at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz; 1.1: setup at least +20 ps | setup slack: tile +35.0 ps, top +41.1 ps (estimate) | tile +33.4 ps, top +32.1 ps (estimate) | whole sign-off of each level |
-| hold at SS and FF | no negative slack; 1.1: at least +5 ps | tile +9.9 ps, top +18.8 ps (estimate) | tile +9.3 ps, top +11.2 ps (estimate) | whole sign-off of each level |
-| loop report | the 20 worst loop paths meet 1.0 GHz, no exception | tile +71.8 ps, top +67.5 ps | tile +50.2 ps, top +68.3 ps | `make signoff`, `runs/loop_report.rst` |
-| flat timing across both levels | no negative slack | setup +30.2 ps (func SS), hold +9.9 ps (func FF, inside a tile) | setup +32.0 ps (func SS), hold +8.3 ps (func FF) | `make flat-timing` |
-| tile views against flat timing | paths across a tile's edge within 5 ps | within 1.8 ps | within 4.6 ps | `make boundary-timing` |
-| flow's routed slack against the sign-off's | 1.1: worst 100 endpoints within 3 ps | up to 18 ps apart | registers within 1.9 ps; top `scan_out` at FF 24.1 ps (open) | `make slack-agreement`, `runs/parasitics.rst` |
-| throughput | 250 million coefficients/s | 250 coefficients/us | 250 coefficients/us | bench run `test=workload` |
-| placed cells | about 226,000 (8 x 26,000 + 18,000); 1.1: top at most 23,000 | 110,465 (8 x 10,277 + 28,249) | 100,499 (8 x 10,223 + 18,715) | whole sign-off of each level, `runs/sizing.rst` |
-| hold repair after detailed routing, top | 1.1: at most 150 cells | 1,487 cells | 100 cells | `make release-targets`, `runs/top_clock.rst` |
-| power of the top's own cells | 1.1: at most 4.75 mW | 5.58 mW | 5.15 mW (open) | `make release-targets`, `runs/cells_and_power.rst` |
-| power of the tile | 1.1: not above 1.0 | 1.757 mW | 1.697 mW | goal of the tile's sign-off |
-| SLVT share | at most 25% per level | tile 13.7%, top 5.1% | tile 13.5%, top 7.8% | `make check-vt` |
-| static IR drop | 1% tile, 2% top (3% per rail) | tile 0.43%, top 1.69% (VDD) and 1.57% (VSS) (estimate) | tile 0.45%, top 1.69% and 1.57% (estimate) | whole sign-off of each level |
-| power on the workload | none given | 69.5 mW, tiles included (estimate) | 68.5 mW, tiles included (estimate) | whole sign-off of the top |
-| die area | tile at most 2,345 um2, top at most 49,400 um2 | 2,341.6 um2 (33.102 x 70.740 um), 49,390.5 um2 (272.214 x 181.440 um) | the same | goals of the whole sign-off |
-| shapes inside the outline | hard macros abut | up to 27 nm past (top), 23 nm (tile) | none past | `make check-tile-floorplan`, `make check-top-floorplan` |
-| tile utilization | 60% at the start | 60.1% with the scan netlist of the RTL freeze, 63.5% once placed | 60.1%, 65.9% by the sign-off on the routed tile | `doc/spec.rst`, `make check-tile-floorplan` |
-| top outline | 3:2 | W/H = 1.5003 | the same | `make check-top-floorplan` |
-| top channels | at most 12 um | 11.880 to 11.976 um | the same | `make check-top-floorplan` |
-| keep-out | square, 5% of the top, centre at 0.4 W, 0.6 H | 49.694 um side at (108.9, 108.9), M1 to M7 blocked | the same | `make check-top-floorplan` |
-| layers | tile M1-M6, top M1-M7, M8-M9 power only | as specified | as specified | sign-off `routing` of both levels |
-| scan | every chain shifts at 100 MHz | 8 tile chains and 9 top chains of 13,486 flops flushed | the same chains flushed | `make scan-shift-tile`, `make scan-shift-top` |
-| reset | no control output unknown after reset | 0 of 2,746 samples unknown, RTL and final netlists | the same | `make xcheck` |
-| coverage and mutants | 90% lines and branches; the mutant bars | 100% and 100% at both levels; top 30 of 30 (control 19 of 20), tile 28 of 30 (control 19 of 20) | the same | whole sign-off of each level |
-| sign-off | SIGNOFF PASS at every level | PASS at both levels, and with `--release` | PASS at both levels, and with `--release` | `runs/release_1_1.rst` |
+| target | specification | release 1.0 (5239c03) | release 1.1 (d75a6ad) | release 1.2 (ab4152c) | check |
+|---|---|---|---|---|---|
+| clock at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz; 1.1: setup at least +20 ps | setup slack: tile +35.0 ps, top +41.1 ps (estimate) | tile +33.4 ps, top +32.1 ps (estimate) | tile +35.0 ps, top +51.9 ps (estimate) | whole sign-off of each level |
+| hold at SS and FF | no negative slack; 1.1: at least +5 ps | tile +9.9 ps, top +18.8 ps (estimate) | tile +9.3 ps, top +11.2 ps (estimate) | tile +9.3 ps, top +11.2 ps (estimate) | whole sign-off of each level |
+| loop report | the 20 worst loop paths meet 1.0 GHz, no exception | tile +71.8 ps, top +67.5 ps | tile +50.2 ps, top +68.3 ps | tile +47.4 ps, top +70.6 ps | `make signoff`, `runs/loop_report.rst` |
+| flat timing across both levels | no negative slack | setup +30.2 ps (func SS), hold +9.9 ps (func FF, inside a tile) | setup +32.0 ps (func SS), hold +8.3 ps (func FF) | setup +35.6 ps (func SS), hold +9.3 ps (func FF, inside a tile) | `make flat-timing` |
+| tile views against flat timing | paths across a tile's edge within 5 ps | within 1.8 ps | within 4.6 ps | within 4.3 ps | `make boundary-timing` |
+| flow's routed slack against the sign-off's | 1.1: worst 100 endpoints within 3 ps | up to 18 ps apart | registers within 1.9 ps; top `scan_out` at FF 24.1 ps (open) | top `scan_out` at FF 15.5 ps, tile hold at SS 3.24 ps (open); other registers within 2.2 ps | `make slack-agreement`, `runs/parasitics.rst` |
+| throughput | 250 million coefficients/s | 250 coefficients/us | 250 coefficients/us | 250 coefficients/us | bench run `test=workload` |
+| placed cells | about 226,000 (8 x 26,000 + 18,000); 1.1: top at most 23,000 | 110,465 (8 x 10,277 + 28,249) | 100,499 (8 x 10,223 + 18,715) | 102,313 (8 x 10,343 + 19,569) | whole sign-off of each level, `runs/sizing.rst` |
+| hold repair after detailed routing, top | 1.1: at most 150 cells | 1,487 cells | 100 cells | 100 cells in the base; the ECO added 102 on its new paths and 17 on the scan inputs | `make release-targets`, `runs/top_clock.rst` |
+| power of the top's own cells | 1.1: at most 4.75 mW | 5.58 mW | 5.15 mW (open) | 5.08 mW (4.75 open; 1.2: at most 5.25 mW, met) | `make release-targets`, `runs/cells_and_power.rst` |
+| power of the tile | 1.1: not above 1.0 | 1.757 mW | 1.697 mW | 1.715 mW | goal of the tile's sign-off |
+| SLVT share | at most 25% per level | tile 13.7%, top 5.1% | tile 13.5%, top 7.8% | tile 13.4%, top 8.4% | `make check-vt` |
+| static IR drop | 1% tile, 2% top (3% per rail) | tile 0.43%, top 1.69% (VDD) and 1.57% (VSS) (estimate) | tile 0.45%, top 1.69% and 1.57% (estimate) | tile 0.46%, top 1.69% (estimate) | whole sign-off of each level |
+| power on the workload | none given | 69.5 mW, tiles included (estimate) | 68.5 mW, tiles included (estimate) | 68.6 mW, tiles included (estimate) | whole sign-off of the top |
+| die area | tile at most 2,345 um2, top at most 49,400 um2 | 2,341.6 um2 (33.102 x 70.740 um), 49,390.5 um2 (272.214 x 181.440 um) | the same | the same | goals of the whole sign-off |
+| shapes inside the outline | hard macros abut | up to 27 nm past (top), 23 nm (tile) | none past | none past | `make check-tile-floorplan`, `make check-top-floorplan` |
+| tile utilization | 60% at the start | 60.1% with the scan netlist of the RTL freeze, 63.5% once placed | 60.1%, 65.9% by the sign-off on the routed tile | the same floorplan, 66.7% by the sign-off | `doc/spec.rst`, `make check-tile-floorplan` |
+| top outline | 3:2 | W/H = 1.5003 | the same | the same | `make check-top-floorplan` |
+| top channels | at most 12 um | 11.880 to 11.976 um | the same | the same | `make check-top-floorplan` |
+| keep-out | square, 5% of the top, centre at 0.4 W, 0.6 H | 49.694 um side at (108.9, 108.9), M1 to M7 blocked | the same | the same | `make check-top-floorplan` |
+| layers | tile M1-M6, top M1-M7, M8-M9 power only | as specified | as specified | as specified | sign-off `routing` of both levels |
+| scan | every chain shifts at 100 MHz | 8 tile chains and 9 top chains of 13,486 flops flushed | the same chains flushed | the same chains, chain 2 longer by the counters' 66 flops, flushed | `make scan-shift-tile`, `make scan-shift-top` |
+| reset | no control output unknown after reset | 0 of 2,746 samples unknown, RTL and final netlists | the same | 0 of 3,010 samples unknown, counters read too | `make xcheck` |
+| coverage and mutants | 90% lines and branches; the mutant bars | 100% and 100% at both levels; top 30 of 30 (control 19 of 20), tile 28 of 30 (control 19 of 20) | the same | top 100%, 30 of 30 (control 18 of 20, with the patched bench); tile as at 1.1 | whole sign-off of each level |
+| output stream counters | 1.2: OUTCOUNT and STALLCOUNT as specified | \- | \- | patched bench, 12 runs pass; unit bench shows wrap and saturation | whole sign-off of the ECO, `make bench-counters` |
+| change without moving the base | 1.2: [frozen] ports, pins, outline, placement, clock tree | \- | \- | top 854 cells added, 120 resized in place, none removed or moved; tile 120 added | `frozen` of each ECO's sign-off |
+| spare cells | 1.2: 1 to 2% of cells; a group within 25 um (tile), 40 um (top) of every register | \- | \- | tile 1.16%, 20.2 um; top 1.59%, 33.8 um | `make check-spares` |
+| crosstalk bound | 1.2: no negative slack | \- | tile setup -26.6 ps; top setup -95.5 ps, hold -20.3 ps | tile met (+2.95 ps setup, +2.58 ps hold at FF); top setup -96.0 ps, hold -7.9 ps (open) | `make crosstalk`, `runs/crosstalk.rst` |
+| sign-off | SIGNOFF PASS at every level | PASS at both levels, and with `--release` | PASS at both levels, and with `--release` | PASS at both levels with `--release` (the top's after its record was renewed) | `runs/release_1_2.rst` |
 
 Figures marked as estimates rest on models that are not sign-off views:
 the SRAMs have only a typical timing view (derated by 10% each way), so
@@ -82,13 +105,15 @@ and Python 3.
 | command | what it does |
 |---|---|
 | `bash .ci/run` | the test command: installs what it uses and runs `make ci` |
-| `make ci` | model tests, vector check, benches with coverage and mutants, the unit benches of the output buffer and of the interface, both levels through placement with their checks (SDC, floorplan, Vt mix), equivalence and scan shift of the placed tile, `signoff --early` of both levels |
-| `make signoff` | both levels to GDS, the whole sign-off of each, the tile's views, flat timing, the views against flat timing, the flow's slack against the sign-off's, the release targets, the four-state check, the Vt mix, the scan shift of both levels, the floorplan checks and the loop report |
-| `make handoff` | the hand-off views of both levels in `build/handoff/` (after `make signoff`) |
+| `make ci` | model tests, vector check, benches with coverage and mutants, the ECO's design and patched bench, the unit benches of the counters, the output buffer and the interface, both levels through placement with their checks (SDC, floorplan, Vt mix), equivalence and scan shift of the placed tile, `signoff --early` of both levels |
+| `make signoff` | release 1.1's layouts rebuilt and held to their DEFs, the tile's sign-off and views, both ECOs, the whole sign-off of each ECO, and on the ECOs' layouts the counters' skew, flat timing, the views against flat timing, the flow's slack against the sign-off's, the release targets, the four-state check, the Vt mix, the scan shift of both levels, the floorplan checks, the loop report, the spare check and the crosstalk bound; also the counters' unit bench and the locked bench on the changed RTL |
+| `make handoff` | the hand-off views of release 1.2 in `build/handoff/`, spare maps included (after `make signoff`); `make handoff-base` gives release 1.1's |
+| `make eco-top-finish`, `make eco-tile-views` | the top's ECO to GDS, and the tile's ECO to its views (`eco/eco.mk`, `eco/tile.mk`) |
+| `make crosstalk` | the crosstalk bound of both levels; `make eco-check-crosstalk` on the ECOs |
 | `make clock-report` | insertion delay and port-register skew of the routed top |
 | `make check-tile-floorplan`, `make check-top-floorplan` | a level through placement, with its floorplan check |
 | `make gds-tile`, `make gds-top` | a level through routing and the GDS |
-| `make bench-output-buffer`, `make bench-interface` | the unit benches of the output buffer and of the interface's reset, TCMD and PREADY behaviour (also in CI) |
+| `make bench-output-buffer`, `make bench-interface`, `make bench-counters` | the unit benches of the output buffer, of the interface's reset, TCMD and PREADY behaviour, and of the output stream counters (also in CI) |
 | `make cell-report` | cells by stage and net group and power by part, from the build and its sign-off reports |
 | `python3 model/gen_cases.py` | writes the vectors in `tests/cases/` |
 
@@ -105,3 +130,4 @@ of its inputs, its settings or its own recipe changes.
 - `doc/design_review.rst`: the review table
 - `tb/README.rst`: the test plan
 - `runs/`: the runs table and the records of each run
+- `eco/`: the ECOs of release 1.2, with the RTL and bench patches
