@@ -7,8 +7,10 @@ one hard macro, the top ``sru``, which holds seven SRAMs and eight copies of
 the hardened tile ``sru_tile``. It runs at 1.0 GHz on ``clk``, takes the
 tensor-product stage's input stream on its west edge, hands its results to
 the base-conversion unit on its east edge, and is configured over APB on its
-own clock. Both levels of release 1.2 pass the whole sign-off, and the
-top's crosstalk bound is the one target of the release that is open. What the unit does at its
+own clock. Both levels of release 1.2 pass the whole sign-off. The top's
+crosstalk bound, the top's own power against release 1.1's aim and the
+flow's slack at a few endpoints stay open (see "Known weaknesses and open
+items"). What the unit does at its
 ports is specified in the interface description (Bohol-SRU interface), and
 the floorplan and clocking are derived in the specification (Bohol-SRU
 specification). These notes cover what the cluster needs to place, power,

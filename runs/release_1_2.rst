@@ -230,7 +230,9 @@ What was not run
 ----------------
 
 CI was run in a fresh clone with an empty home folder on commit ab4152c,
-side by side with the release run (17 steps passed, 0 failed, in 628 s)).
+side by side with the release run (17 steps passed, 0 failed, in 628 s),
+and again on commit 9f44ac6, which holds this record but for this
+paragraph and the README's first paragraph (17 passed, 0 failed, 672 s).
 No second seed of the mutants and no other thread count were tried.
 Commits d75a6ad and 5239c03 were not built again in this release; the
 rebuilt base DEFs equal release 1.1's. The clock report and the cell

@@ -10,8 +10,10 @@ coefficient lanes per tile, one coefficient every four cycles.
 
 <img src="runs/sru_eco_routed.png" alt="routed top of release 1.2" width="480">
 
-Release 1.2 is signed off at both levels, with the top's crosstalk bound and
-two targets of release 1.1 listed as open. It adds two counters of the output
+Release 1.2 passes the sign-off command at both levels, but it is not
+signed off in full: the top's crosstalk bound and two targets of release 1.1
+stay open in `signoff/pending`, and its clean-checkout run needed a second
+sign-off of the top (below). It adds two counters of the output
 stream (OUTCOUNT and STALLCOUNT) as an ECO on release 1.1's routed top,
 groups of spare cells at both levels for metal-only changes, and a bound on
 crosstalk with a repair step in each ECO. From a clean checkout of commit
