@@ -37,9 +37,10 @@ that make applies to a copy.
 power of the top's own cells on the workload (5.08 mW against the 4.75 mW of
 release 1.1; release 1.2 asks at most 5.25 mW, which it meets); and the
 flow's slack against the sign-off's on the top's `scan_out` ports at FF
-(15.5 ps) and, since the crosstalk step, on tile hold endpoints at SS (up to
-3.24 ps). `runs/top_clock.rst` and `runs/parasitics.rst` give the causes of
-the last two at release 1.1.
+(15.5 ps) and on the tile's hold endpoints behind its input ports at SS
+(3.2 ps, where the two timers pick different registers for the ports'
+reference pin). `runs/top_clock.rst` and `runs/parasitics.rst` give the
+causes.
 
 The sign-off times coupling capacitance as grounded and analyses no
 crosstalk, and the router's noise repair is off at the top. `make
@@ -56,7 +57,7 @@ and the timing windows of aggressors are not analysed.
 | loop report | the 20 worst loop paths meet 1.0 GHz, no exception | tile +71.8 ps, top +67.5 ps | tile +50.2 ps, top +68.3 ps | tile +47.4 ps, top +70.6 ps | `make signoff`, `runs/loop_report.rst` |
 | flat timing across both levels | no negative slack | setup +30.2 ps (func SS), hold +9.9 ps (func FF, inside a tile) | setup +32.0 ps (func SS), hold +8.3 ps (func FF) | setup +35.6 ps (func SS), hold +9.3 ps (func FF, inside a tile) | `make flat-timing` |
 | tile views against flat timing | paths across a tile's edge within 5 ps | within 1.8 ps | within 4.6 ps | within 4.3 ps | `make boundary-timing` |
-| flow's routed slack against the sign-off's | 1.1: worst 100 endpoints within 3 ps | up to 18 ps apart | registers within 1.9 ps; top `scan_out` at FF 24.1 ps (open) | top `scan_out` at FF 15.5 ps, tile hold at SS 3.24 ps (open); other registers within 2.2 ps | `make slack-agreement`, `runs/parasitics.rst` |
+| flow's routed slack against the sign-off's | 1.1: worst 100 endpoints within 3 ps | up to 18 ps apart | registers within 1.9 ps; top `scan_out` at FF 24.1 ps (open) | top `scan_out` at FF 15.5 ps, tile hold behind input ports at SS 3.2 ps (open); other registers within 2.2 ps | `make slack-agreement`, `runs/parasitics.rst` |
 | throughput | 250 million coefficients/s | 250 coefficients/us | 250 coefficients/us | 250 coefficients/us | bench run `test=workload` |
 | placed cells | about 226,000 (8 x 26,000 + 18,000); 1.1: top at most 23,000 | 110,465 (8 x 10,277 + 28,249) | 100,499 (8 x 10,223 + 18,715) | 102,313 (8 x 10,343 + 19,569) | whole sign-off of each level, `runs/sizing.rst` |
 | hold repair after detailed routing, top | 1.1: at most 150 cells | 1,487 cells | 100 cells | 100 cells in the base; the ECO added 102 on its new paths and 17 on the scan inputs | `make release-targets`, `runs/top_clock.rst` |
