@@ -669,16 +669,14 @@ Runs behind the figures
 
 Every figure comes from the layouts of release 1.2, the ECOs of both
 levels on release 1.1's layouts, or from a check on them. The release run
-rebuilds both from a clean checkout of commit ab4152c, and it is recorded in
+rebuilds both from a clean checkout of commit b4710c6, and it is recorded in
 ``runs/release_1_2.rst``.
 
 ==================  =================================================================
 run                 what it is
 ==================  =================================================================
 release run         ``make signoff SIGNOFF_ARGS=--release`` from a clean checkout of
-                    commit ab4152c, the top ECO's record renewed and its sign-off
-                    run again with ``--release`` on commit 9eb7456, then
-                    ``make handoff``
+                    commit b4710c6, then ``make handoff``
 sign-off            the whole sign-off of the top's ECO of release 1.2 (SIGNOFF PASS,
                     with ``--release``), its report and the routed top that it judged,
                     also recorded in ``runs/signoff.csv``

@@ -59,6 +59,8 @@ ad7fedd  top ECO   sign-off      0         0         +11.2       0         0    
 ab4152c  tile ECO  sign-off      0         0         +9.3 (FF)   0         0    2,342       10,343
 ab4152c  top ECO   routed        0         0         +11.2 (FF)  0         0    49,390      19,569
 ab4152c  top ECO   sign-off      0         0         +11.2       0         0    49,390      19,569
+b4710c6  tile ECO  sign-off      0         0         +9.3 (FF)   0         0    2,342       10,343
+b4710c6  top ECO   sign-off      0         0         +11.2       0         0    49,390      19,569
 =======  ========  ============  ========  ========  ==========  ========  ===  ==========  ======
 
 Area is the die: 33.102 x 70.740 um for the tile and 272.214 x 181.440 um
@@ -76,5 +78,7 @@ signoff`` and repeated both verdicts (``sru_tile`` PASS with 27 checks,
 with every own check passing: 9 steps passed, 0 failed, in 40 minutes.
 Release 1.0 (commit 5239c03) was built the same way, and its run is
 recorded in ``release_1_0.rst``; release 1.1 (commit d75a6ad) in
-``release_1_1.rst``. Release 1.2 (commit ab4152c) was built the same way,
-with both ECOs, and its run is recorded in ``release_1_2.rst``.
+``release_1_1.rst``. Release 1.2 was built the same way, with both ECOs,
+from a clean checkout of commit b4710c6 (23 steps passed, 0 failed), and
+its run is recorded in ``release_1_2.rst`` with the earlier build of commit
+ab4152c, whose top sign-off failed only its record.

@@ -344,10 +344,11 @@ of the top's cells and 13.4% of the tile's. The release 1.1 row of the
 repaired top used the list of 1.2, so ``out_ready`` (-11.11 ps) is its worst
 hold there.
 
-In the release run (commit ab4152c, ``make eco-check-crosstalk``), with
-both steps in the ECOs' chains, the tile gave +2.95, +11.27 and +2.58 ps and
-the top -95.97 ps of setup, +3.15 ps of hold at SS and -7.89 ps at FF, with
-120 start cells resized, 17 delay cells added and plain setup at +35.64 ps.
+In the release run (commit b4710c6, ``make eco-check-crosstalk``; the build
+of ab4152c gave the same figures), with both steps in the ECOs' chains, the
+tile gave +2.95, +11.27 and +2.58 ps and the top -95.97 ps of setup, +3.15
+ps of hold at SS and -7.89 ps at FF, with 120 start cells resized, 17 delay
+cells added and plain setup at +35.64 ps.
 
 What remains
 ~~~~~~~~~~~~

@@ -157,3 +157,54 @@ The check therefore fails there, and ``signoff/pending`` lists it under
 ``slack-agreement`` with that figure and cause, so that ``make signoff``
 reports it as open. The top's ports at SS read up to 40.8 ps lower, but none
 of them is among the worst 100 there.
+
+Release 1.2
+-----------
+
+``make slack-agreement`` on the ECO layouts of release 1.2, from the
+clean-checkout run of commit b4710c6 named in ``runs/release_1_2.rst``,
+columns as above.
+
+==========  =====  =========  ========  ====
+level       check  most (ps)  mean      over
+==========  =====  =========  ========  ====
+tile, SS    setup  0.25       0.04      0
+tile, SS    hold   3.24       1.69      53
+tile, FF    setup  0.50       0.48      0
+tile, FF    hold   0.48       0.27      0
+top, SS     setup  2.13       0.35      0
+top, SS     hold   0.13       0.02      0
+top, FF     setup  15.54      1.30      8
+top, FF     hold   0.04       0.02      0
+==========  =====  =========  ========  ====
+
+The top's eight are its ``scan_out`` ports at FF, as at release 1.1.
+
+The tile's 53 at SS are all registers behind input ports (the input
+registers of ``bc_*``, two fed by ``scan_in`` and the reset's first stage),
+each 3.2 ps higher in the flow;
+the other 47 of the worst 100 agree within 0.1 ps. The ports' input delays
+are given against a reference pin that the SDC's ``at_mean_arrival``
+chooses among the registers' clock pins, near the tree's mean arrival. Two
+registers tie for it on the ECO's tree:
+
+=====================================  =========  =========  =====================
+clock pin                              late (ps)  early (ps) mean of the two (ps)
+=====================================  =========  =========  =====================
+``u_reducer.low_at_estimate[15]``      207.93     170.70     189.31
+``pin_const[4]``                       204.73     173.89     189.31
+=====================================  =========  =========  =====================
+
+The router's timer and the sign-off's differ by hundredths of a picosecond
+on these arrivals, and so pick different pins: the router
+``pin_const[4]``, the sign-off ``u_reducer.low_at_estimate[15]``, whose
+early arrival is 3.19 ps earlier. Every hold path from an input port then
+starts 3.19 ps earlier at sign-off. The pick does not depend on the
+extraction: each timer, given either SPEF, picks as before and gives
+``pin_q[12]`` a hold slack of 43.73 ps (router) or 40.50 ps (OpenSTA). The
+sign-off's pick is the pessimistic one for hold at the ports. On release
+1.1's tile the hold endpoints agreed within 0.06 ps (above), so both timers
+took the same pin or pins of the same early arrival there; the tie came with
+the tile ECO's tree, whose arrivals the spare flops and the clock port's
+spacing rule changed. ``signoff/pending`` lists it under
+``slack-agreement``.

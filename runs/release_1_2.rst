@@ -10,25 +10,21 @@ sha256 of the release build of commit d75a6ad (``eco/base_defs.sha256``,
 checked by ``make eco-base``). Nothing that was placed in release 1.1
 moved.
 
-The release was built from a clean checkout of commit ab4152c beside the
-locked limits, on a machine with 15 threads and with the flow's thread
-counts pinned. Its top sign-off then failed only its ``record`` check,
-because the crosstalk step had raised the setup slack from the recorded
-24.8 ps to 51.9 ps. The record was renewed by a whole run with ``--record``
-on the same build, committed, and the top's sign-off run again with
-``--release`` on the commit that holds it (below).
+The release was built from a clean checkout of commit b4710c6 laid beside
+the locked limits, on a machine with 15 threads and with the flow's thread
+counts pinned, by one ``make signoff SIGNOFF_ARGS=--release`` followed by
+``make handoff``. Every step passed: both ECOs gave SIGNOFF PASS with
+``--release``, the top's figures within 2% of ``runs/signoff.csv`` (its
+``record`` check), and every own check passed or reported an item that
+``signoff/pending`` lists.
 
 Commands
 --------
 
 .. code-block:: text
 
-   git clone <main> repo && cd repo          # commit ab4152c
+   git clone <main> repo && cd repo          # commit b4710c6
    make signoff SIGNOFF_ARGS=--release
-   make handoff
-   signoff run signoff/sru_eco.toml --record -j 15
-   git pull                                  # commit 9eb7456, the renewed record
-   make eco-top-signoff SIGNOFF_ARGS=--release
    make handoff
 
 With ``SIGNOFF_ARGS=--release`` every whole sign-off in ``make signoff`` is
@@ -37,20 +33,15 @@ the release run of its level.
 ===========================================  ==========  ==============================================
 step                                         time        result
 ===========================================  ==========  ==============================================
-``make signoff``, all of it                  3,035 s     22 steps passed, 1 failed (the top's record)
-of which the tile to GDS and its sign-off    493 s       SIGNOFF PASS ``sru_tile``, 28 checks
-of which the top to GDS                      228 s       passed, and both DEFs equal release 1.1's
-of which the two benches                     54 s        counters' unit bench, locked bench on the
+``make signoff``, all of it                  3,141 s     23 steps passed, 0 failed
+of which the tile to GDS and its sign-off    540 s       SIGNOFF PASS ``sru_tile``, 28 checks
+of which the top to GDS                      300 s       passed, and both DEFs equal release 1.1's
+of which the two benches                     50 s        counters' unit bench, locked bench on the
                                                          changed RTL, both passed
-of which the tile's ECO and its sign-off     490 s       SIGNOFF PASS ``sru_tile_eco``, 29 checks
-of which the top's ECO and its sign-off      1,422 s     30 checks passed, ``record`` failed (setup
-                                                         slack 51.9 ps, recorded 24.8 ps)
-of which the own checks on the ECOs          350 s       all passed, three listed items open
-``make handoff``                             67 s        both folders built, spare maps included,
-                                                         and again after the top's second run
-``signoff --record`` on the top's ECO        1,014 s     SIGNOFF PASS ``sru_eco``, 30 checks, figures
-                                                         recorded (commit 9eb7456)
-top's sign-off again, ``--release``          943 s       SIGNOFF PASS ``sru_eco``, 31 checks
+of which the tile's ECO and its sign-off     488 s       SIGNOFF PASS ``sru_tile_eco``, 29 checks
+of which the top's ECO and its sign-off      1,480 s     SIGNOFF PASS ``sru_eco``, 31 checks
+of which the own checks on the ECOs          258 s       all passed, three listed items open
+``make handoff``                             49 s        both folders built, spare maps included
 ===========================================  ==========  ==============================================
 
 The own checks were the counters' clock skew, flat timing in both modes at
@@ -66,9 +57,24 @@ and so passed as open::
    pass power of the top's own cells, this release: 5.079 mW (at most 5.25 mW)
    OPEN crosstalk, listed in signoff/pending: ...
 
-A first clean run of commit a78f358, before the crosstalk steps, passed
-all 23 steps in 2,831 s (``sru_tile_eco`` and ``sru_eco`` SIGNOFF PASS with
-``--release``), with the bound at -161.3 ps of setup at the top.
+The verdict lines of both ECO sign-offs are in ``signoff_sru_tile_eco.txt``
+and ``signoff_sru_eco.txt``.
+
+Earlier builds
+--------------
+
+A clean checkout of commit ab4152c, the commit of the release layouts,
+passed 22 of 23 steps in 3,035 s: ``sru_tile_eco`` gave SIGNOFF PASS (29
+checks) with ``--release``, and ``sru_eco`` failed only its ``record``
+check, because the crosstalk step had raised the setup slack from the
+recorded 24.8 ps to 51.9 ps. The record was renewed by a whole run with
+``--record`` on that build (commit 9eb7456), and the top's sign-off, run
+again with ``--release`` in the same checkout, gave SIGNOFF PASS (31
+checks). The commits after ab4152c changed documents, the records and the
+text of ``signoff/pending``, and no input of a layout: the layouts of
+b4710c6's run give the figures of ab4152c's to the last digit. A first
+clean run of commit a78f358, before the crosstalk steps, passed all 23
+steps in 2,831 s, with the bound at -161.3 ps of setup at the top.
 
 The top's ECO
 -------------

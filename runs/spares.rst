@@ -129,8 +129,9 @@ The top's spares were not signed off here: that is part of the top's ECO.
 Release build
 -------------
 
-In the release run of commit ab4152c, ``make check-spares`` gave the tile 5
-groups (120 cells, 1.16% of 10,343) with every register within 20.2 um of
-one, and the top 13 groups (312 cells, 1.59% of 19,569) with every register
-within 33.8 um. The top's spares were signed off there with the top's ECO,
-and the tile's crosstalk step left its bound met with the spares in place.
+In the release run of commit b4710c6 (as in the build of ab4152c), ``make
+check-spares`` gave the tile 5 groups (120 cells, 1.16% of 10,343) with
+every register within 20.2 um of one, and the top 13 groups (312 cells,
+1.59% of 19,569) with every register within 33.8 um. The top's spares were
+signed off there with the top's ECO, and the tile's crosstalk step left its
+bound met with the spares in place.

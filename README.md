@@ -12,20 +12,17 @@ coefficient lanes per tile, one coefficient every four cycles.
 
 Release 1.2 passes the sign-off command at both levels, but it is not
 signed off in full: the top's crosstalk bound and two targets of release 1.1
-stay open in `signoff/pending`, and its clean-checkout run needed a second
-sign-off of the top (below). It adds two counters of the output
-stream (OUTCOUNT and STALLCOUNT) as an ECO on release 1.1's routed top,
-groups of spare cells at both levels for metal-only changes, and a bound on
-crosstalk with a repair step in each ECO. From a clean checkout of commit
-ab4152c, `make signoff SIGNOFF_ARGS=--release` rebuilt release 1.1's
-layouts (their DEFs equal 1.1's), made both ECOs on them, gave SIGNOFF PASS
-with `--release` for `sru_tile_eco` and every own check passing or open as
-listed; the top's sign-off failed only its record, which the crosstalk step
-had left 27 ps behind. With the record renewed, the top's sign-off gave
-SIGNOFF PASS (31 checks) with `--release` on commit 9eb7456, which holds the
-renewed record, and `make handoff` built the hand-off views
-of release 1.2 (`runs/release_1_2.rst`). Release 1.1 is commit d75a6ad and
-release 1.0 commit 5239c03 (`runs/release_1_1.rst`, `runs/release_1_0.rst`).
+stay open in `signoff/pending`. It adds two counters of the output stream
+(OUTCOUNT and STALLCOUNT) as an ECO on release 1.1's routed top, groups of
+spare cells at both levels for metal-only changes, and a bound on crosstalk
+with a repair step in each ECO. From a clean checkout of commit b4710c6,
+one `make signoff SIGNOFF_ARGS=--release` rebuilt release 1.1's layouts
+(their DEFs equal 1.1's), made both ECOs on them, and gave SIGNOFF PASS with
+`--release` for `sru_tile_eco` (29 checks) and `sru_eco` (31 checks), with
+every own check passing or open as listed (23 steps passed, 0 failed, in
+52 minutes); `make handoff` then built the hand-off views of release 1.2
+(`runs/release_1_2.rst`). Release 1.1 is commit d75a6ad and release 1.0
+commit 5239c03 (`runs/release_1_1.rst`, `runs/release_1_0.rst`).
 The hand-off views are built under `build/handoff/`, and `doc/integration.rst`
 is the integration note that goes with them. The frozen RTL of release 1.1 is
 at commit 9f69962; release 1.2's RTL and bench changes are patches in `eco/`
@@ -50,7 +47,7 @@ and the timing windows of aggressors are not analysed.
 
 ## Targets and results
 
-| target | specification | release 1.0 (5239c03) | release 1.1 (d75a6ad) | release 1.2 (ab4152c) | check |
+| target | specification | release 1.0 (5239c03) | release 1.1 (d75a6ad) | release 1.2 (b4710c6) | check |
 |---|---|---|---|---|---|
 | clock at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz; 1.1: setup at least +20 ps | setup slack: tile +35.0 ps, top +41.1 ps (estimate) | tile +33.4 ps, top +32.1 ps (estimate) | tile +35.0 ps, top +51.9 ps (estimate) | whole sign-off of each level |
 | hold at SS and FF | no negative slack; 1.1: at least +5 ps | tile +9.9 ps, top +18.8 ps (estimate) | tile +9.3 ps, top +11.2 ps (estimate) | tile +9.3 ps, top +11.2 ps (estimate) | whole sign-off of each level |
@@ -80,7 +77,7 @@ and the timing windows of aggressors are not analysed.
 | change without moving the base | 1.2: [frozen] ports, pins, outline, placement, clock tree | \- | \- | top 854 cells added, 120 resized in place, none removed or moved; tile 120 added | `frozen` of each ECO's sign-off |
 | spare cells | 1.2: 1 to 2% of cells; a group within 25 um (tile), 40 um (top) of every register | \- | \- | tile 1.16%, 20.2 um; top 1.59%, 33.8 um | `make check-spares` |
 | crosstalk bound | 1.2: no negative slack | \- | tile setup -26.6 ps; top setup -95.5 ps, hold -20.3 ps | tile met (+2.95 ps setup, +2.58 ps hold at FF); top setup -96.0 ps, hold -7.9 ps (open) | `make crosstalk`, `runs/crosstalk.rst` |
-| sign-off | SIGNOFF PASS at every level | PASS at both levels, and with `--release` | PASS at both levels, and with `--release` | PASS at both levels with `--release` (the top's after its record was renewed) | `runs/release_1_2.rst` |
+| sign-off | SIGNOFF PASS at every level | PASS at both levels, and with `--release` | PASS at both levels, and with `--release` | PASS at both levels with `--release`, in one clean-checkout run | `runs/release_1_2.rst` |
 
 Figures marked as estimates rest on models that are not sign-off views:
 the SRAMs have only a typical timing view (derated by 10% each way), so
