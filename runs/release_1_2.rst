@@ -235,14 +235,22 @@ their nets round the new cells.
 What was not run
 ----------------
 
-CI was run in a fresh clone with an empty home folder on commit ab4152c,
-side by side with the release run (17 steps passed, 0 failed, in 628 s),
-and again on commit 9f44ac6, which holds this record but for this
-paragraph and the README's first paragraph (17 passed, 0 failed, 672 s).
-No second seed of the mutants and no other thread count were tried.
-Commits d75a6ad and 5239c03 were not built again in this release; the
-rebuilt base DEFs equal release 1.1's. The clock report and the cell
-report by stage were not run on the ECOs, whose databases have no stage
-history before the routed base. Coupling between the top's wires and the
-tiles' own wires, glitch noise and aggressors' timing windows are outside
-the crosstalk bound.
+CI was run in a fresh clone with an empty home folder on commit fdb29bb,
+which holds this record but for this section (17 steps passed, 0 failed, in
+663 s). The sign-off command of the release run was ``signoff 1.6d``.
+
+Commit d75a6ad was built again in a clean checkout of its own with the same
+machine and tools (``make signoff-tile``, ``make views-tile``, ``make
+gds-top``): ``sru_tile`` gave SIGNOFF PASS (28 checks, its figures within
+its ``record``), and both routed DEFs have the sha256 of release 1.1's in
+``eco/base_defs.sha256``. The top's sign-off of release 1.1 was not run
+again. Commit 5239c03 (release 1.0) was built again in a clean checkout of
+its own by its ``make signoff``: 13 steps passed, 0 failed, in 1,670 s, with
+``sru_tile`` SIGNOFF PASS (28 checks) and ``sru`` SIGNOFF PASS (30 checks),
+both with their figures within their ``record``.
+
+No second seed of the mutants and no other thread count were tried. The
+clock report and the cell report by stage were not run on the ECOs, whose
+databases have no stage history before the routed base. Coupling between the
+top's wires and the tiles' own wires, glitch noise and aggressors' timing
+windows are outside the crosstalk bound.

@@ -22,7 +22,10 @@ one `make signoff SIGNOFF_ARGS=--release` rebuilt release 1.1's layouts
 every own check passing or open as listed (23 steps passed, 0 failed, in
 52 minutes); `make handoff` then built the hand-off views of release 1.2
 (`runs/release_1_2.rst`). Release 1.1 is commit d75a6ad and release 1.0
-commit 5239c03 (`runs/release_1_1.rst`, `runs/release_1_0.rst`).
+commit 5239c03 (`runs/release_1_1.rst`, `runs/release_1_0.rst`); each still
+rebuilds its release from a clean checkout (1.1's routed DEFs equal its
+release's, 1.0's `make signoff` passes with its record, as
+`runs/release_1_2.rst` says).
 The hand-off views are built under `build/handoff/`, and `doc/integration.rst`
 is the integration note that goes with them. The frozen RTL of release 1.1 is
 at commit 9f69962; release 1.2's RTL and bench changes are patches in `eco/`
