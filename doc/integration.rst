@@ -527,7 +527,7 @@ What rests on estimates
 These figures are estimates and should be read as such:
 
 - The top's setup and hold slack and the top's Liberty model rest on the
-  SRAMs' timing views, which are typical only. At SS and FF we take the
+  SRAMs' timing views, which are typical only. At SS and FF the timing takes the
   typical view with a 10% cell derate each way, so no SRAM path has been
   timed at a real slow or fast corner.
 - The top's timing through the tiles rests on the tile's views, its LEF

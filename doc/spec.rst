@@ -17,7 +17,7 @@ form of its "Results" section.
 Operation
 ---------
 
-We split the work into a fraction sum, which is common to all P moduli,
+The work is split into a fraction sum, which is common to all P moduli,
 and eight integer sums, one per P modulus:
 
 .. code-block:: text
@@ -370,7 +370,7 @@ and within 40 um at the top, measured along x and y from the register to
 the mean place of the group's cells, and the spares make 1 to 2% of a
 level's placed cells.
 
-We chose the mix from the fixes that this design is likely to need. Most of
+The mix is chosen from the fixes that this design is likely to need. Most of
 the control is decode and enable logic, where a wrong or missing term is
 mended with two-input NAND and NOR gates, AOI and OAI gates and inverters.
 A register that needs a new source takes a select in front of it, as the

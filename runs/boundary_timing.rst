@@ -10,7 +10,7 @@ corner, as the sign-off does. It then links each tile's own netlist and
 sign-off SPEF in place of the view and times the same paths flat. A path
 into a tile is matched by its start and tile pin, and ends flat at the tile
 register behind the pin. A path out of a tile is matched by its tile pin
-and end, and starts flat at the tile register behind the pin. We compare
+and end, and starts flat at the tile register behind the pin. The check compares
 the ten worst paths into the tiles' inputs and the ten worst out of their
 outputs, for hold and for setup. The check fails where hold at either
 corner or setup at SS differs by more than 5 ps. Setup at FF is reported
@@ -52,8 +52,8 @@ than through the view. At SS the output arcs of ``res_data[3]`` are 2.0 to
     flat    0.29  433.22 v result_data[87]$_DFF_P_/D (SDFHx4_ASAP7_75t_R)
 
 Timed flat with the router's SPEF in the tile, that path has 92.46 ps of
-hold slack, within 0.5 ps of the view's 92.91 ps. We checked the other
-usual suspects. The clock latency that the view states for the tile
+hold slack, within 0.5 ps of the view's 92.91 ps. The other usual
+suspects were checked. The clock latency that the view states for the tile
 (``max_clock_tree_path`` on ``clk``) moves by less than 0.7 ps between
 the two extractions, so latency is not the cause. The views' SDC already
 has no driving cell. Each corner is written in a session of its own.
@@ -71,8 +71,8 @@ tile's sign-off report does not name the same layout.
 ``flow/sru_tile/views.tcl`` itself is unchanged. ``make signoff`` now runs
 the tile's sign-off, then its views, then the top.
 
-We wrote such views outside the flow, with ``views.tcl`` and the sign-off's
-SPEF, and ran the check against them. Views written the same way from the
+Such views were written outside the flow, with ``views.tcl`` and the sign-off's
+SPEF, and the check was run against them. Views written the same way from the
 router's SPEF came out identical to the current ones, so the comparison
 changes nothing but the parasitics.
 
@@ -182,8 +182,8 @@ registers, and the next are +17.26 ps and ``in_valid`` at +19.81 ps.
 Failing on a bad view
 ---------------------
 
-We shifted every clock-to-output table of the fixed views by +10 ps and
-ran the check on them. It failed at both corners, on the outputs only::
+Every clock-to-output table of the fixed views was shifted by +10 ps and
+the check run on them. It failed at both corners, on the outputs only::
 
     FAIL hold out of a tile: 10 of 10 paths differ by more than 5.0 ps, up to -10.28 ps
     FAIL setup out of a tile: 10 of 10 paths differ by more than 5.0 ps, up to +12.11 ps

@@ -29,14 +29,14 @@ At factor 0 each entry is written as 0 rather than dropped. The timer read
 both forms alike (identical reports on the tile at SS), the copy keeps every
 node of its source, and the extraction already holds couplings of 0. The
 timer ignores the ``*D_NET`` total (a doubled copy with the old totals gave
-the same slack), but we keep the copy a consistent SPEF for other readers.
+the same slack), but the copy is kept a consistent SPEF for other readers.
 With both factors at 1 every slack of the check equals the plain one.
 
 How the timer splits the two files
 ----------------------------------
 
-We timed two paths of the tile (func, SS) in the check's own session with
-three pairs of files, and reported each with ``report_checks -from -to``:
+Two paths of the tile (func, SS) were timed in the check's own session with
+three pairs of files, and each was reported with ``report_checks -from -to``:
 setup from ``u_modulus.barrett[24]`` to ``u_reducer.estimate_high[27]``, and
 hold from ``u_modulus.barrett[25]`` to ``u_modulus.barrett[26]``. Times are
 the clock arrivals at the two registers and the data arrival, in ps.
@@ -52,7 +52,7 @@ hold   x2, x2         197.80        240.44        231.51         -33.34  23.82
 \      x2, x0         159.77        201.38        231.51         -71.23  22.62
 =====  =============  ============  ============  =============  ======  ======
 
-The split takes each side exactly from the file we meant. Clock
+The split takes each side exactly from the file intended. Clock
 reconvergence pessimism removal then gives back the whole late and early
 difference up to the last cell that both clocks pass (71.23 ps on the hold
 path, which shares a leaf driver). At the clock port itself nothing is given
@@ -171,7 +171,7 @@ and ``make eco-top-crosstalk``, between the top's repair and its finish. Each
 reads a routed database and writes another, takes the base's fill out and
 puts it back (``eco/fill.tcl``), routes again only what it changed, and stops
 on an unrouted net, a route marker, an illegal placement or an antenna
-violation. No cell of the start database moves. We ran both on release 1.1's
+violation. No cell of the start database moves. Both ran on release 1.1's
 databases and on release 1.2's ECO databases (the tile with its spares, DEF
 sha256 ``c1468dd4…``, and the top with the output counters, ``277eaa50…``).
 The results were extracted with ``flow/extract.tcl`` as the sign-off does, one
@@ -182,7 +182,7 @@ netlists and SPEFs.
 Where the bound is lost
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-We found the nets that carry the loss by timing copies in which the couplings
+The nets that carry the loss were found by timing copies in which the couplings
 of chosen nets stay at their extracted value in both copies (factor 1), while
 every other coupling is doubled late and removed early as in the bound. On
 the tile of release 1.1, in ps:
@@ -236,7 +236,7 @@ from 21.75 ps to 5.4 ps::
    8.78   72.62   29.26   29.26 ^ clk (in)        (launch, late)
    7.87   65.65   23.87 1023.87 ^ clk (in)        (capture, early)
 
-We tried three ways, on release 1.1:
+Three ways were tried, on release 1.1:
 
 =====================================================  ========  =======  =======  ======
 repair                                                 setup SS  hold SS  hold FF  plain
@@ -287,7 +287,7 @@ as ``rebuffer1726`` from INVx2 to INVx4). It added 17 delay cells, two on each
 ``out_ready`` gets no delay in 1.2, because its path into the output
 counters' clock gate already misses setup at SS in the bound (-29.0 ps).
 
-We tried three ways, on release 1.1 with the repaired tile:
+Three ways were tried, on release 1.1 with the repaired tile:
 
 ==========================================================  ========  =======  =======  ======
 repair                                                      setup SS  hold SS  hold FF  plain
@@ -508,5 +508,5 @@ What the bound leaves out
 Pessimism removal also gives back coupling on the clock path that launch and
 capture share, though for setup the two edges are a cycle apart and may see
 different neighbours. The timer's own ``read_spef -coupling_reduction_factor``
-with ``-max`` and ``-min`` gave the tile the same -26.57 and -21.03 ps; we
-keep the copies so that any timer reads the bound.
+with ``-max`` and ``-min`` gave the tile the same -26.57 and -21.03 ps; the
+copies are kept so that any timer reads the bound.

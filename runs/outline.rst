@@ -9,7 +9,7 @@ the tile). The 1.0 layouts did, on the north and south edges.
 What passed the outline
 -----------------------
 
-We read every shape of the final DEF of the 1.0 build of each level, and
+Every shape of the final DEF of the 1.0 build of each level was read, with
 the bounding box of the top cell of its GDS on each layer (KLayout). On
 every routing and cut layer the two agree. The GDS adds the shapes of the
 cells themselves.

@@ -1,8 +1,8 @@
 Own checks on bad inputs
 ========================
 
-We ran each of our own checks once on a bad copy of its input to see it
-fail. The scripts are those of commit 151d515, plus the two fixes described
+Each of the project's own checks was run once on a bad copy of its input
+to see it fail. The scripts are those of commit 151d515, plus the two fixes described
 below. The inputs are copies of the build of commit c998cca: the routed
 databases, netlists and logs of both levels, and their placed DEFs for the
 floorplan checks. Each check ran with the script and arguments of its make

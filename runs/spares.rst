@@ -85,7 +85,7 @@ Own check
 ``eco/check_spares.py`` holds a level's final DEF to the rules of the
 specification: the mix of every group, every register within the radius
 of a group's centre, and spares of 1 to 2% of the placed cells. It failed
-on both bad inputs that we gave it.
+on both bad inputs that it was given.
 
 ==========================================  ====================================================  ====
 input                                       message                                               exit

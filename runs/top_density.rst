@@ -4,12 +4,12 @@ Top placement density and the strip under the keep-out
 The top was placed at a density of 0.40 so that the 5 um strip between the
 keep-out and the south row, which carries every wire between the two pieces
 of the centre channel, would not overflow in global routing. That setting
-spreads every cell of the top for the sake of one strip. We took the top from
+spreads every cell of the top for the sake of one strip. The top was taken from
 the floorplan to global route twice more from commit 151d515, with the
 platform's density of 0.60: once with soft blockages that hold only the
 mouths of the strip at half that density, and once with 0.60 alone. Global
 routing was the last step of each run. Both runs beat 0.40 on routing,
-timing, cell count and wire length, and we keep the first of them.
+timing, cell count and wire length, and the first of them is kept.
 
 Cause
 -----
@@ -123,8 +123,8 @@ and the congestion check::
 Most of the gain comes from the global density, as the run at 0.60 alone
 shows. The blockages add half the mouth density, fewer rounds of the router,
 no setup miss at global route and 1% less wire, for 321 more cells. With one
-run of each, we can't tell that difference from the spread between runs. We
-keep the blockages because they hold the mouths sparse whatever the netlist
+run of each, that difference can't be told from the spread between runs. The
+blockages are kept because they hold the mouths sparse whatever the netlist
 does.
 
 What was not run

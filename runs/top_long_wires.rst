@@ -12,7 +12,7 @@ against the 15,009 that synthesis gave it. Global placement added 9,121
 Cause
 -----
 
-We traced every rebuffer back to the cell that drives its chain. Most sit
+Every rebuffer was traced back to the cell that drives its chain. Most sit
 behind weak outputs and far from any long wire:
 
 ====================================  ===========  =========
@@ -34,8 +34,8 @@ behind FAx1 outputs have a median length of 1.0 um, nine in ten are under
 2.4 um, and the longest is 26 um. Neither slew nor length can ask for a
 buffer there, and the slew and capacitance limits did not.
 
-To split the buffers by reason, we placed the top without timing and ran
-the repair alone, once as in the flow and once with the router's crosstalk
+To split the buffers by reason, the top was placed without timing and
+the repair run alone, once as in the flow and once with the router's crosstalk
 cures turned off. The cures buffer weak drivers, tile inputs and wires over
 the tiles against coupling noise, which no limit of the flow or check of the
 sign-off asks for. Both runs found the same limit violations, which are
