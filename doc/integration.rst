@@ -190,23 +190,33 @@ latency that its timing view gives.
 ===========================================  ==========================  ==========================
 sinks                                        SS: min / mean / max (ps)   FF: min / mean / max (ps)
 ===========================================  ==========================  ==========================
-top registers on ``clk`` (4,242)             259.7 / 275.1 / 298.4       152.7 / 168.9 / 194.5
-SRAM clock pins (7)                          274.7 / 286.4 / 294.1       148.6 / 158.3 / 167.4
-tile clock pins (8)                          116.4 / 126.4 / 133.1       70.3 / 76.1 / 79.7
-latency inside a tile, from its view         151.9 / 153.9 / 160.5       82.1 / 83.5 / 88.0
-tile registers, pin and view (8)             272.6 / 280.2 / 285.1       152.4 / 159.6 / 164.5
-``clk`` extremes, earliest and latest        236.1 and 323.3             138.6 and 209.9
-top registers on ``apb_pclk`` (84)           64.7 / 66.5 / 68.0          37.3 / 41.1 / 42.5
+top registers on ``clk`` (4,360)             259.8 / 276.1 / 324.3       153.0 / 169.3 / 202.3
+the same without the 52 spare flops          259.8 to 302.1              153.0 to 197.7
+SRAM clock pins (7)                          274.7 / 286.6 / 294.2       148.6 / 158.4 / 167.4
+tile clock pins (8)                          115.1 / 124.9 / 131.6       69.7 / 75.3 / 79.1
+latency inside a tile, from its view         172.4 / 174.3 / 180.8       91.2 / 92.5 / 96.4
+tile registers, pin and view (8)             291.6 / 299.2 / 304.1       160.9 / 167.8 / 171.8
+``clk`` extremes, earliest and latest        236.3 and 351.6             138.6 and 217.9
+top registers on ``apb_pclk`` (84)           64.8 / 66.6 / 68.0          37.3 / 41.1 / 42.5
 ===========================================  ==========================  ==========================
 
-All of these figures come from the clock report. They were measured with the
-SDC's driver (``BUFx2_ASAP7_75t_R``) on the clock pins, so the cluster's own
-driver shifts them by the difference in its first stage. The latest arrival
-falls on the top's own registers at both corners, and so does the earliest
-at SS. At FF the earliest is an SRAM clock pin, and the earliest registers
-of the tiles and the top follow within 2.4 ps. The sign-off records a clock
-skew of 41.9 ps, which matches the spread of the top's ``clk`` registers at
-FF in the table.
+All of these figures come from the clock report of release 1.2. They were
+measured with the SDC's driver (``BUFx2_ASAP7_75t_R``) on the clock pins, so
+the cluster's own driver shifts them by the difference in its first stage.
+The latest arrivals are the spare flops, each one clock gate below its leaf;
+they have no timed data path until a change uses them. Without them the
+latest arrival falls on the top's own registers at both corners, and so does
+the earliest at SS. At FF the earliest is an SRAM clock pin, and the
+earliest registers of the top follow within 4.4 ps. The sign-off records a
+clock skew of 64.5 ps, the spread of the top's ``clk`` sinks at SS with the
+spare flops (42.3 ps without them; release 1.1: 41.9 ps). The latency that
+the tile's view gives rose by about 20 ps at SS and 9 ps at FF against
+release 1.1 (151.9 to 160.5 and 82.1 to 88.0 ps), because the view's latest
+clock path inside the tile now ends at a spare flop (230.3 ps at SS in the
+tile's sign-off, against 192.5 ps for its latest other register and 198.2 ps
+at release 1.1), and the report counts a tile midway between the view's
+earliest and latest path. The tiles' own registers are clocked no later than
+at release 1.1; flat timing and the views' check time them as they are.
 
 The port budgets count from the mean clock arrival at the top's registers
 (the SDC takes the register nearest that mean as its reference). The port
@@ -219,16 +229,18 @@ so those gates' clock arrival is listed too.
 port registers                                                          count   SS range (ps)       SS worst   FF range (ps)       FF worst
                                                                                                     offset                         offset
 ======================================================================  ======  ==================  =========  ==================  =========
-behind ``in_*``, on ``clk``                                             125     277.9 to 279.8      4.6        160.7 to 171.2      8.2
-behind ``out_*``, on ``clk``                                            64      273.1 to 275.9      2.0        163.2 to 165.7      5.7
-behind ``apb_*``, on ``apb_pclk``                                       80      64.7 to 68.0        1.8        37.5 to 42.5        3.6
-clock gate enabled by ``in_valid``                                      1       227.3               47.8       137.0               31.9
+behind ``in_*``, on ``clk``                                             125     277.9 to 279.8      3.7        160.7 to 171.2      8.6
+behind ``out_*``, on ``clk``                                            66      273.7 to 276.4      2.5        157.4 to 166.0      11.9
+behind ``apb_*``, on ``apb_pclk``                                       80      64.8 to 68.0        1.8        37.5 to 42.5        3.6
+clock gate enabled by ``in_valid``                                      1       227.4               48.7       137.0               32.3
 clock gates enabled from APB                                            2       31.0 to 31.3        35.6       18.8 to 19.2        22.3
-every port, scan ports included, on ``clk`` (the sign-off's own check)  205                         22.9                           25.6
+every port, scan ports included, on ``clk`` (the sign-off's own check)  207                         25.1                           27.9
 ======================================================================  ======  ==================  =========  ==================  =========
 
 The last row comes from the sign-off run, and the others from the clock
-report.
+report, both of release 1.2. The two registers more behind ``out_*`` than
+at release 1.1 are those of the output stream counters that take
+``out_ready``; they stand on the control's tap, and give the 11.9 ps at FF.
 
 The cluster's tree must clock the neighbours' registers at the same time as
 our port registers, so it should reach our ``clk`` pin earlier than those
@@ -282,21 +294,25 @@ figures and far more setup margin.
 ============================================  ========  ========  ==============================
 check                                         corner    slack     port
 ============================================  ========  ========  ==============================
-setup from an input, functional mode          SS        89.6 ps   ``in_valid``
-setup to an output, functional mode           SS        275.9 ps  ``scan_out[4]``
+setup from an input, functional mode          SS        72.9 ps   ``in_valid``
+setup to an output, functional mode           SS        271.5 ps  ``scan_out[4]``
 hold at an output, functional mode            FF        49.8 ps   ``apb_pslverr``
 hold from an input, functional mode           FF        11.2 ps   ``apb_pwdata[5]``
-hold from a ``clk`` input, functional mode    FF        14.6 ps   ``scan_in[0]``
+hold from a ``clk`` input, functional mode    FF        29.2 ps   ``in_data[64]``
 ============================================  ========  ========  ==============================
 
-The first row runs from ``in_valid`` into the register of ``in_ready``, so
-that margin depends on the tensor-product stage keeping to its 450 ps. The
-top's worst setup path (+32.1 ps) lies inside a fraction lane and touches no
-port. The worst hold from an input is ``apb_pwdata[5]`` into its request
-register (``u_control.u_apb.request_wdata[5]``), which is also the top's
-worst hold path, and the worst from a ``clk`` input is ``scan_in[0]`` into
-the first flop of its chain. Both hold rows rest on the minimum input delay
-of 0 ns.
+The figures are those of release 1.2's sign-off run. The first row runs
+from ``in_valid`` into the register of ``in_ready``, so that margin depends
+on the tensor-product stage keeping to its 450 ps; the crosstalk step's
+delay cell on ``in_valid`` took it from 89.6 ps at release 1.1 to 72.9 ps.
+The top's worst setup path (+51.9 ps) lies inside a fraction lane and
+touches no port. The worst hold from an input is ``apb_pwdata[5]`` into its
+request register (``u_control.u_apb.request_wdata[5]``), which is also the
+top's worst hold path. The worst from a ``clk`` input is now ``in_data[64]``
+into its beat register: the crosstalk step's delay cells on
+``scan_in[7:0]`` took ``scan_in[0]`` from 14.6 ps at release 1.1 to
+45.4 ps, and the others as far or further. Both hold rows rest on the
+minimum input delay of 0 ns.
 
 Resets
 ------
@@ -681,10 +697,9 @@ sign-off            the whole sign-off of the top's ECO of release 1.2 (SIGNOFF 
                     with ``--release``), its report and the routed top that it judged,
                     also recorded in ``runs/signoff.csv``
 tile sign-off       the whole sign-off of the tile's ECO of release 1.2, likewise
-clock report        ``make clock-report`` on the routed top of release 1.1, each
-                    corner in a session of its own, with the sign-off's parasitics;
-                    not run again on release 1.2, whose tree only gained the
-                    counters' and the spares' gates on existing leaves
+clock report        ``make eco-check-clock-report`` on the routed top ECO of
+                    release 1.2 in the release run's build, each corner in a
+                    session of its own, with the sign-off's parasitics
 Vt check            ``make eco-check-check-vt`` on the routed DEFs of both ECOs
 floorplan check     ``make check-top-floorplan`` (see the README), on the base,
                     whose floorplan the ECOs keep

@@ -250,7 +250,9 @@ its own by its ``make signoff``: 13 steps passed, 0 failed, in 1,670 s, with
 both with their figures within their ``record``.
 
 No second seed of the mutants and no other thread count were tried. The
-clock report and the cell report by stage were not run on the ECOs, whose
-databases have no stage history before the routed base. Coupling between the
-top's wires and the tiles' own wires, glitch noise and aggressors' timing
-windows are outside the crosstalk bound.
+clock report was run on the top ECO of the release run's build (``make
+eco-check-clock-report``), and the integration notes give its figures; the
+cell report by stage was not run on the ECOs, whose databases have no stage
+history before the routed base. Coupling between the top's wires and the
+tiles' own wires, glitch noise and aggressors' timing windows are outside
+the crosstalk bound.
