@@ -237,7 +237,8 @@ What was not run
 
 CI was run in a fresh clone with an empty home folder on commit fdb29bb,
 which holds this record but for this section (17 steps passed, 0 failed, in
-663 s). The sign-off command of the release run was ``signoff 1.6d``.
+663 s), and on commit 6ed08af (17 passed, 0 failed, 637 s); the commits
+after it change documents only. The sign-off command of the release run was ``signoff 1.6d``.
 
 Commit d75a6ad was built again in a clean checkout of its own with the same
 machine and tools (``make signoff-tile``, ``make views-tile``, ``make
