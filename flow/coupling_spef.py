@@ -32,9 +32,10 @@ def entry(fields, nodes, where, line):
     return number(fields[-1], where)
 
 
-def scale_net(lines, factor, source, start):
+def scale_net(lines, factor, source, start, keep=None):
     """Returns the lines of one *D_NET block with its couplings scaled, the
-    coupling entry count and the coupling totals before and after."""
+    coupling entry count and the coupling totals before and after. An entry
+    for which keep(node, node) is true is copied at its extracted value."""
     where = f"{source}:{start}"
     head = lines[0].split()
     if len(head) != 3:
@@ -71,8 +72,12 @@ def scale_net(lines, factor, source, start):
                 value = entry(fields, 2, place, line)
                 couplings += 1
                 before += value
-                after += value * factor
-                out.append(f"{fields[0]} {fields[1]} {fields[2]} {value * factor:.6g}\n")
+                if keep is not None and keep(fields[1], fields[2]):
+                    after += value
+                    out.append(line)
+                else:
+                    after += value * factor
+                    out.append(f"{fields[0]} {fields[1]} {fields[2]} {value * factor:.6g}\n")
             else:
                 raise SpefError(f"{place}: not a capacitance: {line.strip()}")
         elif section == "*RES":
@@ -88,7 +93,75 @@ def scale_net(lines, factor, source, start):
     return out, couplings, before, after
 
 
-def scale(source, target, factor):
+def plain_name(name):
+    return name.replace("\\", "")
+
+
+def net_nodes(source):
+    """Reads a SPEF once for its nets: the name map, the name of every
+    *D_NET and the net of every pin and port that a *CONN section lists."""
+    names = {}
+    nets = set()
+    pins = {}
+    net = None
+    section = None
+    with open(source) as spef:
+        for line in spef:
+            fields = line.split()
+            if not fields:
+                continue
+            keyword = fields[0]
+            if keyword == "*NAME_MAP" or keyword == "*PORTS":
+                section = keyword
+            elif keyword == "*D_NET" and len(fields) > 1:
+                section = "*D_NET"
+                net = fields[1]
+                nets.add(net)
+            elif keyword in ("*CONN", "*CAP", "*RES", "*END"):
+                section = keyword
+            elif section == "*NAME_MAP" and len(fields) == 2 and re.match(r"^\*\d+$", keyword):
+                names[keyword] = fields[1]
+            elif section == "*CONN" and keyword in ("*P", "*I") and len(fields) > 1:
+                pins[fields[1]] = net
+    return names, nets, pins
+
+
+def kept_couplings(source, listed_file, scaled_only):
+    """Returns keep(node, node) for the nets that a file lists, one name a
+    line, and the count of listed nets. With scaled_only the listed nets'
+    couplings are the only ones scaled, so the test is reversed."""
+    with open(listed_file) as handle:
+        listed = {plain_name(line.strip()) for line in handle if line.strip()}
+    if not listed:
+        raise SpefError(f"{listed_file}: no nets listed")
+
+    names, nets, pins = net_nodes(source)
+    by_name = {plain_name(names.get(net, net)): net for net in nets}
+    missing = sorted(listed - by_name.keys())
+    if missing:
+        raise SpefError(f"{listed_file}: {len(missing)} nets not in {source}, first {missing[0]}")
+    marked = {by_name[name] for name in listed}
+
+    # A node is a net's own (*12:3), a pin (*840:A) or a port
+    def owner(node):
+        if node in pins:
+            return pins[node]
+        base = node.rsplit(":", 1)[0]
+        return base if base in nets else None
+
+    cache = {}
+
+    def listed_node(node):
+        if node not in cache:
+            cache[node] = owner(node) in marked
+        return cache[node]
+
+    if scaled_only:
+        return (lambda first, second: not (listed_node(first) or listed_node(second))), len(marked)
+    return (lambda first, second: listed_node(first) or listed_node(second)), len(marked)
+
+
+def scale(source, target, factor, keep=None):
     nets = 0
     couplings = 0
     before = 0.0
@@ -108,7 +181,7 @@ def scale(source, target, factor):
                 if keyword == "*END":
                     if len(fields) != 1:
                         raise SpefError(f"{where}: '*END' stands alone on its line")
-                    lines, found, old, new = scale_net(block, factor, source, block_start)
+                    lines, found, old, new = scale_net(block, factor, source, block_start, keep)
                     copy.writelines(lines)
                     copy.write(line)
                     nets += 1
@@ -165,9 +238,15 @@ def main():
     parser.add_argument("source", help="SPEF file to read")
     parser.add_argument("target", help="SPEF file to write")
     parser.add_argument("--factor", type=float, required=True, help="factor on each coupling capacitance")
+    listed = parser.add_mutually_exclusive_group()
+    listed.add_argument("--keep", metavar="NETS",
+                        help="file of nets whose couplings stay at factor 1, on both nodes")
+    listed.add_argument("--only", metavar="NETS",
+                        help="file of the only nets whose couplings are scaled, on both nodes")
     args = parser.parse_args()
     if args.factor < 0:
         sys.exit("coupling spef: the factor must not be negative")
+    listed_file = args.keep or args.only
 
     # Write beside the target and rename. A failed run leaves no target, so
     # that no older copy is timed in its place.
@@ -175,14 +254,22 @@ def main():
     if os.path.exists(args.target):
         os.remove(args.target)
     try:
-        nets, couplings, before, after = scale(args.source, partial, args.factor)
+        keep, marked = None, 0
+        if listed_file:
+            keep, marked = kept_couplings(args.source, listed_file, bool(args.only))
+        nets, couplings, before, after = scale(args.source, partial, args.factor, keep)
     except (OSError, UnicodeDecodeError, SpefError) as error:
         if os.path.exists(partial):
             os.remove(partial)
         sys.exit(f"coupling spef: {error}")
     os.replace(partial, args.target)
+    listing = ""
+    if args.keep:
+        listing = f", couplings of {marked} nets in {args.keep} kept at x1"
+    elif args.only:
+        listing = f", only couplings of {marked} nets in {args.only} scaled"
     print(f"coupling spef: {args.source} -> {args.target}, {nets} nets, {couplings} coupling entries,"
-          f" x{args.factor:g}, coupling {before:.6g} -> {after:.6g} (file units)")
+          f" x{args.factor:g}, coupling {before:.6g} -> {after:.6g} (file units){listing}")
 
 
 if __name__ == "__main__":
