@@ -437,10 +437,10 @@ top    ``ECO_SIZING_ROUNDS``   300 (the runs ended after 52 and 131)
 top    ``ECO_HOLD_DELAYS``     ``eco/crosstalk_hold.txt``
 =====  ======================  ==================================================
 
-Not checked: no sign-off has run on the repaired databases, so ``[frozen]``,
-the sign-off's timing, DRC, LVS and power are unchecked. Besides the bound,
-only the limits above, placement legality, route markers, antennas and the
-Vt mix were checked.
+When these runs were made, no sign-off had yet run on the repaired
+databases. Release 1.2's clean run (commit b4710c6) then signed both off
+with the steps in their chains: ``sru_tile_eco`` and ``sru_eco`` gave
+SIGNOFF PASS with ``--release`` (``release_1_2.rst``).
 
 Bad inputs
 ----------
