@@ -57,6 +57,13 @@ and so passed as open::
    pass power of the top's own cells, this release: 5.079 mW (at most 5.25 mW)
    OPEN crosstalk, listed in signoff/pending: ...
 
+The release targets' count of hold cells after detailed routing (100,
+within 150) was read from the base top's route log, so it was release
+1.1's figure. The released top had 219 such cells: the 100 of the base,
+102 from the ECO's repair on its new paths and 17 delay cells on the scan
+inputs. From release 1.3 on the count is taken from the released top's own
+DEFs.
+
 The verdict lines of both ECO sign-offs are in ``signoff_sru_tile_eco.txt``
 and ``signoff_sru_eco.txt``.
 
