@@ -25,3 +25,30 @@ clock-report:
 	  fi;) \
 	echo "clock-report: $$((SECONDS - start)) s, reports in $(CLOCK_REPORT_DIR)"; \
 	test $$failed -eq 0
+
+# Clock arrival spread in flat timing
+# The top's registers, each tile's, the SRAMs and the spare flops of both
+# levels, on the same netlists and parasitics as flat-timing. Both corners
+# run before the target fails on either.
+CLOCK_SPREAD_DIR := $(CHECKS)/clock_spread
+
+.PHONY: clock-spread
+
+clock-spread: private NUM_CORES := 2
+
+clock-spread:
+	@mkdir -p $(CLOCK_SPREAD_DIR)
+	@start=$$SECONDS; failed=0; \
+	$(foreach corner,SS FF,\
+	  if SPREAD_CORNER=$(corner) SPREAD_SDC=$(CLOCK_REPORT_SDC) \
+	    SPREAD_LIBS='$(call tile_libs,$(corner)) $(SRAM_LIBS)' \
+	    SPREAD_TILE_NETLIST=$(FINAL_TILE_NETLIST) SPREAD_TILE_SPEF=$(call FINAL_TILE_SPEF,$(corner)) \
+	    SPREAD_TOP_NETLIST=$(FINAL_TOP_NETLIST) SPREAD_TOP_SPEF=$(call FINAL_TOP_SPEF,$(corner)) \
+	    SPREAD_REPORT=$(CLOCK_SPREAD_DIR)/$(corner).txt \
+	    $(PNR) flow/clock_spread.tcl > $(CLOCK_SPREAD_DIR)/$(corner).log; then \
+	    cat $(CLOCK_SPREAD_DIR)/$(corner).txt; \
+	  else \
+	    failed=1; rm -f $(CLOCK_SPREAD_DIR)/$(corner).txt; tail -5 $(CLOCK_SPREAD_DIR)/$(corner).log; \
+	  fi;) \
+	echo "clock-spread: $$((SECONDS - start)) s, reports in $(CLOCK_SPREAD_DIR)"; \
+	test $$failed -eq 0

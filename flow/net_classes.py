@@ -14,6 +14,8 @@ REPEATER = re.compile(r"^(BUF|INV|HB\d|CKINV)")
 GATE = re.compile(r"^ICG")
 DRIVE = re.compile(r"x(p?\d+)")
 ROUTE_KEYWORDS = {"ROUTED", "FIXED", "COVER", "NOSHIELD", "NEW"}
+TILE_CLOCK = re.compile(r"^clk_tile_\d+$")
+DRIVER_CLASSES = ("trunk", "taps", "tiles", "gate_roots", "leaves", "other")
 
 
 class ClassError(Exception):
@@ -255,6 +257,45 @@ def clock_class(net, sinks, rule, tiles, gate_roots, trunk_rule):
     return "clock_other"
 
 
+def driver_class(net, sinks):
+    """Clock class of a net by the cell that drives it, first match taken."""
+    driver = net.driver or ("", "", "")
+    if driver == ("port", "clk", "") or driver[0].startswith("clk_trunk_"):
+        return "trunk"
+    if driver[0].startswith("clk_tap_"):
+        return "taps"
+    if TILE_CLOCK.match(driver[0]):
+        return "tiles"
+    if GATE.match(driver[2]) and driver[1] == "GCLK":
+        return "gate_roots"
+    if sinks["register"] or sinks["sram"]:
+        return "leaves"
+    return "other"
+
+
+def write_driver_table(out, nets, clock):
+    """Clock nets by driver, with their coupling against ground capacitance."""
+    classes = defaultdict(list)
+    for name, sinks in clock.items():
+        classes[driver_class(nets[name], sinks)].append(name)
+    empty = [name for name in DRIVER_CLASSES[:-1] if not classes[name]]
+    if empty:
+        raise ClassError(f"no clock nets by driver in {', '.join(empty)}")
+    with open(os.path.join(out, "clock_drivers.txt"), "w") as table:
+        table.write(f"{'class':12s} {'nets':>6s} {'ground fF':>10s} {'coupling fF':>12s} {'ratio':>7s}\n")
+        for name in DRIVER_CLASSES:
+            members = sorted(classes[name])
+            with open(os.path.join(out, f"clock_drivers_{name}.nets"), "w") as listing:
+                listing.writelines(f"{member}\n" for member in members)
+            ground = sum(nets[member].ground for member in members)
+            coupling = sum(nets[member].coupling for member in members)
+            ratio = f"{coupling / ground:7.3f}" if ground else f"{'-':>7s}"
+            table.write(f"{name:12s} {len(members):6d} {ground:10.2f} {coupling:12.2f} {ratio}\n")
+    spare_gates = sum(1 for name in classes["gate_roots"] if nets[name].driver[0].startswith("spare_"))
+    print(f"net classes: clock by driver, {len(classes['gate_roots'])} gate roots "
+          f"({spare_gates} of spare gates) in {out}/clock_drivers.txt")
+
+
 def reference_paths(references, nets, pin_net, clock):
     """Clock nets from the port up to each reference pin."""
     found = set()
@@ -305,6 +346,8 @@ def main():
     parser.add_argument("--trunk-rule", default="clock_trunk",
                         help="routing rule whose other clock nets count as trunk")
     parser.add_argument("--out", required=True, help="folder for the net lists and classes.txt")
+    parser.add_argument("--clock-drivers", action="store_true",
+                        help="also sort the clock nets by their driver into clock_drivers.txt")
     args = parser.parse_args()
 
     try:
@@ -374,6 +417,11 @@ def main():
             ground = sum(nets[member].ground for member in members)
             wire = sum(sum(routes[member][0].values()) for member in members)
             table.write(f"{name:26s} {len(members):6d} {coupling:12.1f} {ground:10.1f} {wire:10.0f}\n")
+    if args.clock_drivers:
+        try:
+            write_driver_table(args.out, nets, clock)
+        except (OSError, ClassError) as error:
+            sys.exit(f"net classes: {error}")
     for cell, pin in sorted(passed):
         print(f"net classes: clock ends at {cell}/{pin}, counted as logic")
     print(f"net classes: {len(nets)} nets, {len(clock)} clock nets, {len(classes)} classes in {args.out}")
