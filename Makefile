@@ -323,3 +323,4 @@ include tb/bench.mk
 include eco/eco.mk
 include eco/bench.mk
 include eco/tile.mk
+include flow/sru_r13/top.mk

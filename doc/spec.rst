@@ -423,3 +423,124 @@ delay cells on the scan inputs. Bohol-SRU integration notes (section
 
 The Python model covers the arithmetic and no register, so release 1.2
 leaves it as it was.
+
+Release 1.3
+-----------
+
+Release 1.2 passes the sign-off at both levels, but its top fails the
+crosstalk bound, and the causes were set before routing: the fraction lanes
+strung along the centre channel, long wires behind small drivers, the clock
+trunk and taps routed beside their neighbours at the least spacing, and the
+counters' select far from the register file. Repairs on the routed top could
+not move placed cells, so release 1.3 lays the top out again. The tile is
+release 1.2's tile ECO as it stands, and the top's netlist is the synthesis
+of release 1.2's changed RTL. The outline, ports, pins and pin order are
+release 1.1's, so the cluster sees the same abstract. The keep-out, strips,
+channels, tile slots and SRAM places are those above. Release 1.1's flow and
+release 1.2's ECOs are kept as they are, and the new top has its own
+settings and hooks where it differs from release 1.1's flow.
+
+Placement
+~~~~~~~~~
+
+Both fraction lanes stand west of the keep-out, lane 0 below lane 1, and
+the register file, the bridge's core side and the counters stand together
+north of the keep-out. A region holds the group's registers and their
+fan-in logic back to the next register, port or macro. Nets with a fanout
+over 24 end that search, because their drivers serve the whole die. Other
+cells may stand in a region too. The regions hold from global placement to
+the end of routing, so that the repairs and legalizations on the way keep
+each group in place, and a spare group placed in a region joins its group.
+The final layout carries no region.
+
+=========  ===============================  ==========================================
+region     box (um)                         group
+=========  ===============================  ==========================================
+lane 0     x 59.0 to 78.0, y 92.0 to 133.0  ``g_lane[0]``
+lane 1     x 59.0 to 78.0, y 134.0 to 176.0 ``g_lane[1]``
+control    x 90.0 to 114.0, y 139.7 to      ``u_control.u_regs``, ``u_bridge``,
+           180.0                            ``u_counters``
+=========  ===============================  ==========================================
+
+Every box stays 6 um clear of the keep-out, whose ring carries the wires
+between the two halves of the die. The lanes take the column between T0N
+and the keep-out, next to the input buffer, and each keeps its multiplier
+tree, accumulator and rounding within its box, so no lane is strung along a
+channel. With one lane on each side of the keep-out, each lane's result
+crossed the strip under the keep-out to the root's select logic and came
+back, and the strip's mouths stayed over capacity on every global route.
+With both lanes on one side, the results cross once. The control's box
+puts the response select beside the register file and the counters, and
+the APB side of the bridge stays at the pins. The paths between the two
+sides are the APB crossing, bounded at one core period, so their length
+costs nothing.
+
+No cell stands within 4 um of either end of the strip under the keep-out
+(the rows' end caps aside), for the whole flow, because every wire between
+the two halves of the centre channel passes the gcells there.
+
+Clock
+~~~~~
+
+The trunk, its taps, the eight tile clock nets (``clk_tile_N``) and the root
+nets behind the clock gates take a rule of three times the layer's spacing
+at the layer's own width. Release 1.2's trunk rule of double width and
+spacing came out of the router as taper without its spacing, while a rule
+of spacing alone is kept on every segment. The spare groups' clock gates
+are on the same rule, since they are clock gates of the tree.
+
+The tree balances the tile's clock pins against the tile's latest
+functional register. In release 1.2's tile views the latest clock path ends
+at a spare flop, 230.3 ps at SS, while the latest register is clocked at
+192.5 ps (the tile ECO's sign-off parasitics, spare flops left out). The
+balance therefore takes the view's latency less 37.8 ps. A tree balanced to
+the view would clock the top's registers and SRAMs some 35 ps late and take
+that from every hold path out of a tile. The tile's views and layout are
+release 1.2's as they stand.
+
+Repair after routing
+~~~~~~~~~~~~~~~~~~~~
+
+After detailed routing, the top is extracted as the sign-off extracts it
+and timed in the functional mode on the bound's reading: every coupling
+doubled on the late side and removed on the early side. Setup is repaired
+to 10 ps and hold to 7 ps on that reading, at SS and FF, then the changed
+cells alone are legalized and their nets routed again. The step times the
+top with the tiles' views, and the flat bound reads the input ports' hold
+up to 6 ps lower, because their delays count from a register at the mean
+clock arrival, which the two pick among different registers. The hold
+margin covers that. Up to three rounds
+run, each on the extraction of the one before, and the step ends once the
+bound holds. Hold is then repaired on the plain extraction with 7 ps in
+hand, as release 1.1's flow does. Hold repair in these steps pads only the
+ends that miss. The repair on the global routes keeps 15 ps of hold in
+hand (12 ps in release 1.1), which takes some of the bound's hold repair
+before routing.
+
+The repairs on the global routes are release 1.1's. The first global
+route and the repairs' incremental routes left one to fifteen gcell edges
+over capacity at the strip's mouths, so the placement that the repairs
+leave is routed globally once more from scratch, and detailed routing
+starts only if that route has no overflow.
+
+Every step of the top, its repairs after routing included, leaves out the
+same cells: the flow's list (``LAYOUT_DONT_USE`` in the Makefile). The
+``HB*xp67`` delay cells that release 1.2's ECO steps used are on it, and
+release 1.3 has none.
+
+Spare cells
+~~~~~~~~~~~
+
+The top's spare groups have release 1.2's mix, radius and share, and are
+placed by the flow right after detailed placement, before the tree. As in
+release 1.2 they keep out of the 6 um band round the keep-out, and they now
+keep out of the centre channel within 12 um of the strip under the
+keep-out as well. The mouths of that strip are the most crowded gcells of
+the global routes, and a group there left them over capacity. Each
+group's clock gate has its CLK on the clock port's net, so the trunk takes
+it to the nearest tap and the tree and the balance treat it as any other
+clock gate of the design. Its flops are then clocked within the spread of
+the design's registers, where release 1.2's sat one gate below their leaf
+and up to 40 ps later. The clock gate, its four flops and their clock net
+carry no dont_touch, because the trunk must move the gate's CLK pin. The
+other spare cells and their tie nets do.

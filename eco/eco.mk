@@ -247,3 +247,10 @@ ECO_HANDOFF_VARS = $(ECO_CHECK_VARS) HANDOFF_TILE_NAME=sru_tile_eco HANDOFF_TOP_
 # the spare maps of both levels go with the views
 ECO_HANDOFF_EXTRA = cp $(ECO_TILE_VIEWS)/sru_tile_spares.csv $(HANDOFF)/sru_tile/sru_tile_spares.csv; \
                     cp $(ECO_TOP_RESULTS)/sru_spares.csv $(HANDOFF)/sru/sru_spares.csv
+
+.PHONY: handoff-eco
+
+handoff-eco:
+	$(MAKE) --no-print-directory handoff-tile handoff-top $(ECO_HANDOFF_VARS)
+	$(ECO_HANDOFF_EXTRA)
+	ls -l $(HANDOFF)/sru_tile $(HANDOFF)/sru

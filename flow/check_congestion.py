@@ -11,6 +11,9 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--log", required=True, help="log of the global-route step")
     parser.add_argument("--reports", required=True, help="folder of the congestion reports")
+    parser.add_argument("--final-route",
+                        help="start of the log line before a full global route after the repairs; "
+                             "only that route's table counts then, and no report")
     args = parser.parse_args()
 
     try:
@@ -23,6 +26,10 @@ def main():
     starts = [index for index, line in enumerate(lines) if "Final congestion report" in line]
     if not starts:
         sys.exit("check congestion: the log holds no congestion report")
+    if args.final_route:
+        calls = [index for index, line in enumerate(lines) if line.startswith(args.final_route)]
+        if not calls or starts[-1] < calls[-1]:
+            sys.exit(f"check congestion: no congestion table follows the line '{args.final_route}'")
     table = []
     for line in lines[starts[-1] + 1:]:
         table.append(line)
@@ -38,8 +45,10 @@ def main():
         faults.append(f"the global route ends with overflow on {total.group(3)} gcell edges")
 
     # The router writes a report only where there is overflow, also after
-    # the incremental routes of the repairs
-    for path in sorted(glob.glob(f"{args.reports}/congestion*.rpt")):
+    # the incremental routes of the repairs. A full route after them starts
+    # afresh, but may repeat an earlier route's markers in its own report.
+    paths = [] if args.final_route else sorted(glob.glob(f"{args.reports}/congestion*.rpt"))
+    for path in paths:
         with open(path) as text:
             markers = text.read().count("violation type")
         if markers:

@@ -51,11 +51,11 @@ handoff_spef = $(foreach corner,$(HANDOFF_CORNERS),\
 
 .PHONY: handoff handoff-base handoff-tile handoff-top
 
-# Release 1.2's views are the ECOs' (eco/eco.mk names them); release 1.1's
-# come from the base layouts
+# Release 1.3's views are the tile ECO's and the new top's (flow/sru_r13/top.mk
+# names them); release 1.1's come from the base layouts
 handoff:
-	$(MAKE) --no-print-directory handoff-tile handoff-top $(ECO_HANDOFF_VARS)
-	$(ECO_HANDOFF_EXTRA)
+	$(MAKE) --no-print-directory handoff-tile handoff-top $(R13_HANDOFF_VARS)
+	$(R13_HANDOFF_EXTRA)
 	ls -l $(HANDOFF)/sru_tile $(HANDOFF)/sru
 
 handoff-base: handoff-tile handoff-top

@@ -38,6 +38,25 @@ def route_hold_cells(path):
     return counts[0]
 
 
+def hold_cell_names(path):
+    """Names of the hold repair's cells in a DEF's components."""
+    try:
+        with open(path) as handle:
+            text = handle.read()
+    except OSError as error:
+        sys.exit(f"release targets: cannot read {path}: {error}")
+    section = re.search(r"^COMPONENTS \d+ ;$(.*?)^END COMPONENTS$", text, re.M | re.S)
+    if not section:
+        sys.exit(f"release targets: {path} has no COMPONENTS section")
+    return set(re.findall(r"^\s*- (hold\d+) ", section.group(1), re.M))
+
+
+def hold_cells_after_routing(before, after):
+    """Hold cells that the final DEF has and the DEF before detailed routing
+    lacks, whichever step after routing added them."""
+    return len(hold_cell_names(after) - hold_cell_names(before))
+
+
 def read_pending(path):
     """Rows of the project's own pending list: key, then the reason."""
     rows = {}
@@ -59,13 +78,16 @@ def read_pending(path):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--report", required=True, help="the top's sign-off report.json")
-    parser.add_argument("--route-log", required=True, help="log of the top's detailed routing step")
+    counts = parser.add_mutually_exclusive_group(required=True)
+    counts.add_argument("--route-log", help="log of the top's detailed routing step")
+    counts.add_argument("--hold-defs", nargs=2, metavar=("BEFORE", "AFTER"),
+                        help="DEFs of the top before detailed routing and final, whose new hold cells count")
     parser.add_argument("--own-power-mw", type=float, required=True,
                         help="most power of the top's own cells (power_mw less macro_power_mw)")
     parser.add_argument("--release-own-power-mw", type=float,
                         help="most power of the top's own cells that this release allows, beside the standing target")
     parser.add_argument("--route-hold-cells", type=int, required=True,
-                        help="most cells that the hold repair after detailed routing adds")
+                        help="most cells that hold repair adds after detailed routing")
     parser.add_argument("--pending", default="signoff/pending",
                         help="pending list, whose rows under these targets' keys stand for a known miss")
     args = parser.parse_args()
@@ -73,7 +95,10 @@ def main():
     pending = read_pending(args.pending)
     figures = read_report(args.report)
     own = figure(figures, "power_mw", args.report) - figure(figures, "macro_power_mw", args.report)
-    added = route_hold_cells(args.route_log)
+    if args.hold_defs:
+        added = hold_cells_after_routing(*args.hold_defs)
+    else:
+        added = route_hold_cells(args.route_log)
 
     targets = [("top-own-power", "power of the top's own cells", own, args.own_power_mw, "mW"),
                ("top-route-hold-cells", "cells added by hold repair after routing", added,

@@ -92,10 +92,14 @@ slack-agreement:
 
 # Targets of the release beside the sign-off's goals: the power of the
 # top's own cells on the workload, and the hold repair after routing
+# Hold cells after detailed routing: from the route log of the hold repair,
+# or from the DEFs before and after every step that follows routing
+RELEASE_HOLD_COUNT ?= --route-log $(TOP)/orfs/logs/asap7/sru/base/5_2_route.log
+
 release-targets:
 	@test -n "$(TOP_SIGNED)" || { echo "release-targets: the top's sign-off is not of its final layout"; exit 1; }
 	python3 flow/release_targets.py --report build/signoff/$(TOP_SIGNOFF_NAME)/report.json \
-	  --route-log $(TOP)/orfs/logs/asap7/sru/base/5_2_route.log --own-power-mw 4.75 --route-hold-cells 150 \
+	  $(RELEASE_HOLD_COUNT) --own-power-mw 4.75 --route-hold-cells 150 \
 	  $(RELEASE_TARGETS_ARGS)
 
 # Four-state run
@@ -181,20 +185,21 @@ signoff-top: gds-top
 	    | tee $(TOP_LOGS)/signoff.log)
 
 # Whole sign-off
-# Both levels are built to GDS, both ECOs are made on them and signed off,
-# and every check then runs.
+# Both levels are built to GDS as release 1.1, the layouts of the release
+# are made from them and signed off, and every check then runs.
 # The checks must not start a failed build again, so make takes the builds
 # as done for them (-o).
 SIGNOFF_BUILDS := synth-tile floorplan-tile place-tile cts-tile route-tile gds-tile views-tile signoff-tile \
                   abstract-tile synth-top floorplan-top place-top cts-top route-top gds-top
-# Release 1.2: the base is rebuilt and held to release 1.1's DEFs, and the
-# sign-offs and own checks then run on the ECOs' layouts
+# Release 1.3: the base is rebuilt and held to release 1.1's DEFs, the tile
+# ECO is made on it and signed off, the top is laid out anew with the tile
+# ECO's views, and the sign-off and own checks then run on these layouts
 SIGNOFF_STEPS := signoff-tile views-tile gds-top eco-base bench-counters eco-locked-bench \
-                 eco-tile-signoff eco-tile-views eco-top-signoff eco-counter-skew \
-                 eco-check-flat-timing eco-check-boundary-timing eco-check-slack-agreement \
-                 eco-check-release-targets eco-check-xcheck eco-check-check-vt \
-                 scan-shift-tile eco-check-scan-shift-top check-tile-floorplan check-top-floorplan \
-                 eco-check-loop-report-top check-spares eco-check-crosstalk
+                 eco-tile-signoff eco-tile-views signoff-r13 \
+                 r13-check-flat-timing r13-check-boundary-timing r13-check-slack-agreement \
+                 r13-check-release-targets r13-check-xcheck r13-check-check-vt \
+                 scan-shift-tile r13-check-scan-shift-top check-tile-floorplan check-r13-floorplan \
+                 r13-check-loop-report-top check-spares-r13 r13-check-crosstalk
 
 signoff:
 	@passed=0; failed=0; built=""; \

@@ -118,7 +118,11 @@ foreach inst [$block getInsts] {
 }
 set_clock_uncertainty -hold 17 [get_pins $wide_pins]
 set cells_before [llength [$block getInsts]]
-repair_timing -hold -hold_margin 12 -verbose
+set hold_margin 12
+if { [info exists ::env(SRU_GRT_HOLD_MARGIN)] } {
+  set hold_margin $::env(SRU_GRT_HOLD_MARGIN)
+}
+repair_timing -hold -hold_margin $hold_margin -verbose
 unset_clock_uncertainty -hold [get_pins $wide_pins]
 set hold_cells [expr { [llength [$block getInsts]] - $cells_before }]
 

@@ -1,7 +1,17 @@
 # Clock latency inside the tile, from its timing view
 # The view gives max_clock_tree_path on clk as a table over the input slew, or
 # as one value. tile_clock_latency reads it at a slew, both in ps.
+# SRU_TILE_LATENCY_OFFSET (ps), where it is set, is added to the view's value,
+# for a view whose latest clock path does not end at a functional register.
 proc tile_clock_latency { view_file slew } {
+  set offset 0.0
+  if { [info exists ::env(SRU_TILE_LATENCY_OFFSET)] } {
+    set offset $::env(SRU_TILE_LATENCY_OFFSET)
+  }
+  expr { [tile_view_latency $view_file $slew] + $offset }
+}
+
+proc tile_view_latency { view_file slew } {
   if { ![info exists ::tile_view_text($view_file)] } {
     set channel [open $view_file]
     set ::tile_view_text($view_file) [read $channel]
