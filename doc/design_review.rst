@@ -9,7 +9,9 @@ after the interface was specified, and DR-12 and DR-13 were found while
 the control and output RTL were written. DR-14 to DR-18 come from a
 reading of the release 1.2 plan (counters by ECO, spare cells, crosstalk
 bound), and DR-19 to DR-24 are the other ways in which that release could
-fail, each with the run that would show it.
+fail, each with the run that would show it. DR-25 to DR-29 come from a
+reading of the release 1.3 plan (the top laid out again), and DR-30 to
+DR-35 are the other ways in which that release could fail.
 
 .. list-table::
    :header-rows: 1
@@ -237,3 +239,96 @@ fail, each with the run that would show it.
        state.
      - The interface specification gives the outcome of each case.
      - the patched bench (checks in its existing runs) and the unit bench
+   * - DR-25
+     - high
+     - The top's balance adds the tile view's latest clock path to each
+       tile pin. In release 1.2's views that path ends at a spare flop
+       (230.3 ps at SS, against 192.5 ps for the latest register), so a new
+       tree would clock the top's registers and SRAMs some 35 ps late and
+       take that from every hold path out of a tile.
+     - The balance takes the view's latency less 37.8 ps, the tile's latest
+       functional register by its sign-off parasitics, as the specification
+       states. The tile's views and layout stay release 1.2's.
+     - flat timing and the clock spread of tile and top registers
+       (``make r13-check-clock-spread``); hold at FF out of the tiles, plain
+       and bound (``runs/clock_1_3.rst``)
+   * - DR-26
+     - high
+     - The tile clock nets (``clk_tile_N``) run along the centre channel
+       beside the broadcast bus under the wide rule that the router tapers,
+       and paths behind and inside the frozen tiles fail hold at FF in the
+       bound.
+     - The tile nets are a class of their own in the diagnosis and take the
+       spacing rule without the extra width.
+     - coupling against ground by clock class, 1.2 against 1.3
+       (``runs/clock_1_3.rst``), and the bound at FF
+   * - DR-27
+     - medium
+     - The release-targets check reads the base top's route log, so release
+       1.2's 100 hold cells after routing were release 1.1's, and a new top
+       would pass whatever it added.
+     - Hold cells after detailed routing are counted from the new top's
+       DEFs, before detailed routing and final, over every step after
+       routing. The records state release 1.2's true count (100 + 102 + 17).
+     - ``make r13-check-release-targets``, seen failing on a bad input
+       (``runs/own_checks.rst``)
+   * - DR-28
+     - medium
+     - The top's placer and router repeat only at one thread count, and the
+       worst bound path moved some 20 ps between routes of one change, so
+       trials at mixed counts or in one shared build keep ideas by noise.
+     - Each trial runs in a checkout and build folder of its own at the
+       release's four threads, and the kept layout is routed twice, with
+       two seeds of the router.
+     - ``runs/top_layout_1_3.rst``, and the release build equal to the
+       kept trial
+   * - DR-29
+     - medium
+     - A power miss that were a sign-off goal would keep the verdict open,
+       and ``--release`` accepts nothing open.
+     - Own power stays in the release-targets check, as in release 1.2. A
+       target is listed open only after three different attempts, and an
+       open goal means the README says that the top is not signed off.
+     - the release run's verdict and the release-targets check
+   * - DR-30
+     - high
+     - A change to a hook that release 1.1's flow shares (the tile latency,
+       the hold margin on global routes) changes release 1.1's rebuilt top,
+       and with it the start of ``[frozen]``.
+     - Both take a setting that only the new top's flow gives, and release
+       1.1's values otherwise.
+     - ``make eco-base``: both rebuilt DEFs equal release 1.1's sha256
+   * - DR-31
+     - high
+     - The new layout moves a port, a pin or the outline that the cluster
+       abuts.
+     - The pins are placed by release 1.1's script, and the sign-off holds
+       ports, pins, pin order and outline to release 1.1's routed top.
+     - ``frozen`` of the ``sru_r13`` sign-off
+   * - DR-32
+     - medium
+     - The repair after routing mends the bound in the functional mode
+       only, and the shift mode's hold or either mode at the other corner
+       is left short.
+     - The bound is timed in both modes, setup and hold at SS and hold at
+       FF, each in a session of its own.
+     - ``make r13-check-crosstalk``
+   * - DR-33
+     - medium
+     - Spare groups placed before the tree are spread again by the repairs
+       and the tree, and a register ends up with no group within 40 um.
+     - The spare check runs on the final DEF, not on the placement.
+     - ``make check-spares-r13``
+   * - DR-34
+     - medium
+     - Regions that stay in the database keep the spare groups and the
+       repairs' cells out of their boxes, and a legalization moves them far.
+     - The regions are taken out after detailed placement.
+     - the spare step's log (farthest move of a new cell)
+   * - DR-35
+     - medium
+     - The new placement restitches the scan chains, whose lengths then
+       differ from release 1.2's record.
+     - The chain lengths come from the new top's stitch log, and the
+       integration notes give them.
+     - ``make r13-check-scan-shift-top``

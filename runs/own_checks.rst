@@ -216,6 +216,20 @@ builds named in their records.
      - release 1.0's routing log, which has no line of the new count
      - ``release targets: ... has 0 lines of the hold repair after routing, not one``
      - 1
+   * - ``release_targets.py --hold-defs``
+     - the DEFs of a release 1.3 trial top (T7 in ``top_layout_1_3.rst``),
+       with a limit of 10 hold cells
+     - ``FAIL cells added by hold repair after routing: 19 (at most 10)``
+     - 1
+   * - ``release_targets.py --hold-defs``
+     - a final DEF cut off after 2,000 characters
+     - ``release targets: /tmp/cut.def has no COMPONENTS section``
+     - 1
+   * - ``check_congestion.py --final-route``
+     - the log of a release 1.3 trial top whose full global route after the
+       repairs ended over capacity
+     - ``FAIL the global route ends with overflow on 4 gcell edges``
+     - 1
    * - ``cell_classes.tcl``, ``cell_classes.py``
      - a results folder without ``4_1_cts.odb``; a table line one field short
      - ``Error: cell classes: can't read .../4_1_cts.odb``; ``...:5000: 16 fields, expected 17``
