@@ -435,7 +435,9 @@ counters' select far from the register file. Repairs on the routed top could
 not move placed cells, so release 1.3 lays the top out again. The tile is
 release 1.2's tile ECO as it stands, and the top's netlist is the synthesis
 of release 1.2's changed RTL. The outline, ports, pins and pin order are
-release 1.1's, so the cluster sees the same abstract. The keep-out, strips,
+release 1.1's, so the cluster sees the same abstract. Every port is placed
+from release 1.1's pin placement, since the pin placer would order them by
+the new placement. The keep-out, strips,
 channels, tile slots and SRAM places are those above. Release 1.1's flow and
 release 1.2's ECOs are kept as they are, and the new top has its own
 settings and hooks where it differs from release 1.1's flow.
@@ -487,7 +489,12 @@ nets behind the clock gates take a rule of three times the layer's spacing
 at the layer's own width. Release 1.2's trunk rule of double width and
 spacing came out of the router as taper without its spacing, while a rule
 of spacing alone is kept on every segment. The spare groups' clock gates
-are on the same rule, since they are clock gates of the tree.
+are on the same rule, since they are clock gates of the tree. The tile
+clock nets are driven by the trunk's own BUFx12f rather than its branch
+buffer. Each runs tens of um along the centre channel, and with the smaller
+driver its coupling slowed the edge at the tile's clock pin enough to part
+the tile's own branches in the bound, after the point where pessimism
+removal gives anything back.
 
 The tree balances the tile's clock pins against the tile's latest
 functional register. In release 1.2's tile views the latest clock path ends
@@ -504,12 +511,13 @@ Repair after routing
 After detailed routing, the top is extracted as the sign-off extracts it
 and timed in the functional mode on the bound's reading: every coupling
 doubled on the late side and removed on the early side. Setup is repaired
-to 10 ps and hold to 7 ps on that reading, at SS and FF, then the changed
+to 10 ps and hold to 10 ps on that reading, at SS and FF, then the changed
 cells alone are legalized and their nets routed again. The step times the
-top with the tiles' views, and the flat bound reads the input ports' hold
-up to 6 ps lower, because their delays count from a register at the mean
-clock arrival, which the two pick among different registers. The hold
-margin covers that. Up to three rounds
+top with the tiles' views, and the flat bound read the input ports' hold up
+to 20 ps lower, because their delays count from a register at the mean
+clock arrival, which the two pick among different registers. The registers
+that the input ports reach therefore take 20 ps more hold uncertainty in
+this step. Up to three rounds
 run, each on the extraction of the one before, and the step ends once the
 bound holds. Hold is then repaired on the plain extraction with 7 ps in
 hand, as release 1.1's flow does. Hold repair in these steps pads only the

@@ -67,6 +67,10 @@ T28    T26 with detailed routing started despite the       +64.6      \-        
        last global route's overflow
 T29    T26 with both lanes west of the keep-out, one       +68.2      +1.36      6.19      -4.38     195
        above the other
+T30    T29 with 18 ps of hold on global routes and 7 ps    +37.7      -0.93      3.89      -1.97     430
+       of bound hold after routing
+T31    T30 with 15 ps of hold on global routes             +55.1      +2.95      7.77      0.72      439
+T32    T31 routed with another seed                        +54.9      +2.55      7.38      0.50      429
 =====  ==================================================  =========  =========  ========  ========  ========
 
 Plain setup is the flow's own report of the routed top (tile views). The
@@ -174,3 +178,17 @@ flow's session read +1.3 ps. The ports' input delays count from a register
 at the mean clock arrival, and that register differs between the flow's
 timing, where the tiles are views, and the flat bound, where the tiles'
 own registers count. The repair after routing then needed 195 hold cells.
+
+T30 to T32. The repair after routing takes hold to 7 ps in the flow's
+bound, which covers the ports' gap, and the repair on global routes keeps
+15 or 18 ps of hold. T31 and its second route T32 meet the bound flat in
+both modes at both corners, with the setup's worst path inside a tile.
+Both add some 430 hold cells after routing, against the release target of
+150 (``signoff/pending``). T30, with 18 ps kept on the global routes, missed
+by 0.93 ps of setup and 1.97 ps of hold.
+
+The sign-off of T31 then failed ``frozen``: the pin placer had placed the
+ports by the new placement, in another order than release 1.1's (262
+changes). The release flow places every port from release 1.1's pin
+placement instead, which changed the placement, and T33 and T34 below are
+T31 and T32 with release 1.1's pins.

@@ -23,3 +23,19 @@ foreach net $spaced {
   assign_ndr -ndr clock_spacing -net [$net getName]
 }
 puts "clock trunk: [llength $spaced] nets under clock_spacing"
+
+# Tile clock drivers
+# Each tile's clock net runs tens of um along the centre channel beside the
+# broadcast. With the trunk's branch buffer, the coupling on it slowed the
+# edge at the tile's clock pin enough to part the tile's own branches in the
+# bound, where pessimism removal gives nothing back. The driver takes the
+# trunk's own size.
+set tile_driver [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+foreach index [lsort [array names tile_net]] {
+  foreach term [$tile_net($index) getITerms] {
+    if { [$term isOutputSignal] } {
+      [$term getInst] swapMaster $tile_driver
+    }
+  }
+}
+puts "clock trunk: [llength [array names tile_net]] tile clock drivers on [$tile_driver getName]"

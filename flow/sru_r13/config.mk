@@ -4,6 +4,7 @@ SRU_R13_FLOW := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 include $(SRU_R13_FLOW)/../sru/config.mk
 
 # Placement
+export PRE_IO_PLACEMENT_TCL = $(SRU_R13_FLOW)/pins.tcl
 # The lanes and the control are placed in regions of their own.
 export PRE_GLOBAL_PLACE_TCL = $(SRU_R13_FLOW)/global_place.tcl
 # The spare cell groups go in after detailed placement, ahead of the layout

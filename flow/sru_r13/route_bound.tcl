@@ -113,6 +113,26 @@ proc route_changes { before } {
   list $added $hold_added [expr { [llength $changed] - $added }] [llength $nets]
 }
 
+# Registers behind the input ports
+# A port's input delay counts from a register at the mean clock arrival,
+# which this session, with the tiles as views, picks among other registers
+# than the flat bound does. The flat bound read the scan inputs' hold up to
+# 20 ps lower, so the registers that the ports reach take that much more
+# hold uncertainty here.
+set port_registers {}
+foreach endpoint [get_fanout -from [all_inputs -no_clocks] -endpoints_only] {
+  set inst [$endpoint instance]
+  if { $inst ne "NULL" } {
+    set clock_pin [get_pins -quiet -of_objects $inst -filter "is_clock"]
+    if { [llength $clock_pin] } {
+      lappend port_registers {*}[get_full_name $clock_pin]
+    }
+  }
+}
+set port_registers [lsort -unique $port_registers]
+set_clock_uncertainty -hold [expr { 8 + $::env(BOUND_PORT_HOLD_MARGIN) }] [get_pins $port_registers]
+puts "route bound: [llength $port_registers] registers behind input ports with $::env(BOUND_PORT_HOLD_MARGIN) ps more hold"
+
 # Rounds against the bound
 # Each round repairs the ends that miss the bound or its margin, and only
 # those, on the extraction of the round before.
@@ -135,6 +155,8 @@ for { set round 1 } { $round <= $::env(BOUND_ROUNDS) } { incr round } {
   puts "route bound: round $round, $added cells added ($hold_added for hold), $changed resized or moved,\
     $nets nets routed again"
 }
+
+unset_clock_uncertainty -hold [get_pins $port_registers]
 
 # Hold on the plain extraction, with the margin of the flow's own repair
 set spef [read_bound plain]

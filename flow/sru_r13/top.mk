@@ -26,11 +26,12 @@ R13_CLOCK_SPACING := 3
 R13_GRT_HOLD_MARGIN := 15
 R13_BOUND_ROUNDS := 3
 R13_BOUND_SETUP_MARGIN := 10
-R13_BOUND_HOLD_MARGIN := 7
+R13_BOUND_HOLD_MARGIN := 10
 R13_BOUND_PLAIN_HOLD_MARGIN := 7
+R13_BOUND_PORT_HOLD_MARGIN := 20
 
 R13_FLOORPLAN := $(TOP_FLOORPLAN) $(R13_FLOW)/config.mk
-R13_PLACE := $(TOP_PLACE) $(R13_FLOW)/global_place.tcl $(R13_FLOW)/place_groups.tcl $(R13_FLOW)/place_spares.tcl $(R13_FLOW)/spares.tcl eco/spares.tcl
+R13_PLACE := $(TOP_PLACE) $(TOP_RESULTS)/3_2_place_iop.tcl $(R13_FLOW)/pins.tcl $(R13_FLOW)/global_place.tcl $(R13_FLOW)/place_groups.tcl $(R13_FLOW)/place_spares.tcl $(R13_FLOW)/spares.tcl eco/spares.tcl
 R13_CTS := $(TOP_CTS) $(R13_FLOW)/clock_trunk.tcl
 R13_ROUTE := $(TOP_ROUTE) $(R13_FLOW)/global_route.tcl $(R13_FLOW)/route_bound.tcl constraints/sru/func.sdc
 
@@ -42,7 +43,7 @@ ORFS_R13 = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
            SRU_TILE_LEF=$(ECO_TILE_VIEWS)/sru_tile.lef SRU_TILE_LIB_SS=$(ECO_TILE_VIEWS)/sru_tile_SS.lib \
            SRU_TILE_LIB_FF=$(ECO_TILE_VIEWS)/sru_tile_FF.lib SRU_TILE_GDS=$(ECO_TILE_VIEWS)/sru_tile.gds \
            SRU_TILE_LATENCY_OFFSET=$(R13_TILE_LATENCY_OFFSET) SRU_CLOCK_SPACING=$(R13_CLOCK_SPACING) \
-           SPARES_RADIUS=$(TOP_SPARE_RADIUS) SRU_GRT_HOLD_MARGIN=$(R13_GRT_HOLD_MARGIN) \
+           SRU_PIN_PLACEMENT=$(TOP_RESULTS)/3_2_place_iop.tcl SPARES_RADIUS=$(TOP_SPARE_RADIUS) SRU_GRT_HOLD_MARGIN=$(R13_GRT_HOLD_MARGIN) \
            DONT_USE_CELLS='$(LAYOUT_DONT_USE)' NUM_CORES=$(TOP_THREADS)
 
 r13_def = SRU_ODB=$(R13_RESULTS)/$(1).odb SRU_DEF=$(R13_RESULTS)/$(1).def \
@@ -79,7 +80,7 @@ floorplan-r13: eco-synth-top eco-tile-views
 	  $(ORFS_R13) do-floorplan; \
 	  $(call r13_def,2_floorplan))
 
-place-r13: floorplan-r13
+place-r13: floorplan-r13 place-top
 	$(call stage,r13_place,$(STAMPS)/r13_floorplan $(R13_PLACE),,\
 	  $(ORFS_R13) do-place; \
 	  $(call r13_def,3_place); \
@@ -118,6 +119,7 @@ route-r13: cts-r13
 	  BOUND_SDC=constraints/sru/func.sdc BOUND_LEFS='$(R13_LEFS)' BOUND_DRC_REPORT=$(R13_REPORTS)/5_2_route_bound_drc.rpt \
 	  BOUND_ROUNDS=$(R13_BOUND_ROUNDS) BOUND_SETUP_MARGIN=$(R13_BOUND_SETUP_MARGIN) \
 	  BOUND_HOLD_MARGIN=$(R13_BOUND_HOLD_MARGIN) BOUND_PLAIN_HOLD_MARGIN=$(R13_BOUND_PLAIN_HOLD_MARGIN) \
+	  BOUND_PORT_HOLD_MARGIN=$(R13_BOUND_PORT_HOLD_MARGIN) \
 	  MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 DONT_USE_CELLS='$(LAYOUT_DONT_USE)' \
 	  PLATFORM_DIR=$(PLATFORM_DIR) SRU_LAYOUT_SETTINGS=$(SRU_LAYOUT_SETTINGS) \
 	    $(PNR) $(R13_FLOW)/route_bound.tcl > $(R13_LOGS)/5_2_route_bound.log \
