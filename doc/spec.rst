@@ -437,7 +437,8 @@ release 1.2's tile ECO as it stands, and the top's netlist is the synthesis
 of release 1.2's changed RTL. The outline, ports, pins and pin order are
 release 1.1's, so the cluster sees the same abstract. Every port is placed
 from release 1.1's pin placement, since the pin placer would order them by
-the new placement. The keep-out, strips,
+the new placement, and after routing each signal pin takes its shape from
+release 1.1's layout, where the pin placer drew 65 of them 1 nm narrower. The keep-out, strips,
 channels, tile slots and SRAM places are those above. Release 1.1's flow and
 release 1.2's ECOs are kept as they are, and the new top has its own
 settings and hooks where it differs from release 1.1's flow.
@@ -519,8 +520,9 @@ clock arrival, which the two pick among different registers. The registers
 that the input ports reach therefore take 20 ps more hold uncertainty in
 this step. Up to three rounds
 run, each on the extraction of the one before, and the step ends once the
-bound holds. Hold is then repaired on the plain extraction with 7 ps in
-hand, as release 1.1's flow does. Hold repair in these steps pads only the
+bound holds. Slew is then repaired on the plain extraction with 10% of
+the cells' 320 ps limit in hand, as on the global routes, and hold with
+7 ps in hand, as release 1.1's flow does. Hold repair in these steps pads only the
 ends that miss. The repair on the global routes keeps 15 ps of hold in
 hand (12 ps in release 1.1), which takes some of the bound's hold repair
 before routing.

@@ -71,6 +71,15 @@ T30    T29 with 18 ps of hold on global routes and 7 ps    +37.7      -0.93     
        of bound hold after routing
 T31    T30 with 15 ps of hold on global routes             +55.1      +2.95      7.77      0.72      439
 T32    T31 routed with another seed                        +54.9      +2.55      7.38      0.50      429
+T33    T31 with release 1.1's pins                         +43.6      -2.20      2.63      -6.46     385
+T34    T33 routed with another seed                        +43.6      -2.20      2.63      -3.51     379
+T35    T33 with the tile clock nets on BUFx12f and 10 ps   +49.5      +2.95      6.67      -5.93     547
+       of bound hold after routing
+T36    T35 routed with another seed                        +58.3      +2.95      0.61      -20.52    531
+T37    T35 with 20 ps more hold uncertainty on the         +49.6      +2.95      7.87      -0.01     1,115
+       registers behind the input ports, in the
+       repair after routing (kept)
+T38    T37 routed with another seed                        +58.0      +2.95      5.89      -19.23    1,140
 =====  ==================================================  =========  =========  ========  ========  ========
 
 Plain setup is the flow's own report of the routed top (tile views). The
@@ -192,3 +201,25 @@ ports by the new placement, in another order than release 1.1's (262
 changes). The release flow places every port from release 1.1's pin
 placement instead, which changed the placement, and T33 and T34 below are
 T31 and T32 with release 1.1's pins.
+
+T33 to T38. With release 1.1's pins, the setup and the hold at FF of paths
+inside ``g_tile[4]`` went negative in the bound (-2.20 and -2.92 ps). The
+tile's clock net from ``clk_tile_3``, a BUFx6f, carried 22.5 fF late and
+12.0 fF early, and its edge at the tile's pin (56 against 32 ps) parted the
+tile's own first buffers by 39 ps after the point where pessimism removal
+stops. On the trunk's BUFx12f (T35) those paths came back to the tile's
+own figures. The scan inputs into lane 0's first flops then failed hold at
+FF by 5.9 to 20.5 ps in the flat bound, while the flow's session read
++10 ps: the ports' input delays count from a register at the mean clock
+arrival, which the session, with the tiles as views, and the flat bound
+pick differently. In T37 the repair after routing gives the 253 registers
+behind input ports 20 ps more hold uncertainty. The flat bound is then met
+but for one path inside ``g_tile[4]``, the tile's scan path from
+``residue_hold[11]`` to ``pin_q[27]`` at -0.01 ps at FF, which the tile ECO
+alone meets (+2.58 ps). That repair adds 1,115 hold cells after routing.
+
+The second routes (T34, T36, T38) differ from the first by up to 19 ps of
+hold at FF on the scan inputs, more than any idea gained there, so the
+scan inputs' hold in the bound is not settled by these trials. T37 is the
+layout that the release builds, since its flow is the committed one and
+the build repeats a route exactly at four threads.

@@ -158,19 +158,23 @@ for { set round 1 } { $round <= $::env(BOUND_ROUNDS) } { incr round } {
 
 unset_clock_uncertainty -hold [get_pins $port_registers]
 
-# Hold on the plain extraction, with the margin of the flow's own repair
+# Slew and hold on the plain extraction
+# Slew keeps 10% of the cells' 320 ps limit in hand, as on the global
+# routes, and hold the margin of the flow's own repair.
 set spef [read_bound plain]
 read_spef $spef
 puts "route bound: plain setup [slack_ps max] ps, hold [slack_ps min] ps"
+set_max_transition 288 [current_design]
+set before [cell_state]
+global_route -start_incremental
+repair_design
 if { [sta::worst_slack_cmd min] < 1e-12 * $::env(BOUND_PLAIN_HOLD_MARGIN) } {
-  set before [cell_state]
-  global_route -start_incremental
   repair_timing -hold -hold_margin $::env(BOUND_PLAIN_HOLD_MARGIN) -hold_missed_only -verbose
-  lassign [route_changes $before] added hold_added changed nets
-  incr hold_cells $hold_added
-  puts "route bound: plain hold, $added cells added ($hold_added for hold), $changed resized or moved,\
-    $nets nets routed again"
 }
+lassign [route_changes $before] added hold_added changed nets
+incr hold_cells $hold_added
+puts "route bound: plain slew and hold, $added cells added ($hold_added for hold), $changed resized or moved,\
+  $nets nets routed again"
 
 # Both readings of the result
 set spef [read_bound end]
@@ -178,6 +182,33 @@ puts "route bound: routed, bound setup [slack_ps max] ps, hold [slack_ps min] ps
 read_spef $spef
 puts "route bound: routed, plain setup [slack_ps max] ps, hold [slack_ps min] ps"
 puts "route bound: $hold_cells hold cells added after routing"
+
+# Pin shapes of release 1.1
+# Release 1.1's pin placer drew some pins one nm narrower than a pin placed
+# at the same spot now, so every signal pin takes its shape from release
+# 1.1's layout.
+set reshaped 0
+set shapes [open $::env(BOUND_PIN_SHAPES)]
+while { [gets $shapes line] >= 0 } {
+  lassign $line name layer_name x0 y0 x1 y1
+  set port [$block findBTerm $name]
+  set layer [[[ord::get_db] getTech] findLayer $layer_name]
+  if { $port eq "NULL" || $layer eq "NULL" || [llength [$port getBPins]] != 1 } {
+    error "route bound: no single pin $name on $layer_name"
+  }
+  set pin [lindex [$port getBPins] 0]
+  set box [lindex [$pin getBoxes] 0]
+  if { [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]] ne [list $layer_name $x0 $y0 $x1 $y1] } {
+    set status [$pin getPlacementStatus]
+    odb::dbBPin_destroy $pin
+    set pin [odb::dbBPin_create $port]
+    odb::dbBox_create $pin $layer $x0 $y0 $x1 $y1
+    $pin setPlacementStatus $status
+    incr reshaped
+  }
+}
+close $shapes
+puts "route bound: $reshaped pins reshaped to release 1.1's"
 
 # The placement regions end here, so that the final layout carries none
 foreach group [$block getGroups] {

@@ -33,7 +33,7 @@ R13_BOUND_PORT_HOLD_MARGIN := 20
 R13_FLOORPLAN := $(TOP_FLOORPLAN) $(R13_FLOW)/config.mk
 R13_PLACE := $(TOP_PLACE) $(TOP_RESULTS)/3_2_place_iop.tcl $(R13_FLOW)/pins.tcl $(R13_FLOW)/global_place.tcl $(R13_FLOW)/place_groups.tcl $(R13_FLOW)/place_spares.tcl $(R13_FLOW)/spares.tcl eco/spares.tcl
 R13_CTS := $(TOP_CTS) $(R13_FLOW)/clock_trunk.tcl
-R13_ROUTE := $(TOP_ROUTE) $(R13_FLOW)/global_route.tcl $(R13_FLOW)/route_bound.tcl constraints/sru/func.sdc
+R13_ROUTE := $(TOP_ROUTE) $(R13_FLOW)/global_route.tcl $(R13_FLOW)/route_bound.tcl $(R13_FLOW)/pin_shapes.py $(TOP_RESULTS)/3_place.def constraints/sru/func.sdc
 
 floorplan-r13 place-r13 cts-r13 route-r13 gds-r13: private NUM_CORES := $(TOP_THREADS)
 
@@ -112,6 +112,7 @@ route-r13: cts-r13
 	  $(call r13_report,5_1_grt,global_routing,func); \
 	  $(ORFS_R13) do-5_2_route; \
 	  cp $(R13_RESULTS)/5_2_route.odb $(R13_RESULTS)/5_2_route_plain.odb; \
+	  python3 $(R13_FLOW)/pin_shapes.py $(TOP_RESULTS)/3_place.def $(R13_RESULTS)/pin_shapes.txt; \
 	  BOUND_SLOW_LIBS='$(call corner_libs,SS) $(SRAM_LIBS) $(ECO_TILE_VIEWS)/sru_tile_SS.lib' \
 	  BOUND_FAST_LIBS='$(call corner_libs,FF) $(SRAM_LIBS) $(ECO_TILE_VIEWS)/sru_tile_FF.lib' \
 	  BOUND_IN_DB=$(R13_RESULTS)/5_2_route_plain.odb BOUND_OUT_DB=$(R13_RESULTS)/5_2_route.odb \
@@ -119,7 +120,7 @@ route-r13: cts-r13
 	  BOUND_SDC=constraints/sru/func.sdc BOUND_LEFS='$(R13_LEFS)' BOUND_DRC_REPORT=$(R13_REPORTS)/5_2_route_bound_drc.rpt \
 	  BOUND_ROUNDS=$(R13_BOUND_ROUNDS) BOUND_SETUP_MARGIN=$(R13_BOUND_SETUP_MARGIN) \
 	  BOUND_HOLD_MARGIN=$(R13_BOUND_HOLD_MARGIN) BOUND_PLAIN_HOLD_MARGIN=$(R13_BOUND_PLAIN_HOLD_MARGIN) \
-	  BOUND_PORT_HOLD_MARGIN=$(R13_BOUND_PORT_HOLD_MARGIN) \
+	  BOUND_PORT_HOLD_MARGIN=$(R13_BOUND_PORT_HOLD_MARGIN) BOUND_PIN_SHAPES=$(R13_RESULTS)/pin_shapes.txt \
 	  MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 DONT_USE_CELLS='$(LAYOUT_DONT_USE)' \
 	  PLATFORM_DIR=$(PLATFORM_DIR) SRU_LAYOUT_SETTINGS=$(SRU_LAYOUT_SETTINGS) \
 	    $(PNR) $(R13_FLOW)/route_bound.tcl > $(R13_LOGS)/5_2_route_bound.log \

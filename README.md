@@ -8,39 +8,26 @@ reduced. It is hardened in ASAP7 at 1.0 GHz as a top (`sru`) with seven
 SRAMs and eight copies of a logic-only tile (`sru_tile`), and runs two
 coefficient lanes per tile, one coefficient every four cycles.
 
-<img src="runs/sru_eco_routed.png" alt="routed top of release 1.2" width="480">
+<img src="runs/sru_r13_routed.png" alt="routed top of release 1.3" width="480">
 
-Release 1.2 passes the sign-off command at both levels, but it is not
-signed off in full: the top's crosstalk bound and two targets of release 1.1
-stay open in `signoff/pending`. It adds two counters of the output stream
-(OUTCOUNT and STALLCOUNT) as an ECO on release 1.1's routed top, groups of
-spare cells at both levels for metal-only changes, and a bound on crosstalk
-with a repair step in each ECO. From a clean checkout of commit b4710c6,
-one `make signoff SIGNOFF_ARGS=--release` rebuilt release 1.1's layouts
-(their DEFs equal 1.1's), made both ECOs on them, and gave SIGNOFF PASS with
-`--release` for `sru_tile_eco` (29 checks) and `sru_eco` (31 checks), with
-every own check passing or open as listed (23 steps passed, 0 failed, in
-52 minutes); `make handoff` then built the hand-off views of release 1.2
-(`runs/release_1_2.rst`). Release 1.1 is commit d75a6ad and release 1.0
-commit 5239c03 (`runs/release_1_1.rst`, `runs/release_1_0.rst`); each still
-rebuilds its release from a clean checkout (1.1's routed DEFs equal its
-release's, 1.0's `make signoff` passes with its record, as
-`runs/release_1_2.rst` says).
+Release 1.3 lays the top out again on release 1.2's netlist and tile ECO,
+with release 1.1's outline, ports and pins, to design crosstalk margin in:
+the fraction lanes and the control stand in regions of their own, the
+clock's upper nets keep their neighbours away under a spacing rule, the
+tree balances against the tile's latest register, the spare cells are
+placed by the flow before the tree, and a repair after routing works
+against the crosstalk bound (`doc/spec.rst`, section "Release 1.3";
+`runs/top_layout_1_3.rst`). RELEASE_RUN_SENTENCE
+Release 1.2 is commit b4710c6, release 1.1 commit d75a6ad and release 1.0
+commit 5239c03 (`runs/release_1_2.rst`, `runs/release_1_1.rst`,
+`runs/release_1_0.rst`); each still rebuilds its release from a clean
+checkout, as `runs/release_1_2.rst` records.
 The hand-off views are built under `build/handoff/`, and `doc/integration.rst`
 is the integration note that goes with them. The frozen RTL of release 1.1 is
-at commit 9f69962; release 1.2's RTL and bench changes are patches in `eco/`
-that make applies to a copy.
+at commit 9f69962; release 1.2's RTL and bench changes, which release 1.3
+keeps, are patches in `eco/` that make applies to a copy.
 
-`signoff/pending` lists what is open: the top's crosstalk bound (flat, setup
--96.0 ps in lane 0's fraction adder and hold -7.9 ps at FF, against -95.5 and
--20.3 ps at release 1.1; the tile now meets it, `runs/crosstalk.rst`); the
-power of the top's own cells on the workload (5.08 mW against the 4.75 mW of
-release 1.1; release 1.2 asks at most 5.25 mW, which it meets); and the
-flow's slack against the sign-off's on the top's `scan_out` ports at FF
-(15.5 ps) and on the tile's hold endpoints behind its input ports at SS
-(3.2 ps, where the two timers pick different registers for the ports'
-reference pin). `runs/top_clock.rst` and `runs/parasitics.rst` give the
-causes.
+PENDING_PARAGRAPH
 
 The sign-off times coupling capacitance as grounded and analyses no
 crosstalk, and the router's noise repair is off at the top. `make
@@ -109,11 +96,12 @@ and Python 3.
 |---|---|
 | `bash .ci/run` | the test command: installs what it uses and runs `make ci` |
 | `make ci` | model tests, vector check, benches with coverage and mutants, the ECO's design and patched bench, the unit benches of the counters, the output buffer and the interface, both levels through placement with their checks (SDC, floorplan, Vt mix), equivalence and scan shift of the placed tile, `signoff --early` of both levels |
-| `make signoff` | release 1.1's layouts rebuilt and held to their DEFs, the tile's sign-off and views, both ECOs, the whole sign-off of each ECO, and on the ECOs' layouts the counters' skew, flat timing, the views against flat timing, the flow's slack against the sign-off's, the release targets, the four-state check, the Vt mix, the scan shift of both levels, the floorplan checks, the loop report, the spare check and the crosstalk bound; also the counters' unit bench and the locked bench on the changed RTL |
-| `make handoff` | the hand-off views of release 1.2 in `build/handoff/`, spare maps included (after `make signoff`); `make handoff-base` gives release 1.1's |
-| `make eco-top-finish`, `make eco-tile-views` | the top's ECO to GDS, and the tile's ECO to its views (`eco/eco.mk`, `eco/tile.mk`) |
-| `make crosstalk` | the crosstalk bound of both levels; `make eco-check-crosstalk` on the ECOs |
-| `make clock-report` | insertion delay and port-register skew of the routed top |
+| `make signoff` | release 1.1's layouts rebuilt and held to their DEFs, the tile's sign-off and views, the tile ECO and its sign-off and views, release 1.3's top and its whole sign-off, and on these layouts flat timing, the views against flat timing, the flow's slack against the sign-off's, the release targets, the four-state check, the Vt mix, the scan shift of both levels, the floorplan checks, the loop report, the spare check and the crosstalk bound; also the counters' unit bench and the locked bench on the changed RTL |
+| `make handoff` | the hand-off views of release 1.3 in `build/handoff/`, spare maps included (after `make signoff`); `make handoff-eco` gives release 1.2's and `make handoff-base` release 1.1's |
+| `make gds-r13`, `make signoff-r13` | release 1.3's top to GDS, and its whole sign-off (`flow/sru_r13/top.mk`) |
+| `make eco-top-finish`, `make eco-tile-views` | release 1.2's top ECO to GDS, and the tile's ECO to its views (`eco/eco.mk`, `eco/tile.mk`) |
+| `make crosstalk` | the crosstalk bound of both levels; `make r13-check-crosstalk` on release 1.3's layouts, `make crosstalk-r13` on the top's own extraction before its sign-off |
+| `make clock-report`, `make clock-spread` | insertion delay and port-register skew of the routed top, and the clock arrival of each group of registers in flat timing (`make r13-check-...` on release 1.3) |
 | `make check-tile-floorplan`, `make check-top-floorplan` | a level through placement, with its floorplan check |
 | `make gds-tile`, `make gds-top` | a level through routing and the GDS |
 | `make bench-output-buffer`, `make bench-interface`, `make bench-counters` | the unit benches of the output buffer, of the interface's reset, TCMD and PREADY behaviour, and of the output stream counters (also in CI) |
@@ -134,3 +122,4 @@ of its inputs, its settings or its own recipe changes.
 - `tb/README.rst`: the test plan
 - `runs/`: the runs table and the records of each run
 - `eco/`: the ECOs of release 1.2, with the RTL and bench patches
+- `flow/sru_r13/`: the settings and hooks of release 1.3's top
