@@ -27,6 +27,20 @@ sru_eco,setup_slack_ns,0.051872
 sru_eco,synth_cells,15281
 sru_eco,timed_endpoints,22194
 sru_eco,wire_length_um,258019
+sru_r13,bench_coefficients_per_us,250
+sru_r13,cell_area_um2,3324.43
+sru_r13,core_area_um2,49243.5
+sru_r13,die_area_um2,49390.5
+sru_r13,excepted_endpoints,332
+sru_r13,exceptions,14
+sru_r13,hold_slack_ns,0.014129
+sru_r13,max_delays_ns,1
+sru_r13,period_ns,1
+sru_r13,power_mw,69.1206
+sru_r13,setup_slack_ns,0.049648
+sru_r13,synth_cells,15281
+sru_r13,timed_endpoints,22194
+sru_r13,wire_length_um,306526
 sru_tile,bench_coefficients_per_us,250
 sru_tile,cell_area_um2,1512.14
 sru_tile,core_area_um2,2323.76
@@ -48,8 +62,8 @@ sru_tile_eco,excepted_endpoints,0
 sru_tile_eco,exceptions,2
 sru_tile_eco,hold_slack_ns,0.009266
 sru_tile_eco,period_ns,1
-sru_tile_eco,power_mw,1.71323
-sru_tile_eco,setup_slack_ns,0.033398
+sru_tile_eco,power_mw,1.71525
+sru_tile_eco,setup_slack_ns,0.035032
 sru_tile_eco,synth_cells,9087
 sru_tile_eco,timed_endpoints,4662
-sru_tile_eco,wire_length_um,45456.5
+sru_tile_eco,wire_length_um,45290.1

@@ -80,6 +80,8 @@ T37    T35 with 20 ps more hold uncertainty on the         +49.6      +2.95     
        registers behind the input ports, in the
        repair after routing (kept)
 T38    T37 routed with another seed                        +58.0      +2.95      5.89      -19.23    1,140
+T39    T37 with slew repaired after routing and release    +49.6      +2.95      7.87      -0.01     1,115
+       1.1's pin shapes (the release layout)
 =====  ==================================================  =========  =========  ========  ========  ========
 
 Plain setup is the flow's own report of the routed top (tile views). The
@@ -223,3 +225,10 @@ hold at FF on the scan inputs, more than any idea gained there, so the
 scan inputs' hold in the bound is not settled by these trials. T37 is the
 layout that the release builds, since its flow is the committed one and
 the build repeats a route exactly at four threads.
+
+T39. The sign-off of T37 failed on the slew of two ``const_copy`` inputs at
+SS (324 and 321 ps against 320) and on 65 pin shapes 1 nm wider than
+release 1.1's. The repair after routing now also repairs slew on the
+routed extraction, which resized two cells, and reshapes every signal pin
+to release 1.1's. Every other figure is T37's, and T39 is the layout of the
+release run.
