@@ -17,7 +17,7 @@ clock's upper nets keep their neighbours away under a spacing rule, the
 tree balances against the tile's latest register, the spare cells are
 placed by the flow before the tree, and a repair after routing works
 against the crosstalk bound (`doc/spec.rst`, section "Release 1.3";
-`runs/top_layout_1_3.rst`). RELEASE_RUN_SENTENCE
+`runs/top_layout_1_3.rst`). Its release run is recorded in `runs/release_1_3.rst`.
 Release 1.2 is commit b4710c6, release 1.1 commit d75a6ad and release 1.0
 commit 5239c03 (`runs/release_1_2.rst`, `runs/release_1_1.rst`,
 `runs/release_1_0.rst`); each still rebuilds its release from a clean
@@ -27,7 +27,11 @@ is the integration note that goes with them. The frozen RTL of release 1.1 is
 at commit 9f69962; release 1.2's RTL and bench changes, which release 1.3
 keeps, are patches in `eco/` that make applies to a copy.
 
-PENDING_PARAGRAPH
+`signoff/pending` lists what is open: the top's crosstalk bound (flat, one
+path inside a tile at -0.01 ps of hold at FF; the top's own paths meet it),
+the hold cells that the repair after routing adds (1,115 against 150), the
+power of the top's own cells (5.524 mW against 4.75 and 5.25 mW), and the
+flow's slack against the sign-off's at the ports.
 
 The sign-off times coupling capacitance as grounded and analyses no
 crosstalk, and the router's noise repair is off at the top. `make
