@@ -11,7 +11,9 @@ BOUNDARY_VIEWS ?= $(TILE)/views
 BOUNDARY_OUT ?= $(CHECKS)/boundary
 BOUNDARY_TOLERANCE ?= 5
 
-# Hold at both corners and setup at SS are judged, setup at FF is only reported
+# Hold at both corners and setup at SS are judged, setup at FF is only
+# reported. A miss that signoff/pending lists under boundary-timing is
+# reported as open.
 boundary_judged = $(if $(filter SS,$(1)),hold setup,hold)
 
 boundary-timing:
@@ -28,4 +30,11 @@ boundary-timing:
 	  || failed=1; \
 	  sed -n '/^FAIL\|^Error\|^boundary timing/p' $(BOUNDARY_OUT)/func_$(corner).log;) \
 	echo "boundary-timing: $$((SECONDS - start)) s, reports in $(BOUNDARY_OUT)"; \
-	test $$failed -eq 0
+	listed=$$(sed -n 's/^boundary-timing  *//p' signoff/pending 2>/dev/null || true); \
+	if [ $$failed -ne 0 ] && [ -n "$$listed" ]; then \
+	  echo "OPEN boundary-timing, listed in signoff/pending: $$listed"; \
+	elif [ $$failed -eq 0 ] && [ -n "$$listed" ]; then \
+	  echo "FAIL boundary-timing passes, but signoff/pending still lists it"; exit 1; \
+	else \
+	  test $$failed -eq 0; \
+	fi
