@@ -7,14 +7,19 @@ one hard macro, the top ``sru``, which holds seven SRAMs and eight copies of
 the hardened tile ``sru_tile``. It runs at 1.0 GHz on ``clk``, takes the
 tensor-product stage's input stream on its west edge, hands its results to
 the base-conversion unit on its east edge, and is configured over APB on its
-own clock. Both levels of release 1.2 pass the whole sign-off. The top's
-crosstalk bound, the top's own power against release 1.1's aim and the
-flow's slack at a few endpoints stay open (see "Known weaknesses and open
-items"). What the unit does at its
-ports is specified in the interface description (Bohol-SRU interface), and
-the floorplan and clocking are derived in the specification (Bohol-SRU
-specification). These notes cover what the cluster needs to place, power,
-clock, reset and test the unit.
+own clock. Release 1.3 lays the top out again on release 1.2's netlist and
+tile, with release 1.1's outline, ports and pins, so the cluster sees the
+same abstract as before. Both levels of release 1.3 pass the whole
+sign-off. Open are the top's crosstalk bound, which one path inside a tile
+misses by 0.01 ps, the 1,115 hold cells that the repair after routing adds,
+the top's own power against both its aim and release 1.2's ceiling, the
+flow's slack at the ``scan_out`` ports, and the tile's view against flat
+timing on the paths from the last tile to those ports (see "Known
+weaknesses and open items"). What the unit does at its ports is specified
+in the interface description (Bohol-SRU interface), and the floorplan and
+clocking are derived in the specification (Bohol-SRU specification). These
+notes cover what the cluster needs to place, power, clock, reset and test
+the unit.
 
 Figures stand in tables, each with the run that made it, and the runs are
 described at the end.
@@ -53,16 +58,18 @@ ports                                                  edge   layers  position a
 =====================================================  =====  ======  ============================
 
 The scan pins lie among the APB pins and run on past ``clk`` to x 113.580,
-with ``scan_en`` apart at the east end of the group. Only ``clk`` is fixed
-by the floorplan. The other pins are placed with the cells inside their
-edge's region, so a new layout can move them along it.
+with ``scan_en`` apart at the east end of the group. Release 1.3 places
+every port from release 1.1's pin placement, and its sign-off holds ports,
+pins and pin order to release 1.1's layout, so the positions above stand
+for release 1.3 too. A new layout that let the pin placer run would move
+the pins along their edges.
 
 The unit routes signals on M2 to M7 and keeps M8 and M9 for its power
 straps. Every stream and APB output leaves a register, so no path runs
 straight from an input to one of them.
 
 The specification estimated 226,000 placed cells, and the design came out
-at well under half of that, 100,499 (see "Vt mix"). The outline above was
+at well under half of that, 103,577 (see "Vt mix"). The outline above was
 derived from the real tile area and frozen with the RTL, so it is the one to
 plan for.
 
@@ -112,7 +119,7 @@ rail                    share  drop                worst place                  
 ======================  =====  ==================  ============================  =============
 top, ``VDD``            2%     1.69% (11.8 mV)     output SRAM ``u_odd``         sign-off
 top, ``VSS``            2%     1.57% (11.0 mV)     output SRAM ``u_even``        sign-off
-tile, each rail         1%     0.45% (3.2 mV)      a leaf clock buffer           tile sign-off
+tile, each rail         1%     0.46% (3.25 mV)     a leaf clock buffer           tile sign-off
 ======================  =====  ==================  ============================  =============
 
 Power on the workload (bench run ``test=workload``, typical corner) adds up
@@ -123,11 +130,11 @@ estimate and probably too high.
 ===========================================================  =======  ==============
 part                                                         mW       run
 ===========================================================  =======  ==============
-the top's own cells, from the workload's activity            5.08     sign-off
+the top's own cells, from the workload's activity            5.52     sign-off
 eight tiles at 1.715 mW each, from the tile's own run        13.72    sign-off
-seven SRAMs, from their Liberty views                        19.82    sign-off
+seven SRAMs, from their Liberty views                        19.87    sign-off
 seven SRAMs, from the specification (6 x 4 mW + 6 mW)        30.00    sign-off
-total                                                        68.62    sign-off
+total                                                        69.12    sign-off
 ===========================================================  =======  ==============
 
 Monitor keep-out
@@ -180,7 +187,11 @@ The unit builds its own tree from the ``clk`` pin. A trunk along the south
 margin climbs the channels to the tiles' clock pins, and the tiles add their
 own tree inside. The SRAM clock pins hang on the register tree. Each clock
 gate at the top is placed at the centre of its registers, and the delay that
-balances the tree is added per trunk stage, per gate and per leaf. The table
+balances the tree is added per trunk stage, per gate and per leaf. The
+trunk, its taps, the eight tile clock nets and the nets behind the clock
+gates run under a rule of three times the layer's spacing, each tile clock
+net is driven by a BUFx12f of the trunk, and the tree balances the tiles'
+clock pins against the tile's latest functional register. The table
 gives the insertion delay from the ``clk`` pin, measured on the final layout
 with its extracted parasitics. Each sink counts midway between its early and
 late arrival, and the extremes row gives the earliest and latest arrival
@@ -190,57 +201,68 @@ latency that its timing view gives.
 ===========================================  ==========================  ==========================
 sinks                                        SS: min / mean / max (ps)   FF: min / mean / max (ps)
 ===========================================  ==========================  ==========================
-top registers on ``clk`` (4,360)             259.8 / 276.1 / 324.3       153.0 / 169.3 / 202.3
-the same without the 52 spare flops          259.8 to 302.1              153.0 to 197.7
-SRAM clock pins (7)                          274.7 / 286.6 / 294.2       148.6 / 158.4 / 167.4
-tile clock pins (8)                          115.1 / 124.9 / 131.6       69.7 / 75.3 / 79.1
-latency inside a tile, from its view         172.4 / 174.3 / 180.8       91.2 / 92.5 / 96.4
-tile registers, pin and view (8)             291.6 / 299.2 / 304.1       160.9 / 167.8 / 171.8
-``clk`` extremes, earliest and latest        236.3 and 351.6             138.6 and 217.9
-top registers on ``apb_pclk`` (84)           64.8 / 66.6 / 68.0          37.3 / 41.1 / 42.5
+top registers on ``clk`` (4,364)             263.1 / 276.5 / 304.2       152.7 / 173.5 / 194.2
+the same without the 56 spare flops          263.1 to 304.2              152.7 to 194.2
+SRAM clock pins (7)                          276.1 / 286.6 / 296.1       152.4 / 160.4 / 167.4
+tile clock pins (8)                          115.1 / 127.2 / 134.7       75.5 / 79.9 / 83.9
+latency inside a tile, from its view         172.3 / 173.5 / 177.3       91.3 / 92.3 / 95.7
+tile registers, pin and view (8)             291.3 / 300.7 / 307.1       166.8 / 172.1 / 175.2
+``clk`` extremes, earliest and latest        238.8 and 349.8             139.6 and 209.4
+top registers on ``apb_pclk`` (84)           83.6 / 84.8 / 86.7          41.5 / 49.7 / 51.8
 ===========================================  ==========================  ==========================
 
-All of these figures come from the clock report of release 1.2. They were
+All of these figures come from the clock report of release 1.3. They were
 measured with the SDC's driver (``BUFx2_ASAP7_75t_R``) on the clock pins, so
 the cluster's own driver shifts them by the difference in its first stage.
-The latest arrivals are the spare flops, each one clock gate below its leaf;
-they have no timed data path until a change uses them. Without them the
-latest arrival falls on the top's own registers at both corners, and so does
-the earliest at SS. At FF the earliest is an SRAM clock pin, and the
-earliest registers of the top follow within 4.4 ps. The sign-off records a
-clock skew of 64.5 ps, the spread of the top's ``clk`` sinks at SS with the
-spare flops (42.3 ps without them; release 1.1: 41.9 ps). The latency that
-the tile's view gives rose by about 20 ps at SS and 9 ps at FF against
-release 1.1 (151.9 to 160.5 and 82.1 to 88.0 ps), because the view's latest
-clock path inside the tile now ends at a spare flop (230.3 ps at SS in the
-tile's sign-off, against 192.5 ps for its latest other register and 198.2 ps
-at release 1.1), and the report counts a tile midway between the view's
-earliest and latest path. The tiles' own registers are clocked no later than
-at release 1.1; flat timing and the views' check time them as they are.
+The top's spare groups now hang their clock gates on the tree like any
+other clock gate, and their 56 flops lie inside the spread of the top's
+registers at both corners, so the row without them is the same. The
+earliest arrival is a register of the top at both corners. The latest at
+SS is a tile counted through its view (``g_tile[6]``, 349.8 ps), and at FF a
+register of the top (209.4 ps). The sign-off records a clock skew of
+41.4 ps, the spread of the top's ``clk`` sinks at SS (release 1.2: 64.5 ps
+with its spare flops, 42.3 ps without them).
+
+The tile is release 1.2's, and so is its view. The view's latest clock path
+inside the tile ends at a spare flop (230.3 ps at SS in the tile's
+sign-off, against 192.5 ps for its latest other register), and the report
+counts a tile midway between the view's earliest and latest path, so the
+tile rows above read later than the tile's registers are clocked. The tree
+therefore balances against the view's latency less 37.8 ps. Flat timing,
+which times every register as it is, gives the tiles' registers a late
+arrival of 287.6 to 314.8 ps at SS with a mean of 301.8 ps, and the top's
+registers 286.8 to 329.3 ps with a mean of 300.9 ps (see "Runs behind the
+figures", clock spread).
 
 The port budgets count from the mean clock arrival at the top's registers
 (the SDC takes the register nearest that mean as its reference). The port
 registers are the registers behind ``in_*``, ``out_*`` and ``apb_*``, the
 APB reset and clock aside. This table gives how far they lie from that
-mean. ``in_valid`` also enables a clock gate, and two APB inputs do the same,
-so those gates' clock arrival is listed too.
+mean. ``in_valid`` also enables a clock gate, ``out_ready`` enables the two
+clock gates of the output stream counters, and two APB inputs enable one
+gate each, so those gates' clock arrival is listed too.
 
 ======================================================================  ======  ==================  =========  ==================  =========
 port registers                                                          count   SS range (ps)       SS worst   FF range (ps)       FF worst
                                                                                                     offset                         offset
 ======================================================================  ======  ==================  =========  ==================  =========
-behind ``in_*``, on ``clk``                                             125     277.9 to 279.8      3.7        160.7 to 171.2      8.6
-behind ``out_*``, on ``clk``                                            66      273.7 to 276.4      2.5        157.4 to 166.0      11.9
-behind ``apb_*``, on ``apb_pclk``                                       80      64.8 to 68.0        1.8        37.5 to 42.5        3.6
-clock gate enabled by ``in_valid``                                      1       227.4               48.7       137.0               32.3
-clock gates enabled from APB                                            2       31.0 to 31.3        35.6       18.8 to 19.2        22.3
-every port, scan ports included, on ``clk`` (the sign-off's own check)  207                         25.1                           27.9
+behind ``in_*``, on ``clk``                                             125     275.6 to 277.3      0.9        163.6 to 172.1      9.8
+behind ``out_*``, on ``clk``                                            66      273.3 to 278.1      3.2        170.8 to 175.0      2.7
+behind ``apb_*``, on ``apb_pclk``                                       80      83.6 to 86.7        1.9        41.7 to 51.8        8.1
+clock gate enabled by ``in_valid``                                      1       222.3               54.2       136.7               36.8
+clock gates enabled by ``out_ready``                                    2       225.1 to 234.4      51.4       143.4 to 147.9      30.1
+clock gates enabled from APB                                            2       37.9 to 49.5        46.9       20.5 to 27.5        29.2
+every port, scan ports included, on ``clk`` (the sign-off's own check)  195                         7.8                            9.8
 ======================================================================  ======  ==================  =========  ==================  =========
 
 The last row comes from the sign-off run, and the others from the clock
-report, both of release 1.2. The two registers more behind ``out_*`` than
-at release 1.1 are those of the output stream counters that take
-``out_ready``; they stand on the control's tap, and give the 11.9 ps at FF.
+report, both of release 1.3. The sign-off's check counts 195 registers
+where release 1.2 had 207, because four of the ``clk`` scan inputs now
+enter ``g_tile[1]`` directly and every ``clk`` chain ends in ``g_tile[2]``
+(see "Scan"). The worst offset at FF, in both the report and the check, is
+the input buffer's fill counter (``u_input_buffer.fill_count[4]``), 9.8 ps
+early. The gates' offsets are larger because a gate's clock arrives ahead
+of the tree below it.
 
 The cluster's tree must clock the neighbours' registers at the same time as
 our port registers, so it should reach our ``clk`` pin earlier than those
@@ -294,25 +316,31 @@ figures and far more setup margin.
 ============================================  ========  ========  ==============================
 check                                         corner    slack     port
 ============================================  ========  ========  ==============================
-setup from an input, functional mode          SS        72.9 ps   ``in_valid``
-setup to an output, functional mode           SS        271.5 ps  ``scan_out[4]``
-hold at an output, functional mode            FF        49.8 ps   ``apb_pslverr``
-hold from an input, functional mode           FF        11.2 ps   ``apb_pwdata[5]``
-hold from a ``clk`` input, functional mode    FF        29.2 ps   ``in_data[64]``
+setup from an input, functional mode          SS        90.1 ps   ``in_valid``
+setup to an output, functional mode           SS        227.2 ps  ``scan_out[6]``
+hold at an output, functional mode            FF        48.4 ps   ``apb_pslverr``
+hold from an input, functional mode           FF        37.8 ps   ``apb_paddr[7]``
+hold from a ``clk`` input, functional mode    FF        38.5 ps   ``in_data[23]``
 ============================================  ========  ========  ==============================
 
-The figures are those of release 1.2's sign-off run. The first row runs
+The figures are those of release 1.3's sign-off run. The first row runs
 from ``in_valid`` into the register of ``in_ready``, so that margin depends
-on the tensor-product stage keeping to its 450 ps; the crosstalk step's
-delay cell on ``in_valid`` took it from 89.6 ps at release 1.1 to 72.9 ps.
-The top's worst setup path (+51.9 ps) lies inside a fraction lane and
-touches no port. The worst hold from an input is ``apb_pwdata[5]`` into its
-request register (``u_control.u_apb.request_wdata[5]``), which is also the
-top's worst hold path. The worst from a ``clk`` input is now ``in_data[64]``
-into its beat register: the crosstalk step's delay cells on
-``scan_in[7:0]`` took ``scan_in[0]`` from 14.6 ps at release 1.1 to
-45.4 ps, and the others as far or further. Both hold rows rest on the
-minimum input delay of 0 ns.
+on the tensor-product stage keeping to its 450 ps. It was 72.9 ps at
+release 1.2, behind a delay cell that the new layout does not have. The
+top's worst setup path (+49.6 ps) lies inside fraction lane 0 and touches
+no port. The worst setup to an output starts at ``g_tile[2]``'s own
+``scan_out`` pin, since every ``clk`` chain now ends in that tile.
+
+The repair after routing gives the 253 registers behind the input ports
+20 ps more hold than the rest (see "Crosstalk"), so the input hold rows
+rose. The worst from an input is ``apb_paddr[7]`` into its request register
+(``u_control.u_apb.request_address[7]``), at 37.8 ps against 11.2 ps for
+``apb_pwdata[5]`` at release 1.2. The worst from a ``clk`` input is
+``in_data[23]`` into its beat register, at 38.5 ps against 29.2 ps, and the
+worst ``clk`` scan input keeps 68.8 ps (``scan_in[2]``). The top's worst
+hold path is no longer at a port. It is a scan hop between two broadcast
+registers (``u_root.g_tile[6].q_copy[36]`` into ``q_copy[35]``) at
++14.1 ps. Both hold rows rest on the minimum input delay of 0 ns.
 
 Resets
 ------
@@ -370,29 +398,32 @@ enable.
 =====  ============  ==========  =====================  ======
 chain  clock         top flops   tile flops             length
 =====  ============  ==========  =====================  ======
-0      ``clk``       526         8 x 143                1,670
-1      ``clk``       531         8 x 143                1,675
-2      ``clk``       595         8 x 143                1,739
-3      ``clk``       532         8 x 143                1,676
-4      ``clk``       530         8 x 143                1,674
-5      ``clk``       530         8 x 143                1,674
-6      ``clk``       530         8 x 143                1,674
-7      ``clk``       534         8 x 144                1,686
+0      ``clk``       535         8 x 143                1,679
+1      ``clk``       540         8 x 143                1,684
+2      ``clk``       536         8 x 143                1,680
+3      ``clk``       542         8 x 143                1,686
+4      ``clk``       538         8 x 143                1,682
+5      ``clk``       538         8 x 143                1,682
+6      ``clk``       539         8 x 143                1,683
+7      ``clk``       540         8 x 144                1,692
 8      ``apb_pclk``  84                                 84
 =====  ============  ==========  =====================  ======
 
-The lengths come from the scan stitch logs of both levels, and the longest
-chain sets the time to load a pattern. Chain 2 holds the 66 flops of the
-output stream counters, which the ECO of release 1.2 joined as one stretch
-between two flops of the fraction lane 0 nearest them, so it is 66 flops
-longer than at release 1.1. The spare flops are on no chain. The top's flops are stitched by
-placement, and the flops of one clock gate are kept together within each
-chain's run between two tiles, so a hop joins two gates only where one
-gate's flops end and the next gate's begin. Their split between the chains
-can change with a new layout.
+The lengths come from the scan stitch logs of the 1.3 top and of the tile,
+and the longest chain sets the time to load a pattern. The 66 flops of the
+output stream counters, which release 1.2's ECO joined to chain 2 as one
+stretch, are now stitched by placement like every other flop of the top,
+so the ``clk`` chains lie within 13 flops of each other (release 1.2: 69).
+The spare flops are on no chain. The flops of one clock gate are kept
+together within each chain's run between two tiles, so a hop joins two
+gates only where one gate's flops end and the next gate's begin. Their
+split between the chains can change with a new layout.
+
 From ``scan_in[k]``, each clock chain runs clockwise round the keep-out from
 the south edge and meets the tiles in this order, with the top's own flops
-between them:
+between them. In release 1.3 chains 0, 2, 4 and 6 enter tile 1 straight
+from their ``scan_in`` pin, and every ``clk`` chain leaves tile 2 straight
+for its ``scan_out`` pin, with no flop of the top in between.
 
 ====================  ====  ====  ====  ====  ====  ====  ====  ====
 position              1     2     3     4     5     6     7     8
@@ -404,8 +435,9 @@ tile (``g_tile[j]``)  1     0     7     6     5     4     3     2
 The kit's scan flop has only an inverted output, so every flop inverts the
 shifted data. Whether a chain returns a pattern inverted follows from the
 inversions along it, which the scan shift simulation of ``make signoff``
-traces from the netlist. That simulation shifted a pattern through every
-chain of both levels of release 1.1. The first stage of each
+traces from the netlist. On release 1.3 it shifted a pattern through every
+chain of the top with the tiles in place, each chain of the lengths above
+(see "Runs behind the figures", scan shift). The first stage of each
 synchronizer is stitched straight into its second stage, so no chain ends
 on a first stage.
 
@@ -420,8 +452,8 @@ counts.
 level               cells    SLVT    LVT     RVT     SLVT
 ==================  =======  ======  ======  ======  =====
 tile, each copy     10,343   1,382   4,121   4,840   13.4%
-top's own cells     19,569   1,652   2,965   14,952  8.4%
-whole unit          102,313  12,708  35,933  53,672  12.4%
+top's own cells     20,833   1,782   2,896   16,155  8.6%
+whole unit          103,577  12,838  35,864  54,875  12.4%
 ==================  =======  ======  ======  ======  =====
 
 The whole-unit row adds eight tiles to the top's own cells. All rows come
@@ -458,79 +490,144 @@ base-conversion stage that throttles the accelerator. Both are read over
 APB, and a write of any value clears the one written. Bohol-SRU interface
 gives their exact behaviour (section "Output stream counters"). Every other
 offset answers as in release 1.1, and no port changed. The counters were
-added as an ECO on release 1.1's routed top, with every cell of release 1.1
-in its place, and their 66 flops are on scan chain 2.
+added in release 1.2 as an ECO on release 1.1's routed top. Release 1.3
+keeps them and lays them out with the rest of the control, and their 66
+flops are stitched into the chains by placement.
 
 Spare cells
 -----------
 
 Both levels carry groups of spare cells for metal-only changes (Bohol-SRU
-specification, section "Spare cells", gives the mix and its reason). The tile has 5 groups (120
-cells) and the top 13 (312 cells), and the hand-off holds a map of each level
-(``sru_tile_spares.csv`` and ``sru_spares.csv``) with the group, instance,
-cell, place and orientation of every spare cell, and the clock net of each
-group's clock gate. Spare instances are named ``spare_NN_KIND_M``, for
-example ``spare_03_nand_1``. In the layout every input of a spare is tied
-to its group's tie cells, every output is open, and the flops are clocked
-through the group's open clock gate.
+specification, section "Spare cells", gives the mix and its reason). The
+tile has 5 groups (120 cells) and the top of release 1.3 has 14 (336
+cells, 1.61% of its placed cells), and the hand-off holds a map of each
+level (``sru_tile_spares.csv`` and ``sru_spares.csv``) with the group,
+instance, cell, place and orientation of every spare cell, and the clock
+net of each group's clock gate. Spare instances are named
+``spare_NN_KIND_M``, for example ``spare_03_nand_1``. In the layout every
+input of a spare is tied to its group's tie cells, every output is open,
+and the flops are clocked through the group's open clock gate. Every
+register of the top has a group within 36.8 um (40 um allowed), and every
+register of the tile one within 20.2 um (25 um allowed).
+
+The top's groups are placed by the flow before the clock tree, and each
+group's clock gate takes its clock from a leaf of the nearest tap. Each
+group holds 24 cells, and its centre is:
+
+=====  ==============  =============================================
+group  centre (um)     clock net of the group's gate
+=====  ==============  =============================================
+0      248.1, 132.9    ``clknet_leaf_7_clk_tap_east_strip_net``
+1      118.6, 6.1      ``clknet_leaf_6_clk_tap_east_channel_net``
+2      142.2, 92.9     ``clknet_leaf_7_clk_tap_east_channel_net``
+3      259.5, 86.2     ``clknet_leaf_7_clk_tap_east_strip_net``
+4      157.5, 49.0     ``clknet_leaf_3_clk_tap_east_channel_net``
+5      179.8, 163.3    ``clknet_leaf_1_clk_tap_east_rise_net``
+6      111.0, 76.4     ``clknet_leaf_4_clk_tap_east_channel_net``
+7      94.2, 168.3     ``clknet_leaf_18_clk_tap_west_rise_net``
+8      151.3, 130.4    ``clknet_leaf_1_clk_tap_east_rise_net``
+9      87.6, 141.0     ``clknet_leaf_20_clk_tap_west_rise_net``
+10     26.1, 88.3      ``clknet_leaf_9_clk_tap_west_strip_net``
+11     67.1, 90.7      ``clknet_leaf_7_clk_tap_west_channel_net``
+12     171.6, 5.2      ``clknet_leaf_5_clk_tap_east_channel_net``
+13     193.7, 84.0     ``clknet_leaf_8_clk_tap_east_channel_net``
+=====  ==============  =============================================
+
+A spare flop keeps the clock of its group's gate. The top's spare flops are
+clocked within the spread of the top's registers (late at SS, 288.9 to
+306.0 ps against 286.8 to 329.3 ps for the registers). The tile is release
+1.2's, where each group's gate is held open on its nearest leaf and the
+flops hang one gate below that leaf. The tile's 20 spare flops per copy are
+therefore clocked about 44 ps after the tile's registers. Late at SS they
+arrive at 329.5 to 357.6 ps with a mean of 346.2 ps, against a mean of
+301.8 ps for the tiles' registers, and late at FF at 181.8 to 201.1 ps,
+against 175.1 ps. A fix that times a tile spare flop against the tile's
+registers must count that offset. Where a fix needs another clock, the
+gate's CLK, or the flop's, is moved to that net in metal. Note that the
+spares are not on a scan chain, so a flop that a fix uses is not scanned
+unless the fix also stitches it into a chain.
 
 A change on the spares is made on the routed database of the level, and no
-placed cell moves:
+placed cell moves. For the top of release 1.3 the base is the final
+database that ``make gds-r13`` leaves (``6_final.odb`` among the 1.3 top's
+results), and for the tile the tile ECO's.
 
 1. Pick the cells in the group nearest to the logic that changes. A fix in
    the tile changes all eight copies, since they are one macro.
 2. Clear dont_touch on the cells and tie nets that the fix uses. The layout
-   sets it on every spare in the database (the DEF does not carry it), and
-   the database refuses to connect a cell that has it (ODB-0369). The tree
-   builder also stops on a dont_touch flop (ODB-0370), so it must be
-   cleared before a tree is built again.
+   sets it on the spares in the database (the DEF does not carry it), and
+   the database refuses to connect a cell that has it (ODB-0369). At the
+   1.3 top the groups' clock gates, their flops and their clock nets carry
+   none, because the tree had to move each gate's CLK. In the tile the
+   flops carry it, and the tree builder stops on a dont_touch flop
+   (ODB-0370), so it must be cleared before a tree is built again.
 3. Take the inputs that the fix uses off the tie nets, connect the cells
    into the changed logic, and destroy the wires of every net whose pins
    changed. Inputs left unused stay tied.
 4. Route those nets alone, as the ECO's routing step (``eco/route.tcl``)
-   does, and write the final database, GDS and netlist as the ECO targets
-   do.
-5. Run the level's whole sign-off with a ``[frozen]`` table that keeps
+   does.
+5. At the top, run the repair after routing of the 1.3 flow
+   (``flow/sru_r13/route_bound.tcl``) again on the routed change, with the
+   settings of the 1.3 route step: up to three rounds against the
+   crosstalk bound with 10 ps of setup and hold in hand, 20 ps more hold on
+   the registers behind the input ports, then slew and 7 ps of hold on the
+   plain extraction. It must be the last step that touches the wires,
+   because every new route changes the couplings that the bound reads. A
+   fix that keeps the bound leaves the repair nothing to do. If the repair
+   has to add or resize cells, the change is no longer metal-only.
+6. Write the final database, GDS and netlist as the ECO targets do.
+7. Run the level's whole sign-off with a ``[frozen]`` table that keeps
    ``base_layers`` and ``placement`` against the previous release. Only
-   the metal and via masks may then differ.
-
-A spare flop keeps the clock of its group's gate. Where a fix needs another
-clock, the gate's CLK, or the flop's, is moved to that net in metal. Where
-the group's gate hangs behind one of the design's clock gates (the map
-gives its clock net), the spare flops are clocked only while that gate is
-open. Note that the spares are not on a scan chain, so a flop that a fix
-uses is not scanned unless the fix also stitches it into a chain.
+   the metal and via masks may then differ. At the top, time the crosstalk
+   bound flat on the new sign-off parasitics as well (``make crosstalk``),
+   because the repair's own session sees the tiles only through their
+   views.
 
 Crosstalk
 ---------
 
 The sign-off times every coupling capacitance as a capacitance to ground and
-analyses no crosstalk. Release 1.1 was also built with the router's noise
-repair off, which had added about 7,100 buffers at the top. ``make
-crosstalk`` bounds the delay that crosstalk can add or take away. Each level
-is timed on two copies of its sign-off extraction, one with every coupling
-capacitance doubled, read as the late parasitics, and one with none, read as
-the early ones, so launch clock and data take one side and the capture clock
-the other. Setup is timed at SS and hold at SS and FF, in both modes, with
-the specification's uncertainties and OCV, and the top is timed flat with
-each tile's parasitics scaled the same way.
+analyses no crosstalk. Release 1.3, like release 1.1, is also built with the
+router's noise repair off, which had added about 7,100 buffers at release
+1.0's top. ``make crosstalk`` bounds the delay that crosstalk can add or
+take away. Each level is timed on two copies of its sign-off extraction, one
+with every coupling capacitance doubled, read as the late parasitics, and
+one with none, read as the early ones, so launch clock and data take one
+side and the capture clock the other. Setup is timed at SS and hold at SS
+and FF, in both modes, with the specification's uncertainties and OCV, and
+the top is timed flat with each tile's parasitics scaled the same way.
 
-Each ECO ends with a repair for this bound. The tile's clock port net runs
-under a spacing rule of 12 times the layer's spacing, with its neighbours
-routed again, and the top's data cells on the failing paths are resized in
-place, with delay cells on the scan inputs. Release 1.2 gives, in ps:
+The tile's ECO ends with a repair for this bound, in which its clock port
+net takes a spacing rule of 12 times the layer's spacing and its
+neighbours are routed again. The top of release 1.3 is laid out for the
+bound (Bohol-SRU specification, section "Release 1.3"). Each fraction lane
+and the control stand in a region of their own, the clock's upper nets run
+under a spacing rule of three times the layer's spacing, and a repair after
+detailed routing extracts the top as the sign-off does and repairs setup
+and hold on the bound's reading. Release 1.3 gives, in ps:
 
-=====  =============  ===========  ==========  ===========
-level  setup at SS    hold at SS   hold at FF  release 1.1
-=====  =============  ===========  ==========  ===========
-tile   +2.95          +11.27       +2.58       -26.6, -21.0, -7.1
-top    -96.0          +3.15        -7.89       -95.5, -14.7, -20.3
-=====  =============  ===========  ==========  ===========
+=====  =============  ===========  ==========  ====================
+level  setup at SS    hold at SS   hold at FF  release 1.2
+=====  =============  ===========  ==========  ====================
+tile   +2.95          +11.27       +2.58       +2.95, +11.27, +2.58
+top    +2.95          +7.87        -0.01       -96.0, +3.15, -7.89
+=====  =============  ===========  ==========  ====================
 
-The top's setup miss lies in lane 0's fraction adder, whose last full adders
-have no larger size, and its hold misses at FF on the coupling of the clock
-trunk and its taps, which the router could not respace. The top's figures
-come from flat timing, with each tile's own parasitics scaled the same way.
+The top's figures come from flat timing on the sign-off's parasitics, with
+each tile's own parasitics scaled the same way, so the top's worst setup
+path is the tile's own. Its one failing path lies inside ``g_tile[4]``,
+the tile's scan path from ``residue_hold[11]`` to ``pin_q[27]``, which the
+tile alone meets by 2.58 ps. The top drives the tile's clock pin, and the
+coupling of the top's clock net parts the tile's first clock buffers after
+the point where pessimism removal stops. The top's own paths keep at least
++11.2 ps of setup at SS and +7.35 ps of hold at FF in the bound (the latter
+``scan_in[3]`` into lane 0's first flop), and the worst hold out of a tile
+keeps +7.75 ps. The shift mode gives the same hold figures and +366.3 ps
+of setup. The flow's own extraction of the same layout gives the same
+bound. Note that the scan inputs' hold at FF moved by up to 19 ps between
+two routes of one layout in the layout's trials (Top layout of release
+1.3, section "Trials"), so another route, such as that of an ECO, may miss
+there.
 
 Not analysed are glitch noise on quiet nets (resets, clock gate enables,
 ``scan_en``), the timing windows of aggressors (every neighbour is taken to
@@ -550,8 +647,9 @@ These figures are estimates and should be read as such:
   abstract and one Liberty view per corner written from the tile sign-off's
   parasitics. Flat timing of both netlists, each tile with its own
   parasitics, and the boundary timing check stand beside it (table below).
-  They agree with the views to within 4.7 ps on every path across a tile's
-  edge.
+  They agree with the views to within 3.5 ps on every path that the
+  boundary check judges, except the paths from the last tile to the
+  ``scan_out`` ports (see "Known weaknesses and open items").
 - The power and the static drop take the SRAM power from the
   specification's figures rather than from a model of the real memories.
   The tiles count with the power of the tile's own run.
@@ -564,46 +662,57 @@ Known weaknesses and open items
 ===============================================  ===========================  ====================
 figure                                           value                        run
 ===============================================  ===========================  ====================
-setup slack, top, SS                             +51.9 ps                     sign-off
-hold slack, top, worst mode and corner           +11.2 ps                     sign-off
-setup and hold slack, tile                       +33.4 ps and +9.3 ps         tile sign-off
+setup slack, top, SS                             +49.6 ps                     sign-off
+hold slack, top, worst mode and corner           +14.1 ps                     sign-off
+setup and hold slack, tile                       +35.0 ps and +9.3 ps         tile sign-off
 flat timing, setup (func SS) and hold (func FF)  +35.6 ps and +9.3 ps         flat timing
-tile's edge, view against flat, largest gap      4.28 ps (5 ps allowed)       boundary timing
-top's own power on the workload                  5.08 mW (4.75 mW aimed at)   sign-off
-crosstalk bound, top setup and hold (FF)         -96.0 ps and -7.9 ps         crosstalk bound
+tile's edge, view against flat, largest gap      20.1 ps (5 ps allowed)       boundary timing
+top's own power on the workload                  5.52 mW (4.75 mW aimed at)   sign-off
+hold cells added after routing, top              1,115 (150 aimed at)         route log
+crosstalk bound, top setup and hold (FF)         +2.95 ps and -0.01 ps        crosstalk bound
 crosstalk bound, tile setup and hold (FF)        +2.95 ps and +2.58 ps        crosstalk bound
 ===============================================  ===========================  ====================
 
-The top's worst hold is the input ``apb_pwdata[5]`` into its request
-register at FF, and it rests on the minimum input delay of 0 ns (see "Port
-budgets"). The flat hold figure at FF is ``scan_in[0]`` into the first flop
-of its chain, a path that the sign-off gives +14.6 ps. Flat timing takes the
-reference register of the port delays from all registers, the tiles'
-included, and the one it takes (in tile 6) is clocked earlier than the
-sign-off's, so the path reads 6.3 ps lower there. The tile's own worst hold
-in flat timing is +9.3 ps, as in its sign-off.
+The top's worst setup path lies in fraction lane 0 and its worst hold path
+is a scan hop between two broadcast registers at FF, neither at a port
+(see "Port budgets"). Both flat timing figures end inside a tile, the setup
+at a lane's product register (``product_high[25]``) and the hold on the
+tile's ``u_modulus.barrett`` chain.
 
-The largest gap at a tile's edge is the setup of a result path out of a
-tile at SS, which the view reads 4.62 ps worse than flat timing. On hold
-out of a tile the view reads up to 3.4 ps better than flat timing, and the
-worst such path keeps +34.4 ps in flat timing at FF.
+The largest gap at a tile's edge is on the paths from ``g_tile[2]``'s
+``scan_out`` pins to the top's ``scan_out`` ports, which flat timing reads
+up to 20.1 ps better in setup at SS and 16.3 ps better in hold at FF than
+the tile's view. Every ``clk`` chain now ends in that tile and runs
+straight to its port, and the ports' output delays count from a register
+at the mean clock arrival, which flat timing takes from all registers, the
+tiles' included, while the view session cannot. The gap lies in the
+ports' reference rather than in the view, and the view's lower reading
+still leaves these paths 187.0 ps of setup at SS and 43.9 ps of hold at FF.
+Every other path that the check judges
+(setup and hold at SS, hold at FF) agrees within 3.5 ps, and the worst hold
+out of a tile keeps +35.4 ps in flat timing at FF.
 
 - The top's hold rests on the repair that runs after detailed routing. It
-  extracts the routed layout as the sign-off does, keeps 7 ps in hand and
-  adds about 100 cells (100 in this layout). An ECO on the routed top must
-  run that repair again.
-- The top's own cells take 5.08 mW on the workload, against the 4.75 mW
-  that release 1.1 aimed at (5.58 mW at release 1.0, 5.15 mW at 1.1).
-- The top's crosstalk bound is negative (see "Crosstalk"). The sign-off
-  itself times coupling as grounded capacitance, so nothing else covers
-  crosstalk. What is left is
-  mostly the clock tree and the flops, and ``make release-targets`` reports
-  the miss as open.
-- The flow's timer reads setup at ``scan_out[0]`` to ``scan_out[7]`` up to
-  24 ps lower than the sign-off at FF, because it takes the clock arrival
-  of the reference register on the capture side. The error is on the
-  pessimistic side and every register endpoint agrees within 1.9 ps, but
-  ``make slack-agreement`` reports these eight ports as open.
+  extracts the routed layout as the sign-off does, repairs the crosstalk
+  bound first and then keeps 7 ps of plain hold in hand. In this layout it
+  added 1,115 hold cells, against the 150 that the release targets allow,
+  and the count is listed as open. An ECO on the routed top must run that
+  repair again (see "Spare cells").
+- The top's own cells take 5.52 mW on the workload, against the 4.75 mW
+  that release 1.1 aimed at and the 5.25 mW ceiling of release 1.2
+  (5.58 mW at release 1.0, 5.15 mW at 1.1, 5.08 mW at 1.2). The rise
+  comes with the repair's hold cells, the larger drivers of the tile clock
+  nets and 19% more wire.
+- The top's crosstalk bound misses by 0.01 ps on one path inside a tile
+  (see "Crosstalk"). The sign-off itself times coupling as grounded
+  capacitance, so nothing else covers crosstalk, and ``make crosstalk``
+  reports the miss as open.
+- The flow's timer reads setup at the ``scan_out`` ports lower than the
+  sign-off at FF, because it takes the clock arrival of the reference
+  register on the capture side. The error is on the pessimistic side, but
+  these ports are listed as open.
+- ``make boundary-timing`` reports the gap on the ``scan_out`` paths above
+  as open.
 - The power on the workload counts the SRAMs twice, once by their views and
   once by the specification's figures, so which SRAM figure the cluster
   budgets is open.
@@ -614,7 +723,8 @@ worst such path keeps +34.4 ps in flat timing at FF.
   to decide.
 - The strip between the keep-out and the south tile row carries every wire
   between the two halves of the centre channel, so an ECO there has no
-  routing room.
+  routing room. Release 1.3 keeps every cell 4 um away from the strip's
+  ends for that reason.
 - The unit's insertion delay is much shorter at FF than at SS, so the
   cluster's tree must be balanced against it at both corners (see
   "Clocks").
@@ -622,9 +732,10 @@ worst such path keeps +34.4 ps in flat timing at FF.
 Hand-off files
 --------------
 
-``make handoff`` writes the views of both levels of release 1.2, from the
-ECOs' layouts, sign-offs and the tile ECO's views, and ``make handoff-base``
-those of release 1.1. A level is written only when
+``make handoff`` writes the views of both levels of release 1.3, from the
+tile ECO's layout, sign-off and views and from the new top's layout and
+sign-off. ``make handoff-eco`` writes those of release 1.2 and ``make
+handoff-base`` those of release 1.1. A level is written only when
 its sign-off report names the same final files as the build, so no view
 comes from a layout that was not signed off. The tile's files are in
 ``build/handoff/sru_tile/``.
@@ -663,7 +774,7 @@ Note the following when using them:
 
 - The Liberty arcs are referenced to the ``clk`` port and include the unit's
   insertion delay. Input hold requirements on ``clk`` are therefore large,
-  up to about 230 ps at SS and 150 ps at FF.
+  of the order of the insertion delay given under "Clocks".
 - The models already hold the 5% OCV derate of the SDC and the SRAMs' 10%.
   They must not be derated again.
 - The top's model leaves out exceptions with ``-to`` or ``-through``, which
@@ -683,34 +794,55 @@ Note the following when using them:
 Runs behind the figures
 -----------------------
 
-Every figure comes from the layouts of release 1.2, the ECOs of both
-levels on release 1.1's layouts, or from a check on them. The release run
-rebuilds both from a clean checkout of commit b4710c6, and it is recorded in
-``runs/release_1_2.rst``.
+Every figure comes from the layouts of release 1.3, the new top and
+release 1.2's tile ECO, or from a check on them. The figures were taken on
+the build in the main checkout at commit 06a3cd6, after the top's whole
+sign-off had passed there, and the boundary timing at commit 14535e4,
+which changed only how that check reports a listed miss. The routed top
+DEF has the sha256
+``9adc8ce4972a191a0e7d8406dcde4f8a04ecfae4fa1d841f908b19818e723054``, and a
+release run from a clean checkout is expected to rebuild the same DEF. The
+clock report and the clock spread ran as their ``make r13-check-*``
+targets, and the other own checks ran as theirs do, with their reports kept
+outside the build. Where a table compares with release 1.2, those
+figures come from its release run (commit b4710c6).
 
 ==================  =================================================================
 run                 what it is
 ==================  =================================================================
-release run         ``make signoff SIGNOFF_ARGS=--release`` from a clean checkout of
-                    commit b4710c6, then ``make handoff``
-sign-off            the whole sign-off of the top's ECO of release 1.2 (SIGNOFF PASS,
-                    with ``--release``), its report and the routed top that it judged,
-                    also recorded in ``runs/signoff.csv``
-tile sign-off       the whole sign-off of the tile's ECO of release 1.2, likewise
-clock report        ``make eco-check-clock-report`` on the routed top ECO of
-                    release 1.2 in the release run's build, each corner in a
-                    session of its own, with the sign-off's parasitics
-Vt check            ``make eco-check-check-vt`` on the routed DEFs of both ECOs
+sign-off            the whole sign-off of the top of release 1.3 (SIGNOFF PASS, 30
+                    checks, without ``--release``), its report and the routed
+                    top that it judged, also recorded in ``runs/signoff.csv``
+tile sign-off       the whole sign-off of the tile's ECO of release 1.2, run again
+                    with release 1.3 (SIGNOFF PASS)
+clock report        ``make r13-check-clock-report`` on the routed top, each corner in
+                    a session of its own, with the sign-off's parasitics
+clock spread        ``make r13-check-clock-spread``, both levels' signed-off netlists
+                    and parasitics timed flat, the clock arrival at every sink
+Vt check            ``make r13-check-check-vt`` on the routed DEFs of the tile ECO
+                    and the top
 floorplan check     ``make check-top-floorplan`` (see the README), on the base,
-                    whose floorplan the ECOs keep
-flat timing         ``make eco-check-flat-timing`` on both ECOs
-boundary timing     ``make eco-check-boundary-timing``, the top through the tile
+                    whose floorplan release 1.3 keeps
+flat timing         ``make r13-check-flat-timing`` on both levels' sign-off files
+boundary timing     ``make r13-check-boundary-timing``, the top through the tile
                     ECO's views against each tile timed flat, at SS and FF
-crosstalk bound     ``make eco-check-crosstalk`` on both ECOs' sign-off parasitics
-spare check         ``make check-spares`` on both ECOs' DEFs
-hand-off            ``make handoff`` on release 1.2, with the warnings of its view
-                    builder
+crosstalk bound     ``make r13-check-crosstalk`` on both levels' sign-off parasitics,
+                    and sessions with its set-up for the paths out of the tiles and
+                    the top's own paths (Clock coupling and arrival spread of
+                    release 1.3, section "Hold out of the tiles")
+spare check         ``make check-spares-r13`` on the routed DEFs of both levels
+spare map           the map that ``make handoff`` writes for the top, made from the
+                    top's routed DEF
+scan shift          ``make r13-check-scan-shift-top``, every chain of the top with
+                    the tiles' netlists in place (9 chains, 13,552 flops, passed)
+route log           the top's route step, for the repair after routing and the hold
+                    cells that it added
 routed DEF          the routed top's DEF, read for these notes for the pin positions
-                    and the supply straps, which the ECO does not change
-stitch logs         the scan stitch logs of the placements behind both layouts
+                    and the supply straps, which release 1.3 keeps
+stitch logs         the scan stitch logs of the top's and the tile's placements
 ==================  =================================================================
+
+The hand-off, ``make slack-agreement`` and ``make release-targets`` were
+not run for these notes. The open items that they cover are taken from the
+list of open items that the sign-off and the checks read
+(``signoff/pending``).

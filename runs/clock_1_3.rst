@@ -22,17 +22,21 @@ release  top DEF (sha256)                                                      t
 =======  ====================================================================  ====================================
 1.2      ``a931c29273b46e8be8a09a69286e5a1745ac3a490f3c974d63b07d924306424a``  sign-off of ``sru_eco``, ``SS.spef``
                                                                                and ``FF.spef``
-1.3      ``f2d5d47e9dd42bc8496d7921b97c8007236e4fe947764c8349b09a904178ef7d``  ``6_final.v`` and the flow's own
-                                                                               ``6_final_rcx.spef`` at both corners
+1.3      ``9adc8ce4972a191a0e7d8406dcde4f8a04ecfae4fa1d841f908b19818e723054``  sign-off of ``sru_r13``, ``SS.spef``
+                                                                               and ``FF.spef``
 =======  ====================================================================  ====================================
 
-The 1.3 layout was built in ``build/sru_r13`` from the working tree, whose
-``flow/sru_r13`` was not yet committed, so it is named by its DEF alone. Its
-extraction uses the sign-off's rules, and on release 1.2 the flow's
-extraction equals the sign-off's byte for byte below the date line
-(``crosstalk_diagnosis.rst``). The build started again while the 1.3
-figures were taken, and its results folder was emptied after the figures
-below were read (see the last section).
+The 1.3 layout is the release layout (T39 in ``top_layout_1_3.rst``), built
+in ``build/sru_r13`` of the main checkout at commit 06a3cd6 and signed off
+there (``SIGNOFF PASS sru_r13``). A release run from a clean checkout is
+expected to give the same DEF.
+
+The first version of this record measured a trial layout (DEF sha256
+``f2d5d47e…``) on the flow's own extraction. That layout was built before
+the ports were taken from release 1.1's pin placement and the tile clock
+nets moved to the trunk's BUFx12f, and every 1.3 figure below replaces
+its figures. Where the trial differs enough to matter, its value is given
+in the text.
 
 Coupling of the clock nets
 --------------------------
@@ -63,21 +67,28 @@ class       nets      ground (fF)               coupling (fF)       ratio
 ----------  --------  ------------------------  ------------------  ------------
 \           1.2, 1.3  1.2          1.3          1.2       1.3       1.2    1.3
 ==========  ========  ===========  ===========  ========  ========  =====  =====
-trunk       6, 6      48.99        49.66        11.31     10.09     0.231  0.203
-taps        6, 6      40.29        42.52        27.81     16.45     0.690  0.387
-tiles       8, 8      23.17        23.81        17.76     13.73     0.766  0.577
-gate roots  77, 78    26.88        49.31        19.39     22.72     0.721  0.461
-leaves      262, 293  578.59       634.54       290.37    338.14    0.502  0.533
-other       173, 166  302.48       417.67       160.82    182.98    0.532  0.438
+trunk       6, 6      48.99        46.13        11.31     16.04     0.231  0.348
+taps        6, 6      40.29        17.08        27.81     9.89      0.690  0.579
+tiles       8, 8      23.17        22.24        17.76     14.97     0.766  0.673
+gate roots  77, 78    26.88        43.25        19.39     18.34     0.721  0.424
+leaves      262, 276  578.59       685.43       290.37    404.10    0.502  0.590
+other       173, 152  302.48       424.30       160.82    179.66    0.532  0.423
 ==========  ========  ===========  ===========  ========  ========  =====  =====
 
-The gate roots hold 13 spare gates in release 1.2 and 14 in 1.3. The
-spacing rule took the taps' coupling from 27.8 to 16.5 fF and the tile
-clock nets' from 17.8 to 13.7 fF at nearly the same ground capacitance. The
-trunk already had release 1.2's wide rule and stays near 0.2. The gate
-roots' ratio fell mostly because their ground capacitance nearly doubled,
-while their coupling rose by 3.3 fF. The leaves carry no rule and stay at
-about 0.5.
+The gate roots hold 13 spare gates in release 1.2 and 14 in 1.3. The taps
+drive 22 loads in 1.3 against 46 in release 1.2, so their nets are much
+shorter, and with the spacing rule their coupling fell from 27.8 to
+9.9 fF. The tile clock nets, now driven by BUFx12f, went from 17.8 to
+15.0 fF of coupling at nearly the same ground capacitance. The gate roots'
+ratio fell mostly because their ground capacitance rose by 60%, while their
+coupling stayed near 19 fF.
+
+The trunk went the other way. Its coupling rose from 11.3 to 16.0 fF,
+most of it on the two upper nets (5.7 fF on ``clk_trunk_east_top_net`` and
+5.1 fF on ``clk_trunk_west_top_net``), where the trial layout had 10.1 fF
+on the whole trunk. The leaves carry no rule, and their ratio rose from
+0.50 to 0.59 while the top's wire grew by 19% (306,526 um against
+258,019 um at sign-off).
 
 Clock arrival spread
 --------------------
@@ -97,20 +108,20 @@ Late arrival at SS:
 ======================  ======  =====================  =====================
 sinks                   pins    1.2, late              1.3, late
 ======================  ======  =====================  =====================
-top registers           4308    282.5 / 299.2 / 327.2  285.2 / 297.2 / 314.6
-top spare flops         52, 56  329.7 / 340.8 / 351.6  289.7 / 299.8 / 310.0
-SRAM clock pins         7       293.5 / 306.1 / 314.3  290.4 / 303.1 / 311.4
-tile 0                  1145    291.5 / 298.0 / 304.5  291.1 / 297.6 / 304.1
-tile 1                  1145    284.3 / 290.8 / 297.3  284.5 / 291.0 / 297.5
-tile 2                  1145    296.6 / 303.1 / 309.6  291.2 / 297.7 / 304.2
-tile 3                  1145    295.5 / 302.0 / 308.5  290.9 / 297.5 / 303.9
-tile 4                  1145    291.0 / 295.9 / 302.0  287.6 / 292.6 / 298.6
-tile 5                  1145    297.3 / 301.6 / 307.6  294.3 / 298.6 / 304.6
-tile 6                  1145    297.9 / 304.4 / 310.9  294.7 / 301.2 / 307.6
-tile 7                  1145    294.4 / 300.9 / 307.4  295.1 / 301.6 / 308.1
-all tiles               9160    284.3 / 299.6 / 310.9  284.5 / 297.2 / 308.1
-tile spare flops        160     326.2 / 344.0 / 353.6  326.4 / 341.6 / 350.8
-``apb_pclk`` registers  84      71.5 / 73.6 / 75.3     82.3 / 84.2 / 85.5
+top registers           4308    282.5 / 299.2 / 327.2  286.8 / 300.9 / 329.3
+top spare flops         52, 56  329.7 / 340.8 / 351.6  288.9 / 297.3 / 306.0
+SRAM clock pins         7       293.5 / 306.1 / 314.3  295.6 / 306.8 / 316.5
+tile 0                  1145    291.5 / 298.0 / 304.5  295.4 / 301.9 / 308.4
+tile 1                  1145    284.3 / 290.8 / 297.3  290.5 / 297.1 / 303.5
+tile 2                  1145    296.6 / 303.1 / 309.6  299.8 / 306.4 / 312.8
+tile 3                  1145    295.5 / 302.0 / 308.5  299.9 / 306.4 / 312.9
+tile 4                  1145    291.0 / 295.9 / 302.0  287.6 / 293.4 / 299.7
+tile 5                  1145    297.3 / 301.6 / 307.6  291.0 / 296.5 / 302.7
+tile 6                  1145    297.9 / 304.4 / 310.9  301.9 / 308.4 / 314.8
+tile 7                  1145    294.4 / 300.9 / 307.4  298.2 / 304.7 / 311.2
+all tiles               9160    284.3 / 299.6 / 310.9  287.6 / 301.8 / 314.8
+tile spare flops        160     326.2 / 344.0 / 353.6  329.5 / 346.2 / 357.6
+``apb_pclk`` registers  84      71.5 / 73.6 / 75.3     92.3 / 93.3 / 94.1
 ======================  ======  =====================  =====================
 
 Early and late arrival at FF:
@@ -118,46 +129,51 @@ Early and late arrival at FF:
 ======================  ======  =====================  =====================  =====================  =====================
 sinks                   pins    1.2, early             1.3, early             1.2, late              1.3, late
 ======================  ======  =====================  =====================  =====================  =====================
-top registers           4308    141.2 / 155.6 / 182.1  136.2 / 153.6 / 173.5  164.7 / 182.6 / 213.3  159.7 / 181.1 / 200.9
-top spare flops         52, 56  165.4 / 173.9 / 186.7  142.5 / 150.7 / 159.6  194.7 / 204.2 / 217.9  168.6 / 178.5 / 188.0
-SRAM clock pins         7       138.6 / 147.8 / 156.3  136.9 / 144.8 / 150.1  158.6 / 168.9 / 178.5  156.7 / 165.7 / 171.6
-tile 0                  1145    138.9 / 142.5 / 145.2  138.7 / 142.4 / 145.1  160.5 / 166.8 / 170.9  160.4 / 166.7 / 170.8
-tile 1                  1145    134.7 / 138.4 / 141.1  135.0 / 138.6 / 141.3  155.9 / 162.2 / 166.3  156.2 / 162.5 / 166.6
-tile 2                  1145    142.7 / 146.3 / 149.0  139.0 / 142.7 / 145.4  165.3 / 171.6 / 175.7  161.3 / 167.6 / 171.7
-tile 3                  1145    142.2 / 145.8 / 148.5  138.8 / 142.5 / 145.2  164.9 / 171.1 / 175.2  161.1 / 167.4 / 171.5
-tile 4                  1145    144.1 / 147.2 / 150.5  141.4 / 144.5 / 147.7  168.1 / 172.6 / 175.9  165.1 / 169.6 / 172.9
-tile 5                  1145    146.9 / 150.2 / 153.6  145.1 / 148.4 / 151.9  171.8 / 176.0 / 179.2  170.0 / 174.1 / 177.2
-tile 6                  1145    143.3 / 147.0 / 149.7  140.8 / 144.4 / 147.1  166.1 / 172.4 / 176.5  163.3 / 169.6 / 173.7
-tile 7                  1145    140.1 / 143.7 / 146.4  140.5 / 144.1 / 146.8  161.8 / 168.1 / 172.2  162.5 / 168.7 / 172.8
-all tiles               9160    134.7 / 145.1 / 153.6  135.0 / 143.4 / 151.9  155.9 / 170.1 / 179.2  156.2 / 168.3 / 177.2
-tile spare flops        160     150.6 / 161.1 / 167.6  150.8 / 159.4 / 165.7  175.2 / 190.0 / 198.3  175.6 / 188.2 / 196.4
-``apb_pclk`` registers  84      33.6 / 37.1 / 38.3     36.1 / 40.7 / 41.8     41.0 / 45.1 / 46.7     45.1 / 50.0 / 51.3
+top registers           4308    141.2 / 155.6 / 182.1  139.6 / 159.2 / 179.0  164.7 / 182.6 / 213.3  165.7 / 187.9 / 209.4
+top spare flops         52, 56  165.4 / 173.9 / 186.7  142.5 / 153.1 / 160.7  194.7 / 204.2 / 217.9  169.6 / 181.4 / 190.4
+SRAM clock pins         7       138.6 / 147.8 / 156.3  141.7 / 149.2 / 155.6  158.6 / 168.9 / 178.5  163.1 / 171.5 / 179.1
+tile 0                  1145    138.9 / 142.5 / 145.2  142.8 / 146.4 / 149.2  160.5 / 166.8 / 170.9  165.9 / 172.2 / 176.3
+tile 1                  1145    134.7 / 138.4 / 141.1  139.8 / 143.4 / 146.1  155.9 / 162.2 / 166.3  162.5 / 168.8 / 172.9
+tile 2                  1145    142.7 / 146.3 / 149.0  146.1 / 149.8 / 152.5  165.3 / 171.6 / 175.7  170.1 / 176.4 / 180.5
+tile 3                  1145    142.2 / 145.8 / 148.5  146.2 / 149.9 / 152.6  164.9 / 171.1 / 175.2  170.3 / 176.5 / 180.6
+tile 4                  1145    144.1 / 147.2 / 150.5  146.6 / 149.7 / 152.8  168.1 / 172.6 / 175.9  171.7 / 176.4 / 179.8
+tile 5                  1145    146.9 / 150.2 / 153.6  148.5 / 151.7 / 154.9  171.8 / 176.0 / 179.2  174.2 / 178.7 / 182.0
+tile 6                  1145    143.3 / 147.0 / 149.7  147.5 / 151.1 / 153.8  166.1 / 172.4 / 176.5  171.6 / 177.9 / 182.0
+tile 7                  1145    140.1 / 143.7 / 146.4  144.5 / 148.1 / 150.8  161.8 / 168.1 / 172.2  167.8 / 174.1 / 178.2
+all tiles               9160    134.7 / 145.1 / 153.6  139.8 / 148.8 / 154.9  155.9 / 170.1 / 179.2  162.5 / 175.1 / 182.0
+tile spare flops        160     150.6 / 161.1 / 167.6  155.6 / 164.7 / 169.3  175.2 / 190.0 / 198.3  181.8 / 195.0 / 201.1
+``apb_pclk`` registers  84      33.6 / 37.1 / 38.3     37.9 / 45.2 / 47.2     41.0 / 45.1 / 46.7     45.1 / 54.2 / 56.3
 ======================  ======  =====================  =====================  =====================  =====================
 
-The top's spare flops now lie within the spread of its registers (289.7 to
-310.0 ps at SS, against 329.7 to 351.6 ps behind their leaves in release
-1.2), and the latest top register comes 12.6 ps earlier (314.6 ps), so the
-top's registers span 29.4 ps at SS instead of 44.7 ps. The tiles'
-registers and the top's now have the same mean at SS (297.2 ps), as the
-balance to the tile's latest register intends. Tiles 2 and 3, the two that
-release 1.2 clocked latest behind delay buffers, come about 5 ps earlier,
-and the others move by less than 4 ps. The SRAMs come 3 ps earlier. The
-tile's spare flops keep their 44 ps behind the tile's registers, because
-the tile is release 1.2's. The ``apb_pclk`` registers are on the other
-clock and are listed for completeness (about 10 ps later at SS).
+The top's spare flops now lie within the spread of its registers (288.9 to
+306.0 ps at SS, against 329.7 to 351.6 ps behind their leaves in release
+1.2). The latest top register did not come earlier, though. It is 329.3 ps
+at SS against 327.2 ps in release 1.2, so the top's registers still span
+42.5 ps there (44.7 ps in 1.2). The trial layout had brought it to
+314.6 ps. The tiles' registers and the top's have means of 301.8 and
+300.9 ps at SS, within 1 ps of each other, as the balance to the tile's
+latest register intends. Against release 1.2 the tiles come 3 to 6 ps
+later, except tiles 4 and 5, which come 2.5 and 5.1 ps earlier, and the
+SRAMs within 1 ps. The tile's spare flops keep their 44 ps behind the
+tile's registers, because the tile is release 1.2's. The ``apb_pclk``
+registers are on the other clock and are listed for completeness (about
+20 ps later at SS).
 
 Hold out of the tiles
 ---------------------
 
 The crosstalk bound of release 1.2 came from ``make eco-check-crosstalk-top``
-and that of 1.3 from ``make crosstalk-r13``. Their reports list only the
-worst ten paths of the design, so the paths out of the tiles were timed in
-a session with the bound's own set-up (libraries, netlists, the late and
-early copies of the SPEFs, SDC and derates of ``flow/crosstalk.tcl``): hold
-at FF, func mode, from the clock pins of every register inside
-``g_tile[*]`` to the data pins of the top's registers and to the output
-ports, one path per end. The session is kept with the runs under
-``/var/cache/bohol-sru/clk13``, outside the tree.
+and that of 1.3 from ``make r13-check-crosstalk``, both on their sign-off's
+parasitics. Their reports list only the worst ten paths of the design, so
+the paths out of the tiles were timed in a session with the bound's own
+set-up (libraries, netlists, the late and early copies of the SPEFs, SDC
+and derates of ``flow/crosstalk.tcl``): hold at FF, func mode, from the
+clock pins of every register inside ``g_tile[*]`` to the data pins of the
+top's registers and to the output ports, one path per end. The plain
+session is the same on the sign-off's FF parasitics of both levels. The
+sessions are kept with the runs, outside the tree, under
+``/var/cache/bohol-sru/clk13`` for release 1.2 and
+``/var/cache/bohol-sru/integ`` for 1.3.
 
 Slacks are in ps at FF, and "ends" counts the top's register ends reached
 from the tiles.
@@ -167,7 +183,7 @@ release  ends           bound, worst (failing)  plain, worst  bound, worst of
                                                               the whole design
 =======  =============  ======================  ============  ==================
 1.2      289            -7.89 (4)               40.86         -7.89
-1.3      281, 8 ports   2.00 (0)                not timed     -0.94
+1.3      281, 8 ports   7.75 (0)                35.38         -0.01
 =======  =============  ======================  ============  ==================
 
 In release 1.2 the worst path of the bound at FF is a tile output::
@@ -175,20 +191,27 @@ In release 1.2 the worst path of the bound at FF is a tile output::
    -7.89  g_tile[0].u_tile/u_reducer.result[23]$_DFF_P_/QN -> result_data[23]$_DFF_P_/D
 
 and three more ends out of the tiles fail (-3.03, -1.58 and -0.20 ps). In
-1.3 the worst path out of a tile keeps 2.00 ps::
+1.3 the worst path out of a tile keeps 7.75 ps, a scan hop from the end of
+tile 7's chain into the control's register file::
 
-   2.00  g_tile[0].u_tile/u_reducer.result[7]$_DFF_P_/QN -> result_data[7]$_DFF_P_/D
+   7.75  g_tile[7].u_tile/u_reducer.result[19]$_DFF_P_/QN -> u_control.u_regs.g_modulus[3].modulus_value[21]$_DFF_P_/SI
 
-and the bound's worst hold at FF sits inside a tile, on the tile's own
-nets::
+and the next is a result path (``result_data[19]`` from tile 0, 8.01 ps).
+The bound's worst hold at FF sits inside a tile, on the tile's own nets::
 
-   -0.94  g_tile[5].u_tile/lanes[0].u_lane.residue_hold[11]$_DFFE_PP_/QN -> g_tile[5].u_tile/pin_q[27]$_DFF_P_/SI
+   -0.01  g_tile[4].u_tile/lanes[0].u_lane.residue_hold[11]$_DFFE_PP_/QN -> g_tile[4].u_tile/pin_q[27]$_DFF_P_/SI
 
-No tile register reaches an output port in release 1.2. In 1.3 eight
-``scan_out`` ports are reached from ``g_tile[2]`` in func mode, the worst at
-34.01 ps in the bound. No path from a tile ends at an SRAM in either
-release. The plain worst of the whole design at FF is 9.27 ps in both, on
-the tile's ``u_modulus.barrett`` chain.
+Without the coupling, the worst path out of a tile keeps 35.38 ps in 1.3
+against 40.86 ps in release 1.2::
+
+   35.38  g_tile[0].u_tile/u_reducer.estimate_low[29]$_DFF_P_/QN -> u_root.g_tile[0].const_copy[20]$_DFF_P_/SI
+
+No tile register reaches an output port in release 1.2. In 1.3 every clk
+chain ends in ``g_tile[2]`` and runs straight to its ``scan_out`` port, so
+eight ports are reached from that tile in func mode, the worst at 34.81 ps
+in the bound and 60.20 ps plain. No path from a tile ends at an SRAM in
+either release. The plain worst of the whole design at FF is 9.27 ps in
+both, on the tile's ``u_modulus.barrett`` chain.
 
 What was run and what was not
 -----------------------------
@@ -199,17 +222,16 @@ reports in ``/var/cache/bohol-sru/clk13/eco_xt``). The bound gave the same
 figures as the crosstalk record (-95.97 ps of setup at SS, -7.89 ps of hold
 at FF, 9.27 ps plain).
 
-On release 1.3, the net classes, ``make r13-check-clock-spread`` (both
-corners) and ``make crosstalk-r13`` in func mode at SS and FF ran on the
-layout above. The bound session out of the tiles read its netlist before
-the results folder was emptied, and the bound's SPEF copies are the only
-ones made from that layout's extraction (sha256 of the FF copies
-``bd689c8b…`` late and ``9519bbe6…`` early). The plain session out of the
-tiles found the netlist gone and did not run, so that figure is missing.
-``make crosstalk-r13`` was stopped after shift mode at SS, and another run
-of the same target wrote into ``build/checks/r13/crosstalk`` at the same
-time, so its shift-mode reports are not used. The sign-off was not run on
-the 1.3 layout, and no layout was built for this record.
+On release 1.3, the net classes on the sign-off's ``SS.spef``,
+``make r13-check-clock-spread`` (both corners) and ``make
+r13-check-crosstalk`` (both levels, both modes, with ``CROSSTALK_DIR`` in
+``/var/cache/bohol-sru/integ/crosstalk``) ran on the layout above after its
+sign-off had passed. The sessions out of the tiles, bound and plain, read
+that run's SPEF copies and the sign-off's parasitics. The bound on the
+sign-off's parasitics gives the figures of the flow's own extraction in
+``top_layout_1_3.rst`` (T37 and T39): setup +2.95 ps at SS, and hold
++7.87 ps at SS and -0.01 ps at FF, in both modes. The DEF's sha256 was the
+same before and after these runs. No layout was built for this record.
 
 The target fails on a missing input and on an empty group. With the top's
 SPEF pointed at a file that does not exist, both corners stop before timing::
