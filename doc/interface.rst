@@ -341,9 +341,10 @@ Scan
 In shift mode ``scan_en`` is 1 and both clocks run at 100 MHz. Chains 0 to 7
 hold the core-domain registers, with the tiles' chains joined into them, and
 chain 8 holds the APB-domain registers. In functional mode ``scan_en`` must
-be 0. From release 1.2 the output stream counters' 66 flops are one stretch
-of chain 2, which is that much longer. Bohol-SRU integration notes
-give every chain's length (section "Scan").
+be 0. In release 1.2 the output stream counters' 66 flops were one stretch
+of chain 2. Release 1.3 stitches them by placement with every other flop,
+so the chains' lengths changed again. Bohol-SRU integration notes give
+every chain's length (section "Scan").
 
 Tile interface
 --------------

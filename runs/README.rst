@@ -17,8 +17,12 @@ repairs), ``loop_report.rst``, ``release_1_0.rst``, ``cells_and_power.rst``
 (the flow's extraction and timer against the sign-off's), ``top_clock.rst``
 (hold at the top, at its cause), ``outline.rst`` (shapes past the outline),
 ``release_1_1.rst``, ``crosstalk.rst`` (the crosstalk bound of releases 1.1
-and 1.2), ``spares.rst`` (the spare cells) and ``release_1_2.rst``. ECO rows
-name the level's ECO; their cells include the spares.
+and 1.2), ``spares.rst`` (the spare cells), ``release_1_2.rst``,
+``crosstalk_diagnosis.rst`` (release 1.2's bound loss by net class),
+``top_layout_1_3.rst`` (the trials of release 1.3's top), ``clock_1_3.rst``
+(its clock against release 1.2's) and ``release_1_3.rst``. ECO rows name
+the level's ECO; their cells include the spares. Rows of ``top 1.3`` are
+release 1.3's top.
 
 =======  ========  ============  ========  ========  ==========  ========  ===  ==========  ======
 commit   level     stage         WNS (ps)  TNS (ps)  hold (ps)   overflow  DRC  area (um2)  cells
@@ -61,6 +65,8 @@ ab4152c  top ECO   routed        0         0         +11.2 (FF)  0         0    
 ab4152c  top ECO   sign-off      0         0         +11.2       0         0    49,390      19,569
 b4710c6  tile ECO  sign-off      0         0         +9.3 (FF)   0         0    2,342       10,343
 b4710c6  top ECO   sign-off      0         0         +11.2       0         0    49,390      19,569
+c49c346  top 1.3   routed        0         0         +14.1 (FF)  0         0    49,390      20,833
+e5e58ee  top 1.3   sign-off      0         0         +14.1       0         0    49,390      20,833
 =======  ========  ============  ========  ========  ==========  ========  ===  ==========  ======
 
 Area is the die: 33.102 x 70.740 um for the tile and 272.214 x 181.440 um

@@ -73,3 +73,12 @@ is +68.3 ps. The worst paths run from the low bits of the sum to its top
 bits through the carry chain. Up to two fifths of their cells are
 SLVT, which the level's overall share of 25% at most leaves room for
 (13.5% in the tile, 7.8% at the top).
+
+Release 1.3
+-----------
+
+``make r13-check-loop-report-top`` on release 1.3's top (the build of
+commit c49c346, which the release run repeats): the worst of the 20 loop
+paths keeps +112.3 ps (``g_lane[0].u_fraction.sum[18]`` to ``sum[60]``, 18
+cells), with no exception, against +70.6 ps at release 1.2. The tile is
+release 1.2's (+47.4 ps).
