@@ -67,6 +67,8 @@ b4710c6  tile ECO  sign-off      0         0         +9.3 (FF)   0         0    
 b4710c6  top ECO   sign-off      0         0         +11.2       0         0    49,390      19,569
 c49c346  top 1.3   routed        0         0         +14.1 (FF)  0         0    49,390      20,833
 e5e58ee  top 1.3   sign-off      0         0         +14.1       0         0    49,390      20,833
+14535e4  tile ECO  sign-off      0         0         +9.3 (FF)   0         0    2,342       10,343
+14535e4  top 1.3   sign-off      0         0         +14.1       0         0    49,390      20,833
 =======  ========  ============  ========  ========  ==========  ========  ===  ==========  ======
 
 Area is the die: 33.102 x 70.740 um for the tile and 272.214 x 181.440 um

@@ -17,7 +17,14 @@ clock's upper nets keep their neighbours away under a spacing rule, the
 tree balances against the tile's latest register, the spare cells are
 placed by the flow before the tree, and a repair after routing works
 against the crosstalk bound (`doc/spec.rst`, section "Release 1.3";
-`runs/top_layout_1_3.rst`). Its release run is recorded in `runs/release_1_3.rst`.
+`runs/top_layout_1_3.rst`). From a clean checkout of commit 14535e4, one
+`make signoff SIGNOFF_ARGS=--release` rebuilt release 1.1's layouts (their
+DEFs equal 1.1's), made the tile ECO on them and laid out the new top, and
+gave SIGNOFF PASS with `--release` for `sru_tile_eco` (29 checks) and
+`sru_r13` (31 checks), with every own check passing or open as listed (22
+steps passed, 0 failed, in 55 minutes); `make handoff` then built the
+hand-off views of release 1.3 (`runs/release_1_3.rst`). Release 1.3 is not
+signed off in full: six items of `signoff/pending` stay open.
 Release 1.2 is commit b4710c6, release 1.1 commit d75a6ad and release 1.0
 commit 5239c03 (`runs/release_1_2.rst`, `runs/release_1_1.rst`,
 `runs/release_1_0.rst`); each still rebuilds its release from a clean
@@ -30,8 +37,11 @@ keeps, are patches in `eco/` that make applies to a copy.
 `signoff/pending` lists what is open: the top's crosstalk bound (flat, one
 path inside a tile at -0.01 ps of hold at FF; the top's own paths meet it),
 the hold cells that the repair after routing adds (1,115 against 150), the
-power of the top's own cells (5.524 mW against 4.75 and 5.25 mW), and the
-flow's slack against the sign-off's at the ports.
+power of the top's own cells (5.524 mW against 4.75 and 5.25 mW, with no
+attempt yet to lower it), the flow's slack against the sign-off's at the
+`scan_out` ports (25.5 ps at FF), and the tile's views against flat timing
+on the chains' last hops from `g_tile[2]` to those ports (20.1 ps), where
+the two timings count the ports' delays from different registers.
 
 The sign-off times coupling capacitance as grounded and analyses no
 crosstalk, and the router's noise repair is off at the top. `make
@@ -41,37 +51,37 @@ and the timing windows of aggressors are not analysed.
 
 ## Targets and results
 
-| target | specification | release 1.0 (5239c03) | release 1.1 (d75a6ad) | release 1.2 (b4710c6) | check |
-|---|---|---|---|---|---|
-| clock at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz; 1.1: setup at least +20 ps | setup slack: tile +35.0 ps, top +41.1 ps (estimate) | tile +33.4 ps, top +32.1 ps (estimate) | tile +35.0 ps, top +51.9 ps (estimate) | whole sign-off of each level |
-| hold at SS and FF | no negative slack; 1.1: at least +5 ps | tile +9.9 ps, top +18.8 ps (estimate) | tile +9.3 ps, top +11.2 ps (estimate) | tile +9.3 ps, top +11.2 ps (estimate) | whole sign-off of each level |
-| loop report | the 20 worst loop paths meet 1.0 GHz, no exception | tile +71.8 ps, top +67.5 ps | tile +50.2 ps, top +68.3 ps | tile +47.4 ps, top +70.6 ps | `make signoff`, `runs/loop_report.rst` |
-| flat timing across both levels | no negative slack | setup +30.2 ps (func SS), hold +9.9 ps (func FF, inside a tile) | setup +32.0 ps (func SS), hold +8.3 ps (func FF) | setup +35.6 ps (func SS), hold +9.3 ps (func FF, inside a tile) | `make flat-timing` |
-| tile views against flat timing | paths across a tile's edge within 5 ps | within 1.8 ps | within 4.6 ps | within 4.3 ps | `make boundary-timing` |
-| flow's routed slack against the sign-off's | 1.1: worst 100 endpoints within 3 ps | up to 18 ps apart | registers within 1.9 ps; top `scan_out` at FF 24.1 ps (open) | top `scan_out` at FF 15.5 ps, tile hold behind input ports at SS 3.2 ps (open); other registers within 2.2 ps | `make slack-agreement`, `runs/parasitics.rst` |
-| throughput | 250 million coefficients/s | 250 coefficients/us | 250 coefficients/us | 250 coefficients/us | bench run `test=workload` |
-| placed cells | about 226,000 (8 x 26,000 + 18,000); 1.1: top at most 23,000 | 110,465 (8 x 10,277 + 28,249) | 100,499 (8 x 10,223 + 18,715) | 102,313 (8 x 10,343 + 19,569) | whole sign-off of each level, `runs/sizing.rst` |
-| hold repair after detailed routing, top | 1.1: at most 150 cells | 1,487 cells | 100 cells | 100 cells in the base; the ECO added 102 on its new paths and 17 on the scan inputs | `make release-targets`, `runs/top_clock.rst` |
-| power of the top's own cells | 1.1: at most 4.75 mW | 5.58 mW | 5.15 mW (open) | 5.08 mW (4.75 open; 1.2: at most 5.25 mW, met) | `make release-targets`, `runs/cells_and_power.rst` |
-| power of the tile | 1.1: not above 1.0 | 1.757 mW | 1.697 mW | 1.715 mW | goal of the tile's sign-off |
-| SLVT share | at most 25% per level | tile 13.7%, top 5.1% | tile 13.5%, top 7.8% | tile 13.4%, top 8.4% | `make check-vt` |
-| static IR drop | 1% tile, 2% top (3% per rail) | tile 0.43%, top 1.69% (VDD) and 1.57% (VSS) (estimate) | tile 0.45%, top 1.69% and 1.57% (estimate) | tile 0.46%, top 1.69% (estimate) | whole sign-off of each level |
-| power on the workload | none given | 69.5 mW, tiles included (estimate) | 68.5 mW, tiles included (estimate) | 68.6 mW, tiles included (estimate) | whole sign-off of the top |
-| die area | tile at most 2,345 um2, top at most 49,400 um2 | 2,341.6 um2 (33.102 x 70.740 um), 49,390.5 um2 (272.214 x 181.440 um) | the same | the same | goals of the whole sign-off |
-| shapes inside the outline | hard macros abut | up to 27 nm past (top), 23 nm (tile) | none past | none past | `make check-tile-floorplan`, `make check-top-floorplan` |
-| tile utilization | 60% at the start | 60.1% with the scan netlist of the RTL freeze, 63.5% once placed | 60.1%, 65.9% by the sign-off on the routed tile | the same floorplan, 66.7% by the sign-off | `doc/spec.rst`, `make check-tile-floorplan` |
-| top outline | 3:2 | W/H = 1.5003 | the same | the same | `make check-top-floorplan` |
-| top channels | at most 12 um | 11.880 to 11.976 um | the same | the same | `make check-top-floorplan` |
-| keep-out | square, 5% of the top, centre at 0.4 W, 0.6 H | 49.694 um side at (108.9, 108.9), M1 to M7 blocked | the same | the same | `make check-top-floorplan` |
-| layers | tile M1-M6, top M1-M7, M8-M9 power only | as specified | as specified | as specified | sign-off `routing` of both levels |
-| scan | every chain shifts at 100 MHz | 8 tile chains and 9 top chains of 13,486 flops flushed | the same chains flushed | the same chains, chain 2 longer by the counters' 66 flops, flushed | `make scan-shift-tile`, `make scan-shift-top` |
-| reset | no control output unknown after reset | 0 of 2,746 samples unknown, RTL and final netlists | the same | 0 of 3,010 samples unknown, counters read too | `make xcheck` |
-| coverage and mutants | 90% lines and branches; the mutant bars | 100% and 100% at both levels; top 30 of 30 (control 19 of 20), tile 28 of 30 (control 19 of 20) | the same | top 100%, 30 of 30 (control 18 of 20, with the patched bench); tile as at 1.1 | whole sign-off of each level |
-| output stream counters | 1.2: OUTCOUNT and STALLCOUNT as specified | \- | \- | patched bench, 12 runs pass; unit bench shows wrap and saturation | whole sign-off of the ECO, `make bench-counters` |
-| change without moving the base | 1.2: [frozen] ports, pins, outline, placement, clock tree | \- | \- | top 854 cells added, 120 resized in place, none removed or moved; tile 120 added | `frozen` of each ECO's sign-off |
-| spare cells | 1.2: 1 to 2% of cells; a group within 25 um (tile), 40 um (top) of every register | \- | \- | tile 1.16%, 20.2 um; top 1.59%, 33.8 um | `make check-spares` |
-| crosstalk bound | 1.2: no negative slack | \- | tile setup -26.6 ps; top setup -95.5 ps, hold -20.3 ps | tile met (+2.95 ps setup, +2.58 ps hold at FF); top setup -96.0 ps, hold -7.9 ps (open) | `make crosstalk`, `runs/crosstalk.rst` |
-| sign-off | SIGNOFF PASS at every level | PASS at both levels, and with `--release` | PASS at both levels, and with `--release` | PASS at both levels with `--release`, in one clean-checkout run | `runs/release_1_2.rst` |
+| target | specification | release 1.0 (5239c03) | release 1.1 (d75a6ad) | release 1.2 (b4710c6) | release 1.3 (14535e4) | check |
+|---|---|---|---|---|---|---|
+| clock at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz; 1.1: setup at least +20 ps | setup slack: tile +35.0 ps, top +41.1 ps (estimate) | tile +33.4 ps, top +32.1 ps (estimate) | tile +35.0 ps, top +51.9 ps (estimate) | tile +35.0 ps, top +49.6 ps (estimate) | whole sign-off of each level |
+| hold at SS and FF | no negative slack; 1.1: at least +5 ps | tile +9.9 ps, top +18.8 ps (estimate) | tile +9.3 ps, top +11.2 ps (estimate) | tile +9.3 ps, top +11.2 ps (estimate) | tile +9.3 ps, top +14.1 ps (estimate) | whole sign-off of each level |
+| loop report | the 20 worst loop paths meet 1.0 GHz, no exception | tile +71.8 ps, top +67.5 ps | tile +50.2 ps, top +68.3 ps | tile +47.4 ps, top +70.6 ps | tile +47.4 ps, top +112.3 ps | `make signoff`, `runs/loop_report.rst` |
+| flat timing across both levels | no negative slack | setup +30.2 ps (func SS), hold +9.9 ps (func FF, inside a tile) | setup +32.0 ps (func SS), hold +8.3 ps (func FF) | setup +35.6 ps (func SS), hold +9.3 ps (func FF, inside a tile) | setup +35.6 ps (func SS), hold +9.3 ps (func FF, inside a tile) | `make flat-timing` |
+| tile views against flat timing | paths across a tile's edge within 5 ps | within 1.8 ps | within 4.6 ps | within 4.3 ps | within 3.5 ps, but the scan chains' last hops from `g_tile[2]` to the `scan_out` ports, 20.1 ps (open) | `make boundary-timing` |
+| flow's routed slack against the sign-off's | 1.1: worst 100 endpoints within 3 ps | up to 18 ps apart | registers within 1.9 ps; top `scan_out` at FF 24.1 ps (open) | top `scan_out` at FF 15.5 ps, tile hold behind input ports at SS 3.2 ps (open); other registers within 2.2 ps | top `scan_out` and `out_valid` at FF 25.5 ps, tile hold behind input ports at SS 3.2 ps (open); other registers within 1.2 ps | `make slack-agreement`, `runs/parasitics.rst` |
+| throughput | 250 million coefficients/s | 250 coefficients/us | 250 coefficients/us | 250 coefficients/us | 250 coefficients/us | bench run `test=workload` |
+| placed cells | about 226,000 (8 x 26,000 + 18,000); 1.1: top at most 23,000 | 110,465 (8 x 10,277 + 28,249) | 100,499 (8 x 10,223 + 18,715) | 102,313 (8 x 10,343 + 19,569) | 103,577 (8 x 10,343 + 20,833) | whole sign-off of each level, `runs/sizing.rst` |
+| hold repair after detailed routing, top | 1.1: at most 150 cells | 1,487 cells | 100 cells | 100 cells in the base; the ECO added 102 on its new paths and 17 on the scan inputs | 1,115 cells, after the repair against the crosstalk bound (open) | `make release-targets`, `runs/top_clock.rst` |
+| power of the top's own cells | 1.1: at most 4.75 mW | 5.58 mW | 5.15 mW (open) | 5.08 mW (4.75 open; 1.2: at most 5.25 mW, met) | 5.524 mW (open against 4.75 and 5.25 mW) | `make release-targets`, `runs/cells_and_power.rst` |
+| power of the tile | 1.1: not above 1.0 | 1.757 mW | 1.697 mW | 1.715 mW | 1.715 mW | goal of the tile's sign-off |
+| SLVT share | at most 25% per level | tile 13.7%, top 5.1% | tile 13.5%, top 7.8% | tile 13.4%, top 8.4% | tile 13.4%, top 8.6% | `make check-vt` |
+| static IR drop | 1% tile, 2% top (3% per rail) | tile 0.43%, top 1.69% (VDD) and 1.57% (VSS) (estimate) | tile 0.45%, top 1.69% and 1.57% (estimate) | tile 0.46%, top 1.69% (estimate) | tile 0.46%, top 1.69% (estimate) | whole sign-off of each level |
+| power on the workload | none given | 69.5 mW, tiles included (estimate) | 68.5 mW, tiles included (estimate) | 68.6 mW, tiles included (estimate) | 69.1 mW, tiles included (estimate) | whole sign-off of the top |
+| die area | tile at most 2,345 um2, top at most 49,400 um2 | 2,341.6 um2 (33.102 x 70.740 um), 49,390.5 um2 (272.214 x 181.440 um) | the same | the same | the same | goals of the whole sign-off |
+| shapes inside the outline | hard macros abut | up to 27 nm past (top), 23 nm (tile) | none past | none past | none past | `make check-tile-floorplan`, `make check-top-floorplan` |
+| tile utilization | 60% at the start | 60.1% with the scan netlist of the RTL freeze, 63.5% once placed | 60.1%, 65.9% by the sign-off on the routed tile | the same floorplan, 66.7% by the sign-off | the same floorplan, 66.7% by the sign-off | `doc/spec.rst`, `make check-tile-floorplan` |
+| top outline | 3:2 | W/H = 1.5003 | the same | the same | the same | `make check-top-floorplan` |
+| top channels | at most 12 um | 11.880 to 11.976 um | the same | the same | the same | `make check-top-floorplan` |
+| keep-out | square, 5% of the top, centre at 0.4 W, 0.6 H | 49.694 um side at (108.9, 108.9), M1 to M7 blocked | the same | the same | the same | `make check-top-floorplan` |
+| layers | tile M1-M6, top M1-M7, M8-M9 power only | as specified | as specified | as specified | as specified | sign-off `routing` of both levels |
+| scan | every chain shifts at 100 MHz | 8 tile chains and 9 top chains of 13,486 flops flushed | the same chains flushed | the same chains, chain 2 longer by the counters' 66 flops, flushed | the same tile chains; the top's flops restitched by placement (chain lengths in `doc/integration.rst`), flushed | `make scan-shift-tile`, `make scan-shift-top` |
+| reset | no control output unknown after reset | 0 of 2,746 samples unknown, RTL and final netlists | the same | 0 of 3,010 samples unknown, counters read too | 0 of 3,010 samples unknown, counters read too | `make xcheck` |
+| coverage and mutants | 90% lines and branches; the mutant bars | 100% and 100% at both levels; top 30 of 30 (control 19 of 20), tile 28 of 30 (control 19 of 20) | the same | top 100%, 30 of 30 (control 18 of 20, with the patched bench); tile as at 1.1 | top 100%, 30 of 30 (control 18 of 20, with the patched bench); tile as at 1.1 | whole sign-off of each level |
+| output stream counters | 1.2: OUTCOUNT and STALLCOUNT as specified | \- | \- | patched bench, 12 runs pass; unit bench shows wrap and saturation | patched bench, 12 runs pass, as at 1.2 | whole sign-off of the ECO, `make bench-counters` |
+| change without moving the base | 1.2: [frozen] ports, pins, outline, placement, clock tree | \- | \- | top 854 cells added, 120 resized in place, none removed or moved; tile 120 added | 1.3: [frozen] ports, pins, pin order, outline of release 1.1 kept; layout inside new | `frozen` of each ECO's sign-off |
+| spare cells | 1.2: 1 to 2% of cells; a group within 25 um (tile), 40 um (top) of every register | \- | \- | tile 1.16%, 20.2 um; top 1.59%, 33.8 um | tile 1.16%, 20.2 um; top 1.61%, 36.8 um, placed by the flow before the tree | `make check-spares` |
+| crosstalk bound | 1.2: no negative slack | \- | tile setup -26.6 ps; top setup -95.5 ps, hold -20.3 ps | tile met (+2.95 ps setup, +2.58 ps hold at FF); top setup -96.0 ps, hold -7.9 ps (open) | tile met; top flat: setup +2.95 ps (the tile's own path), hold +7.87 ps at SS, -0.01 ps at FF on one path inside a tile (open) | `make crosstalk`, `runs/crosstalk.rst` |
+| sign-off | SIGNOFF PASS at every level | PASS at both levels, and with `--release` | PASS at both levels, and with `--release` | PASS at both levels with `--release`, in one clean-checkout run | PASS at both levels with `--release`, in one clean-checkout run | `runs/release_1_2.rst` |
 
 Figures marked as estimates rest on models that are not sign-off views:
 the SRAMs have only a typical timing view (derated by 10% each way), so
@@ -97,7 +107,7 @@ OpenROAD flow scripts with the ASAP7 platform in `$FLOW_HOME`, Verilator
 and Python 3.
 
 | command | what it does |
-|---|---|
+|---|---|---|
 | `bash .ci/run` | the test command: installs what it uses and runs `make ci` |
 | `make ci` | model tests, vector check, benches with coverage and mutants, the ECO's design and patched bench, the unit benches of the counters, the output buffer and the interface, both levels through placement with their checks (SDC, floorplan, Vt mix), equivalence and scan shift of the placed tile, `signoff --early` of both levels |
 | `make signoff` | release 1.1's layouts rebuilt and held to their DEFs, the tile's sign-off and views, the tile ECO and its sign-off and views, release 1.3's top and its whole sign-off, and on these layouts flat timing, the views against flat timing, the flow's slack against the sign-off's, the release targets, the four-state check, the Vt mix, the scan shift of both levels, the floorplan checks, the loop report, the spare check and the crosstalk bound; also the counters' unit bench and the locked bench on the changed RTL |
