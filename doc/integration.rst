@@ -800,8 +800,9 @@ the build in the main checkout at commit 06a3cd6, after the top's whole
 sign-off had passed there, and the boundary timing at commit 14535e4,
 which changed only how that check reports a listed miss. The routed top
 DEF has the sha256
-``9adc8ce4972a191a0e7d8406dcde4f8a04ecfae4fa1d841f908b19818e723054``, and a
-release run from a clean checkout is expected to rebuild the same DEF. The
+``9adc8ce4972a191a0e7d8406dcde4f8a04ecfae4fa1d841f908b19818e723054``, and the
+release run, ``make signoff SIGNOFF_ARGS=--release`` from a clean checkout
+of commit 14535e4, rebuilt the same DEF and signed it off. The
 clock report and the clock spread ran as their ``make r13-check-*``
 targets, and the other own checks ran as theirs do, with their reports kept
 outside the build. Where a table compares with release 1.2, those
