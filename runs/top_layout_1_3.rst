@@ -131,7 +131,7 @@ T5. The repair as a session of its own reads the functional mode's SDC, so
 it. Its hold repair padded ends that already met, and added 823 hold cells
 for 14 failing endpoints.
 
-T6. Hold is repaired only where it misses (``-hold_missed_only``), the
+T6. Hold is repaired only where it misses, the
 repair on global routes keeps 18 ps of hold in hand (12 ps in release 1.1),
 and up to three rounds run, each on a new extraction. Round 1 went from
 -153.9 to +13.8 ps of setup on the old wires, and after routing read

@@ -15,6 +15,7 @@ foreach library $::env(BOUND_FAST_LIBS) {
 read_db $::env(BOUND_IN_DB)
 source $::env(BOUND_ROUTING_LAYERS)
 source $::env(BOUND_LAYER_RC)
+source $::env(BOUND_REPAIR_OPTIONS)
 set_dont_use $::env(DONT_USE_CELLS)
 set ::clock_tree_built 1
 read_sdc $::env(BOUND_SDC)
@@ -147,8 +148,8 @@ for { set round 1 } { $round <= $::env(BOUND_ROUNDS) } { incr round } {
   }
   set before [cell_state]
   global_route -start_incremental
-  repair_timing -setup -setup_margin $::env(BOUND_SETUP_MARGIN) -skip_size_down -verbose
-  repair_timing -hold -hold_margin $::env(BOUND_HOLD_MARGIN) -hold_missed_only -verbose
+  repair_timing -setup -setup_margin $::env(BOUND_SETUP_MARGIN) {*}$::sru_bound_setup_options -verbose
+  repair_timing -hold -hold_margin $::env(BOUND_HOLD_MARGIN) {*}$::sru_bound_hold_options -verbose
   puts "route bound: round $round, on the old wires, bound setup [slack_ps max] ps, hold [slack_ps min] ps"
   lassign [route_changes $before] added hold_added changed nets
   incr hold_cells $hold_added
@@ -169,7 +170,7 @@ set before [cell_state]
 global_route -start_incremental
 repair_design
 if { [sta::worst_slack_cmd min] < 1e-12 * $::env(BOUND_PLAIN_HOLD_MARGIN) } {
-  repair_timing -hold -hold_margin $::env(BOUND_PLAIN_HOLD_MARGIN) -hold_missed_only -verbose
+  repair_timing -hold -hold_margin $::env(BOUND_PLAIN_HOLD_MARGIN) {*}$::sru_bound_hold_options -verbose
 }
 lassign [route_changes $before] added hold_added changed nets
 incr hold_cells $hold_added

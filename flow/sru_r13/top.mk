@@ -33,7 +33,7 @@ R13_BOUND_PORT_HOLD_MARGIN := 20
 R13_FLOORPLAN := $(TOP_FLOORPLAN) $(R13_FLOW)/config.mk
 R13_PLACE := $(TOP_PLACE) $(TOP_RESULTS)/3_2_place_iop.tcl $(R13_FLOW)/pins.tcl $(R13_FLOW)/global_place.tcl $(R13_FLOW)/place_groups.tcl $(R13_FLOW)/place_spares.tcl $(R13_FLOW)/spares.tcl eco/spares.tcl
 R13_CTS := $(TOP_CTS) $(R13_FLOW)/clock_trunk.tcl
-R13_ROUTE := $(TOP_ROUTE) $(R13_FLOW)/global_route.tcl $(R13_FLOW)/route_bound.tcl $(R13_FLOW)/pin_shapes.py $(TOP_RESULTS)/3_place.def constraints/sru/func.sdc
+R13_ROUTE := $(TOP_ROUTE) $(R13_FLOW)/global_route.tcl $(R13_FLOW)/route_bound.tcl tools/bound_repair_options.tcl $(R13_FLOW)/pin_shapes.py $(TOP_RESULTS)/3_place.def constraints/sru/func.sdc
 
 floorplan-r13 place-r13 cts-r13 route-r13 gds-r13: private NUM_CORES := $(TOP_THREADS)
 
@@ -121,6 +121,7 @@ route-r13: cts-r13
 	  BOUND_ROUNDS=$(R13_BOUND_ROUNDS) BOUND_SETUP_MARGIN=$(R13_BOUND_SETUP_MARGIN) \
 	  BOUND_HOLD_MARGIN=$(R13_BOUND_HOLD_MARGIN) BOUND_PLAIN_HOLD_MARGIN=$(R13_BOUND_PLAIN_HOLD_MARGIN) \
 	  BOUND_PORT_HOLD_MARGIN=$(R13_BOUND_PORT_HOLD_MARGIN) BOUND_PIN_SHAPES=$(R13_RESULTS)/pin_shapes.txt \
+	  BOUND_REPAIR_OPTIONS=$(CURDIR)/tools/bound_repair_options.tcl \
 	  MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 DONT_USE_CELLS='$(LAYOUT_DONT_USE)' \
 	  PLATFORM_DIR=$(PLATFORM_DIR) SRU_LAYOUT_SETTINGS=$(SRU_LAYOUT_SETTINGS) \
 	    $(PNR) $(R13_FLOW)/route_bound.tcl > $(R13_LOGS)/5_2_route_bound.log \
