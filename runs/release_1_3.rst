@@ -61,6 +61,11 @@ The verdict lines of both sign-offs are in ``signoff_sru_tile_eco.txt`` and
 ``runs/signoff.csv`` for ``sru_tile_eco`` (PASS, 28 checks) and
 ``sru_r13`` (PASS, 30 checks) on the same layouts.
 
+After the run, commit f1e8a96 moved the two router options of the repair
+after routing into the tools' settings, with the commands unchanged. The
+top rebuilt from its route step on that commit (``make gds-r13``) gave the
+same DEF sha256, ``9adc8ce4...``; its sign-off was not run again.
+
 Release 1.2 against release 1.3
 -------------------------------
 
