@@ -24,7 +24,9 @@ gave SIGNOFF PASS with `--release` for `sru_tile_eco` (29 checks) and
 `sru_r13` (31 checks), with every own check passing or open as listed (22
 steps passed, 0 failed, in 55 minutes); `make handoff` then built the
 hand-off views of release 1.3 (`runs/release_1_3.rst`). Release 1.3 is not
-signed off in full: six items of `signoff/pending` stay open.
+signed off in full: six items of `signoff/pending` stay open. The commits
+after 14535e4 add records and move two router options of the repair after
+routing into `tools/`, and the top rebuilt on them has the release's DEF.
 Release 1.2 is commit b4710c6, release 1.1 commit d75a6ad and release 1.0
 commit 5239c03 (`runs/release_1_2.rst`, `runs/release_1_1.rst`,
 `runs/release_1_0.rst`); each still rebuilds its release from a clean
