@@ -66,6 +66,9 @@ after routing into the tools' settings, with the commands unchanged. The
 top rebuilt from its route step on that commit (``make gds-r13``) gave the
 same DEF sha256, ``9adc8ce4...``; its sign-off was not run again.
 
+CI (``.ci/run`` in a fresh clone with an empty HOME) passed 17 of 17 steps
+on commit 4b56a7c and on commit 561c420 (751 s).
+
 Release 1.2 against release 1.3
 -------------------------------
 
