@@ -324,3 +324,4 @@ include eco/eco.mk
 include eco/bench.mk
 include eco/tile.mk
 include flow/sru_r13/top.mk
+include flow/sru_r14/top.mk

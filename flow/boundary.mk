@@ -20,11 +20,11 @@ boundary-timing:
 	@mkdir -p $(BOUNDARY_OUT)
 	@start=$$SECONDS; failed=0; \
 	$(foreach corner,SS FF,\
-	  BOUNDARY_CORNER=$(corner) BOUNDARY_LIBS='$(call tile_libs,$(corner)) $(SRAM_LIBS)' \
+	  BOUNDARY_CORNER=$(corner) PORT_CORNER=$(corner) BOUNDARY_LIBS='$(call tile_libs,$(corner)) $(SRAM_LIBS)' \
 	  BOUNDARY_TILE_LIB=$(BOUNDARY_VIEWS)/sru_tile_$(corner).lib \
 	  BOUNDARY_TOP_NETLIST=$(FINAL_TOP_NETLIST) BOUNDARY_TOP_SPEF=$(call FINAL_TOP_SPEF,$(corner)) \
 	  BOUNDARY_TILE_NETLIST=$(FINAL_TILE_NETLIST) BOUNDARY_TILE_SPEF=$(call FINAL_TILE_SPEF,$(corner)) \
-	  BOUNDARY_SDC=constraints/sru/func.sdc BOUNDARY_PATHS=10 BOUNDARY_TOLERANCE=$(BOUNDARY_TOLERANCE) \
+	  BOUNDARY_SDC=$(TOP_CONSTRAINTS)/func.sdc BOUNDARY_PATHS=10 BOUNDARY_TOLERANCE=$(BOUNDARY_TOLERANCE) \
 	  BOUNDARY_JUDGED='$(call boundary_judged,$(corner))' BOUNDARY_REPORT=$(BOUNDARY_OUT)/func_$(corner).txt \
 	  $(PNR) flow/boundary_timing.tcl > $(BOUNDARY_OUT)/func_$(corner).log \
 	  || failed=1; \

@@ -3,7 +3,7 @@
 # views it reads. Each corner runs in a session of its own, and both run
 # before the target fails on either.
 CLOCK_REPORT_DIR := $(CHECKS)/clock_report
-CLOCK_REPORT_SDC := constraints/sru/func.sdc
+CLOCK_REPORT_SDC = $(TOP_CONSTRAINTS)/func.sdc
 
 .PHONY: clock-report
 
@@ -15,7 +15,7 @@ clock-report:
 	$(foreach corner,SS FF,\
 	  if CLOCK_DB=$(TOP_RESULTS)/6_final.odb CLOCK_SPEF=$(call FINAL_TOP_SPEF,$(corner)) \
 	    CLOCK_LIBS='$(call corner_libs,$(corner)) $(SRAM_LIBS) $(call TOP_TILE_LIB,$(corner))' \
-	    CLOCK_TILE_LIB=$(call TOP_TILE_LIB,$(corner)) CLOCK_CORNER=$(corner) CLOCK_SDC=$(CLOCK_REPORT_SDC) \
+	    CLOCK_TILE_LIB=$(call TOP_TILE_LIB,$(corner)) CLOCK_CORNER=$(corner) PORT_CORNER=$(corner) CLOCK_SDC=$(CLOCK_REPORT_SDC) \
 	    CLOCK_REPORT=$(CLOCK_REPORT_DIR)/$(corner).txt \
 	    $(PNR) flow/clock_report.tcl > $(CLOCK_REPORT_DIR)/$(corner).log; then \
 	    cat $(CLOCK_REPORT_DIR)/$(corner).txt; \
@@ -40,7 +40,7 @@ clock-spread:
 	@mkdir -p $(CLOCK_SPREAD_DIR)
 	@start=$$SECONDS; failed=0; \
 	$(foreach corner,SS FF,\
-	  if SPREAD_CORNER=$(corner) SPREAD_SDC=$(CLOCK_REPORT_SDC) \
+	  if SPREAD_CORNER=$(corner) PORT_CORNER=$(corner) SPREAD_SDC=$(CLOCK_REPORT_SDC) \
 	    SPREAD_LIBS='$(call tile_libs,$(corner)) $(SRAM_LIBS)' \
 	    SPREAD_TILE_NETLIST=$(FINAL_TILE_NETLIST) SPREAD_TILE_SPEF=$(call FINAL_TILE_SPEF,$(corner)) \
 	    SPREAD_TOP_NETLIST=$(FINAL_TOP_NETLIST) SPREAD_TOP_SPEF=$(call FINAL_TOP_SPEF,$(corner)) \

@@ -36,7 +36,7 @@ crosstalk_scale = \
 # tile_early, top_late and top_early, and keeps the seconds it took
 crosstalk_session = \
   session_start=$$(date +%s.%N); \
-  CROSSTALK_LEVEL=$(1) CROSSTALK_MODE=$(2) CROSSTALK_CORNER=$(3) CROSSTALK_CHECKS='$(4)' \
+  CROSSTALK_LEVEL=$(1) CROSSTALK_MODE=$(2) CROSSTALK_CORNER=$(3) PORT_CORNER=$(3) CROSSTALK_CHECKS='$(4)' \
   CROSSTALK_LIBS="$$libs_$(3)" CROSSTALK_SDC=$$constraints/$(2).sdc \
   CROSSTALK_TILE_NETLIST=$$tile_netlist CROSSTALK_TILE_LATE=$$tile_late CROSSTALK_TILE_EARLY=$$tile_early \
   CROSSTALK_TOP_NETLIST=$$top_netlist CROSSTALK_TOP_LATE=$$top_late CROSSTALK_TOP_EARLY=$$top_early \

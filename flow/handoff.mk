@@ -101,7 +101,7 @@ HANDOFF_TOP_LIBS = $(call corner_libs,$(1)) $(SRAM_LIBS) $(call HANDOFF_TILE_LIB
 HANDOFF_TOP_SIGNED := $(TOP_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.gds $(HANDOFF_TILE_VIEWS)
 HANDOFF_TOP_INPUTS := $(TOP_RESULTS)/6_final.odb $(HANDOFF_TOP_SIGNED) $(TOP_SDC) $(SRAM_LIBS) \
                       $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_SIGNOFF)/$(HANDOFF_TOP_NAME)/parasitics/$(corner).spef) \
-                      $(foreach mode,$(HANDOFF_MODES),constraints/sru/$(mode).sdc)
+                      $(foreach mode,$(HANDOFF_MODES),$(TOP_CONSTRAINTS)/$(mode).sdc)
 
 handoff-top:
 	@$(call handoff_need,$(HANDOFF_TOP_INPUTS))
@@ -119,7 +119,7 @@ handoff-top:
 	$(foreach corner,$(HANDOFF_CORNERS),\
 	  HANDOFF_LIBS='$(call HANDOFF_TOP_LIBS,$(corner))' HANDOFF_DB=$(TOP_RESULTS)/6_final.odb \
 	  HANDOFF_SPEF=$(HANDOFF_SIGNOFF)/$(HANDOFF_TOP_NAME)/parasitics/$(corner).spef HANDOFF_SDC=$(HANDOFF_LOGS)/sru.model.sdc \
-	  HANDOFF_CORNER=$(corner) HANDOFF_LIB=$(HANDOFF_TOP).new/sru_$(corner).lib \
+	  HANDOFF_CORNER=$(corner) PORT_CORNER=$(corner) HANDOFF_LIB=$(HANDOFF_TOP).new/sru_$(corner).lib \
 	  $(PNR) flow/handoff/timing_model.tcl > $(HANDOFF_LOGS)/sru_$(corner).lib.log \
 	  || { tail -20 $(HANDOFF_LOGS)/sru_$(corner).lib.log; exit 1; };)
 	$(call handoff_netlists,sru,$(TOP_RESULTS)/6_final.odb,$(HANDOFF_TOP).new)

@@ -31,12 +31,14 @@ FINAL_TOP_SPEF = $(if $(TOP_SIGNED),build/signoff/$(TOP_SIGNOFF_NAME)/parasitics
 # Every mode at both corners, each in a session of its own. All four run,
 # and the target fails on a negative slack in any of them.
 FLAT_CONSTRAINTS ?= constraints/sru
+# Constraints of the top in the project's own checks
+TOP_CONSTRAINTS ?= constraints/sru
 
 flat-timing:
 	@mkdir -p $(CHECKS)/flat_timing
 	@start=$$SECONDS; failed=0; \
 	$(foreach mode,func shift,$(foreach corner,SS FF,\
-	  FLAT_MODE=$(mode) FLAT_CORNER=$(corner) FLAT_SDC=$(FLAT_CONSTRAINTS)/$(mode).sdc \
+	  FLAT_MODE=$(mode) FLAT_CORNER=$(corner) PORT_CORNER=$(corner) FLAT_SDC=$(FLAT_CONSTRAINTS)/$(mode).sdc \
 	  FLAT_LIBS='$(call tile_libs,$(corner)) $(SRAM_LIBS)' \
 	  FLAT_TILE_NETLIST=$(FINAL_TILE_NETLIST) FLAT_TILE_SPEF=$(call FINAL_TILE_SPEF,$(corner)) \
 	  FLAT_TOP_NETLIST=$(FINAL_TOP_NETLIST) FLAT_TOP_SPEF=$(call FINAL_TOP_SPEF,$(corner)) \
@@ -64,7 +66,7 @@ slack-agreement:
 	@start=$$SECONDS; failed=0; \
 	$(foreach corner,SS FF,\
 	  SLACK_DB=$(TILE_RESULTS)/6_final.odb SLACK_SPEF=$(TILE_RESULTS)/6_final_rcx.spef \
-	  SLACK_SDC=constraints/sru_tile/func.sdc SLACK_LIBS='$(call tile_libs,$(corner))' \
+	  SLACK_SDC=constraints/sru_tile/func.sdc PORT_CORNER=$(corner) SLACK_LIBS='$(call tile_libs,$(corner))' \
 	  SLACK_FILE=$(SLACK_DIR)/sru_tile_$(corner).tsv \
 	  $(PNR) flow/endpoint_slack.tcl > $(SLACK_DIR)/sru_tile_$(corner).log || failed=1; \
 	  echo "tile, func, $(corner):"; \
@@ -72,7 +74,7 @@ slack-agreement:
 	    build/signoff/$(TILE_SIGNOFF_NAME)/timing/func/$(corner)/sta.tsv > $(SLACK_DIR)/sru_tile_$(corner).txt || failed=1; \
 	  head -3 $(SLACK_DIR)/sru_tile_$(corner).txt; sed -n '/^FAIL/p' $(SLACK_DIR)/sru_tile_$(corner).txt; \
 	  SLACK_DB=$(TOP_RESULTS)/6_final.odb SLACK_SPEF=$(TOP_RESULTS)/6_final_rcx.spef \
-	  SLACK_SDC=constraints/sru/func.sdc \
+	  SLACK_SDC=$(TOP_CONSTRAINTS)/func.sdc PORT_CORNER=$(corner) \
 	  SLACK_LIBS='$(call corner_libs,$(corner)) $(SRAM_LIBS) $(call TOP_TILE_LIB,$(corner))' \
 	  SLACK_FILE=$(SLACK_DIR)/sru_$(corner).tsv \
 	  $(PNR) flow/endpoint_slack.tcl > $(SLACK_DIR)/sru_$(corner).log || failed=1; \
@@ -222,7 +224,7 @@ signoff:
 loop-report-top:
 	mkdir -p $(TOP_REPORTS)
 	LOOP_LIBS='$(TOP_TIMING_LIBS)' LOOP_DB=$(TOP_RESULTS)/6_final.odb \
-	LOOP_SPEF=$(TOP_RESULTS)/6_final_rcx.spef LOOP_SDC=constraints/sru/func.sdc \
+	LOOP_SPEF=$(TOP_RESULTS)/6_final_rcx.spef LOOP_SDC=$(TOP_CONSTRAINTS)/func.sdc PORT_CORNER=SS \
 	LOOP_PATTERN='^g_lane\[\d+\]\.u_fraction\.sum\[' LOOP_REPORT=$(TOP_REPORTS)/loop_report.txt \
 	  $(PNR) flow/loop_report.tcl > $(TOP_LOGS)/loop_report.log \
 	  || { tail -20 $(TOP_LOGS)/loop_report.log; exit 1; }

@@ -12,23 +12,38 @@ source $::env(REPORT_LAYER_RC)
 
 # Parasitics come ahead of the SDC, which measures the clock arrival on them
 set parasitics $::env(REPORT_PARASITICS)
-switch -glob -- $parasitics {
-  placement {
-    estimate_parasitics -placement
-  }
-  global_routing {
-    estimate_parasitics -global_routing
-  }
-  *.spef {
-    read_spef $parasitics
-  }
-  default {
-    error "stage report: unknown parasitics $parasitics"
+proc read_parasitics { parasitics } {
+  switch -glob -- $parasitics {
+    placement {
+      estimate_parasitics -placement
+    }
+    global_routing {
+      estimate_parasitics -global_routing
+    }
+    *.spef {
+      read_spef $parasitics
+    }
+    default {
+      error "stage report: unknown parasitics $parasitics"
+    }
   }
 }
+read_parasitics $parasitics
 set ::clock_tree_built 1
-read_sdc $::env(REPORT_SDC)
-set_propagated_clock [all_clocks]
+set slow slow
+set fast fast
+if { [info exists ::env(REPORT_PORT_MODES)] } {
+  # The ports of the 1.4 SDC are timed in scenes of their own
+  source [file join [file dirname [info script]] .. port_modes.tcl]
+  read_port_modes $::env(REPORT_SDC) $::env(REPORT_SLOW_LIBS) $::env(REPORT_FAST_LIBS)
+  source $::env(REPORT_LAYER_RC)
+  read_parasitics $parasitics
+  set slow port_slow
+  set fast port_fast
+} else {
+  read_sdc $::env(REPORT_SDC)
+  set_propagated_clock [all_clocks]
+}
 
 set out [open $::env(REPORT_FILE) w]
 set block [ord::get_db_block]
@@ -45,9 +60,9 @@ proc worst { delay corner } {
 
 # Slack
 puts $out [format "setup wns %.1f ps, tns %.1f ps (slow)" \
-  [expr { min(0.0, [worst max slow]) }] [expr { 1e12 * [sta::total_negative_slack_cmd max] }]]
-puts $out [format "worst setup %.1f ps (slow)" [worst max slow]]
-puts $out [format "worst hold %.1f ps (slow), %.1f ps (fast)" [worst min slow] [worst min fast]]
+  [expr { min(0.0, [worst max $slow]) }] [expr { 1e12 * [sta::total_negative_slack_cmd max] }]]
+puts $out [format "worst setup %.1f ps (slow)" [worst max $slow]]
+puts $out [format "worst hold %.1f ps (slow), %.1f ps (fast)" [worst min $slow] [worst min $fast]]
 set failing [llength [find_timing_paths -path_delay max -group_path_count 100000 -slack_max 0]]
 set failing_hold [llength [find_timing_paths -path_delay min -group_path_count 100000 -slack_max 0]]
 puts $out "failing endpoints: setup $failing, hold $failing_hold"
@@ -115,7 +130,7 @@ with_output_to_variable skew { report_clock_skew -include_internal_latency -digi
 puts $out $skew
 
 # Worst paths
-foreach { kind delay corner } { setup max slow hold min fast } {
+foreach { kind delay corner } [list setup max $slow hold min $fast] {
   puts $out ""
   puts $out "worst $kind endpoints ($corner)"
   puts $out [format "%-9s  %-55s %s" "slack_ps" "from" "to"]
@@ -126,5 +141,5 @@ foreach { kind delay corner } { setup max slow hold min fast } {
 }
 close $out
 
-report_checks -path_delay max -corner slow -group_path_count 5 -sort_by_slack -fields { fanout capacitance slew } \
+report_checks -path_delay max -corner $slow -group_path_count 5 -sort_by_slack -fields { fanout capacitance slew } \
   -digits 1 > [file rootname $::env(REPORT_FILE)]_paths.txt

@@ -1,0 +1,61 @@
+# Port reference of the top, release 1.4 (ps)
+#
+# The ports' budgets count from the block's mean clock arrival, given here as
+# a figure for each clock and corner in place of a reference register. Each
+# pair holds the mean over the top's registers alone, as a session with the
+# tiles as timing views finds it, and the mean over every register with the
+# tiles' own, as flat timing finds it, the lower first. Each check takes the
+# one of the two that reads harder: the later for input setup and output
+# hold, the earlier for input hold and output setup. Before the clock tree
+# is built the clocks are ideal and every figure is 0.
+set ::port_reference {
+  clk      {SS {276.4 277.8} TT {206.0 210.2} FF {165.7 173.5}}
+  apb_pclk {SS {84.7 84.9}   TT {61.9 62.1}   FF {49.6 49.8}}
+}
+
+# A session names its corner by PORT_CORNER in its environment. One that
+# holds two corners reads this file once a corner, each time into a mode of
+# its own with port_corner set. Where its corners share a mode
+# as well, that mode is read with port_corner empty and leaves the ports
+# unconstrained.
+proc port_corner {} {
+  if { [info exists ::port_corner] } {
+    return $::port_corner
+  }
+  foreach name {PORT_CORNER SIGNOFF_CORNER} {
+    if { [info exists ::env($name)] } {
+      return $::env($name)
+    }
+  }
+  error "port reference: no corner named for this session (port_corner, PORT_CORNER or SIGNOFF_CORNER)"
+}
+
+proc tree_built {} {
+  expr { [info exists ::clock_tree_built] && $::clock_tree_built }
+}
+
+proc port_mean { clock side } {
+  if { ![tree_built] } {
+    return 0.0
+  }
+  set index [expr { $side eq "early" ? 0 : 1 }]
+  lindex [dict get $::port_reference $clock [port_corner]] $index
+}
+
+# Input budgets: data leaves the neighbour's register at the mean arrival
+proc port_input { clock max_budget min_budget ports args } {
+  if { [tree_built] && [port_corner] eq "" } {
+    return
+  }
+  set_input_delay -clock $clock -max [expr { [port_mean $clock late] + $max_budget }] {*}$args $ports
+  set_input_delay -clock $clock -min [expr { [port_mean $clock early] + $min_budget }] {*}$args $ports
+}
+
+# Output budgets: the neighbour's register captures at the mean arrival
+proc port_output { clock max_budget min_budget ports } {
+  if { [tree_built] && [port_corner] eq "" } {
+    return
+  }
+  set_output_delay -clock $clock -max [expr { $max_budget - [port_mean $clock early] }] $ports
+  set_output_delay -clock $clock -min [expr { $min_budget - [port_mean $clock late] }] $ports
+}
