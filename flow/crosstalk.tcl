@@ -140,6 +140,29 @@ foreach { delay path } $worst_paths {
     >> $::env(CROSSTALK_REPORT)
 }
 
+# Edge at each tile's clock pin, and the worst hold of the tile's own paths
+# behind it
+if { $level eq "top" && "hold" in $checks } {
+  set report [open $::env(CROSSTALK_REPORT) a]
+  puts $report ""
+  puts $report "tile clock pins"
+  puts $report [format "%-14s %8s %8s %8s %8s %10s  %s" tile "slew min" "slew max" "arr min" "arr max" "own hold" net]
+  foreach tile [lsort [lmap cell [get_cells -filter "ref_name == sru_tile" *] { get_full_name $cell }]] {
+    # The tile's first clock buffers stand right behind its pin
+    set loads [get_pins $tile/clkbuf_1_*/A]
+    set values {}
+    foreach property {slew_min_rise slew_max_rise arrival_min_rise arrival_max_rise} {
+      lappend values [tcl::mathfunc::max {*}[lmap load $loads { get_property $load $property }]]
+    }
+    set cells [get_cells $tile/*]
+    set path [lindex [find_timing_paths -path_delay min -from $cells -to $cells -group_path_count 1] 0]
+    set own [expr { $path eq "" ? "none" : [ps [$path slack]] }]
+    puts $report [format "%-14s %8.2f %8.2f %8.2f %8.2f %10s  %s" $tile {*}$values $own \
+      [get_full_name [get_nets -of_objects [get_pins $tile/clk]]]]
+  }
+  close $report
+}
+
 # Verdict
 foreach fault $faults {
   puts "FAIL $fault"

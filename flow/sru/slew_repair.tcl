@@ -116,7 +116,11 @@ foreach inst [$block getInsts] {
     }
   }
 }
-set_clock_uncertainty -hold 17 [get_pins $wide_pins]
+set wide_extra 9
+if { [info exists ::env(SRU_GRT_WIDE_HOLD)] } {
+  set wide_extra $::env(SRU_GRT_WIDE_HOLD)
+}
+set_clock_uncertainty -hold [expr { 8 + $wide_extra }] [get_pins $wide_pins]
 set cells_before [llength [$block getInsts]]
 set hold_margin 12
 if { [info exists ::env(SRU_GRT_HOLD_MARGIN)] } {
@@ -130,4 +134,4 @@ detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
 puts "slew repair: $grown drivers grown, $buffered buffered, $left loads still over $aim ps"
-puts "hold repair on the global routes: $hold_cells cells added, [llength $wide_pins] flops behind the widest gates with 9 ps more"
+puts "hold repair on the global routes: $hold_cells cells added, [llength $wide_pins] flops behind the widest gates with $wide_extra ps more"

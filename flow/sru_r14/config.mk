@@ -4,6 +4,7 @@ SRU_R14_FLOW := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 include $(SRU_R14_FLOW)/../sru_r13/config.mk
 
 # Clock tree
+export PRE_CTS_TCL = $(SRU_R14_FLOW)/clock_trunk.tcl
 export POST_CTS_TCL = $(SRU_R14_FLOW)/cts_repair.tcl
 
 # Routing

@@ -11,5 +11,8 @@ check_port_reference tree $::env(SRU_PORT_TOLERANCE_ESTIMATE)
 
 # Setup and hold at both corners
 repair_timing_helper
+if { $::env(SRU_RECOVER_POWER) > 0 } {
+  repair_timing -recover_power $::env(SRU_RECOVER_POWER) -setup_margin $::env(SETUP_SLACK_MARGIN)
+}
 detailed_placement
 check_placement -verbose

@@ -111,6 +111,33 @@ proc route_changes { before } {
   list $added $hold_added [expr { [llength $changed] - $added }] [llength $nets]
 }
 
+# Tile edges
+# With the tiles as views, this session reads hold across a tile's edge up
+# to 7.0 ps kinder than the flat bound, and every other path alike. The
+# registers that tile outputs reach, and the tiles' clock pins, at which
+# their input checks are timed, take that much more hold uncertainty here.
+set edge_pins [get_pins -of_objects [get_cells -filter "ref_name == sru_tile" *] -filter "name == clk"]
+foreach endpoint [get_fanout -from [get_pins -of_objects [get_cells -filter "ref_name == sru_tile" *] \
+                    -filter "direction == output"] -endpoints_only] {
+  set inst [$endpoint instance]
+  if { $inst ne "NULL" && ![get_property $inst is_macro] } {
+    lappend edge_pins {*}[get_pins -quiet -of_objects $inst -filter "is_clock"]
+  }
+}
+set edge_pins [get_pins [lsort -unique [lmap pin $edge_pins { get_full_name $pin }]]]
+proc set_edge_uncertainty { pins extra } {
+  foreach mode {shared port_slow port_fast} {
+    set_mode $mode
+    if { $extra > 0 } {
+      set_clock_uncertainty -hold [expr { 8 + $extra }] $pins
+    } else {
+      unset_clock_uncertainty -hold $pins
+    }
+  }
+}
+set_edge_uncertainty $edge_pins $::env(BOUND_TILE_HOLD_MARGIN)
+puts "route bound: [llength $edge_pins] clock pins across the tiles' edges with $::env(BOUND_TILE_HOLD_MARGIN) ps more hold"
+
 # Rounds against the bound
 # Each round repairs the ends that miss the bound or its margin, and only
 # those, on the extraction of the round before.
@@ -136,6 +163,8 @@ for { set round 1 } { $round <= $::env(BOUND_ROUNDS) } { incr round } {
   puts "route bound: round $round, $added cells added ($hold_added for hold), $changed resized or moved,\
     $nets nets routed again"
 }
+
+set_edge_uncertainty $edge_pins 0
 
 # Slew and hold on the plain extraction
 # Slew keeps 10% of the cells' 320 ps limit in hand, as on the global

@@ -23,11 +23,18 @@ R14_CLOCK_SPACING := 3
 # Hold margin of the repair on global routes, and the repair after routing
 # against the crosstalk bound: rounds and margins, then the plain hold
 # margin, all in ps
-R14_GRT_HOLD_MARGIN := 15
+R14_GRT_HOLD_MARGIN := 7
+R14_GRT_WIDE_HOLD := 0
 R14_BOUND_ROUNDS := 3
 R14_BOUND_SETUP_MARGIN := 10
-R14_BOUND_HOLD_MARGIN := 10
+R14_BOUND_HOLD_MARGIN := 2
+R14_BOUND_TILE_HOLD_MARGIN := 7
 R14_BOUND_PLAIN_HOLD_MARGIN := 7
+
+# Power: share of paths whose slack the repair after the tree gives to
+# power (0 for none), and the tile clock drivers' cell
+R14_RECOVER_POWER := 0
+R14_TILE_DRIVER := BUFx12f_ASAP7_75t_L
 
 # The ports' reference figures against each session's mean clock arrival:
 # the tolerance on estimated wires (tree, global routes) and on extraction
@@ -36,7 +43,7 @@ R14_PORT_TOLERANCE := 1
 
 R14_FLOORPLAN := $(TOP_FLOORPLAN) $(R14_FLOW)/config.mk
 R14_PLACE := $(TOP_PLACE) $(TOP_RESULTS)/3_2_place_iop.tcl $(R13_FLOW)/pins.tcl $(R13_FLOW)/global_place.tcl $(R13_FLOW)/place_groups.tcl $(R13_FLOW)/place_spares.tcl $(R13_FLOW)/spares.tcl eco/spares.tcl
-R14_CTS := $(TOP_CTS) $(R13_FLOW)/clock_trunk.tcl $(R14_FLOW)/cts_repair.tcl flow/port_modes.tcl $(R14_SDC)/flow.sdc
+R14_CTS := $(TOP_CTS) $(R13_FLOW)/clock_trunk.tcl $(R14_FLOW)/clock_trunk.tcl $(R14_FLOW)/cts_repair.tcl flow/port_modes.tcl $(R14_SDC)/flow.sdc
 R14_ROUTE := $(TOP_ROUTE) $(R14_FLOW)/global_route.tcl $(R14_FLOW)/route_bound.tcl tools/bound_repair_options.tcl $(R13_FLOW)/pin_shapes.py $(TOP_RESULTS)/3_place.def $(R14_SDC)/func.sdc $(R14_SDC)/port_reference.tcl flow/port_modes.tcl
 
 floorplan-r14 place-r14 cts-r14 route-r14 gds-r14: private NUM_CORES := $(TOP_THREADS)
@@ -44,11 +51,13 @@ floorplan-r14 place-r14 cts-r14 route-r14 gds-r14: private NUM_CORES := $(TOP_TH
 ORFS_R14 = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
            DESIGN_CONFIG=$(R14_CONFIG) SRU_BUILD=$(R14_TOP) SDC_FILE=$(CURDIR)/$(R14_SDC)/flow.sdc \
            SYNTH_NETLIST_FILES=$(R14_NETLIST) SRU_LAYOUT_SDC=$(CURDIR)/$(R14_SDC)/flow.sdc \
-           SRU_PORT_TOLERANCE_ESTIMATE=$(R14_PORT_TOLERANCE_ESTIMATE) \
+           SRU_PORT_TOLERANCE_ESTIMATE=$(R14_PORT_TOLERANCE_ESTIMATE) SRU_RECOVER_POWER=$(R14_RECOVER_POWER) \
+           SRU_TILE_DRIVER=$(R14_TILE_DRIVER) \
            SRU_TILE_LEF=$(ECO_TILE_VIEWS)/sru_tile.lef SRU_TILE_LIB_SS=$(ECO_TILE_VIEWS)/sru_tile_SS.lib \
            SRU_TILE_LIB_FF=$(ECO_TILE_VIEWS)/sru_tile_FF.lib SRU_TILE_GDS=$(ECO_TILE_VIEWS)/sru_tile.gds \
            SRU_TILE_LATENCY_OFFSET=$(R14_TILE_LATENCY_OFFSET) SRU_CLOCK_SPACING=$(R14_CLOCK_SPACING) \
            SRU_PIN_PLACEMENT=$(TOP_RESULTS)/3_2_place_iop.tcl SPARES_RADIUS=$(TOP_SPARE_RADIUS) SRU_GRT_HOLD_MARGIN=$(R14_GRT_HOLD_MARGIN) \
+           SRU_GRT_WIDE_HOLD=$(R14_GRT_WIDE_HOLD) \
            DONT_USE_CELLS='$(LAYOUT_DONT_USE)' NUM_CORES=$(TOP_THREADS)
 
 r14_def = SRU_ODB=$(R14_RESULTS)/$(1).odb SRU_DEF=$(R14_RESULTS)/$(1).def \
@@ -126,7 +135,7 @@ route-r14: cts-r14
 	  BOUND_SDC=$(R14_SDC)/func.sdc BOUND_PORT_TOLERANCE=$(R14_PORT_TOLERANCE) BOUND_LEFS='$(R14_LEFS)' BOUND_DRC_REPORT=$(R14_REPORTS)/5_2_route_bound_drc.rpt \
 	  BOUND_ROUNDS=$(R14_BOUND_ROUNDS) BOUND_SETUP_MARGIN=$(R14_BOUND_SETUP_MARGIN) \
 	  BOUND_HOLD_MARGIN=$(R14_BOUND_HOLD_MARGIN) BOUND_PLAIN_HOLD_MARGIN=$(R14_BOUND_PLAIN_HOLD_MARGIN) \
-	  BOUND_PIN_SHAPES=$(R14_RESULTS)/pin_shapes.txt \
+	  BOUND_TILE_HOLD_MARGIN=$(R14_BOUND_TILE_HOLD_MARGIN) BOUND_PIN_SHAPES=$(R14_RESULTS)/pin_shapes.txt \
 	  BOUND_REPAIR_OPTIONS=$(CURDIR)/tools/bound_repair_options.tcl \
 	  MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 DONT_USE_CELLS='$(LAYOUT_DONT_USE)' \
 	  PLATFORM_DIR=$(PLATFORM_DIR) SRU_LAYOUT_SETTINGS=$(SRU_LAYOUT_SETTINGS) \
@@ -206,3 +215,34 @@ R14_HANDOFF_VARS = $(R14_CHECK_VARS) HANDOFF_TILE_NAME=sru_tile_eco HANDOFF_TOP_
                    HANDOFF_TILE_VIEW_DIR=$(ECO_TILE_VIEWS)
 R14_HANDOFF_EXTRA = cp $(ECO_TILE_VIEWS)/sru_tile_spares.csv $(HANDOFF)/sru_tile/sru_tile_spares.csv; \
                     python3 eco/spare_map.py $(R14_RESULTS)/6_final.def $(HANDOFF)/sru/sru_spares.csv
+
+# Port reference: the mean clock arrival of the routed top, with the tiles
+# as views and flat at each corner, and that of each repair's own session in
+# its log, against the SDC's figures. PORT_REFERENCE_FIGURES names another
+# set of figures to test.
+PORT_REFERENCE_FIGURES ?= $(R14_SDC)/port_reference.tcl
+R14_SIGNED := $(wildcard build/signoff/sru_r14/report.json)
+R14_FINAL_NETLIST := $(if $(R14_SIGNED),build/signoff/sru_r14/layout/final.v,$(R14_RESULTS)/6_final.v)
+r14_final_spef = $(if $(R14_SIGNED),build/signoff/sru_r14/parasitics/$(1).spef,$(R14_RESULTS)/6_final_rcx.spef)
+R14_REFERENCE_LOGS := $(R14_ORFS_LOGS)/4_1_cts.log $(R14_ORFS_LOGS)/5_1_grt.log $(R14_LOGS)/5_2_route_bound.log
+
+.PHONY: port-reference-r14
+
+port-reference-r14:
+	@mkdir -p $(CHECKS)/r14/port_reference
+	@failed=0; \
+	$(foreach corner,SS TT FF,$(foreach reading,views flat,\
+	  REFERENCE_READING=$(reading) REFERENCE_CORNER=$(corner) \
+	  REFERENCE_LIBS='$(call corner_libs,$(corner)) $(SRAM_LIBS) $(if $(filter views,$(reading)),$(ECO_TILE_VIEWS)/sru_tile_$(corner).lib)' \
+	  REFERENCE_TOP_NETLIST=$(R14_FINAL_NETLIST) REFERENCE_TOP_SPEF=$(call r14_final_spef,$(corner)) \
+	  REFERENCE_TILE_NETLIST=build/signoff/sru_tile_eco/layout/final.v \
+	  REFERENCE_TILE_SPEF=build/signoff/sru_tile_eco/parasitics/$(corner).spef \
+	  REFERENCE_SDC=$(R14_SDC)/func.sdc REFERENCE_FIGURES=$(PORT_REFERENCE_FIGURES) \
+	  REFERENCE_TOLERANCE=$(R14_PORT_TOLERANCE) SRU_LAYOUT_SETTINGS=$(SRU_LAYOUT_SETTINGS) \
+	    $(PNR) flow/check_port_reference.tcl > $(CHECKS)/r14/port_reference/$(reading)_$(corner).log || failed=1; \
+	  grep '^port reference\|^Error' $(CHECKS)/r14/port_reference/$(reading)_$(corner).log || failed=1;)) \
+	lines=$$(cat $(R14_REFERENCE_LOGS) | grep -c '^port reference'); \
+	grep -h '^port reference.*FAIL' $(R14_REFERENCE_LOGS) && failed=1; \
+	echo "port reference: $$lines lines in the repairs' logs, 16 expected"; \
+	test $$lines -eq 16 || failed=1; \
+	test $$failed -eq 0 && echo "port reference: passed" || { echo "port reference: FAIL"; exit 1; }
