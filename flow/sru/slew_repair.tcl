@@ -126,7 +126,11 @@ set hold_margin 12
 if { [info exists ::env(SRU_GRT_HOLD_MARGIN)] } {
   set hold_margin $::env(SRU_GRT_HOLD_MARGIN)
 }
-repair_timing -hold -hold_margin $hold_margin -verbose
+set hold_options {}
+if { [info exists ::sru_grt_hold_options] } {
+  set hold_options $::sru_grt_hold_options
+}
+repair_timing -hold -hold_margin $hold_margin {*}$hold_options -verbose
 unset_clock_uncertainty -hold [get_pins $wide_pins]
 set hold_cells [expr { [llength [$block getInsts]] - $cells_before }]
 

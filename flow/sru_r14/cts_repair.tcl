@@ -10,7 +10,11 @@ estimate_parasitics -placement
 check_port_reference tree $::env(SRU_PORT_TOLERANCE_ESTIMATE)
 
 # Setup and hold at both corners
-repair_timing_helper
+# Hold is padded only at the ends that miss the margin. By default the
+# repair also pads ends that meet it, and on release 1.4's first layouts
+# that took over 1,200 cells on the global routes where five ends missed.
+source $::env(SRU_REPAIR_OPTIONS)
+repair_timing_helper {*}$::sru_bound_hold_options
 if { $::env(SRU_RECOVER_POWER) > 0 } {
   repair_timing -recover_power $::env(SRU_RECOVER_POWER) -setup_margin $::env(SETUP_SLACK_MARGIN)
 }

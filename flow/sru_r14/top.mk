@@ -23,6 +23,7 @@ R14_CLOCK_SPACING := 3
 # Hold margin of the repair on global routes, and the repair after routing
 # against the crosstalk bound: rounds and margins, then the plain hold
 # margin, all in ps
+R14_TREE_HOLD_MARGIN := 0
 R14_GRT_HOLD_MARGIN := 7
 R14_GRT_WIDE_HOLD := 0
 R14_BOUND_ROUNDS := 3
@@ -43,7 +44,7 @@ R14_PORT_TOLERANCE := 1
 
 R14_FLOORPLAN := $(TOP_FLOORPLAN) $(R14_FLOW)/config.mk
 R14_PLACE := $(TOP_PLACE) $(TOP_RESULTS)/3_2_place_iop.tcl $(R13_FLOW)/pins.tcl $(R13_FLOW)/global_place.tcl $(R13_FLOW)/place_groups.tcl $(R13_FLOW)/place_spares.tcl $(R13_FLOW)/spares.tcl eco/spares.tcl
-R14_CTS := $(TOP_CTS) $(R13_FLOW)/clock_trunk.tcl $(R14_FLOW)/clock_trunk.tcl $(R14_FLOW)/cts_repair.tcl flow/port_modes.tcl $(R14_SDC)/flow.sdc
+R14_CTS := $(TOP_CTS) tools/bound_repair_options.tcl $(R13_FLOW)/clock_trunk.tcl $(R14_FLOW)/clock_trunk.tcl $(R14_FLOW)/cts_repair.tcl flow/port_modes.tcl $(R14_SDC)/flow.sdc
 R14_ROUTE := $(TOP_ROUTE) $(R14_FLOW)/global_route.tcl $(R14_FLOW)/route_bound.tcl tools/bound_repair_options.tcl $(R13_FLOW)/pin_shapes.py $(TOP_RESULTS)/3_place.def $(R14_SDC)/func.sdc $(R14_SDC)/port_reference.tcl flow/port_modes.tcl
 
 floorplan-r14 place-r14 cts-r14 route-r14 gds-r14: private NUM_CORES := $(TOP_THREADS)
@@ -57,7 +58,8 @@ ORFS_R14 = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
            SRU_TILE_LIB_FF=$(ECO_TILE_VIEWS)/sru_tile_FF.lib SRU_TILE_GDS=$(ECO_TILE_VIEWS)/sru_tile.gds \
            SRU_TILE_LATENCY_OFFSET=$(R14_TILE_LATENCY_OFFSET) SRU_CLOCK_SPACING=$(R14_CLOCK_SPACING) \
            SRU_PIN_PLACEMENT=$(TOP_RESULTS)/3_2_place_iop.tcl SPARES_RADIUS=$(TOP_SPARE_RADIUS) SRU_GRT_HOLD_MARGIN=$(R14_GRT_HOLD_MARGIN) \
-           SRU_GRT_WIDE_HOLD=$(R14_GRT_WIDE_HOLD) \
+           SRU_GRT_WIDE_HOLD=$(R14_GRT_WIDE_HOLD) HOLD_SLACK_MARGIN=$(R14_TREE_HOLD_MARGIN) \
+           SRU_REPAIR_OPTIONS=$(CURDIR)/tools/bound_repair_options.tcl \
            DONT_USE_CELLS='$(LAYOUT_DONT_USE)' NUM_CORES=$(TOP_THREADS)
 
 r14_def = SRU_ODB=$(R14_RESULTS)/$(1).odb SRU_DEF=$(R14_RESULTS)/$(1).def \
