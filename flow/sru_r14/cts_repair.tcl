@@ -2,6 +2,22 @@
 source [file join [file dirname [info script]] .. sru clock_balance.tcl]
 source [file join [file dirname [info script]] .. port_modes.tcl]
 
+# Spacing rule on the rest of the tree
+# The nets below the taps and gate roots, leaves included, otherwise route
+# at the least spacing, and the bound's late coupling on them delays the
+# capturing clock of every hold path.
+if { $::env(SRU_LEAF_SPACING) > 0 } {
+  create_ndr -name clock_leaf_spacing -spacing *$::env(SRU_LEAF_SPACING)
+  set spaced 0
+  foreach net [[ord::get_db_block] getNets] {
+    if { [$net getSigType] eq "CLOCK" && [$net getNonDefaultRule] eq "NULL" } {
+      assign_ndr -ndr clock_leaf_spacing -net [$net getName]
+      incr spaced
+    }
+  }
+  puts "clock tree: $spaced nets under clock_leaf_spacing"
+}
+
 # Port budgets at each corner from the 1.4 SDC's figures
 set ::clock_tree_built 1
 read_port_modes $::env(SRU_LAYOUT_SDC) $::env(SLOW_LIB_FILES) $::env(FAST_LIB_FILES)

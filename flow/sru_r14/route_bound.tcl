@@ -141,28 +141,32 @@ puts "route bound: [llength $edge_pins] clock pins across the tiles' edges with 
 # Rounds against the bound
 # Each round repairs the ends that miss the bound or its margin, and only
 # those, on the extraction of the round before.
-set hold_cells 0
-for { set round 1 } { $round <= $::env(BOUND_ROUNDS) } { incr round } {
-  read_bound round$round
-  if { $round == 1 } {
-    check_port_reference bound $::env(BOUND_PORT_TOLERANCE)
+proc bound_rounds { first last } {
+  for { set round $first } { $round <= $last } { incr round } {
+    read_bound round$round
+    if { $round == 1 } {
+      check_port_reference bound $::env(BOUND_PORT_TOLERANCE)
+    }
+    set setup [sta::worst_slack_cmd max]
+    set hold [sta::worst_slack_cmd min]
+    puts "route bound: round $round, bound setup [slack_ps max] ps, hold [slack_ps min] ps"
+    if { $setup >= 0 && $hold >= 0 } {
+      return 1
+    }
+    set before [cell_state]
+    global_route -start_incremental
+    repair_timing -setup -setup_margin $::env(BOUND_SETUP_MARGIN) {*}$::sru_bound_setup_options -verbose
+    repair_timing -hold -hold_margin $::env(BOUND_HOLD_MARGIN) {*}$::sru_bound_hold_options -verbose
+    puts "route bound: round $round, on the old wires, bound setup [slack_ps max] ps, hold [slack_ps min] ps"
+    lassign [route_changes $before] added hold_added changed nets
+    incr ::hold_cells $hold_added
+    puts "route bound: round $round, $added cells added ($hold_added for hold), $changed resized or moved,\
+      $nets nets routed again"
   }
-  set setup [sta::worst_slack_cmd max]
-  set hold [sta::worst_slack_cmd min]
-  puts "route bound: round $round, bound setup [slack_ps max] ps, hold [slack_ps min] ps"
-  if { $setup >= 0 && $hold >= 0 } {
-    break
-  }
-  set before [cell_state]
-  global_route -start_incremental
-  repair_timing -setup -setup_margin $::env(BOUND_SETUP_MARGIN) {*}$::sru_bound_setup_options -verbose
-  repair_timing -hold -hold_margin $::env(BOUND_HOLD_MARGIN) {*}$::sru_bound_hold_options -verbose
-  puts "route bound: round $round, on the old wires, bound setup [slack_ps max] ps, hold [slack_ps min] ps"
-  lassign [route_changes $before] added hold_added changed nets
-  incr hold_cells $hold_added
-  puts "route bound: round $round, $added cells added ($hold_added for hold), $changed resized or moved,\
-    $nets nets routed again"
+  return 0
 }
+set ::hold_cells 0
+bound_rounds 1 $::env(BOUND_ROUNDS)
 
 set_edge_uncertainty $edge_pins 0
 
@@ -184,16 +188,24 @@ if { [sta::worst_slack_cmd min] < 1e-12 * $::env(BOUND_PLAIN_HOLD_MARGIN) } {
   repair_timing -hold -hold_margin $::env(BOUND_PLAIN_HOLD_MARGIN) {*}$::sru_bound_hold_options -verbose
 }
 lassign [route_changes $before] added hold_added changed nets
-incr hold_cells $hold_added
+incr ::hold_cells $hold_added
 puts "route bound: plain slew and hold, $added cells added ($hold_added for hold), $changed resized or moved,\
   $nets nets routed again"
+
+# Rounds after the plain step
+# The plain step's reroutes can move the bound again, so the bound is read
+# once more and repaired as before where it fails.
+set_edge_uncertainty $edge_pins $::env(BOUND_TILE_HOLD_MARGIN)
+set last [expr { $::env(BOUND_ROUNDS) + $::env(BOUND_FINAL_ROUNDS) }]
+bound_rounds [expr { $::env(BOUND_ROUNDS) + 1 }] $last
+set_edge_uncertainty $edge_pins 0
 
 # Both readings of the result
 set spef [read_bound end]
 puts "route bound: routed, bound setup [slack_ps max] ps, hold [slack_ps min] ps"
 read_spef $spef
 puts "route bound: routed, plain setup [slack_ps max] ps, hold [slack_ps min] ps"
-puts "route bound: $hold_cells hold cells added after routing"
+puts "route bound: $::hold_cells hold cells added after routing"
 
 # Pin shapes of release 1.1
 # Release 1.1's pin placer drew some pins one nm narrower than a pin placed
