@@ -418,8 +418,15 @@ def main():
     parser.add_argument("--tile-signoff", help="the tile's sign-off folder, for the top")
     parser.add_argument("--limits", help="the level's limits file, for the SRAMs' power")
     parser.add_argument("--buffers", help="write the flow's buffers with their net group here")
+    parser.add_argument("--stage-label", action="append", default=[], metavar="STAGE=LABEL",
+                        help="label of a stage whose database name alone does not tell it")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
+    for item in args.stage_label:
+        stage, _, label = item.partition("=")
+        if not stage or not label:
+            fail(f"--stage-label {item!r} is not STAGE=LABEL")
+        STAGE_LABELS[stage] = label
 
     rows = read_tsv(args.cells, COLUMNS)
     stage_rows = read_tsv(args.stages, ["stage", "instances", "physical"])

@@ -72,7 +72,9 @@ set synthesis_stage [lindex $stages 0]
 # database name (2 floorplan, 3 placement, 4 clock tree, 5 routing).
 set class_rules {
   macro     *  *                   macro
+  tie       *  spare_*             spare
   tie       *  *                   ties
+  cell      *  spare_*             spare
   cell      *  input*              {port buffer}
   cell      *  output*             {port buffer}
   cell      *  clk_trunk*          trunk
@@ -84,6 +86,7 @@ set class_rules {
   cell      *  clkload*            {clock tree}
   cell      *  max_length*         {long-wire repair}
   cell      *  load_slew*          {long-wire repair}
+  cell      3_* wire*              {long-wire repair}
   cell      3_* rebuffer*          {placement repair}
   cell      3_* fanout*            {placement repair}
   cell      3_* max_cap*           {placement repair}
