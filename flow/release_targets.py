@@ -88,6 +88,10 @@ def main():
                         help="most power of the top's own cells that this release allows, beside the standing target")
     parser.add_argument("--route-hold-cells", type=int, required=True,
                         help="most cells that hold repair adds after detailed routing")
+    parser.add_argument("--hold-cells", type=int,
+                        help="most hold cells in the top's final DEF (the second of --hold-defs), every step's")
+    parser.add_argument("--own-power-ceiling-mw", type=float,
+                        help="most power of the top's own cells, the ceiling under the release's target")
     parser.add_argument("--pending", default="signoff/pending",
                         help="pending list, whose rows under these targets' keys stand for a known miss")
     args = parser.parse_args()
@@ -103,9 +107,18 @@ def main():
     targets = [("top-own-power", "power of the top's own cells", own, args.own_power_mw, "mW"),
                ("top-route-hold-cells", "cells added by hold repair after routing", added,
                 args.route_hold_cells, "")]
+    if args.hold_cells is not None:
+        if not args.hold_defs:
+            sys.exit("release targets: --hold-cells counts the final DEF of --hold-defs")
+        targets.append(("top-hold-cells", "hold cells in the top, every step", len(hold_cell_names(args.hold_defs[1])),
+                        args.hold_cells, ""))
     if args.release_own_power_mw is not None:
         targets.append(("release-own-power", "power of the top's own cells, this release",
                         own, args.release_own_power_mw, "mW"))
+
+    if args.own_power_ceiling_mw is not None:
+        targets.append(("own-power-ceiling", "power of the top's own cells, ceiling", own,
+                        args.own_power_ceiling_mw, "mW"))
 
     failed = False
     for key, name, value, limit, unit in targets:

@@ -197,11 +197,11 @@ SIGNOFF_BUILDS := synth-tile floorplan-tile place-tile cts-tile route-tile gds-t
 # ECO is made on it and signed off, the top is laid out anew with the tile
 # ECO's views, and the sign-off and own checks then run on these layouts
 SIGNOFF_STEPS := signoff-tile views-tile gds-top eco-base bench-counters eco-locked-bench \
-                 eco-tile-signoff eco-tile-views signoff-r13 \
-                 r13-check-flat-timing r13-check-boundary-timing r13-check-slack-agreement \
-                 r13-check-release-targets r13-check-xcheck r13-check-check-vt \
-                 scan-shift-tile r13-check-scan-shift-top check-tile-floorplan check-r13-floorplan \
-                 r13-check-loop-report-top check-spares-r13 r13-check-crosstalk
+                 eco-tile-signoff eco-tile-views signoff-r14 \
+                 r14-check-flat-timing r14-check-boundary-timing r14-check-slack-agreement \
+                 r14-check-release-targets r14-check-xcheck r14-check-check-vt \
+                 scan-shift-tile r14-check-scan-shift-top check-tile-floorplan check-r14-floorplan \
+                 r14-check-loop-report-top check-spares-r14 r14-check-crosstalk port-reference-r14
 
 signoff:
 	@passed=0; failed=0; built=""; \

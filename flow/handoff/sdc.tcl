@@ -1,6 +1,7 @@
 # One mode's constraints, resolved on the final database for hand-off
 # Every corner is loaded, so that each port delay refers to the register
-# nearest the mean clock arrival at all of them.
+# nearest the mean clock arrival at all of them. Constraints whose port
+# delays are a figure for each corner are resolved one corner at a time.
 set corners $::env(HANDOFF_CORNERS)
 define_corners {*}$corners
 foreach corner $corners {
@@ -46,7 +47,9 @@ set header [list \
   "# [[ord::get_db_block] getName], $mode mode, resolved for hand-off (ps, fF)" \
   "# Written by write_sdc after read_sdc of $::env(HANDOFF_MODE_SDC) on $database" \
   "# ($::env(HANDOFF_TARGET)), with the [join $corners {, }] libraries, the sign-off's parasitics and propagated clocks." \
-  "# Port delays count from the -reference_pin register, the one nearest the mean clock arrival."]
+  [expr { [regexp -- {-reference_pin} $written] ?
+    "# Port delays count from the -reference_pin register, the one nearest the mean clock arrival." :
+    "# Port delays count from the clock's edge and hold the block's mean clock arrival at this corner." }]]
 set text [join [concat $header $lines] \n]
 
 # A standalone SDC names no file of this machine

@@ -175,7 +175,7 @@ crosstalk-r14:
 	  CROSSTALK_TILE_SPEF_FF=build/signoff/sru_tile_eco/parasitics/FF.spef
 
 # Whole sign-off of the top, after the tile ECO's
-R14_SIGNOFF := signoff/sru_r14.toml signoff/sru.limits.toml signoff/designs/sru_eco.json \
+R14_SIGNOFF := signoff/sru_r14.toml signoff/sru.limits.toml signoff/designs/sru_r14.json \
                $(wildcard signoff/pending) $(ECO_TOP_SOURCES)
 
 .PHONY: signoff-r14
@@ -189,14 +189,15 @@ signoff-r14: gds-r14
 # The own checks of make signoff on this layout, as on the ECOs', with the
 # tile ECO's layout and views and this top's results and sign-off
 R14_CHECK_VARS = TILE_RESULTS=$(ECO_TILE_RESULTS) TOP_RESULTS=$(R14_RESULTS) \
-                 TOP_CONSTRAINTS=$(R14_SDC) FLAT_CONSTRAINTS=$(R14_SDC) \
+                 TOP_CONSTRAINTS=$(R14_SDC) FLAT_CONSTRAINTS=$(R14_SDC) CROSSTALK_TOP_CONSTRAINTS=$(R14_SDC) \
                  TOP_REPORTS=$(R14_REPORTS) TOP_LOGS=$(R14_LOGS) \
                  TILE_SIGNOFF_NAME=sru_tile_eco TOP_SIGNOFF_NAME=sru_r14 \
                  TOP_TILE_ROUTED=$(ECO_TILE_VIEWS) BOUNDARY_VIEWS=$(ECO_TILE_VIEWS) \
                  TOP_STITCH_LOG=$(R14_ORFS_LOGS)/3_1_place_gp_skip_io.log \
                  CHECKS=$(CURDIR)/build/checks/r14 SCAN_UNCHAINED='spare_*' \
                  RELEASE_HOLD_COUNT='--hold-defs $(R14_RESULTS)/5_1_grt.def $(R14_RESULTS)/6_final.def' \
-                 RELEASE_TARGETS_ARGS='--release-own-power-mw 5.25' XCHECK_RTL='$(ECO_TOP_SOURCES)'
+                 RELEASE_TARGETS_ARGS='--release-own-power-mw 5.079 --own-power-ceiling-mw 5.25 --hold-cells 1540' \
+                 XCHECK_RTL='$(ECO_TOP_SOURCES)'
 
 .PHONY: r14-check-%
 
@@ -214,9 +215,10 @@ check-spares-r14:
 	python3 eco/check_spares.py --def $(R14_RESULTS)/6_final.def --radius $(TOP_SPARE_RADIUS) || failed=1; \
 	test $$failed -eq 0
 
-# Hand-off of release 1.3: the tile ECO's layout, sign-off and views, and
+# Hand-off of release 1.4: the tile ECO's layout, sign-off and views, and
 # this top's, with the spare maps of both levels
 R14_HANDOFF_VARS = $(R14_CHECK_VARS) HANDOFF_TILE_NAME=sru_tile_eco HANDOFF_TOP_NAME=sru_r14 \
+                   TOP_SDC=$(R14_SDC)/flow.sdc HANDOFF_SDC_BY_CORNER=1 \
                    HANDOFF_TILE_VIEW_DIR=$(ECO_TILE_VIEWS)
 R14_HANDOFF_EXTRA = cp $(ECO_TILE_VIEWS)/sru_tile_spares.csv $(HANDOFF)/sru_tile/sru_tile_spares.csv; \
                     python3 eco/spare_map.py $(R14_RESULTS)/6_final.def $(HANDOFF)/sru/sru_spares.csv
