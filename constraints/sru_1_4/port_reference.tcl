@@ -7,10 +7,11 @@
 # tiles' own, as flat timing finds it, the lower first. Each check takes the
 # one of the two that reads harder: the later for input setup and output
 # hold, the earlier for input hold and output setup. Before the clock tree
-# is built the clocks are ideal and every figure is 0.
+# is built the clocks are ideal and every figure is 0. The figures were
+# measured on release 1.4's layout, each rounded outward to 0.1 ps.
 set ::port_reference {
-  clk      {SS {276.4 277.8} TT {206.0 210.2} FF {165.7 173.5}}
-  apb_pclk {SS {84.7 84.9}   TT {61.9 62.1}   FF {49.6 49.8}}
+  clk      {SS {277.9 282.0} TT {206.9 214.8} FF {166.5 177.1}}
+  apb_pclk {SS {84.8 84.9}   TT {62.0 62.0}   FF {49.7 49.8}}
 }
 
 # A session names its corner by PORT_CORNER in its environment. One that
