@@ -332,3 +332,83 @@ DR-35 are the other ways in which that release could fail.
      - The chain lengths come from the new top's stitch log, and the
        integration notes give them.
      - ``make r13-check-scan-shift-top``
+   * - DR-36
+     - high
+     - The router reads a port's ``-reference_pin`` on the capture side
+       and OpenSTA on the data side, so with one register in both timers
+       the two still part at the ports by the register's late-to-early
+       spread, and a check of the register against the mean alone passes
+       while the gap stays.
+     - Release 1.4's port delays are a figure for each clock and corner,
+       with no reference pin, so both timers read the same number.
+     - ``make r14-check-slack-agreement``, port endpoints shown apart
+   * - DR-37
+     - high
+     - The block's mean is two figures at FF, over the top's registers
+       (sessions with the tiles as views) and over every register (flat
+       timing, the bound). One of them makes some port check kinder than
+       the other reads it.
+     - The specification defines the mean over every register and the SDC
+       gives each clock and corner both means as a pair; each check takes
+       the harder one.
+     - ``make port-reference-r14``, seen failing on figures 3 ps off;
+       flat bound and sign-off port hold at FF
+   * - DR-38
+     - high
+     - Without the 20 ps on the port registers, some 540 hold cells stay
+       after routing, and a count of cells after routing passes if cells
+       move onto the global routes.
+     - Each repair keeps only a measured margin; the release targets count
+       the top's hold cells in all (at most 1,540) beside those after
+       routing.
+     - ``make r14-check-release-targets`` (seen failing at 1,000),
+       ``make hold-classes-r14``
+   * - DR-39
+     - medium
+     - The repair after routing reads the SDC, and with it the reference
+       register, before any parasitics and once for SS and FF.
+     - The figures are named per corner in the SDC, and the check compares
+       each session's mean with them after its parasitics are read.
+     - The repairs' ``port reference`` log lines, read by ``make
+       port-reference-r14``
+   * - DR-40
+     - medium
+     - A change to the tile's SDCs alters release 1.1's tile sign-off or
+       the views that the top reads.
+     - The tile's SDCs are unchanged in release 1.4, so the tile's row of
+       slack agreement stays listed.
+     - DEF sha256 of the tile ECO in the release run
+   * - DR-41
+     - high
+     - The router's hold repair pads ends that meet its margin unless told
+       otherwise, so a margin set from a measured gap still adds cells far
+       beyond the ends that miss.
+     - Every hold repair of the 1.4 top pads only the ends that miss.
+     - the hold cells by step in ``make hold-classes-r14``
+   * - DR-42
+     - medium
+     - The repairs size the registers for the port budgets, so the port
+       figures move the mean that they are measured on, and a layout built
+       with its own measured figures can fall outside them.
+     - The figures span two layouts built with each other's figures.
+     - ``make port-reference-r14`` on the release layout
+   * - DR-43
+     - medium
+     - The plain step after the rounds against the bound reroutes nets,
+       and the bound can end short though the last round met it.
+     - The bound is read again after the plain step and repaired in up to
+       two more rounds.
+     - ``make r14-check-crosstalk``
+   * - DR-44
+     - medium
+     - A tile's clock pin at the end of a long net takes an edge that
+       parts the tile's own paths in the bound.
+     - The tile clock drivers stand beside the tile pins; the crosstalk
+       report gives each pin's edge and the worst hold of the tile's own
+       paths.
+     - ``make r14-check-crosstalk`` (tile clock pins table)
+   * - DR-45
+     - medium
+     - One hand-off SDC cannot carry a figure for each corner.
+     - The hand-off writes the top's SDC once a corner.
+     - ``make handoff``
