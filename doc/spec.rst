@@ -554,3 +554,98 @@ the design's registers, where release 1.2's sat one gate below their leaf
 and up to 40 ps later. The clock gate, its four flops and their clock net
 carry no dont_touch, because the trunk must move the gate's CLK pin. The
 other spare cells and their tie nets do.
+
+Release 1.4
+-----------
+
+Release 1.4 keeps release 1.3's layout method, tile and netlist, and
+changes how the top's ports are timed and how much hold its repairs keep in
+hand. Release 1.3's flow, settings and constraints stay as they are, so its
+commit still rebuilds its layout, and the 1.4 top has its own SDC
+(``constraints/sru_1_4``), hooks and settings (``flow/sru_r14``).
+
+Port reference
+~~~~~~~~~~~~~~
+
+The block's mean clock arrival is the mean, over every register that
+``clk`` reaches (the top's 4,364 and the tiles' 9,160), of each register's
+clock arrival midway between its early and late arrival, at each corner on
+the signed-off parasitics. That is the arrival that the cluster's tree
+balances our ports' neighbours to (see the integration notes). A session
+that times the tiles by their views sees only the top's registers, and on
+release 1.4's layout their mean lies 4.0 ps later at SS, 7.9 ps at TT and
+10.6 ps at FF.
+
+The SDC gives each clock a pair of figures at each corner that spans both
+means, the lower first. Every port check counts from the figure that reads
+it harder: input setup and output hold from the later, input hold and
+output setup from the earlier. So no port check reads kinder than against
+either mean, and the figures, not a register's clock pin, carry the
+reference, which every timer reads alike. Before the tree is built, the
+clocks are ideal and the figures are 0.
+
+===========  ==================  ==================  ==================
+clock        SS (ps)             TT (ps)             FF (ps)
+===========  ==================  ==================  ==================
+``clk``      273.9 to 282.0      203.6 to 214.8      163.7 to 177.1
+``apb_pclk`` 84.8 to 84.9        61.9 to 62.0        49.7 to 49.8
+===========  ==================  ==================  ==================
+
+The figures feed back into the layout: the repairs size the registers for
+the port budgets, and with them the mean clock arrival moved by 3 to 5 ps
+between two layouts built with each other's figures. Each pair therefore
+spans what both layouts measured, rounded outward to 0.1 ps, and the
+release layout's means lie inside it.
+
+A session names its corner (``PORT_CORNER``, or the sign-off's
+``SIGNOFF_CORNER``). The repairs' sessions hold the slow and the fast
+corner, so they read the SDC into a mode of their own for each corner, with
+a scene each, and the ports are timed there (``flow/port_modes.tcl``).
+
+The port reference check compares each session's mean with the pair of its
+corner: the repairs' own sessions after their parasitics are read (the
+tree, the global routes, the bound and the plain extraction), and the
+routed top with the tiles as views and flat at SS, TT and FF. A mean may
+lie outside its pair by 1 ps on an extraction and by 5 ps on estimated
+wires, where the tree's arrival is read about 4 ps early at SS.
+
+Hold repair
+~~~~~~~~~~~
+
+Every hold repair of the top pads only the ends that miss its margin. By
+default the router's repair also pads ends that meet the margin, and that
+took most of release 1.3's hold cells before routing. Each margin is set
+from a measured gap:
+
+=================  =======  ==============================================================
+repair             margin   gap that it covers
+=================  =======  ==============================================================
+after the tree     0 ps     none: the repair on the global routes follows
+global routes      7 ps     largest drop of an end from the global routes to detailed
+                            routing, 6.1 ps (behind a tile output, at FF)
+after routing      2 ps     the bound's reading is the flat bound's, ports included
+tile edges         +7 ps    the views read hold across a tile's edge up to 7.0 ps kinder
+                            than the flat bound (both corners)
+plain              7 ps     5 ps kept at sign-off, 2 ps for the timer
+=================  =======  ==============================================================
+
+The tile-edge margin goes onto the clock pins of the registers that tile
+outputs reach and onto the tiles' clock pins, as hold uncertainty in the
+repair after routing only. Release 1.3's 9 ps on the registers behind the
+widest gates on the global routes and its 20 ps on the registers behind
+the input ports are gone, since the drop and the port reference that they
+covered are measured above. The repair after routing runs up to three
+rounds against the bound, the plain step, and up to two more rounds if the
+plain step's reroutes left the bound short.
+
+Tile clock drivers
+~~~~~~~~~~~~~~~~~~
+
+Each tile's clock driver stands beside the tile's clock pin, on the
+channel side, so that the long wire from the trunk lies ahead of the buffer
+and the net at the pin is a few um long. In release 1.3 two tiles
+(``g_tile[4]`` and ``g_tile[5]``) took their clock straight from a driver
+at the trunk, and the coupling on that net parted the early and late edge
+at the pin (slew 37 to 57 ps at FF in the bound), which cost the tiles' own
+hold paths up to 5.3 ps (-0.01 ps against +5.25 ps behind a short net). With the driver at the pin the edge is 19 to 24 ps
+at every tile, and the driver is BUFx6f, release 1.2's size.

@@ -2,16 +2,21 @@
 #
 # The ports' budgets count from the block's mean clock arrival, given here as
 # a figure for each clock and corner in place of a reference register. Each
-# pair holds the mean over the top's registers alone, as a session with the
+# pair spans the mean over the top's registers alone, as a session with the
 # tiles as timing views finds it, and the mean over every register with the
 # tiles' own, as flat timing finds it, the lower first. Each check takes the
 # one of the two that reads harder: the later for input setup and output
 # hold, the earlier for input hold and output setup. Before the clock tree
-# is built the clocks are ideal and every figure is 0. The figures were
-# measured on release 1.4's layout, each rounded outward to 0.1 ps.
+# is built the clocks are ideal and every figure is 0.
+#
+# The repairs size the registers for the port budgets, which moves their
+# mean clock arrival by up to 5 ps, so the figures feed back into the
+# layout that they are measured on. Each pair spans what two layouts of
+# release 1.4 measured, one built with the other's figures, rounded outward
+# to 0.1 ps.
 set ::port_reference {
-  clk      {SS {277.9 282.0} TT {206.9 214.8} FF {166.5 177.1}}
-  apb_pclk {SS {84.8 84.9}   TT {62.0 62.0}   FF {49.7 49.8}}
+  clk      {SS {273.9 282.0} TT {203.6 214.8} FF {163.7 177.1}}
+  apb_pclk {SS {84.8 84.9}   TT {61.9 62.0}   FF {49.7 49.8}}
 }
 
 # A session names its corner by PORT_CORNER in its environment. One that
