@@ -41,6 +41,20 @@ sru_r13,setup_slack_ns,0.049648
 sru_r13,synth_cells,15281
 sru_r13,timed_endpoints,22194
 sru_r13,wire_length_um,306526
+sru_r14,bench_coefficients_per_us,250
+sru_r14,cell_area_um2,3178.08
+sru_r14,core_area_um2,49243.5
+sru_r14,die_area_um2,49390.5
+sru_r14,excepted_endpoints,332
+sru_r14,exceptions,14
+sru_r14,hold_slack_ns,0.007367
+sru_r14,max_delays_ns,1
+sru_r14,period_ns,1
+sru_r14,power_mw,69.0512
+sru_r14,setup_slack_ns,0.107972
+sru_r14,synth_cells,15281
+sru_r14,timed_endpoints,22194
+sru_r14,wire_length_um,299973
 sru_tile,bench_coefficients_per_us,250
 sru_tile,cell_area_um2,1512.14
 sru_tile,core_area_um2,2323.76
