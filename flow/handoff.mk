@@ -33,9 +33,10 @@ handoff_netlists = HANDOFF_DB=$(2) HANDOFF_NETLIST=$(3)/$(1).v HANDOFF_PG_NETLIS
                    $(PNR) flow/handoff/netlist.tcl > $(HANDOFF_LOGS)/$(1).netlist.log \
                    || { tail -20 $(HANDOFF_LOGS)/$(1).netlist.log; exit 1; }
 
-# $(call handoff_sdc,LEVEL,DATABASE,FOLDER,LIBRARIES,SIGNOFF) resolves each
-# mode's SDC on the database, with every corner's libraries (LIBRARIES is a
-# function of the corner) and the parasitics of the sign-off SIGNOFF
+# $(call handoff_sdc,LEVEL,DATABASE,FOLDER,LIBRARIES,SIGNOFF,CONSTRAINTS)
+# resolves each mode's SDC of the folder CONSTRAINTS on the database, with
+# every corner's libraries (LIBRARIES is a function of the corner) and the
+# parasitics of the sign-off SIGNOFF
 handoff_sdc = $(foreach mode,$(HANDOFF_MODES),\
                 HANDOFF_CORNERS='$(HANDOFF_CORNERS)' \
                 $(foreach corner,$(HANDOFF_CORNERS),HANDOFF_LIBS_$(corner)='$(call $(4),$(corner))') \
@@ -44,6 +45,7 @@ handoff_sdc = $(foreach mode,$(HANDOFF_MODES),\
                 HANDOFF_TARGET='make $@' \
                 $(PNR) flow/handoff/sdc.tcl > $(HANDOFF_LOGS)/$(1)_$(mode).sdc.log \
                 || { tail -20 $(HANDOFF_LOGS)/$(1)_$(mode).sdc.log; exit 1; };)
+
 # $(call handoff_sdc_by_corner,...) does the same one corner at a time, for
 # constraints whose port delays are a figure for each corner
 handoff_sdc_by_corner = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
@@ -53,6 +55,54 @@ handoff_sdc_by_corner = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDO
                 HANDOFF_TARGET='make $@' \
                 $(PNR) flow/handoff/sdc.tcl > $(HANDOFF_LOGS)/$(1)_$(mode)_$(corner).sdc.log \
                 || { tail -20 $(HANDOFF_LOGS)/$(1)_$(mode)_$(corner).sdc.log; exit 1; };))
+
+# $(call handoff_spef,LEVEL,FOLDER,SIGNOFF) copies the sign-off's parasitics
+handoff_spef = $(foreach corner,$(HANDOFF_CORNERS),\
+                 cp $(HANDOFF_SIGNOFF)/$(3)/parasitics/$(corner).spef $(2)/$(1)_$(corner).spef;)
+
+.PHONY: handoff handoff-base handoff-tile handoff-top
+
+# Release 1.4's views are the tile ECO's and the new top's (flow/sru_r14/top.mk
+# names them); release 1.1's come from the base layouts
+handoff:
+	$(MAKE) --no-print-directory handoff-tile handoff-top $(R14_HANDOFF_VARS)
+	$(R14_HANDOFF_EXTRA)
+	ls -l $(HANDOFF)/sru_tile $(HANDOFF)/sru
+
+handoff-base: handoff-tile handoff-top
+	ls -l $(HANDOFF)/sru_tile $(HANDOFF)/sru
+
+# Tile
+# Each level is built in a folder of its own beside the last one and
+# replaces it only once every view stands, so a failed run leaves no mix.
+# The tile's views are signed off with the top, whose run must have read
+# these.
+HANDOFF_TILE := $(HANDOFF)/sru_tile
+HANDOFF_TILE_LIB = $(HANDOFF_TILE_VIEW_DIR)/sru_tile_$(1).lib
+HANDOFF_TILE_VIEWS := $(TOP_TILE_LEF) $(HANDOFF_TILE_VIEW_DIR)/sru_tile.gds \
+                      $(foreach corner,$(HANDOFF_CORNERS),$(call HANDOFF_TILE_LIB,$(corner)))
+HANDOFF_TILE_INPUTS := $(TILE_RESULTS)/6_final.odb $(TILE_RESULTS)/6_final.def $(TILE_RESULTS)/6_final.gds \
+                       $(HANDOFF_TILE_VIEWS) \
+                       $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_SIGNOFF)/$(HANDOFF_TILE_NAME)/parasitics/$(corner).spef) \
+                       $(foreach mode,$(HANDOFF_MODES),constraints/sru_tile/$(mode).sdc)
+
+handoff-tile:
+	@$(call handoff_need,$(HANDOFF_TILE_INPUTS))
+	$(call handoff_signed,$(HANDOFF_TILE_NAME),$(TILE_RESULTS)/6_final.def $(TILE_RESULTS)/6_final.gds)
+	$(call handoff_signed,$(HANDOFF_TOP_NAME),$(HANDOFF_TILE_VIEWS))
+	cmp $(HANDOFF_TILE_VIEW_DIR)/sru_tile.gds $(TILE_RESULTS)/6_final.gds
+	rm -rf $(HANDOFF_TILE).new
+	mkdir -p $(HANDOFF_TILE).new $(HANDOFF_LOGS)
+	cp $(HANDOFF_TILE_VIEW_DIR)/sru_tile.gds $(HANDOFF_TILE).new/sru_tile.gds
+	cp $(TOP_TILE_LEF) $(HANDOFF_TILE).new/sru_tile.lef
+	$(foreach corner,$(HANDOFF_CORNERS),cp $(call HANDOFF_TILE_LIB,$(corner)) $(HANDOFF_TILE).new/sru_tile_$(corner).lib;)
+	$(call handoff_netlists,sru_tile,$(TILE_RESULTS)/6_final.odb,$(HANDOFF_TILE).new)
+	$(call handoff_spef,sru_tile,$(HANDOFF_TILE).new,$(HANDOFF_TILE_NAME))
+	$(call handoff_sdc,sru_tile,$(TILE_RESULTS)/6_final.odb,$(HANDOFF_TILE).new,tile_libs,$(HANDOFF_TILE_NAME),constraints/sru_tile)
+	rm -rf $(HANDOFF_TILE)
+	mv $(HANDOFF_TILE).new $(HANDOFF_TILE)
+
+# Top
 # The supply pins are the M8 and M9 straps, where the cluster's grid lands.
 # The timing model's SDC is the layout's, without set_driving_cell, whose
 # driver the model would count into every arc of the clock port.
