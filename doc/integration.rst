@@ -7,19 +7,20 @@ one hard macro, the top ``sru``, which holds seven SRAMs and eight copies of
 the hardened tile ``sru_tile``. It runs at 1.0 GHz on ``clk``, takes the
 tensor-product stage's input stream on its west edge, hands its results to
 the base-conversion unit on its east edge, and is configured over APB on its
-own clock. Release 1.3 lays the top out again on release 1.2's netlist and
-tile, with release 1.1's outline, ports and pins, so the cluster sees the
-same abstract as before. Both levels of release 1.3 pass the whole
-sign-off. Open are the top's crosstalk bound, which one path inside a tile
-misses by 0.01 ps, the 1,115 hold cells that the repair after routing adds,
-the top's own power against both its aim and release 1.2's ceiling, the
-flow's slack at the ``scan_out`` ports, and the tile's view against flat
-timing on the paths from the last tile to those ports (see "Known
-weaknesses and open items"). What the unit does at its ports is specified
-in the interface description (Bohol-SRU interface), and the floorplan and
-clocking are derived in the specification (Bohol-SRU specification). These
-notes cover what the cluster needs to place, power, clock, reset and test
-the unit.
+own clock. Release 1.4 keeps release 1.3's layout method, netlist and tile,
+with release 1.1's outline, ports and pins, so the cluster sees the same
+abstract as before. It changes how the top's ports are timed, pads hold only
+where a repair finds it short, and puts each tile's clock driver beside the
+tile's clock pin. Both levels of release 1.4 pass the whole sign-off, and
+the top now meets its crosstalk bound. Open are the 688 hold cells that the
+repair after routing adds, the top's own power against its aim, release
+1.2's figure and the ceiling, and a 3.2 ps difference between the flow's
+and the sign-off's hold at the tile's input ports (see "Known weaknesses
+and open items"). What the unit does at its ports is specified in the
+interface description (Bohol-SRU interface), and the floorplan and clocking
+are derived in the specification (Bohol-SRU specification). These notes
+cover what the cluster needs to place, power, clock, reset and test the
+unit.
 
 Figures stand in tables, each with the run that made it, and the runs are
 described at the end.
@@ -58,18 +59,18 @@ ports                                                  edge   layers  position a
 =====================================================  =====  ======  ============================
 
 The scan pins lie among the APB pins and run on past ``clk`` to x 113.580,
-with ``scan_en`` apart at the east end of the group. Release 1.3 places
-every port from release 1.1's pin placement, and its sign-off holds ports,
-pins and pin order to release 1.1's layout, so the positions above stand
-for release 1.3 too. A new layout that let the pin placer run would move
-the pins along their edges.
+with ``scan_en`` apart at the east end of the group. Release 1.4, like
+release 1.3, places every port from release 1.1's pin placement, and its
+sign-off holds ports, pins and pin order to release 1.1's layout, so the
+positions above still stand. A new layout that let the pin placer run
+would move the pins along their edges.
 
 The unit routes signals on M2 to M7 and keeps M8 and M9 for its power
 straps. Every stream and APB output leaves a register, so no path runs
 straight from an input to one of them.
 
 The specification estimated 226,000 placed cells, and the design came out
-at well under half of that, 103,577 (see "Vt mix"). The outline above was
+at well under half of that, 101,511 (see "Vt mix"). The outline above was
 derived from the real tile area and frozen with the RTL, so it is the one to
 plan for.
 
@@ -130,11 +131,11 @@ estimate and probably too high.
 ===========================================================  =======  ==============
 part                                                         mW       run
 ===========================================================  =======  ==============
-the top's own cells, from the workload's activity            5.52     sign-off
+the top's own cells, from the workload's activity            5.455    sign-off
 eight tiles at 1.715 mW each, from the tile's own run        13.72    sign-off
 seven SRAMs, from their Liberty views                        19.87    sign-off
 seven SRAMs, from the specification (6 x 4 mW + 6 mW)        30.00    sign-off
-total                                                        69.12    sign-off
+total                                                        69.05    sign-off
 ===========================================================  =======  ==============
 
 Monitor keep-out
@@ -184,100 +185,139 @@ those exceptions (they come with the hand-off SDC) and never time the two
 clocks as related.
 
 The unit builds its own tree from the ``clk`` pin. A trunk along the south
-margin climbs the channels to the tiles' clock pins, and the tiles add their
-own tree inside. The SRAM clock pins hang on the register tree. Each clock
-gate at the top is placed at the centre of its registers, and the delay that
+margin climbs the channels to the tiles, and the tiles add their own tree
+inside. The SRAM clock pins hang on the register tree. Each clock gate at
+the top is placed at the centre of its registers, and the delay that
 balances the tree is added per trunk stage, per gate and per leaf. The
-trunk, its taps, the eight tile clock nets and the nets behind the clock
-gates run under a rule of three times the layer's spacing, each tile clock
-net is driven by a BUFx12f of the trunk, and the tree balances the tiles'
-clock pins against the tile's latest functional register. The table
-gives the insertion delay from the ``clk`` pin, measured on the final layout
-with its extracted parasitics. Each sink counts midway between its early and
-late arrival, and the extremes row gives the earliest and latest arrival
-with the 5% derate of the SDC. A tile's registers are its clock pin plus the
-latency that its timing view gives.
+trunk, its taps, the tile clock nets and the nets behind the clock gates
+run under a rule of three times the layer's spacing. Each tile's clock
+driver, a BUFx6f, stands beside the tile's clock pin on the channel side,
+so the long wire from the trunk lies ahead of it and the net at the pin is
+only a few um long. The tree balances the tiles' clock pins against the
+tile's latest functional register.
+
+The table gives the insertion delay from the ``clk`` pin, measured on the
+final layout with its extracted parasitics. Each sink counts midway between
+its early and late arrival, and the extremes row gives the earliest and
+latest arrival with the 5% derate of the SDC. A tile's registers are its
+clock pin plus the latency that its timing view gives.
 
 ===========================================  ==========================  ==========================
 sinks                                        SS: min / mean / max (ps)   FF: min / mean / max (ps)
 ===========================================  ==========================  ==========================
-top registers on ``clk`` (4,364)             263.1 / 276.5 / 304.2       152.7 / 173.5 / 194.2
-the same without the 56 spare flops          263.1 to 304.2              152.7 to 194.2
-SRAM clock pins (7)                          276.1 / 286.6 / 296.1       152.4 / 160.4 / 167.4
-tile clock pins (8)                          115.1 / 127.2 / 134.7       75.5 / 79.9 / 83.9
-latency inside a tile, from its view         172.3 / 173.5 / 177.3       91.3 / 92.3 / 95.7
-tile registers, pin and view (8)             291.3 / 300.7 / 307.1       166.8 / 172.1 / 175.2
-``clk`` extremes, earliest and latest        238.8 and 349.8             139.6 and 209.4
-top registers on ``apb_pclk`` (84)           83.6 / 84.8 / 86.7          41.5 / 49.7 / 51.8
+top registers on ``clk`` (4,364)             266.2 / 281.1 / 303.9       157.1 / 176.4 / 196.4
+SRAM clock pins (7)                          276.2 / 289.3 / 303.4       157.9 / 163.3 / 170.2
+tile clock pins (8)                          118.2 / 126.0 / 134.2       75.6 / 79.7 / 82.0
+latency inside a tile, from its view         171.5 / 171.9 / 172.5       91.3 / 91.3 / 91.4
+tile registers, pin and view (8)             289.8 / 297.9 / 306.6       166.9 / 171.0 / 173.3
+``clk`` extremes, earliest and latest        244.5 and 348.1             144.6 and 212.1
+top registers on ``apb_pclk`` (84)           83.5 / 84.7 / 86.6          41.5 / 49.7 / 51.8
 ===========================================  ==========================  ==========================
 
-All of these figures come from the clock report of release 1.3. They were
+All of these figures come from the clock report of release 1.4. They were
 measured with the SDC's driver (``BUFx2_ASAP7_75t_R``) on the clock pins, so
 the cluster's own driver shifts them by the difference in its first stage.
-The top's spare groups now hang their clock gates on the tree like any
-other clock gate, and their 56 flops lie inside the spread of the top's
-registers at both corners, so the row without them is the same. The
-earliest arrival is a register of the top at both corners. The latest at
-SS is a tile counted through its view (``g_tile[6]``, 349.8 ps), and at FF a
-register of the top (209.4 ps). The sign-off records a clock skew of
-41.4 ps, the spread of the top's ``clk`` sinks at SS (release 1.2: 64.5 ps
-with its spare flops, 42.3 ps without them).
+The earliest arrival is a register of the top at both corners. The latest
+at SS is a tile counted through its view (``g_tile[7]``, 348.1 ps), and at
+FF a register of the top (``u_root.g_tile[4].const_copy[24]``, 212.1 ps).
+The sign-off records a clock skew of 39.3 ps (release 1.3: 41.4 ps).
 
 The tile is release 1.2's, and so is its view. The view's latest clock path
 inside the tile ends at a spare flop (230.3 ps at SS in the tile's
 sign-off, against 192.5 ps for its latest other register), and the report
 counts a tile midway between the view's earliest and latest path, so the
 tile rows above read later than the tile's registers are clocked. The tree
-therefore balances against the view's latency less 37.8 ps. Flat timing,
-which times every register as it is, gives the tiles' registers a late
-arrival of 287.6 to 314.8 ps at SS with a mean of 301.8 ps, and the top's
-registers 286.8 to 329.3 ps with a mean of 300.9 ps (see "Runs behind the
-figures", clock spread).
+therefore balances against the view's latency less 37.8 ps. Its target is
+299.3 ps at SS, reached with 17 delay cells. Release 1.3 balanced to
+296.4 ps with 35, and the target rose because the tile drivers now stand
+at the pins.
 
-The port budgets count from the mean clock arrival at the top's registers
-(the SDC takes the register nearest that mean as its reference). The port
-registers are the registers behind ``in_*``, ``out_*`` and ``apb_*``, the
-APB reset and clock aside. This table gives how far they lie from that
-mean. ``in_valid`` also enables a clock gate, ``out_ready`` enables the two
-clock gates of the output stream counters, and two APB inputs enable one
-gate each, so those gates' clock arrival is listed too.
+Mean clock arrival and the port reference
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The port budgets (see "Port budgets") count from the block's mean clock
+arrival at each corner. That mean can be taken two ways. A session that
+times the tiles by their views sees only the top's 4,364 registers on
+``clk``. Flat timing sees every register as it is, the tiles' 9,160
+included. Our SDC gives each clock a pair of figures at each corner that
+spans both means, the lower first, and every port check counts from the
+figure that reads it harder. Input setup and output hold count from the
+later figure, input hold and output setup from the earlier. Release 1.3
+counted instead from a reference register near the mean, which each timer
+read slightly differently.
+
+============  ======  ==================  ====================  ====================
+clock         corner  figures (ps)        mean, top's           mean, every
+                                          registers (ps)        register, flat (ps)
+============  ======  ==================  ====================  ====================
+``clk``       SS      273.9 to 282.0      281.08                277.09
+``clk``       TT      203.6 to 214.8      214.05                206.17
+``clk``       FF      163.7 to 177.1      176.41                165.85
+``apb_pclk``  SS      84.8 to 84.9        84.69                 84.69
+``apb_pclk``  TT      61.9 to 62.0        61.88                 61.88
+``apb_pclk``  FF      49.7 to 49.8        49.65                 49.65
+============  ======  ==================  ====================  ====================
+
+The means are those of the release layout. The figures span what two
+layouts of release 1.4 measured, rounded outward to 0.1 ps, because the
+repairs size the registers for the port budgets and so move the mean by a
+few ps. The ``apb_pclk`` means lie up to 0.11 ps below their pair, within
+the check's 1 ps tolerance. The tiles sit on ``clk`` only, so both readings
+of ``apb_pclk`` are the same.
+
+For the cluster, the block's mean insertion delay is the flat mean over all
+13,524 registers on ``clk``. It is 277.1 ps at SS, 206.2 ps at TT and
+165.9 ps at FF, while the top's registers alone average 281.1, 214.1 and
+176.4 ps. The cluster's tree should clock our ports' neighbours at the same
+time as our registers on average, so it should reach our ``clk`` pin earlier
+than those neighbours by the block's mean. Since our port budgets already
+take the harder of the two means for every check, a cluster tree balanced
+to the flat mean is covered at every corner. The delay is much shorter at
+FF than at SS, so the balance is exact at both corners only if the
+cluster's branch to its neighbours scales the same way. Whatever is left
+over is skew, and it comes out of the port budgets.
+
+Port registers
+~~~~~~~~~~~~~~
+
+The port registers are the registers behind ``in_*``, ``out_*`` and
+``apb_*``, the APB reset and clock aside. This table gives how far they lie
+from the mean clock arrival of the top's registers on their clock, which is
+within 1 ps of the later figure of each pair. ``in_valid`` also enables a
+clock gate, ``out_ready`` enables the two clock gates of the output stream
+counters, and two APB inputs enable one gate each, so those gates' clock
+arrival is listed too.
 
 ======================================================================  ======  ==================  =========  ==================  =========
 port registers                                                          count   SS range (ps)       SS worst   FF range (ps)       FF worst
                                                                                                     offset                         offset
 ======================================================================  ======  ==================  =========  ==================  =========
-behind ``in_*``, on ``clk``                                             125     275.6 to 277.3      0.9        163.6 to 172.1      9.8
-behind ``out_*``, on ``clk``                                            66      273.3 to 278.1      3.2        170.8 to 175.0      2.7
-behind ``apb_*``, on ``apb_pclk``                                       80      83.6 to 86.7        1.9        41.7 to 51.8        8.1
-clock gate enabled by ``in_valid``                                      1       222.3               54.2       136.7               36.8
-clock gates enabled by ``out_ready``                                    2       225.1 to 234.4      51.4       143.4 to 147.9      30.1
-clock gates enabled from APB                                            2       37.9 to 49.5        46.9       20.5 to 27.5        29.2
-every port, scan ports included, on ``clk`` (the sign-off's own check)  195                         7.8                            9.8
+behind ``in_*``, on ``clk``                                             125     285.0 to 286.2      5.1        168.6 to 177.6      7.8
+behind ``out_*``, on ``clk``                                            66      282.0 to 292.3      11.2       175.8 to 183.5      7.1
+behind ``apb_*``, on ``apb_pclk``                                       80      83.5 to 86.6        1.9        41.7 to 51.8        8.0
+clock gate enabled by ``in_valid``                                      1       231.5               49.6       142.1               34.4
+clock gates enabled by ``out_ready``                                    2       233.9 to 243.5      47.1       148.6 to 153.3      27.8
+clock gates enabled from APB                                            2       37.8 to 49.4        46.9       20.4 to 27.4        29.2
+every port, scan ports included, on ``clk`` (the sign-off's own check)  195                         11.2                           7.8
 ======================================================================  ======  ==================  =========  ==================  =========
 
 The last row comes from the sign-off run, and the others from the clock
-report, both of release 1.3. The sign-off's check counts 195 registers
-where release 1.2 had 207, because four of the ``clk`` scan inputs now
+report, both of release 1.4. The sign-off's check counts 195 registers, as
+at release 1.3 (release 1.2: 207), because four of the ``clk`` scan inputs
 enter ``g_tile[1]`` directly and every ``clk`` chain ends in ``g_tile[2]``
-(see "Scan"). The worst offset at FF, in both the report and the check, is
-the input buffer's fill counter (``u_input_buffer.fill_count[4]``), 9.8 ps
+(see "Scan"). The worst offset at SS is a data register of the output FIFO
+(``u_output_buffer.u_fifo.out_data[33]``), 11.2 ps late, and at FF the
+input buffer's fill counter (``u_input_buffer.fill_count[4]``), 7.8 ps
 early. The gates' offsets are larger because a gate's clock arrives ahead
 of the tree below it.
-
-The cluster's tree must clock the neighbours' registers at the same time as
-our port registers, so it should reach our ``clk`` pin earlier than those
-registers by our mean insertion delay. That delay is much shorter at FF than
-at SS, so the balance is exact at both corners only if the cluster's branch
-to its neighbours scales the same way. Whatever is left over is skew, and it
-comes out of the port budgets.
 
 Port budgets
 ------------
 
 Each port's budget is the share of the cycle that the neighbour uses,
-counted from the mean clock arrival given under "Clocks". The unit keeps the
-rest of the cycle, less the 30 ps setup uncertainty. The minimum delay of
-every port is 0 ns.
+counted from the port figures of the corner given under "Clocks". The unit
+keeps the rest of the cycle, less the 30 ps setup uncertainty. The minimum
+delay of every port is 0 ns.
 
 ============================================================================  =====  ============  =======  =======  ======================
 ports                                                                         dir    clock         outside  inside   neighbour
@@ -299,48 +339,54 @@ For an input, the neighbour launches from a register on the same clock, and
 its clock-to-output and wire must bring the data to our pin within the
 outside budget. For an output, the neighbour's wire, logic and setup must
 fit in the outside budget. The minimum delay of 0 ns means that our hold
-checks let an input change right at the reference edge, and that an output
-of ours may change as early as that edge. A neighbour whose registers are
-clocked earlier than ours, or that needs hold time of its own, must cover
-that with its own wire and cell delay.
+checks let an input change right at the earlier figure, and that an output
+of ours may change as early as that. A neighbour whose registers are
+clocked earlier than that, or that needs hold time of its own, must cover
+it with its own wire and cell delay.
 
 ``scan_en`` must be held at 0 outside scan shift, since the functional mode
 is timed with it at 0. ``rst_n`` and ``apb_presetn`` are asynchronous. Each
 enters a two-flop synchronizer, and the SDC bounds the path to the first
 stage by 1 ns.
 
-The sign-off run leaves these margins at the ports, worst over every port of
-the kind, the scan ports included. The shift mode gives the same hold
+The table below gives the margins at the ports, worst over every port of
+the kind, the scan ports included. They come from our own timing session of
+the routed top on the sign-off's parasitics, with the tiles as their views,
+rather than from the sign-off run itself. Where the sign-off's own reports
+list the same paths, they read within 0.2 ps of these (108.0 ps for the
+first row and 32.4 ps for the third). The shift mode gives the same hold
 figures and far more setup margin.
 
 ============================================  ========  ========  ==============================
 check                                         corner    slack     port
 ============================================  ========  ========  ==============================
-setup from an input, functional mode          SS        90.1 ps   ``in_valid``
-setup to an output, functional mode           SS        227.2 ps  ``scan_out[6]``
-hold at an output, functional mode            FF        48.4 ps   ``apb_pslverr``
-hold from an input, functional mode           FF        37.8 ps   ``apb_paddr[7]``
-hold from a ``clk`` input, functional mode    FF        38.5 ps   ``in_data[23]``
+setup from an input, functional mode          SS        108.2 ps  ``out_ready``
+setup to an output, functional mode           SS        238.9 ps  ``scan_out[5]``
+hold at an output, functional mode            FF        32.5 ps   ``scan_out[3]``
+hold from an input, functional mode           FF        9.0 ps    ``apb_paddr[2]``
+hold from a ``clk`` input, functional mode    FF        14.7 ps   ``in_data[22]``
 ============================================  ========  ========  ==============================
 
-The figures are those of release 1.3's sign-off run. The first row runs
-from ``in_valid`` into the register of ``in_ready``, so that margin depends
-on the tensor-product stage keeping to its 450 ps. It was 72.9 ps at
-release 1.2, behind a delay cell that the new layout does not have. The
-top's worst setup path (+49.6 ps) lies inside fraction lane 0 and touches
-no port. The worst setup to an output starts at ``g_tile[2]``'s own
-``scan_out`` pin, since every ``clk`` chain now ends in that tile.
+The first row runs from ``out_ready`` into a data register of the output
+FIFO (``u_output_buffer.u_fifo.out_data[37]``), so that margin depends on
+the base-conversion unit keeping to its 400 ps. It is also the top's worst
+setup path at sign-off. Release 1.3's worst from an input was 90.1 ps from
+``in_valid``. Both output rows start at ``g_tile[2]``'s own ``scan_out``
+pins (``scan_out[5]`` for setup, ``scan_out[3]`` for hold), since every
+``clk`` chain ends in that tile.
 
-The repair after routing gives the 253 registers behind the input ports
-20 ps more hold than the rest (see "Crosstalk"), so the input hold rows
-rose. The worst from an input is ``apb_paddr[7]`` into its request register
-(``u_control.u_apb.request_address[7]``), at 37.8 ps against 11.2 ps for
-``apb_pwdata[5]`` at release 1.2. The worst from a ``clk`` input is
-``in_data[23]`` into its beat register, at 38.5 ps against 29.2 ps, and the
-worst ``clk`` scan input keeps 68.8 ps (``scan_in[2]``). The top's worst
-hold path is no longer at a port. It is a scan hop between two broadcast
-registers (``u_root.g_tile[6].q_copy[36]`` into ``q_copy[35]``) at
-+14.1 ps. Both hold rows rest on the minimum input delay of 0 ns.
+Release 1.3 gave the 253 registers behind the input ports 20 ps more hold
+in its repair after routing. Release 1.4 has no such extra margin, and each
+hold repair now pads only the ends that miss its own margin, so the input
+hold rows fell to the order of the repairs' margins. The worst from an
+input is ``apb_paddr[2]`` into its request register
+(``u_control.u_apb.request_address[2]``), at 9.0 ps against 37.8 ps for
+``apb_paddr[7]`` at release 1.3. The worst from a ``clk`` input is
+``in_data[22]`` into its beat register (``u_input_buffer.beat[22]``), at
+14.7 ps against 38.5 ps. Both hold rows rest on the minimum input delay of
+0 ns. The top's worst hold path is not at a port. It is a scan hop inside
+fraction lane 1 at FF (``g_lane[1].u_fraction.sum[27]`` into
+``g_lane[1].u_fraction.product_carry[27]``), at +7.4 ps in the sign-off.
 
 Resets
 ------
@@ -409,21 +455,22 @@ chain  clock         top flops   tile flops             length
 8      ``apb_pclk``  84                                 84
 =====  ============  ==========  =====================  ======
 
-The lengths come from the scan stitch logs of the 1.3 top and of the tile,
-and the longest chain sets the time to load a pattern. The 66 flops of the
-output stream counters, which release 1.2's ECO joined to chain 2 as one
-stretch, are now stitched by placement like every other flop of the top,
-so the ``clk`` chains lie within 13 flops of each other (release 1.2: 69).
-The spare flops are on no chain. The flops of one clock gate are kept
-together within each chain's run between two tiles, so a hop joins two
-gates only where one gate's flops end and the next gate's begin. Their
-split between the chains can change with a new layout.
+The lengths come from the scan stitch logs of the 1.4 top and of the tile,
+and they are the same as release 1.3's, since release 1.4 keeps its
+placement and stitch. The longest chain sets the time to load a pattern.
+The 66 flops of the output stream counters, which release 1.2's ECO joined
+to chain 2 as one stretch, are stitched by placement like every other flop
+of the top, so the ``clk`` chains lie within 13 flops of each other
+(release 1.2: 69). The spare flops are on no chain. The flops of one clock
+gate are kept together within each chain's run between two tiles, so a hop
+joins two gates only where one gate's flops end and the next gate's begin.
+Their split between the chains can change with a new layout.
 
 From ``scan_in[k]``, each clock chain runs clockwise round the keep-out from
 the south edge and meets the tiles in this order, with the top's own flops
-between them. In release 1.3 chains 0, 2, 4 and 6 enter tile 1 straight
-from their ``scan_in`` pin, and every ``clk`` chain leaves tile 2 straight
-for its ``scan_out`` pin, with no flop of the top in between.
+between them. Chains 0, 2, 4 and 6 enter tile 1 straight from their
+``scan_in`` pin, and every ``clk`` chain leaves tile 2 straight for its
+``scan_out`` pin, with no flop of the top in between.
 
 ====================  ====  ====  ====  ====  ====  ====  ====  ====
 position              1     2     3     4     5     6     7     8
@@ -435,7 +482,7 @@ tile (``g_tile[j]``)  1     0     7     6     5     4     3     2
 The kit's scan flop has only an inverted output, so every flop inverts the
 shifted data. Whether a chain returns a pattern inverted follows from the
 inversions along it, which the scan shift simulation of ``make signoff``
-traces from the netlist. On release 1.3 it shifted a pattern through every
+traces from the netlist. On release 1.4 it shifted a pattern through every
 chain of the top with the tiles in place, each chain of the lengths above
 (see "Runs behind the figures", scan shift). The first stage of each
 synchronizer is stitched straight into its second stage, so no chain ends
@@ -452,8 +499,8 @@ counts.
 level               cells    SLVT    LVT     RVT     SLVT
 ==================  =======  ======  ======  ======  =====
 tile, each copy     10,343   1,382   4,121   4,840   13.4%
-top's own cells     20,833   1,782   2,896   16,155  8.6%
-whole unit          103,577  12,838  35,864  54,875  12.4%
+top's own cells     18,767   3,278   3,237   12,252  17.5%
+whole unit          101,511  14,334  36,205  50,972  14.1%
 ==================  =======  ======  ======  ======  =====
 
 The whole-unit row adds eight tiles to the top's own cells. All rows come
@@ -490,25 +537,26 @@ base-conversion stage that throttles the accelerator. Both are read over
 APB, and a write of any value clears the one written. Bohol-SRU interface
 gives their exact behaviour (section "Output stream counters"). Every other
 offset answers as in release 1.1, and no port changed. The counters were
-added in release 1.2 as an ECO on release 1.1's routed top. Release 1.3
-keeps them and lays them out with the rest of the control, and their 66
-flops are stitched into the chains by placement.
+added in release 1.2 as an ECO on release 1.1's routed top. Releases 1.3
+and 1.4 keep them and lay them out with the rest of the control, and their
+66 flops are stitched into the chains by placement.
 
 Spare cells
 -----------
 
 Both levels carry groups of spare cells for metal-only changes (Bohol-SRU
 specification, section "Spare cells", gives the mix and its reason). The
-tile has 5 groups (120 cells) and the top of release 1.3 has 14 (336
-cells, 1.61% of its placed cells), and the hand-off holds a map of each
-level (``sru_tile_spares.csv`` and ``sru_spares.csv``) with the group,
-instance, cell, place and orientation of every spare cell, and the clock
-net of each group's clock gate. Spare instances are named
-``spare_NN_KIND_M``, for example ``spare_03_nand_1``. In the layout every
-input of a spare is tied to its group's tie cells, every output is open,
-and the flops are clocked through the group's open clock gate. Every
-register of the top has a group within 36.8 um (40 um allowed), and every
-register of the tile one within 20.2 um (25 um allowed).
+tile has 5 groups (120 cells), and the top has 14 (336 cells, 1.79% of its
+18,767 placed cells). The hand-off holds a map of each level
+(``sru_tile_spares.csv`` and ``sru_spares.csv``) with the group, instance,
+cell, place and orientation of every spare cell, and the clock net of each
+group's clock gate. Spare instances are named ``spare_NN_KIND_M``, for
+example ``spare_03_nand_1``. In the layout every input of a spare is tied
+to its group's tie cells, every output is open, and the flops are clocked
+through the group's open clock gate. Every register of the top has a group
+within 35.5 um (40 um allowed), the farthest being
+``g_lane[0].u_fraction.product_sum[23]`` from group 9. Every register of
+the tile has one within 20.2 um (25 um allowed).
 
 The top's groups are placed by the flow before the clock tree, and each
 group's clock gate takes its clock from a leaf of the nearest tap. Each
@@ -517,7 +565,7 @@ group holds 24 cells, and its centre is:
 =====  ==============  =============================================
 group  centre (um)     clock net of the group's gate
 =====  ==============  =============================================
-0      248.1, 132.9    ``clknet_leaf_7_clk_tap_east_strip_net``
+0      248.2, 132.9    ``clknet_leaf_7_clk_tap_east_strip_net``
 1      118.6, 6.1      ``clknet_leaf_6_clk_tap_east_channel_net``
 2      142.2, 92.9     ``clknet_leaf_7_clk_tap_east_channel_net``
 3      259.5, 86.2     ``clknet_leaf_7_clk_tap_east_strip_net``
@@ -533,23 +581,27 @@ group  centre (um)     clock net of the group's gate
 13     193.7, 84.0     ``clknet_leaf_8_clk_tap_east_channel_net``
 =====  ==============  =============================================
 
-A spare flop keeps the clock of its group's gate. The top's spare flops are
-clocked within the spread of the top's registers (late at SS, 288.9 to
-306.0 ps against 286.8 to 329.3 ps for the registers). The tile is release
-1.2's, where each group's gate is held open on its nearest leaf and the
-flops hang one gate below that leaf. The tile's 20 spare flops per copy are
-therefore clocked about 44 ps after the tile's registers. Late at SS they
-arrive at 329.5 to 357.6 ps with a mean of 346.2 ps, against a mean of
-301.8 ps for the tiles' registers, and late at FF at 181.8 to 201.1 ps,
-against 175.1 ps. A fix that times a tile spare flop against the tile's
-registers must count that offset. Where a fix needs another clock, the
-gate's CLK, or the flop's, is moved to that net in metal. Note that the
-spares are not on a scan chain, so a flop that a fix uses is not scanned
-unless the fix also stitches it into a chain.
+The groups, their cells and their clock nets are those of release 1.3, but
+the top's spare map is not quite the same file. Eight of the 336 cells sit
+up to 1.0 um from their release 1.3 places along the same row, so group 0's
+centre now rounds to 248.2 um where it was 248.1 um.
+
+A spare flop keeps the clock of its group's gate. The top's spare flops
+hang on leaves of the register tree like the gated registers around them,
+and at release 1.3 flat timing clocked them within the spread of the top's
+registers (clock spread of release 1.3). The tile is release 1.2's, where
+each group's gate is held open on its nearest leaf and the flops hang one
+gate below that leaf. The tile's 20 spare flops per copy are therefore
+clocked about 44 ps after the tile's registers, as measured flat on release
+1.3's layout with the same tile. A fix that times a tile spare flop against
+the tile's registers must count that offset. Where a fix needs another
+clock, the gate's CLK, or the flop's, is moved to that net in metal. Note
+that the spares are not on a scan chain, so a flop that a fix uses is not
+scanned unless the fix also stitches it into a chain.
 
 A change on the spares is made on the routed database of the level, and no
-placed cell moves. For the top of release 1.3 the base is the final
-database that ``make gds-r13`` leaves (``6_final.odb`` among the 1.3 top's
+placed cell moves. For the top of release 1.4 the base is the final
+database that ``make gds-r14`` leaves (``6_final.odb`` among the 1.4 top's
 results), and for the tile the tile ECO's.
 
 1. Pick the cells in the group nearest to the logic that changes. A fix in
@@ -557,7 +609,7 @@ results), and for the tile the tile ECO's.
 2. Clear dont_touch on the cells and tie nets that the fix uses. The layout
    sets it on the spares in the database (the DEF does not carry it), and
    the database refuses to connect a cell that has it (ODB-0369). At the
-   1.3 top the groups' clock gates, their flops and their clock nets carry
+   top the groups' clock gates, their flops and their clock nets carry
    none, because the tree had to move each gate's CLK. In the tile the
    flops carry it, and the tree builder stops on a dont_touch flop
    (ODB-0370), so it must be cleared before a tree is built again.
@@ -566,68 +618,84 @@ results), and for the tile the tile ECO's.
    changed. Inputs left unused stay tied.
 4. Route those nets alone, as the ECO's routing step (``eco/route.tcl``)
    does.
-5. At the top, run the repair after routing of the 1.3 flow
-   (``flow/sru_r13/route_bound.tcl``) again on the routed change, with the
-   settings of the 1.3 route step: up to three rounds against the
-   crosstalk bound with 10 ps of setup and hold in hand, 20 ps more hold on
-   the registers behind the input ports, then slew and 7 ps of hold on the
-   plain extraction. It must be the last step that touches the wires,
-   because every new route changes the couplings that the bound reads. A
-   fix that keeps the bound leaves the repair nothing to do. If the repair
-   has to add or resize cells, the change is no longer metal-only.
+5. At the top, run the repair after routing of the 1.4 flow
+   (``flow/sru_r14/route_bound.tcl``) again on the routed change, with the
+   settings of the 1.4 route step (``flow/sru_r14/top.mk``), which
+   "Crosstalk" describes. It must be the last step that touches the
+   wires, because every new route changes the couplings that the bound
+   reads. A fix that keeps the bound leaves the repair nothing to do. If
+   the repair has to add or resize cells, the change is no longer
+   metal-only.
 6. Write the final database, GDS and netlist as the ECO targets do.
 7. Run the level's whole sign-off with a ``[frozen]`` table that keeps
    ``base_layers`` and ``placement`` against the previous release. Only
    the metal and via masks may then differ. At the top, time the crosstalk
    bound flat on the new sign-off parasitics as well (``make crosstalk``),
    because the repair's own session sees the tiles only through their
-   views.
+   views, and check that the port figures still span the changed layout's
+   means (``make port-reference-r14``).
 
 Crosstalk
 ---------
 
 The sign-off times every coupling capacitance as a capacitance to ground and
-analyses no crosstalk. Release 1.3, like release 1.1, is also built with the
-router's noise repair off, which had added about 7,100 buffers at release
-1.0's top. ``make crosstalk`` bounds the delay that crosstalk can add or
-take away. Each level is timed on two copies of its sign-off extraction, one
-with every coupling capacitance doubled, read as the late parasitics, and
-one with none, read as the early ones, so launch clock and data take one
-side and the capture clock the other. Setup is timed at SS and hold at SS
-and FF, in both modes, with the specification's uncertainties and OCV, and
-the top is timed flat with each tile's parasitics scaled the same way.
+analyses no crosstalk. Release 1.4, like releases 1.1 and 1.3, is also built
+with the router's noise repair off, which had added about 7,100 buffers at
+release 1.0's top. ``make crosstalk`` bounds the delay that crosstalk can
+add or take away. Each level is timed on two copies of its sign-off
+extraction, one with every coupling capacitance doubled, read as the late
+parasitics, and one with none, read as the early ones, so launch clock and
+data take one side and the capture clock the other. Setup is timed at SS
+and hold at SS and FF, in both modes, with the specification's
+uncertainties and OCV, and the top is timed flat with each tile's
+parasitics scaled the same way.
 
 The tile's ECO ends with a repair for this bound, in which its clock port
 net takes a spacing rule of 12 times the layer's spacing and its
-neighbours are routed again. The top of release 1.3 is laid out for the
-bound (Bohol-SRU specification, section "Release 1.3"). Each fraction lane
-and the control stand in a region of their own, the clock's upper nets run
-under a spacing rule of three times the layer's spacing, and a repair after
+neighbours are routed again. The top is laid out for the bound (Bohol-SRU
+specification, sections "Release 1.3" and "Release 1.4"). Each fraction
+lane and the control stand in a region of their own, the clock's upper
+nets run under a spacing rule of three times the layer's spacing, and each
+tile's clock driver stands beside the tile's clock pin. A repair after
 detailed routing extracts the top as the sign-off does and repairs setup
-and hold on the bound's reading. Release 1.3 gives, in ps:
+and hold on the bound's reading. It runs up to three rounds against the
+bound with 10 ps of setup and 2 ps of hold in hand, and 7 ps more hold on
+the clock pins across the tiles' edges (the tiles' own clock pins and
+those of the registers that tile outputs reach), because the views read
+hold there up to 7.0 ps kinder than the flat bound. It then repairs slew
+and keeps 7 ps of hold on the plain extraction, and reads the bound again
+for up to two more rounds, since the plain step's reroutes can move it.
+Every hold repair of the top pads only the ends that miss its margin.
+Release 1.4 gives, in ps:
 
 =====  =============  ===========  ==========  ====================
-level  setup at SS    hold at SS   hold at FF  release 1.2
+level  setup at SS    hold at SS   hold at FF  release 1.3
 =====  =============  ===========  ==========  ====================
 tile   +2.95          +11.27       +2.58       +2.95, +11.27, +2.58
-top    +2.95          +7.87        -0.01       -96.0, +3.15, -7.89
+top    +2.95          +10.85       +2.00       +2.95, +7.87, -0.01
 =====  =============  ===========  ==========  ====================
 
 The top's figures come from flat timing on the sign-off's parasitics, with
 each tile's own parasitics scaled the same way, so the top's worst setup
-path is the tile's own. Its one failing path lies inside ``g_tile[4]``,
-the tile's scan path from ``residue_hold[11]`` to ``pin_q[27]``, which the
-tile alone meets by 2.58 ps. The top drives the tile's clock pin, and the
-coupling of the top's clock net parts the tile's first clock buffers after
-the point where pessimism removal stops. The top's own paths keep at least
-+11.2 ps of setup at SS and +7.35 ps of hold at FF in the bound (the latter
-``scan_in[3]`` into lane 0's first flop), and the worst hold out of a tile
-keeps +7.75 ps. The shift mode gives the same hold figures and +366.3 ps
-of setup. The flow's own extraction of the same layout gives the same
-bound. Note that the scan inputs' hold at FF moved by up to 19 ps between
-two routes of one layout in the layout's trials (Top layout of release
-1.3, section "Trials"), so another route, such as that of an ECO, may miss
-there.
+path is the tile's own (``lanes[0].u_lane.factor[8]`` into
+``product_low[37]``, in every copy). Its worst hold at FF is a scan hop in
+the control (``u_control.u_counters.out_count[3]`` into
+``u_control.u_bridge.response_rdata[3]``), and at SS a scan hop between
+broadcast registers (``u_root.g_tile[2].round_copy[28]`` into
+``u_root.bc_load[4]``). The shift mode gives the same hold figures and
++345.61 ps of setup.
+
+With its driver beside the pin, every tile's clock pin sees an edge of 21 to
+24 ps at FF in the bound, and the tile's own hold paths keep +5.25 ps in
+every copy. In release 1.3 two tiles took their clock straight from a
+driver at the trunk, and the coupling on that long net cost ``g_tile[4]``'s
+own paths down to -0.01 ps. A second route of the same layout with another
+seed of the router, bounded on the flow's extraction and not signed off,
+gave +11.59 ps of hold at SS and +2.05 ps at FF, with 678 hold cells after
+routing against 688. The two routes part by less than 1 ps, where release
+1.3's trials saw the scan inputs' hold at FF move by up to 19 ps between
+two routes of one layout. An ECO's new route must still be bounded (see
+"Spare cells").
 
 Not analysed are glitch noise on quiet nets (resets, clock gate enables,
 ``scan_en``), the timing windows of aggressors (every neighbour is taken to
@@ -647,9 +715,9 @@ These figures are estimates and should be read as such:
   abstract and one Liberty view per corner written from the tile sign-off's
   parasitics. Flat timing of both netlists, each tile with its own
   parasitics, and the boundary timing check stand beside it (table below).
-  They agree with the views to within 3.5 ps on every path that the
-  boundary check judges, except the paths from the last tile to the
-  ``scan_out`` ports (see "Known weaknesses and open items").
+  They agree with the views to within 4.1 ps on every path that the
+  boundary check judges, the chains' last hops to the ``scan_out`` ports
+  included.
 - The power and the static drop take the SRAM power from the
   specification's figures rather than from a model of the real memories.
   The tiles count with the power of the tile's own run.
@@ -662,57 +730,50 @@ Known weaknesses and open items
 ===============================================  ===========================  ====================
 figure                                           value                        run
 ===============================================  ===========================  ====================
-setup slack, top, SS                             +49.6 ps                     sign-off
-hold slack, top, worst mode and corner           +14.1 ps                     sign-off
+setup slack, top, SS                             +108.0 ps                    sign-off
+hold slack, top, worst mode and corner           +7.4 ps                      sign-off
 setup and hold slack, tile                       +35.0 ps and +9.3 ps         tile sign-off
-flat timing, setup (func SS) and hold (func FF)  +35.6 ps and +9.3 ps         flat timing
-tile's edge, view against flat, largest gap      20.1 ps (5 ps allowed)       boundary timing
-top's own power on the workload                  5.52 mW (4.75 mW aimed at)   sign-off
-hold cells added after routing, top              1,115 (150 aimed at)         route log
-crosstalk bound, top setup and hold (FF)         +2.95 ps and -0.01 ps        crosstalk bound
+flat timing, setup (func SS) and hold (func FF)  +35.6 ps and +7.3 ps         flat timing
+tile's edge, view against flat, largest gap      4.1 ps (5 ps allowed)        boundary timing
+top's own power on the workload                  5.455 mW (4.75 mW aimed at)  sign-off
+hold cells added after routing, top              688 (150 aimed at)           hold classes
+hold cells of the top in all                     1,015 (at most 1,540)        hold classes
+crosstalk bound, top setup and hold (FF)         +2.95 ps and +2.00 ps        crosstalk bound
 crosstalk bound, tile setup and hold (FF)        +2.95 ps and +2.58 ps        crosstalk bound
 ===============================================  ===========================  ====================
 
-The top's worst setup path lies in fraction lane 0 and its worst hold path
-is a scan hop between two broadcast registers at FF, neither at a port
-(see "Port budgets"). Both flat timing figures end inside a tile, the setup
-at a lane's product register (``product_high[25]``) and the hold on the
-tile's ``u_modulus.barrett`` chain.
-
-The largest gap at a tile's edge is on the paths from ``g_tile[2]``'s
-``scan_out`` pins to the top's ``scan_out`` ports, which flat timing reads
-up to 20.1 ps better in setup at SS and 16.3 ps better in hold at FF than
-the tile's view. Every ``clk`` chain now ends in that tile and runs
-straight to its port, and the ports' output delays count from a register
-at the mean clock arrival, which flat timing takes from all registers, the
-tiles' included, while the view session cannot. The gap lies in the
-ports' reference rather than in the view, and the view's lower reading
-still leaves these paths 187.0 ps of setup at SS and 43.9 ps of hold at FF.
-Every other path that the check judges
-(setup and hold at SS, hold at FF) agrees within 3.5 ps, and the worst hold
-out of a tile keeps +35.4 ps in flat timing at FF.
+The top's worst setup path is the ``out_ready`` path into the output FIFO
+(see "Port budgets"), and its worst hold path is the scan hop inside
+fraction lane 1 at FF, which is not at a port. Flat timing's setup ends
+inside a tile at a lane's product register (``product_high[25]``), and its
+hold on the same scan hop as the sign-off's. The paths from ``g_tile[2]``'s
+``scan_out`` pins to the top's ``scan_out`` ports, which release 1.3's
+flat timing read up to 20.1 ps kinder than the view, now agree within the
+largest gap above, because both timings read the ports' delays from the
+same figures.
 
 - The top's hold rests on the repair that runs after detailed routing. It
   extracts the routed layout as the sign-off does, repairs the crosstalk
   bound first and then keeps 7 ps of plain hold in hand. In this layout it
-  added 1,115 hold cells, against the 150 that the release targets allow,
-  and the count is listed as open. An ECO on the routed top must run that
-  repair again (see "Spare cells").
-- The top's own cells take 5.52 mW on the workload, against the 4.75 mW
-  that release 1.1 aimed at and the 5.25 mW ceiling of release 1.2
-  (5.58 mW at release 1.0, 5.15 mW at 1.1, 5.08 mW at 1.2). The rise
-  comes with the repair's hold cells, the larger drivers of the tile clock
-  nets and 19% more wire.
-- The top's crosstalk bound misses by 0.01 ps on one path inside a tile
-  (see "Crosstalk"). The sign-off itself times coupling as grounded
-  capacitance, so nothing else covers crosstalk, and ``make crosstalk``
-  reports the miss as open.
-- The flow's timer reads setup at the ``scan_out`` ports lower than the
-  sign-off at FF, because it takes the clock arrival of the reference
-  register on the capture side. The error is on the pessimistic side, but
-  these ports are listed as open.
-- ``make boundary-timing`` reports the gap on the ``scan_out`` paths above
-  as open.
+  added 688 hold cells, against the 150 that the release targets allow after
+  routing, and the count is listed as open. Before the repair, the top's own
+  paths read -32.0 ps and the paths out of the tiles -32.9 ps of hold at FF
+  in the flat bound, against +5.9 ps and +2.0 ps on the plain extraction, a
+  loss to coupling that no repair before routing reads. The top's hold cells
+  in all, 1,015, are within release 1.2's 1,540. An ECO on the routed top
+  must run that repair again (see "Spare cells").
+- The top's own cells take 5.455 mW on the workload, against the 4.75 mW
+  that release 1.1 aimed at, release 1.2's 5.079 mW and the 5.25 mW ceiling
+  (5.58 mW at release 1.0, 5.15 mW at 1.1 and 5.52 mW at 1.3). Three
+  attempts to lower it, on the hold cells, on the clock and on cell sizes,
+  are recorded with the layout trials of release 1.4 (Trials of release
+  1.4's top), and none reached the ceiling.
+- The flow's timer reads hold 3.2 ps higher than the sign-off at SS on the
+  tile's registers behind its input ports, because the tile's SDC picks a
+  reference register on a tie. The tile's SDCs stay as they are, since
+  release 1.1's tile sign-off and the tile ECO's views read them, so this
+  item stays open. At the top the two agree within 0.34 ps, ports
+  included.
 - The power on the workload counts the SRAMs twice, once by their views and
   once by the specification's figures, so which SRAM figure the cluster
   budgets is open.
@@ -723,8 +784,8 @@ out of a tile keeps +35.4 ps in flat timing at FF.
   to decide.
 - The strip between the keep-out and the south tile row carries every wire
   between the two halves of the centre channel, so an ECO there has no
-  routing room. Release 1.3 keeps every cell 4 um away from the strip's
-  ends for that reason.
+  routing room. Releases 1.3 and 1.4 keep every cell 4 um away from the
+  strip's ends for that reason.
 - The unit's insertion delay is much shorter at FF than at SS, so the
   cluster's tree must be balanced against it at both corners (see
   "Clocks").
@@ -732,13 +793,13 @@ out of a tile keeps +35.4 ps in flat timing at FF.
 Hand-off files
 --------------
 
-``make handoff`` writes the views of both levels of release 1.3, from the
-tile ECO's layout, sign-off and views and from the new top's layout and
+``make handoff`` writes the views of both levels of release 1.4, from the
+tile ECO's layout, sign-off and views and from the 1.4 top's layout and
 sign-off. ``make handoff-eco`` writes those of release 1.2 and ``make
-handoff-base`` those of release 1.1. A level is written only when
-its sign-off report names the same final files as the build, so no view
-comes from a layout that was not signed off. The tile's files are in
-``build/handoff/sru_tile/``.
+handoff-base`` those of release 1.1, and release 1.3's come from its own
+commit. A level is written only when its sign-off report names the same
+final files as the build, so no view comes from a layout that was not
+signed off. The tile's files are in ``build/handoff/sru_tile/``.
 
 ===============================  ===============================================================
 file                             contents
@@ -756,19 +817,21 @@ file                             contents
 
 The top's files are in ``build/handoff/sru/``.
 
-===============================  ===============================================================
-file                             contents
-===============================  ===============================================================
-``sru.gds``                      top merged with the tiles' GDS, as signed off
-``sru.lef``                      abstract, M1 to M7 obstructed over the logic with the monitor
-                                 keep-out open, ``VDD`` and ``VSS`` pins on the M8 and M9 straps
-``sru_{SS,TT,FF}.lib``           timing model of the top, one corner each, an estimate (see
-                                 "What rests on estimates")
-``sru.v``, ``sru.pg.v``          netlists, as for the tile
-``sru_{SS,TT,FF}.spef``          the sign-off's parasitics
-``sru_{func,shift}.sdc``         constraints of each mode, as for the tile
-``sru_spares.csv``               spare map of the top, as for the tile
-===============================  ===============================================================
+=================================  ===============================================================
+file                               contents
+=================================  ===============================================================
+``sru.gds``                        top merged with the tiles' GDS, as signed off
+``sru.lef``                        abstract, M1 to M7 obstructed over the logic with the monitor
+                                   keep-out open, ``VDD`` and ``VSS`` pins on the M8 and M9 straps
+``sru_{SS,TT,FF}.lib``             timing model of the top, one corner each, an estimate (see
+                                   "What rests on estimates")
+``sru.v``, ``sru.pg.v``            netlists, as for the tile
+``sru_{SS,TT,FF}.spef``            the sign-off's parasitics
+``sru_func_{SS,TT,FF}.sdc``        functional-mode constraints, resolved and standalone, one file
+                                   a corner with that corner's port figures
+``sru_shift_{SS,TT,FF}.sdc``       shift-mode constraints, the same way
+``sru_spares.csv``                 spare map of the top, as for the tile
+=================================  ===============================================================
 
 Note the following when using them:
 
@@ -781,8 +844,12 @@ Note the following when using them:
   are the clock-crossing bounds, so it may be slightly pessimistic.
 - The SS, TT and FF SPEF files are identical, because the kit has one set of
   extraction rules.
-- The hand-off SDC files name internal register clock pins through
-  ``-reference_pin``, so they must be read with the netlist.
+- The top's SDC is written once a corner because its port delays hold the
+  port figures of that corner (see "Clocks"). Each file must be used at its
+  own corner only, with propagated clocks as it sets them. Unlike release
+  1.3's, the top's files name no register.
+- The tile's SDC files name internal register clock pins through
+  ``-reference_pin``, so they must be read with the tile's netlist.
 - No shape of either layout passes its outline. The rows on the north and
   south edges of both levels hold no cells, so no rail or via stack lies on
   the die edge.
@@ -794,56 +861,59 @@ Note the following when using them:
 Runs behind the figures
 -----------------------
 
-Every figure comes from the layouts of release 1.3, the new top and
-release 1.2's tile ECO, or from a check on them. The figures were taken on
-the build in the main checkout at commit 06a3cd6, after the top's whole
-sign-off had passed there, and the boundary timing at commit 14535e4,
-which changed only how that check reports a listed miss. The routed top
-DEF has the sha256
-``9adc8ce4972a191a0e7d8406dcde4f8a04ecfae4fa1d841f908b19818e723054``, and the
-release run, ``make signoff SIGNOFF_ARGS=--release`` from a clean checkout
-of commit 14535e4, rebuilt the same DEF and signed it off. The
-clock report and the clock spread ran as their ``make r13-check-*``
-targets, and the other own checks ran as theirs do, with their reports kept
-outside the build. Where a table compares with release 1.2, those
-figures come from its release run (commit b4710c6).
+Every figure comes from the layouts of release 1.4, the new top and
+release 1.2's tile ECO, or from a check on them, unless it is named as
+release 1.3's. The figures were taken on a build of the 1.4 layout of
+record, after the whole sign-off of both levels had passed there with
+``--record``, which wrote the top's figures to ``runs/signoff.csv``. The
+routed top DEF of that build has the sha256
+``756f3802419f02f6e3cc3d765f862560401aaee0a7366167fe965e7eee5ad536``, and the
+release run of release 1.4 rebuilds the same layout (Release 1.4, section
+"The release run"). The clock report ran as its ``make r14-check-*``
+target, and the other own checks ran as theirs do. Where a table compares
+with release 1.3, those figures come from its release run (commit
+14535e4).
 
 ==================  =================================================================
 run                 what it is
 ==================  =================================================================
-sign-off            the whole sign-off of the top of release 1.3 (SIGNOFF PASS, 30
-                    checks, without ``--release``), its report and the routed
-                    top that it judged, also recorded in ``runs/signoff.csv``
+sign-off            ``make signoff-r14``, the whole sign-off of the top of release
+                    1.4 (``sru_r14``), SIGNOFF PASS with 30 checks passed and its
+                    figures recorded in ``runs/signoff.csv``, its report and the
+                    routed top that it judged
 tile sign-off       the whole sign-off of the tile's ECO of release 1.2, run again
-                    with release 1.3 (SIGNOFF PASS)
-clock report        ``make r13-check-clock-report`` on the routed top, each corner in
+                    with release 1.4 (SIGNOFF PASS)
+clock report        ``make r14-check-clock-report`` on the routed top, each corner in
                     a session of its own, with the sign-off's parasitics
-clock spread        ``make r13-check-clock-spread``, both levels' signed-off netlists
-                    and parasitics timed flat, the clock arrival at every sink
-Vt check            ``make r13-check-check-vt`` on the routed DEFs of the tile ECO
+port reference      ``make port-reference-r14``, the mean clock arrival of the routed
+                    top with the tiles as views and flat at SS, TT and FF, and that
+                    of each repair's session, against the SDC's figures (passed)
+port margins        ``make r14-check-slack-agreement``, our own timer on the routed
+                    top with the tiles as views and the sign-off's parasitics, every
+                    endpoint at SS and FF, compared with the sign-off
+Vt check            ``make r14-check-check-vt`` on the routed DEFs of the tile ECO
                     and the top
-floorplan check     ``make check-top-floorplan`` (see the README), on the base,
-                    whose floorplan release 1.3 keeps
-flat timing         ``make r13-check-flat-timing`` on both levels' sign-off files
-boundary timing     ``make r13-check-boundary-timing``, the top through the tile
+floorplan check     ``make check-top-floorplan`` (see the README) on the base, whose
+                    floorplan release 1.4 keeps, and ``make check-r14-floorplan``
+                    on the placed 1.4 top
+flat timing         ``make r14-check-flat-timing`` on both levels' sign-off files
+boundary timing     ``make r14-check-boundary-timing``, the top through the tile
                     ECO's views against each tile timed flat, at SS and FF
-crosstalk bound     ``make r13-check-crosstalk`` on both levels' sign-off parasitics,
-                    and sessions with its set-up for the paths out of the tiles and
-                    the top's own paths (Clock coupling and arrival spread of
-                    release 1.3, section "Hold out of the tiles")
-spare check         ``make check-spares-r13`` on the routed DEFs of both levels
-spare map           the map that ``make handoff`` writes for the top, made from the
-                    top's routed DEF
-scan shift          ``make r13-check-scan-shift-top``, every chain of the top with
+crosstalk bound     ``make r14-check-crosstalk`` on both levels' sign-off parasitics,
+                    with the edge at each tile's clock pin, and the same bound on a
+                    second route of the layout with another router seed
+spare check         ``make check-spares-r14`` on the routed DEFs of both levels
+spare map           the map that ``make handoff`` writes for the top from its routed
+                    DEF, compared with release 1.3's
+scan shift          ``make r14-check-scan-shift-top``, every chain of the top with
                     the tiles' netlists in place (9 chains, 13,552 flops, passed)
-route log           the top's route step, for the repair after routing and the hold
-                    cells that it added
+hold classes        ``make hold-classes-r14``, the hold cells of the top by repair
+                    step and endpoint class, counted in the DEFs of each step
 routed DEF          the routed top's DEF, read for these notes for the pin positions
-                    and the supply straps, which release 1.3 keeps
+                    and the supply straps, which are release 1.3's
 stitch logs         the scan stitch logs of the top's and the tile's placements
 ==================  =================================================================
 
-The hand-off, ``make slack-agreement`` and ``make release-targets`` were
-not run for these notes. The open items that they cover are taken from the
-list of open items that the sign-off and the checks read
-(``signoff/pending``).
+The hand-off files were read from the build of the layout of record. The
+open items are taken from the list of open items that the sign-off and the
+checks read (``signoff/pending``).

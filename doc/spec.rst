@@ -629,6 +629,10 @@ tile edges         +7 ps    the views read hold across a tile's edge up to 7.0 p
 plain              7 ps     5 ps kept at sign-off, 2 ps for the timer
 =================  =======  ==============================================================
 
+On the release layout the largest such drop was 8.8 ps (a path of the
+top's own at FF), and the plain step after routing, which keeps 7 ps, met
+it without a cell.
+
 The tile-edge margin goes onto the clock pins of the registers that tile
 outputs reach and onto the tiles' clock pins, as hold uncertainty in the
 repair after routing only. Release 1.3's 9 ps on the registers behind the

@@ -165,11 +165,28 @@ repair after routing               1,323   hold 1,115, setup repair 208
 Fixes that follow
 -----------------
 
-* The ports' delays count from a figure for each corner, the same in every
-  session, so the views and flat timing read the port classes alike.
-* Each repair keeps only the margin that its own gap measures, class by
-  class, in place of the 15, 10 and 20 ps above.
-* The two tiles whose clock pins sit at the end of a long tile clock net
-  (``g_tile[4]`` and ``g_tile[5]``) get their driver beside the pin.
-* Power is taken at the classes above: cell sizes with slack, the clock's
-  drivers and hold cells.
+Each fix below names the class that it answers and the figure that it
+moved on release 1.4's layout (``release_1_4.rst``, ``top_layout_1_4.rst``).
+
+=======================================  ====================  ===========================  ===========================
+fix                                      class                 1.3                          1.4
+=======================================  ====================  ===========================  ===========================
+port delays from a figure for each       input stream, scan    views bound against flat     0.00 ps apart in every
+clock and corner, the same in every      inputs, APB, output   bound at FF: +16.1, +16.1,   port class; slack agreement
+session                                  ports                 +1.5 and -32.5 ps apart      at the top within 0.34 ps
+hold repairs pad only the ends that      every class           2,543 hold cells,            1,015 hold cells,
+miss, margins from measured gaps                               1,115 after routing          688 after routing
+tile clock drivers beside the pins       the tiles' own paths  -0.01 ps at FF in            +5.25 ps in every tile
+                                         behind g_tile[4]      ``g_tile[4]``, +0.21 ps in
+                                         and g_tile[5]         ``g_tile[5]``
+the same, and the hold cells above       power: tile clock     0.082 and 0.124 mW           0.052 and 0.050 mW
+                                         drivers, hold cells
+=======================================  ====================  ===========================  ===========================
+
+The repair after routing keeps 2 ps on every end and 7 ps more across the
+tiles' edges, where the views read hold up to 7 ps kinder than the flat
+bound (4.2 and 6.9 ps into a tile, 6.4 and 7.0 ps out of one, at FF and SS,
+measured on the first 1.4 layout); every other class reads alike in the
+repair's session and the flat bound once the ports count from the figures.
+The repair on the global routes keeps 7 ps, from the largest drop of an end
+between global and detailed routes on that layout (6.1 ps).
