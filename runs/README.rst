@@ -20,9 +20,11 @@ repairs), ``loop_report.rst``, ``release_1_0.rst``, ``cells_and_power.rst``
 and 1.2), ``spares.rst`` (the spare cells), ``release_1_2.rst``,
 ``crosstalk_diagnosis.rst`` (release 1.2's bound loss by net class),
 ``top_layout_1_3.rst`` (the trials of release 1.3's top), ``clock_1_3.rst``
-(its clock against release 1.2's) and ``release_1_3.rst``. ECO rows name
-the level's ECO; their cells include the spares. Rows of ``top 1.3`` are
-release 1.3's top.
+(its clock against release 1.2's), ``release_1_3.rst``,
+``diagnosis_1_3.rst`` (release 1.3's hold cells, port reference and power by
+class), ``top_layout_1_4.rst`` (the trials of release 1.4's top) and
+``release_1_4.rst``. ECO rows name the level's ECO; their cells include the
+spares. Rows of ``top 1.3`` and ``top 1.4`` are those releases' tops.
 
 =======  ========  ============  ========  ========  ==========  ========  ===  ==========  ======
 commit   level     stage         WNS (ps)  TNS (ps)  hold (ps)   overflow  DRC  area (um2)  cells
@@ -69,6 +71,9 @@ c49c346  top 1.3   routed        0         0         +14.1 (FF)  0         0    
 e5e58ee  top 1.3   sign-off      0         0         +14.1       0         0    49,390      20,833
 14535e4  tile ECO  sign-off      0         0         +9.3 (FF)   0         0    2,342       10,343
 14535e4  top 1.3   sign-off      0         0         +14.1       0         0    49,390      20,833
+7e48c84  tile ECO  sign-off      0         0         +9.3 (FF)   0         0    2,342       10,343
+7e48c84  top 1.4   routed        0         0         +7.3 (FF)   0         0    49,390      18,767
+7e48c84  top 1.4   sign-off      0         0         +7.4        0         0    49,390      18,767
 =======  ========  ============  ========  ========  ==========  ========  ===  ==========  ======
 
 Area is the die: 33.102 x 70.740 um for the tile and 272.214 x 181.440 um

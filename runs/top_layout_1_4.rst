@@ -40,6 +40,9 @@ U11    U9 with power recovery after the tree                13.50     2.11      
 U12    U9 with the tree built to 65 ps of slew (50)         10.84     1.78      315       849    1,164  5.429
 U14    U9 with port figures measured on U9                  15.24     1.67      322       437    759    \-
 U14s   U14 routed with another seed                         15.34     2.13      322       445    767    \-
+U15    U9 with figures spanning U9's and U14's means            10.85     2.00      327       688    1,015  5.455
+       (the release layout)
+U15s   U15 routed with another seed                         11.59     2.05      327       678    1,005  \-
 =====  ===================================================  ========  ========  ========  =====  =====  ======
 
 A trial with power recovery and the wider clock rule together (U13) was
@@ -96,3 +99,8 @@ span both layouts' means (``constraints/sru_1_4``, DR-42).
 U14s. The same layout routed with another seed of the router met the bound
 within 0.5 ps of U14 (hold at FF +2.13 against +1.67 ps) with eight more
 hold cells.
+
+U15 and U15s. With each pair of figures spanning the means of U9 and U14,
+the release layout's means lie inside the pairs in every session (``make
+port-reference-r14``), and both routes meet the bound, 0.05 ps apart at FF.
+U15 is the layout of the release; its DEF is the release run's.
