@@ -60,7 +60,8 @@ every step: 1015 (at most 1540)``, the crosstalk bound of both levels and
 ``signoff run --record`` renewed ``runs/signoff.csv`` for ``sru_r14`` (new
 rows; SIGNOFF PASS, 30 checks) and ``sru_tile_eco`` (rows unchanged; SIGNOFF
 PASS, 28 checks) on the same layouts. The commits after 7e48c84 change
-records and documents only.
+records and documents only. CI (``.ci/run`` in a fresh clone with an empty
+HOME) passed 17 of 17 steps on commit 36bcfb0, in about 13 minutes.
 
 The release targets check was seen failing on a bad input: on trial U8's
 layout, with at most 1,000 hold cells in all, it gave ``FAIL hold cells in
