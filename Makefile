@@ -325,3 +325,4 @@ include eco/bench.mk
 include eco/tile.mk
 include flow/sru_r13/top.mk
 include flow/sru_r14/top.mk
+include eco/spare_use.mk

@@ -5,7 +5,7 @@ import argparse
 import re
 import sys
 
-from spare_def import group_of, is_logic, is_register, read_components
+from spare_def import group_of, is_logic, is_register, read_def, spare_use
 
 # What every group must hold, as a pattern of the cell and the least count
 MIX = [
@@ -33,15 +33,17 @@ def main():
                         help="spares as a percentage of the placed cells")
     args = parser.parse_args()
 
-    components = read_components(args.def_file)
-    registers = [c for c in components if is_register(c)]
+    components, nets = read_def(args.def_file)
+    used = spare_use(components, nets)
+    registers = [c for c in components if is_register(c, used)]
     groups = {}
     for component in components:
         group = group_of(component)
         if group is not None:
             groups.setdefault(group, []).append(component)
+    free = {group: [c for c in cells if c.name not in used] for group, cells in groups.items()}
     placed = sum(1 for c in components if is_logic(c))
-    spares = sum(len(cells) for cells in groups.values())
+    spares = sum(len(cells) for cells in free.values())
 
     failures = []
     if not registers:
@@ -49,14 +51,26 @@ def main():
     if not groups:
         failures.append("the DEF holds no spare group")
 
+    # Mix as built, then as left free
+    depleted = {}
     for group, cells in sorted(groups.items()):
+        short = []
         for label, pattern, least in MIX:
             found = sum(1 for c in cells if re.match(pattern, c.cell))
             if found < least:
                 failures.append(f"group {group}: {found} {label} cells, at least {least} needed")
+            left = sum(1 for c in free[group] if re.match(pattern, c.cell))
+            if left < least:
+                short.append(f"{left} {label}")
+        if short:
+            depleted[group] = short
+    counted = {group: cells for group, cells in free.items() if group not in depleted}
+    if groups and not counted:
+        failures.append("every group is depleted")
 
+    # Radius, from the free cells of the groups that still hold the mix
     centres = {group: (sum(c.x for c in cells) / len(cells), sum(c.y for c in cells) / len(cells))
-               for group, cells in groups.items()}
+               for group, cells in counted.items()}
     worst = (0.0, None, None)
     far = []
     for register in registers:
@@ -77,10 +91,18 @@ def main():
     if not args.share[0] <= share <= args.share[1]:
         failures.append(f"spares are {share:.2f}% of the placed cells, not {args.share[0]:g} to {args.share[1]:g}%")
 
-    print(f"spares: {len(groups)} groups, {spares} cells, {share:.2f}% of {placed} placed cells")
+    print(f"spares: {len(counted)} groups, {spares} cells, {share:.2f}% of {placed} placed cells")
     if worst[1]:
         print(f"spares: {len(registers)} registers, the farthest {worst[0]:.1f} um from group {worst[2]} "
               f"({worst[1]}), limit {args.radius:g} um")
+    print(f"spares: {len(used)} cells used, {len(depleted)} of {len(groups)} groups depleted")
+    by_name = {c.name: c for c in components}
+    for name in sorted(used, key=lambda name: (group_of(by_name[name]), name)):
+        print(f"spares: used in group {group_of(by_name[name])}: {name} {by_name[name].cell}, {used[name]}")
+    for group, short in sorted(depleted.items()):
+        print(f"spares: group {group} depleted, {', '.join(short)} cells left free")
+    if far:
+        print(f"spares: {len(far)} registers beyond {args.radius:g} um of every group that holds the mix")
     for failure in failures:
         print(f"FAIL {failure}")
     return 1 if failures else 0

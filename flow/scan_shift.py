@@ -17,6 +17,8 @@ REPEATER = re.compile(r"^(BUF|INV|HB)")
 INVERTER = re.compile(r"^INV")
 SCAN_FLOP = re.compile(r"^SDF")
 CLOCK_GATE = re.compile(r"^ICG")
+TIE_CELL = re.compile(r"^TIE(HI|LO)")
+CONSTANT = re.compile(r"^\d*'[bBoOdDhH][0-9a-fA-F_]+$")
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*|\d+'[bBoOdDhH][0-9a-fA-FxXzZ_]+|\d+|\S")
 
 # Bits shifted through each chain beyond its length
@@ -49,6 +51,8 @@ class Netlist:
             bits = [name] if width is None else [f"{name}[{bit}]" for bit in range(width[1], width[0] + 1)]
             for bit in bits:
                 self.port_net[bit] = self.resolve(bit)
+        self.output_nets = {net for bit, net in self.port_net.items()
+                            if self.ports[bit.split("[")[0]][0] == "output"}
 
     @staticmethod
     def statements(tokens, top):
@@ -158,7 +162,80 @@ def unchained(cell, patterns):
     return any(fnmatch.fnmatchcase(leaf, pattern) for pattern in patterns)
 
 
-def trace(netlist, chains, spared=()):
+def tied(netlist, cell, pin):
+    """A pin on a constant or on a net that a tie cell drives."""
+    net = netlist.pins.get((cell, pin))
+    if net is None:
+        return False
+    net = netlist.resolve(net)
+    driver = netlist.driver.get(net)
+    return bool(CONSTANT.match(net)) or (driver is not None and bool(TIE_CELL.match(netlist.cells[driver[0]])))
+
+
+def drives(netlist, net):
+    return bool(netlist.loads.get(net)) or net in netlist.output_nets
+
+
+def clocked_cells(netlist, net):
+    """Cells that a clock net reaches through repeaters, and whether it
+    reaches an output port."""
+    cells, todo, seen, port = [], [net], set(), False
+    while todo:
+        current = todo.pop()
+        if current in seen:
+            continue
+        seen.add(current)
+        port = port or current in netlist.output_nets
+        for cell, pin in netlist.loads.get(current, []):
+            if REPEATER.match(netlist.cells[cell]) and pin == "A" and (cell, "Y") in netlist.pins:
+                todo.append(netlist.resolve(netlist.pins[(cell, "Y")]))
+            else:
+                cells.append(cell)
+    return cells, port
+
+
+def spare_use(netlist, patterns):
+    """Scan flops and clock gates whose names match, split into those that
+    stand unused and those that a fix took into logic, with the reason.
+
+    A flop stands unused while D, SI and SE are tied and no output drives a
+    load or a port. A clock gate stands unused while ENA and SE are tied and
+    its gated clock reaches only flops whose names match.
+    """
+    unused, used = set(), {}
+    for cell, master in sorted(netlist.cells.items()):
+        if not unchained(cell, patterns):
+            continue
+        if SCAN_FLOP.match(master):
+            loose = [pin for pin in ("D", "SI", "SE") if not tied(netlist, cell, pin)]
+            outputs = [(pin, netlist.resolve(netlist.pins[(cell, pin)])) for pin in sorted(OUTPUT_PINS)
+                       if (cell, pin) in netlist.pins]
+            driving = [(pin, net) for pin, net in outputs if drives(netlist, net)]
+            if loose:
+                used[cell] = f"{', '.join(loose)} not tied"
+            elif driving:
+                pin, net = driving[0]
+                loads = netlist.loads.get(net)
+                used[cell] = f"{pin} drives " + (f"{loads[0][0]}/{loads[0][1]}" if loads else "an output port")
+            else:
+                unused.add(cell)
+        elif CLOCK_GATE.match(master):
+            loose = [pin for pin in ("ENA", "SE") if not tied(netlist, cell, pin)]
+            clocked, port = [], False
+            if (cell, "GCLK") in netlist.pins:
+                clocked, port = clocked_cells(netlist, netlist.resolve(netlist.pins[(cell, "GCLK")]))
+            others = [load for load in clocked
+                      if not (SCAN_FLOP.match(netlist.cells[load]) and unchained(load, patterns))]
+            if loose:
+                used[cell] = f"{', '.join(loose)} not tied"
+            elif others or port:
+                used[cell] = f"GCLK clocks {others[0] if others else 'a port'}"
+            else:
+                unused.add(cell)
+    return unused, used
+
+
+def trace(netlist, chains, spared=frozenset()):
     """Each chain from scan_in[k], with its flops and inversions, and the faults."""
     faults = []
     traced = {}
@@ -198,21 +275,21 @@ def trace(netlist, chains, spared=()):
             net = netlist.resolve(netlist.pins[(flop, "QN")])
 
     scan_flops = {cell for cell, master in netlist.cells.items()
-                  if SCAN_FLOP.match(master) and not unchained(cell, spared)}
+                  if SCAN_FLOP.match(master) and cell not in spared}
     left = scan_flops - chained
     if left:
         faults.append(f"{len(left)} of {len(scan_flops)} scan flops are in no chain, such as {sorted(left)[0]}")
     return traced, faults, len(scan_flops)
 
 
-def check_scan_enable(netlist, spared=()):
+def check_scan_enable(netlist, spared=frozenset()):
     """Every scan flop and clock gate takes scan_en, through repeaters that keep its sense."""
     faults = []
     if "scan_en" not in netlist.port_net:
         return ["no port scan_en"]
     source = netlist.port_net["scan_en"]
     for cell, master in sorted(netlist.cells.items()):
-        if not (SCAN_FLOP.match(master) or CLOCK_GATE.match(master)) or unchained(cell, spared):
+        if not (SCAN_FLOP.match(master) or CLOCK_GATE.match(master)) or cell in spared:
             continue
         net = netlist.resolve(netlist.pins.get((cell, "SE"), ""))
         inversions = 0
@@ -319,7 +396,7 @@ def main():
     parser.add_argument("--models", help="the kit's cell models (default: the platform's verilog/stdcell)")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--unchained", action="append", default=[],
-                        help="name pattern of cells left off the chains, such as spare cells")
+                        help="name pattern of cells left off the chains while they are unused, such as spare cells")
     args = parser.parse_args()
 
     try:
@@ -327,12 +404,19 @@ def main():
     except (OSError, ValueError, IndexError) as error:
         sys.exit(f"scan shift: can't read {args.netlist}: {error}")
 
-    # Trace
-    traced, faults, total = trace(netlist, args.chains, args.unchained)
-    faults += check_scan_enable(netlist, args.unchained)
+    # Unused spares
+    # A matching cell that a fix took into logic is chained and checked as
+    # any other, so the pattern cannot hide a flop that was left off a chain.
+    spared, used = spare_use(netlist, args.unchained)
     if args.unchained:
-        spared = [cell for cell in netlist.cells if unchained(cell, args.unchained)]
-        print(f"left off the chains by name ({', '.join(args.unchained)}): {len(spared)} cells")
+        print(f"left off the chains by name ({', '.join(args.unchained)}): {len(spared)} unused flops and "
+              f"clock gates, {len(used)} used and checked")
+        for cell, reason in sorted(used.items()):
+            print(f"used: {cell} ({netlist.cells[cell]}), {reason}")
+
+    # Trace
+    traced, faults, total = trace(netlist, args.chains, spared)
+    faults += check_scan_enable(netlist, spared)
     if args.lengths:
         lengths = [int(word) for word in args.lengths.split(",")]
         if len(lengths) != args.chains:
