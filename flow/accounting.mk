@@ -318,3 +318,41 @@ hold-classes-r13 hold-classes-r14:
 	$(hold_route_change) > $(HOLD_DIR)/route_change.txt || { echo "$@: no table of the routes' change"; exit 1; }; \
 	cat $(HOLD_DIR)/hold_cells.txt; echo; cat $(HOLD_DIR)/hold_slack.txt; echo; cat $(HOLD_DIR)/route_change.txt; echo; \
 	echo "$@: $$((SECONDS - start)) s, tables in $(HOLD_DIR)"
+
+# SLVT cells of the 1.4 top by layout step, and the worst setup path
+# through each at SS on the signed-off extraction
+# Its variables come from flow/sru_r14/top.mk and flow/signoff.mk, and are
+# read when the target runs.
+VT_STEPS_DIR ?= $(CHECKS)/r14/vt_steps
+
+# The repair after routing writes a DEF as each round and the plain step
+# begin, so each DEF holds the step before it. Round 2 and round 4 found
+# the bound met and changed nothing.
+R14_VT_STAGES = synthesis=$(R14_NETLIST) \
+                placement=$(R14_RESULTS)/3_place.def \
+                tree=$(R14_RESULTS)/4_cts.def \
+                global_routes=$(R14_RESULTS)/5_1_grt.def \
+                detailed_route=$(R14_RESULTS)/5_2_route_round1.def \
+                bound_round1=$(R14_RESULTS)/5_2_route_round2.def \
+                bound_round2=$(R14_RESULTS)/5_2_route_plain.def \
+                plain_step=$(R14_RESULTS)/5_2_route_round4.def \
+                bound_round4=$(R14_RESULTS)/5_2_route_end.def \
+                final=$(R14_RESULTS)/6_final.def
+
+.PHONY: vt-steps-r14
+
+vt-steps-r14: private NUM_CORES := 2
+
+vt-steps-r14:
+	@test -n "$(R14_SIGNED)" || { echo "vt-steps-r14: build/signoff/sru_r14 holds no sign-off of the 1.4 top"; exit 1; }
+	@mkdir -p $(VT_STEPS_DIR)
+	VT_LIBS='$(call corner_libs,SS) $(SRAM_LIBS) $(ECO_TILE_VIEWS)/sru_tile_SS.lib' \
+	VT_DB=$(R14_RESULTS)/6_final.odb VT_SPEF=$(call r14_final_spef,SS) \
+	VT_SDC=$(R14_SDC)/func.sdc PORT_CORNER=SS VT_FILE=$(VT_STEPS_DIR)/paths.tsv \
+	  $(PNR) flow/vt_paths.tcl > $(VT_STEPS_DIR)/paths.log \
+	  || { tail -20 $(VT_STEPS_DIR)/paths.log; exit 1; }
+	grep '^vt paths' $(VT_STEPS_DIR)/paths.log
+	python3 flow/vt_steps.py $(R14_VT_STAGES) --origins $(VT_STEPS_DIR)/origins.tsv \
+	  --paths $(VT_STEPS_DIR)/paths.tsv --endpoints build/signoff/sru_r14/timing/func/SS/sta.tsv \
+	  > $(VT_STEPS_DIR)/steps.txt || { cat $(VT_STEPS_DIR)/steps.txt; exit 1; }
+	cat $(VT_STEPS_DIR)/steps.txt

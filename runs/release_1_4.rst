@@ -291,3 +291,130 @@ Not run
 The tile's views and the hand-off were not exercised with a metal-only
 change. A second route was laid and bounded on the flow's extraction, not
 signed off.
+
+SLVT cells of the top
+---------------------
+
+The top's own standard cells are 17.5% SLVT at release 1.4 (3,278 of
+18,767) and 8.6% at release 1.3 (1,782 of 20,833), by
+``python3 flow/check_vt_mix.py`` on each release's ``6_final.def``. Both
+layouts build their clock tree on the same placed database, and the two
+``3_place.def`` files are byte for byte equal. Synthesis leaves 139 SLVT
+cells. Placement brings the count to 757 with the port buffers (173 input
+and 101 output, all ``BUFx3_ASAP7_75t_SL``), 76 buffers of its slew repair
+and 269 cells that the same repair sized or swapped into SLVT. The releases
+part at the clock tree step.
+
+The count of each step comes from comparing the DEFs of consecutive stages
+instance by instance. A cell counts for a step when the step adds it as SLVT
+or changes its master to an SLVT one. The repair after routing writes a DEF
+as each round and the plain step begin, so ``5_2_route_round1.def`` holds
+the detailed route and each later DEF holds the step before it.
+
+=======================================  =====  ====  =====  =====  ====  =====
+step                                     1.4                 1.3
+---------------------------------------  ------------------  ------------------
+\                                        in     out   after  in     out   after
+=======================================  =====  ====  =====  =====  ====  =====
+synthesis (``sru.v``)                                  139                 139
+placement                                619    1     757    619    1     757
+clock tree and the repair after it       2,964  455   3,266  1,195  499   1,453
+repair on the global routes              0      0     3,266  0      1     1,452
+detailed routing                         0      0     3,266  0      0     1,452
+first round against the bound            8      1     3,273  344    14    1,782
+later rounds before the plain step       0      0     3,273  1      3     1,780
+plain slew and hold step                 5      0     3,278  2      0     1,782
+rounds after the plain step              0      0     3,278  none   none  1,782
+=======================================  =====  ====  =====  =====  ====  =====
+
+The clock tree step brings in 423 SLVT cells on the clock network in both
+releases: 345 tree buffers (``clkbuf_leaf_*`` and ``clkbuf_*``) and the 78
+clock gates, which leave the step as ``ICGx5p33DC``, ``ICGx6p67DC`` and
+``ICGx8DC`` SLVT cells. Every other SLVT cell of the step was chosen by the
+repair after the tree (``flow/sru_r14/cts_repair.tcl`` at 1.4,
+``flow/sru/cts_repair.tcl`` at 1.3). At release 1.4 that repair
+made 2,541 cells SLVT, 2,056 of them by a Vt swap alone (1,676 from RVT
+and 380 from LVT), 368 by a change of size and Vt, and 117 as new buffers
+and rebuilt logic. At release 1.3 the same repair made 772 cells SLVT, 318
+of them by a Vt swap alone. Its log (``4_1_cts.log``) shows the change:
+
+.. code-block:: text
+
+   1.4  [INFO RSZ-0051] Resized 7377 instances: 1511 up, 0 up match, 626 down, 5240 VT
+   1.3  [INFO RSZ-0051] Resized 4525 instances: 867 up, 0 up match, 389 down, 3269 VT
+
+Both repairs ran with ``-setup_margin 20 -repair_tns 100`` from a similar
+start. Release 1.4's began at 3,102 failing ends with a WNS of -362.6 ps and
+a TNS of -261,671.8 ps, and release 1.3's at 3,250 ends, -381.5 ps and
+-312,033.9 ps. The first sizing pass of 1.4 changed 6,694 cells and left 35
+ends failing, where that of 1.3 changed 4,474 and left 141. Release 1.3 then chose 341 of its final SLVT cells in its first
+round against the crosstalk bound, in which ``5_2_route_bound.log`` shows
+208 buffers added and 414 cells resized, 294 of them by Vt. Release 1.4's
+first round resized 24 cells, 8 of them by Vt.
+
+Each SLVT cell of the final layouts was then timed through its outputs at
+SS in the functional mode, on the sign-off's extraction, and classed by the
+end of its worst setup path. The fraction lanes' product paths run from the
+operand registers through the compressor tree to ``product_sum`` and
+``product_carry``. The accumulate loop ends at ``sum``, and the other lane
+paths at ``round`` and the operand clock gate.
+
+==================================  =====  =====  ==========  ==========  =====  ==========
+path class                          1.4                                   1.3
+----------------------------------  ------------------------------------  -----------------
+\                                   SLVT   tree   worst (ps)  sign-off    SLVT   worst (ps)
+                                           step               (ps)
+==================================  =====  =====  ==========  ==========  =====  ==========
+fraction lanes, product             1,742  1,680  114.1       114.1       308    49.6
+fraction lanes, accumulate loop     296    279    112.5       112.4       74     105.8
+fraction lanes, other               41     39     143.6       143.6       36     133.1
+control and APB                     240    207    216.5       216.6       124    204.6
+tile feed registers                 169    21     258.2       258.1       211    275.3
+SRAM inputs                         80     49     183.2       183.4       107    150.5
+from input ports                    24     17     108.2       108.0       146    91.3
+to output ports                     4      3      271.1       271.3       5      194.5
+tile inputs                         1      0      514.0       513.9       1      636.8
+other registers                     25     14     175.6       175.8       36     159.7
+clock network, not timed            423    423                            423
+``scan_en`` tree, constant          233    232                            311
+all                                 3,278  2,964                          1,782
+==================================  =====  =====  ==========  ==========  =====  ==========
+
+The column "worst" gives the worst setup slack through the class's SLVT
+cells in this session, and "sign-off" gives the sign-off's own worst setup
+slack at the same endpoints (``build/signoff/sru_r14/timing/func/SS/sta.tsv``).
+The two agree within 0.2 ps, and the session reads 108.2 ps where the sign-off reads
+108.0 ps at the layout's worst end (``out_ready`` to
+``u_output_buffer.u_fifo.out_data[37]``), which is also the worst path
+through an SLVT cell. The ``scan_en`` tree is constant in both sign-off
+modes (case analysis 0 in the functional mode and 1 in shift), so its SLVT
+cells are timed only by the flow SDC, which gives ``scan_en`` 500 ps of
+``clk``.
+
+The SLVT share of 1.4 was thus set by the repair after the clock tree, and
+most of it sits on the fraction lanes' product paths, which close at SS
+with 114.1 ps. At release 1.3 the same product ends closed at 49.6 ps with
+308 SLVT cells. Of the 1,742 cells in that class at 1.4, 180 are SLVT in
+1.3's final layout as well, 1,124 are LVT, 431 are RVT and 7 are not there.
+
+The figures of 1.4 come from ``make vt-steps-r14``, which runs
+``flow/vt_paths.tcl`` on ``6_final.odb`` with
+``build/signoff/sru_r14/parasitics/SS.spef`` and
+``constraints/sru_1_4/func.sdc``, and then ``flow/vt_steps.py`` on the
+stage DEFs, and writes ``steps.txt``, ``paths.tsv`` and ``origins.tsv``
+under ``build/checks/r14/vt_steps``. The figures of 1.3 come from the same
+two scripts on release 1.3's own build (``make gds-r13`` and
+``make signoff-r13``), with the 1.3 DEFs of each step and the 1.3 sign-off's
+``SS.spef`` and ``sta.tsv`` in place of 1.4's, ``constraints/sru/func.sdc``
+as the SDC and the stages ``synthesis``, ``placement``, ``tree``,
+``global_routes``, ``detailed_route`` (``5_2_route_round1.def``),
+``bound_round1`` to ``bound_round3`` and ``plain_step``
+(``5_2_route_end.def``) named as above.
+
+Which setting of the 1.4 repair after the tree led its sizing pass to SLVT
+was not isolated, because the tree step was not run again. Its hook differs
+from 1.3's in two ways. The ports are read into modes of their own per
+corner (``flow/port_modes.tcl``), and hold is repaired at 0 ps with
+``-hold_missed_only`` where 1.3 used 10 ps. The 1.4 trunk script also puts
+the tile clock drivers beside the tile pins. The FF corner and hold through
+the SLVT cells were not looked at.
