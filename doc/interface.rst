@@ -131,12 +131,12 @@ every cycle in which ``apb_psel`` is low. ``apb_pslverr`` is low whenever
 Register map
 ~~~~~~~~~~~~
 
-=============  ===========  ======  ===========  ================================================
+=============  ===========  ======  ===========  ====================================================================
 offset         name         access  reset        contents
-=============  ===========  ======  ===========  ================================================
+=============  ===========  ======  ===========  ====================================================================
 0x000          ID           RO      see below    bits 31:8 identify the unit, bits 7:0 hold ``LANES``
 0x004          CTRL         RW      0x00000000   bit 0 ENABLE
-0x008          STATUS       RO/W1C  0x00000002   bit 0 RUNNING, bit 1 IDLE, bit 8 ERROR (W1C)
+0x008          STATUS       RO/W1C  0x00000002   bit 0 RUNNING, bit 1 IDLE, bit 2 OUTPEND (release 1.5), bit 8 ERROR (W1C)
 0x00C          PSET         RW      0x00000000   bits 2:0 parameter-set select
 0x010          FLAGS        RO      0x00000000   written flags, below
 0x014          TROW         RW      0x00000000   bits 5:0 table row for COMMIT and FETCH
@@ -146,17 +146,27 @@ offset         name         access  reset        contents
 0x044 + 8j     BARRETT[j]   RW      0x00000000   bits 31:0 floor(2^60 / MOD[j]) - 2^32
 0x088          OUTCOUNT     RO/WC   0x00000000   coefficients delivered, modulo 2^32 (release 1.2)
 0x08C          STALLCOUNT   RO/WC   0x00000000   cycles of output held back, saturating (release 1.2)
-=============  ===========  ======  ===========  ================================================
+=============  ===========  ======  ===========  ====================================================================
 
 RO is read-only, RW read and write, WO write-only, W1C cleared by writing 1
 to the bit, and RO/WC read-only with a write of any value clearing the
-register. The reset column gives the value after a core reset. ID reads 0x535201 in bits
-31:8 and LANES in bits 7:0, so 0x53520102 with two lanes.
+register. The reset column gives the value after a core reset. ID reads 0x535202 in bits
+31:8 and LANES in bits 7:0, so 0x53520202 with two lanes. Releases before 1.5,
+which have no STATUS.OUTPEND, read 0x535201 there (0x53520102).
 
 STATUS.RUNNING equals CTRL.ENABLE. STATUS.IDLE is high when the input
 buffer holds no beat, no group is in the datapath (from its issue to its
 last result written into the output buffer) and no modulus load is in
 progress. Results still in the output buffer do not clear IDLE.
+STATUS.OUTPEND (release 1.5) is high while a beat of a result waits in the
+output buffer or on the output port and has not been taken, so IDLE high
+with OUTPEND low means that every result has left the unit, and the clock
+can then be stopped. A beat held on the port while ``out_ready`` is low keeps
+OUTPEND high. A read returns OUTPEND as it stands in the access cycle (see
+"Output stream counters" for that cycle). In that cycle OUTPEND is high
+whenever ``out_valid`` is high, and in a read that also returns IDLE high,
+OUTPEND is high exactly when fewer beats have been taken than four for each
+coefficient accepted since the last core reset. A core reset clears OUTPEND.
 STATUS.ERROR is set by every access that completes with ``PSLVERR`` while
 the core is out of reset, and is cleared by writing 1 to bit 8. A write of
 STATUS with bit 8 low changes nothing.
