@@ -236,7 +236,7 @@ include flow/sru/sru.mk
 # Continuous integration: every step runs, and the summary line counts them
 TILE_PLACED_DEF := $(TILE_RESULTS)/3_place.def
 TOP_PLACED_DEF := $(TOP_RESULTS)/3_place.def
-CI_STEPS := model vectors bench-top bench-tile bench-eco bench-counters bench-output-buffer bench-interface place-tile \
+CI_STEPS := model vectors bench-top bench-tile bench-eco bench-r15 bench-counters bench-output-buffer bench-interface place-tile \
             check-tile-floorplan equiv-tile scan-shift-tile check-tile-vt early-tile place-top check-top-floorplan early-top
 
 .PHONY: ci $(addprefix ci-,$(CI_STEPS))
@@ -273,6 +273,10 @@ ci-bench-tile:
 # The top's ECO: the patched RTL and bench
 ci-bench-eco: eco-sources
 	signoff run signoff/sru_eco.toml --only lock,design,bench
+
+# Release 1.5's ECO: its RTL and bench, with both patches
+ci-bench-r15: eco15-sources
+	signoff run signoff/sru_r15.toml --only lock,design,bench
 
 ci-bench-counters: bench-counters
 
@@ -325,4 +329,5 @@ include eco/bench.mk
 include eco/tile.mk
 include flow/sru_r13/top.mk
 include flow/sru_r14/top.mk
+include flow/sru_r15/top.mk
 include eco/spare_use.mk

@@ -62,11 +62,11 @@ handoff_spef = $(foreach corner,$(HANDOFF_CORNERS),\
 
 .PHONY: handoff handoff-base handoff-tile handoff-top
 
-# Release 1.4's views are the tile ECO's and the new top's (flow/sru_r14/top.mk
+# Release 1.5's views are the tile ECO's and the ECO top's (flow/sru_r15/top.mk
 # names them); release 1.1's come from the base layouts
 handoff:
-	$(MAKE) --no-print-directory handoff-tile handoff-top $(R14_HANDOFF_VARS)
-	$(R14_HANDOFF_EXTRA)
+	$(MAKE) --no-print-directory handoff-tile handoff-top $(R15_HANDOFF_VARS)
+	$(R15_HANDOFF_EXTRA)
 	ls -l $(HANDOFF)/sru_tile $(HANDOFF)/sru
 
 handoff-base: handoff-tile handoff-top

@@ -193,15 +193,17 @@ signoff-top: gds-top
 # as done for them (-o).
 SIGNOFF_BUILDS := synth-tile floorplan-tile place-tile cts-tile route-tile gds-tile views-tile signoff-tile \
                   abstract-tile synth-top floorplan-top place-top cts-top route-top gds-top
-# Release 1.3: the base is rebuilt and held to release 1.1's DEFs, the tile
-# ECO is made on it and signed off, the top is laid out anew with the tile
-# ECO's views, and the sign-off and own checks then run on these layouts
+# Release 1.5: the base is rebuilt and held to release 1.1's DEFs, the tile
+# ECO is made on it and signed off, release 1.4's top is laid out with the
+# tile ECO's views and held to its DEF, the metal-only ECO is made on it, and
+# the sign-off and own checks then run on these layouts
 SIGNOFF_STEPS := signoff-tile views-tile gds-top eco-base bench-counters eco-locked-bench \
-                 eco-tile-signoff eco-tile-views signoff-r14 \
-                 r14-check-flat-timing r14-check-boundary-timing r14-check-slack-agreement \
-                 r14-check-release-targets r14-check-xcheck r14-check-check-vt \
-                 scan-shift-tile r14-check-scan-shift-top check-tile-floorplan check-r14-floorplan \
-                 r14-check-loop-report-top check-spares-r14 r14-check-crosstalk port-reference-r14
+                 eco-tile-signoff eco-tile-views signoff-r15 \
+                 r15-check-flat-timing r15-check-boundary-timing r15-check-slack-agreement \
+                 r15-check-release-targets r15-check-xcheck r15-check-check-vt \
+                 scan-shift-tile r15-check-scan-shift-top check-tile-floorplan check-r14-floorplan \
+                 r15-check-loop-report-top check-spares-r15 r15-check-crosstalk port-reference-r15 \
+                 slack-change-r15 paths-r15 check-spares-wired scan-shift-used-spare
 
 signoff:
 	@passed=0; failed=0; built=""; \
