@@ -140,8 +140,10 @@ foreach entry $gates {
       lappend points [driver_place [function_net $polarity $target {}]]
     }
   }
+  # A gate that drives a register's D pin stands beside the register, and
+  # the buffer before it drives the long wire
   if { $sink ne "" } {
-    lappend points [centre [[term_of $sink] getInst]]
+    set points [list [centre [[term_of $sink] getInst]]]
   }
   set x 0.0
   set y 0.0
@@ -245,6 +247,28 @@ foreach entry $gates {
 foreach line $report {
   puts "r15 patch: $line"
 }
+
+# Long wires of the new logic take double width and spacing, which keeps
+# their resistance and coupling down in the crosstalk bound
+create_ndr -name eco_long -width *2 -spacing *2
+set long {}
+dict for { name output } $outputs {
+  set net [dict get $output net]
+  set xs {}
+  set ys {}
+  foreach term [$net getITerms] {
+    lassign [centre [$term getInst]] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set span [expr { ([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+                    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu) }]
+  if { $span > $::env(ECO_LONG_NET_UM) } {
+    assign_ndr -ndr eco_long -net [$net getName]
+    lappend long [format "%s %.0f um" [$net getName] $span]
+  }
+}
+puts "r15 patch: [llength $long] nets with double width and spacing: [join $long {, }]"
 
 set rerouted 0
 foreach name [dict keys $touched] {

@@ -40,11 +40,11 @@ crosstalk_session = \
   CROSSTALK_LIBS="$$libs_$(3)" CROSSTALK_SDC=$$constraints/$(2).sdc \
   CROSSTALK_TILE_NETLIST=$$tile_netlist CROSSTALK_TILE_LATE=$$tile_late CROSSTALK_TILE_EARLY=$$tile_early \
   CROSSTALK_TOP_NETLIST=$$top_netlist CROSSTALK_TOP_LATE=$$top_late CROSSTALK_TOP_EARLY=$$top_early \
-  CROSSTALK_PATHS=10 CROSSTALK_REPORT=$(CROSSTALK_DIR)/$(1)_$(2)_$(3)_$(5).txt \
+  CROSSTALK_PATHS=10 CROSSTALK_REPORT=$(CROSSTALK_DIR)/$(1)_$(2)_$(3)_$(5).txt CROSSTALK_THROUGH='$(CROSSTALK_THROUGH)' \
   $(PNR) flow/crosstalk.tcl > $(CROSSTALK_DIR)/$(1)_$(2)_$(3)_$(5).log || failed=1; \
   awk -v start=$$session_start -v end=$$(date +%s.%N) 'BEGIN { printf "seconds %.1f\n", end - start }' \
     >> $(CROSSTALK_DIR)/$(1)_$(2)_$(3)_$(5).log; \
-  sed -n '/^FAIL\|^Error/p' $(CROSSTALK_DIR)/$(1)_$(2)_$(3)_$(5).log;
+  sed -n '/^FAIL\|^Error\|^crosstalk through/p' $(CROSSTALK_DIR)/$(1)_$(2)_$(3)_$(5).log;
 
 # $(call crosstalk_run,LEVEL,MODE,CORNER,CHECKS) times one mode and corner
 # of a level on the bound and on the plain extraction, and prints one line

@@ -132,6 +132,35 @@ foreach check $checks {
       [get_full_name [$path startpoint]] [get_full_name [$path endpoint]]]
   }
 }
+# Paths through named nets, such as an ECO's
+if { $level eq "top" && [info exists ::env(CROSSTALK_THROUGH)] && $::env(CROSSTALK_THROUGH) ne "" } {
+  set nets [get_nets -quiet $::env(CROSSTALK_THROUGH)]
+  if { ![llength $nets] } {
+    lappend faults "no net matches $::env(CROSSTALK_THROUGH)"
+  }
+  puts $report ""
+  puts $report "worst paths through $::env(CROSSTALK_THROUGH)"
+  puts $report [format "%-24s %-6s %10s  %-50s %s" net check "slack (ps)" from to]
+  set through_worst {}
+  foreach net [lsort [lmap net $nets { get_full_name $net }]] {
+    foreach check $checks {
+      set delay [dict get { setup max hold min } $check]
+      set path [lindex [find_timing_paths -through [get_nets $net] -path_delay $delay] 0]
+      if { $path eq "" } {
+        lappend faults "no $check path through $net"
+        continue
+      }
+      puts $report [format "%-24s %-6s %10s  %-50s %s" $net $check [ps [$path slack]] \
+        [get_full_name [$path startpoint]] [get_full_name [$path endpoint]]]
+      if { ![dict exists $through_worst $check] || [$path slack] < [dict get $through_worst $check] } {
+        dict set through_worst $check [$path slack]
+      }
+    }
+  }
+  dict for { check slack } $through_worst {
+    puts "crosstalk through $::env(CROSSTALK_THROUGH): $check [ps $slack] ps"
+  }
+}
 puts $report ""
 close $report
 

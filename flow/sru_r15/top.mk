@@ -48,6 +48,9 @@ R15_NETLIST := $(ECO15_TOP)/synth/sru.v
 
 r15-patch r15-route r15-finish: private NUM_CORES := $(TOP_THREADS)
 
+# The new logic's wires longer than this take double width and spacing
+R15_LONG_NET_UM := 40
+
 .PHONY: r15-start r15-patch r15-route r15-finish gds-r15
 
 r15-start: gds-r14
@@ -57,11 +60,12 @@ r15-start: gds-r14
 # then the spare cells rewired onto them
 r15-patch: r15-start eco15-synth-top
 	$(call stage,r15_patch,$(R14_RESULTS)/6_final.def $(R14_RESULTS)/6_final.v eco/net_function.py eco/r15_functions.py \
-	    eco/r15_patch.tcl,$(SS_LIBS) $(OPENROAD_EXE),\
+	    eco/r15_patch.tcl,$(SS_LIBS) $(OPENROAD_EXE) $(R15_LONG_NET_UM),\
 	  mkdir -p $(R15_RESULTS) $(R15_REPORTS) $(R15_LOGS); \
 	  python3 eco/net_function.py --netlist $(R14_RESULTS)/6_final.v --liberty $(SS_LIBS) \
 	    --targets eco/r15_functions.py --tcl $(R15_RESULTS)/nets.tcl | tee $(R15_LOGS)/7_0_nets.log; \
 	  ECO_IN_DB=$(R14_RESULTS)/6_final.odb ECO_OUT_DB=$(R15_RESULTS)/7_1_patch.odb ECO_NETS_TCL=$(R15_RESULTS)/nets.tcl \
+	  ECO_LONG_NET_UM=$(R15_LONG_NET_UM) \
 	    $(PNR) eco/r15_patch.tcl > $(R15_LOGS)/7_1_patch.log || { tail -20 $(R15_LOGS)/7_1_patch.log; exit 1; }; \
 	  grep '^r15 patch' $(R15_LOGS)/7_1_patch.log)
 
@@ -147,7 +151,7 @@ signoff-r15: gds-r15
 R15_CHECK_VARS = $(R14_CHECK_VARS) TOP_RESULTS=$(R15_RESULTS) TOP_REPORTS=$(R15_REPORTS) TOP_LOGS=$(R15_LOGS) \
                  TOP_SIGNOFF_NAME=sru_r15 CHECKS=$(CURDIR)/build/checks/r15 \
                  RELEASE_HOLD_COUNT='--hold-defs $(R14_RESULTS)/5_1_grt.def $(R15_RESULTS)/6_final.def' \
-                 XCHECK_RTL='$(ECO15_TOP_SOURCES)'
+                 XCHECK_RTL='$(ECO15_TOP_SOURCES)' CROSSTALK_THROUGH='eco15_*'
 
 .PHONY: r15-check-%
 
