@@ -248,9 +248,10 @@ foreach line $report {
   puts "r15 patch: $line"
 }
 
-# Long wires of the new logic take double width and spacing, which keeps
-# their resistance and coupling down in the crosstalk bound
-create_ndr -name eco_long -width *2 -spacing *2
+# Long wires of the new logic take double spacing, which keeps their
+# coupling down in the crosstalk bound. A wider wire is not asked for,
+# since the router writes wide rules of this kit as taper.
+create_ndr -name eco_long -spacing *2
 set long {}
 dict for { name output } $outputs {
   set net [dict get $output net]
@@ -268,7 +269,7 @@ dict for { name output } $outputs {
     lappend long [format "%s %.0f um" [$net getName] $span]
   }
 }
-puts "r15 patch: [llength $long] nets with double width and spacing: [join $long {, }]"
+puts "r15 patch: [llength $long] nets with double spacing: [join $long {, }]"
 
 set rerouted 0
 foreach name [dict keys $touched] {

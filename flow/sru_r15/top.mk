@@ -48,7 +48,7 @@ R15_NETLIST := $(ECO15_TOP)/synth/sru.v
 
 r15-patch r15-route r15-finish: private NUM_CORES := $(TOP_THREADS)
 
-# The new logic's wires longer than this take double width and spacing
+# The new logic's wires longer than this take double spacing
 R15_LONG_NET_UM := 40
 
 .PHONY: r15-start r15-patch r15-route r15-finish gds-r15
