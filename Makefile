@@ -236,7 +236,7 @@ include flow/sru/sru.mk
 # Continuous integration: every step runs, and the summary line counts them
 TILE_PLACED_DEF := $(TILE_RESULTS)/3_place.def
 TOP_PLACED_DEF := $(TOP_RESULTS)/3_place.def
-CI_STEPS := model vectors bench-top bench-tile bench-eco bench-r15 bench-counters bench-output-buffer bench-interface place-tile \
+CI_STEPS := model vectors bench-top bench-tile bench-eco bench-r15 bench-counters bench-output-buffer bench-output-buffer-r15 bench-interface place-tile \
             check-tile-floorplan equiv-tile scan-shift-tile check-tile-vt early-tile place-top check-top-floorplan early-top
 
 .PHONY: ci $(addprefix ci-,$(CI_STEPS))
@@ -255,6 +255,8 @@ ci:
 	test $$failed -eq 0
 
 ci-bench-output-buffer: bench-output-buffer
+
+ci-bench-output-buffer-r15: bench-output-buffer-r15
 
 ci-bench-interface: bench-interface
 
@@ -331,3 +333,4 @@ include flow/sru_r13/top.mk
 include flow/sru_r14/top.mk
 include flow/sru_r15/top.mk
 include eco/spare_use.mk
+include eco/bench_r15.mk

@@ -281,4 +281,8 @@ foreach name [dict keys $touched] {
 }
 puts "r15 patch: [llength $gates] spare cells take logic, [dict size $touched] nets change, $rerouted of them lose their wires"
 puts "r15 patch: nets [lsort [dict keys $touched]]"
+set list [open $::env(ECO_CHANGED_NETS) w]
+puts $list [join [lsort [dict keys $touched]] "\n"]
+close $list
 write_db $::env(ECO_OUT_DB)
+write_def $::env(ECO_OUT_DEF)

@@ -1,6 +1,10 @@
-# Routing after the metal-only ECO: the nets that lost their wires are
-# routed again, and every other wire stays
-read_db $::env(ECO_IN_DB)
+# Routing after the metal-only ECO. Every wire but those of the changed nets
+# comes in fixed, so that the router routes the changed nets alone and moves
+# no other wire to make room for them.
+foreach lef $::env(ECO_LEFS) {
+  read_lef $lef
+}
+read_def $::env(ECO_IN_DEF)
 source $::env(ECO_ROUTING_LAYERS)
 
 global_route -congestion_iterations 200
@@ -8,4 +12,4 @@ detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_laye
   -output_drc $::env(ECO_DRC_REPORT)
 source $::env(SRU_ROUTE_CHECK)
 puts "r15 route: [eco_wiring_faults] wiring faults, [check_antennas] antenna violations"
-write_db $::env(ECO_OUT_DB)
+write_def $::env(ECO_OUT_DEF)

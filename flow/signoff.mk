@@ -203,7 +203,8 @@ SIGNOFF_STEPS := signoff-tile views-tile gds-top eco-base bench-counters eco-loc
                  r15-check-release-targets r15-check-xcheck r15-check-check-vt \
                  scan-shift-tile r15-check-scan-shift-top check-tile-floorplan check-r14-floorplan \
                  r15-check-loop-report-top check-spares-r15 r15-check-crosstalk port-reference-r15 \
-                 slack-change-r15 paths-r15 check-spares-wired scan-shift-used-spare
+                 slack-change-r15 paths-r15 r15-checks-fail check-spares-wired scan-shift-used-spare \
+                 bench-output-buffer-r15
 
 signoff:
 	@passed=0; failed=0; built=""; \

@@ -5,7 +5,7 @@
 
 ECO15 := $(CURDIR)/build/eco15
 ECO15_SRC := build/eco15/src
-ECO15_PATCHES := eco/rtl.patch eco/tb.patch eco/rtl_1_5.patch $(wildcard eco/tb_1_5.patch)
+ECO15_PATCHES := eco/rtl.patch eco/tb.patch eco/rtl_1_5.patch eco/tb_1_5.patch eco/tb_buffer_1_5.patch
 
 .PHONY: eco15-sources eco15-synth-top
 
@@ -65,18 +65,30 @@ r15-patch: r15-start eco15-synth-top
 	  python3 eco/net_function.py --netlist $(R14_RESULTS)/6_final.v --liberty $(SS_LIBS) \
 	    --targets eco/r15_functions.py --tcl $(R15_RESULTS)/nets.tcl | tee $(R15_LOGS)/7_0_nets.log; \
 	  ECO_IN_DB=$(R14_RESULTS)/6_final.odb ECO_OUT_DB=$(R15_RESULTS)/7_1_patch.odb ECO_NETS_TCL=$(R15_RESULTS)/nets.tcl \
-	  ECO_LONG_NET_UM=$(R15_LONG_NET_UM) \
+	  ECO_LONG_NET_UM=$(R15_LONG_NET_UM) ECO_OUT_DEF=$(R15_RESULTS)/7_1_patch.def \
+	  ECO_CHANGED_NETS=$(R15_RESULTS)/changed_nets.txt \
 	    $(PNR) eco/r15_patch.tcl > $(R15_LOGS)/7_1_patch.log || { tail -20 $(R15_LOGS)/7_1_patch.log; exit 1; }; \
 	  grep '^r15 patch' $(R15_LOGS)/7_1_patch.log)
 
 r15-route: r15-patch
-	$(call stage,r15_route,$(STAMPS)/r15_patch eco/r15_route.tcl $(TOP_FLOW)/fastroute.tcl,$(OPENROAD_EXE),\
-	  ECO_IN_DB=$(R15_RESULTS)/7_1_patch.odb ECO_OUT_DB=$(R15_RESULTS)/7_2_route.odb \
+	$(call stage,r15_route,$(STAMPS)/r15_patch eco/fixed_routes.py eco/r15_route.tcl eco/def_to_db.tcl \
+	    $(TOP_FLOW)/fastroute.tcl $(R14_LEFS),$(OPENROAD_EXE),\
+	  python3 eco/fixed_routes.py fix $(R15_RESULTS)/7_1_patch.def $(R15_RESULTS)/7_1_fixed.def \
+	    --nets $(R15_RESULTS)/changed_nets.txt --held $(R15_RESULTS)/held_nets.txt; \
+	  ECO_LEFS='$(R14_LEFS)' ECO_IN_DEF=$(R15_RESULTS)/7_1_fixed.def ECO_OUT_DEF=$(R15_RESULTS)/7_2_route_fixed.def \
 	  ECO_ROUTING_LAYERS=$(TOP_FLOW)/fastroute.tcl MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 \
 	  ECO_DRC_REPORT=$(R15_REPORTS)/7_2_route_drc.rpt \
 	    $(PNR) eco/r15_route.tcl > $(R15_LOGS)/7_2_route.log || { tail -20 $(R15_LOGS)/7_2_route.log; exit 1; }; \
 	  grep 'Number of violations' $(R15_LOGS)/7_2_route.log | tail -1; \
-	  grep '^r15 route' $(R15_LOGS)/7_2_route.log)
+	  grep '^r15 route' $(R15_LOGS)/7_2_route.log; \
+	  python3 eco/fixed_routes.py release $(R15_RESULTS)/7_2_route_fixed.def $(R15_RESULTS)/7_2_route.def \
+	    --nets $(R15_RESULTS)/held_nets.txt; \
+	  ECO_LEFS='$(R14_LEFS)' ECO_IN_DEF=$(R15_RESULTS)/7_2_route.def ECO_OUT_DB=$(R15_RESULTS)/7_2_route.odb \
+	    $(PNR) eco/def_to_db.tcl > $(R15_LOGS)/7_2_route_db.log || { tail -20 $(R15_LOGS)/7_2_route_db.log; exit 1; }; \
+	  python3 eco/net_routes.py $(R15_RESULTS)/7_2_route.def --before $(R14_RESULTS)/6_final.def \
+	    --nets @$(R15_RESULTS)/changed_nets.txt > $(R15_REPORTS)/7_2_route_nets.txt \
+	    || { cat $(R15_REPORTS)/7_2_route_nets.txt; exit 1; }; \
+	  grep '^net routes' $(R15_REPORTS)/7_2_route_nets.txt)
 
 ORFS_R15 = $(ORFS_R14) SRU_BUILD=$(R15_TOP)
 
@@ -219,4 +231,29 @@ paths-r15:
 	  PATHS_SDC=$(R14_SDC)/$(mode).sdc PORT_CORNER=$(corner) SRU_LAYOUT_SETTINGS=$(SRU_LAYOUT_SETTINGS) \
 	    $(PNR) eco/r15_paths.tcl > $(CHECKS)/r15/paths/$(mode)_$(corner).log || failed=1; \
 	  echo "$(mode) $(corner):"; grep '^r15 paths\|^Error' $(CHECKS)/r15/paths/$(mode)_$(corner).log;)) \
+	test $$failed -eq 0
+
+# The release 1.5 checks, each seen failing on a bad input: an endpoint
+# missing from the slack table, a database without the ECO's nets, a route
+# moved on a net that the ECO did not name, and a held net set free
+.PHONY: r15-checks-fail
+
+r15-checks-fail:
+	@mkdir -p $(CHECKS)/r15/fail
+	@work=$(CHECKS)/r15/fail; failed=0; \
+	expect() { if eval "$$2" > $$work/$$1.log 2>&1; then echo "r15-checks-fail: $$1 passed a bad input"; failed=1; \
+	           elif grep -q "$$3" $$work/$$1.log; then echo "r15-checks-fail: $$1 fails as expected ($$3)"; \
+	           else echo "r15-checks-fail: $$1 failed for another reason, see $$work/$$1.log"; failed=1; fi; }; \
+	head -n -1 $(R15_SLACK_DIR)/r15_func_SS.tsv > $$work/short.tsv; \
+	expect slack-change "python3 eco/slack_change.py $(R15_SLACK_DIR)/r14_func_SS.tsv $$work/short.tsv --label bad" "1 gone"; \
+	expect paths "PATHS_LIBS='$(call corner_libs,SS) $(SRAM_LIBS) $(ECO_TILE_VIEWS)/sru_tile_SS.lib' \
+	  PATHS_DB=$(R14_RESULTS)/6_final.odb PATHS_SPEF=$(R14_RESULTS)/6_final_rcx.spef PATHS_SDC=$(R14_SDC)/func.sdc \
+	  PORT_CORNER=SS SRU_LAYOUT_SETTINGS=$(SRU_LAYOUT_SETTINGS) $(PNR) eco/r15_paths.tcl" "no ECO net"; \
+	python3 eco/move_route.py $(R15_RESULTS)/7_2_route.def $$work/moved.def $(R15_RESULTS)/changed_nets.txt \
+	  > $$work/move.log || failed=1; \
+	expect net-routes "python3 eco/net_routes.py $$work/moved.def --before $(R14_RESULTS)/6_final.def \
+	  --nets @$(R15_RESULTS)/changed_nets.txt" "did not name"; \
+	echo eco15_status_out > $$work/held.txt; \
+	expect fixed-routes "python3 eco/fixed_routes.py release $(R15_RESULTS)/7_2_route_fixed.def $$work/released.def \
+	  --nets $$work/held.txt" "no longer fixed"; \
 	test $$failed -eq 0
