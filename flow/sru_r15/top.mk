@@ -253,7 +253,7 @@ r15-checks-fail:
 	  > $$work/move.log || failed=1; \
 	expect net-routes "python3 eco/net_routes.py $$work/moved.def --before $(R14_RESULTS)/6_final.def \
 	  --nets @$(R15_RESULTS)/changed_nets.txt" "did not name"; \
-	echo eco15_status_out > $$work/held.txt; \
+	{ cat $(R15_RESULTS)/held_nets.txt; echo eco15_status_out; } > $$work/held.txt; \
 	expect fixed-routes "python3 eco/fixed_routes.py release $(R15_RESULTS)/7_2_route_fixed.def $$work/released.def \
 	  --nets $$work/held.txt" "no longer fixed"; \
 	test $$failed -eq 0
