@@ -11,7 +11,10 @@ reading of the release 1.2 plan (counters by ECO, spare cells, crosstalk
 bound), and DR-19 to DR-24 are the other ways in which that release could
 fail, each with the run that would show it. DR-25 to DR-29 come from a
 reading of the release 1.3 plan (the top laid out again), and DR-30 to
-DR-35 are the other ways in which that release could fail.
+DR-35 are the other ways in which that release could fail. DR-46 to DR-50
+come from a reading of the release 1.5 plan (STATUS.OUTPEND by a metal-only
+ECO), and DR-51 to DR-57 are the other ways in which that release could
+fail.
 
 .. list-table::
    :header-rows: 1
@@ -412,3 +415,98 @@ DR-35 are the other ways in which that release could fail.
      - One hand-off SDC cannot carry a figure for each corner.
      - The hand-off writes the top's SDC once a corner.
      - ``make handoff``
+   * - DR-46
+     - high
+     - OUTPEND checked against the results written into the buffer needs
+       the buffer's internal writes, which a bench that checks through the
+       ports cannot see, so the bench fails good RTL or copies its latency.
+     - The interface states a contract that the ports show: high whenever
+       ``out_valid`` is, in the access cycle, and with IDLE high, high
+       exactly when fewer beats were taken than the accepted coefficients
+       owe.
+     - the patched bench's runs (drain with ``out_ready`` low, stalls,
+       first block filling, reset with results pending); mutants of the
+       sign-off of ``sru_r15``
+   * - DR-47
+     - medium
+     - OUTPEND taken from the ring's pointers and the FIFO's entries alone
+       reads 0 while the last beat waits in the read stage or on the port.
+     - OUTPEND covers the collector, the ring, the read stage, the FIFO and
+       the port register.
+     - the directed drain on the RTL and on the gate-level simulation of
+       the 1.5 layout (``gatesim`` of the sign-off of ``sru_r15``)
+   * - DR-48
+     - high
+     - With the 1.5 patches in release 1.2's copy, main lays out "1.4"
+       with the change in, and the frozen check compares the ECO with
+       itself.
+     - The 1.5 sources and synthesis have a copy of their own
+       (``build/eco15``), and the ECO starts by checking the 1.4 DEF's
+       sha256.
+     - ``make r15-start`` (sha256 of the rebuilt 1.4 top DEF), run by every
+       build of the 1.5 top
+   * - DR-49
+     - high
+     - The spare check and map take every ``spare_*`` cell as a spare, so
+       after a metal-only ECO they hand used cells to the cluster as free.
+     - Use is decided by connectivity, and only unused cells are counted
+       and mapped.
+     - ``make check-spares-r15``; ``make check-spares-wired`` (seen
+       failing on a DEF with one group wired through)
+   * - DR-50
+     - medium
+     - The scan shift excuses every ``spare_*`` cell, so a used spare flop
+       on its tied SI passes, and a stitched flop adds a scan hop with hold
+       to meet and no cell to add.
+     - No spare flop is used at 1.5; the shift excuses only unused spares.
+     - ``make r15-check-scan-shift-top``; ``make scan-shift-used-spare``
+       (seen failing on a used flop left on its tied SI)
+   * - DR-51
+     - high
+     - A net found by simulation on sampled states could compute another
+       function on a state that was not drawn.
+     - The sign-off proves the layout against the 1.5 synthesis.
+     - ``equiv`` and ``rtl`` of the sign-off of ``sru_r15``
+   * - DR-52
+     - high
+     - The ECO's routing moves a cell, changes fill or reroutes the clock
+       tree, so new base masks would be needed.
+     - Only spare cells' pins and the changed nets' wires change; the
+       frozen table keeps base layers and clock tree.
+     - ``frozen`` of the sign-off of ``sru_r15`` (cells added, removed,
+       resized, moved and nets rerouted)
+   * - DR-53
+     - high
+     - Spare gates of size 1 on wires across the top miss setup in the
+       crosstalk bound (the first layout read -55.2 ps).
+     - A buffer drives each long wire, the gate that drives a register
+       stands beside it, and long wires take twice the spacing.
+     - ``make r15-check-crosstalk`` (paths through the ECO's nets, plain
+       and in the bound); ``make paths-r15``
+   * - DR-54
+     - medium
+     - Taking two cells of a kind from one group leaves it without the mix
+       and the registers near it without a group in reach.
+     - Each group gives at most one cell of a kind.
+     - ``make check-spares-r15`` (groups depleted, radius)
+   * - DR-55
+     - medium
+     - The new loads and the rerouted nets slow existing paths.
+     - Branches off existing nets start at a buffer beside the driver.
+     - ``make slack-change-r15`` (every endpoint whose slack fell, at SS
+       and FF in both modes)
+   * - DR-56
+     - medium
+     - OUTPEND takes the ring's ready flag for its word count and would
+       read 0 if a word could wait outside the reader's window with
+       nothing ahead of it.
+     - The flag stands in only where four words are ahead of the word.
+     - assertion ``ring_words_pending`` in every bench run, RTL and gate
+       level
+   * - DR-57
+     - medium
+     - The router writes a wide non-default rule as taper, so a rule that
+       asks for width as well gives neither width nor spacing.
+     - The long wires ask for spacing only.
+     - the route log of ``make r15-route`` (non-default rule written as
+       taper) and the bound of ``make r15-check-crosstalk``

@@ -7,7 +7,10 @@ one hard macro, the top ``sru``, which holds seven SRAMs and eight copies of
 the hardened tile ``sru_tile``. It runs at 1.0 GHz on ``clk``, takes the
 tensor-product stage's input stream on its west edge, hands its results to
 the base-conversion unit on its east edge, and is configured over APB on its
-own clock. Release 1.4 keeps release 1.3's layout method, netlist and tile,
+own clock. Release 1.5 adds STATUS.OUTPEND and a new ID to the register
+map by a metal-only change on release 1.4's routed top (see "Release 1.5"),
+so every cell, pin and tile is release 1.4's, and so is every figure in
+these notes unless that section gives 1.5's. Release 1.4 keeps release 1.3's layout method, netlist and tile,
 with release 1.1's outline, ports and pins, so the cluster sees the same
 abstract as before. It changes how the top's ports are timed, pads hold only
 where a repair finds it short, and puts each tile's clock driver beside the
@@ -24,6 +27,103 @@ unit.
 
 Figures stand in tables, each with the run that made it, and the runs are
 described at the end.
+
+Release 1.5
+-----------
+
+Software sees two changes in the register map (Bohol-SRU interface,
+section "Register map"). STATUS bit 2, OUTPEND, is high while a beat of a
+result waits in the output buffer or on the output port, so a power
+manager can stop the clock once STATUS reads IDLE high and OUTPEND low
+(0x2 with the unit disabled). ID bits 31:8 read 0x535202, so the ID is
+0x53520202 with two lanes, and software can tell this register map from
+release 1.4's (0x53520102). No port, pin, timing budget or other register
+changes.
+
+The change was made in the metal layers alone. Every cell of release 1.4's
+top stays where it is with its master, fill included, and 16 spare cells
+of six groups took the new logic. Nothing else was added, removed, resized
+or moved, and no scan chain changed, since no spare flop was needed.
+
+The cells that took the logic, each with its distance from the centre of
+the pins that it joins (``make r15-patch``, log ``7_1_patch.log``):
+
+======  ====================  ==============  ============================================  ==========
+group   cell                  gate            function                                      from (um)
+======  ====================  ==============  ============================================  ==========
+3       ``spare_03_nor_0``    filled_01       NOR of ``filled[0]``, ``filled[1]``           10.6
+3       ``spare_03_aoi22_0``  filled_23       NOR of ``filled[2]``, ``filled[3]``           13.8
+3       ``spare_03_nand_0``   filled          any FIFO entry filled                         1.5
+3       ``spare_03_oai21_0``  ring            ``read_valid`` or ring ready                  6.5
+3       ``spare_03_ao22_0``   buffer          FIFO, read stage or ring                      1.9
+3       ``spare_03_buf_0``    buffer_out      buffer, drives 75 um west                     1.2
+13      ``spare_13_nor_0``    port            NOR with ``out_valid``                        8.2
+13      ``spare_13_buf_0``    port_out        buffer, drives 76 um west                     1.7
+12      ``spare_12_buf_1``    valid_out       buffer of ``write_valid``, inverted           20.0
+7       ``spare_07_buf_1``    word_2_out      buffer of the word 2 decode, inverted         11.7
+2       ``spare_02_aoi21_0``  status          OUTPEND and word 2                            14.9
+2       ``spare_02_buf_0``    status_out      buffer, drives 130 um west                    1.8
+7       ``spare_07_ao22_0``   status_bit      bit 2 of the response, beside its register    10.3
+9       ``spare_09_ao22_1``   id_bit_8        bit 8 of the response, cleared for word 0     29.1
+7       ``spare_07_nor_1``    id_bit_9_n      bit 9 of the response, set for word 0         12.0
+7       ``spare_07_inv_0``    id_bit_9        inverter, beside the register                 25.5
+======  ====================  ==============  ============================================  ==========
+
+The changed nets, with their wire after the change (``make r15-route``,
+report ``7_2_route_nets.txt``):
+
+==========================  ==================================  ========  ========  ========================================================
+net                         signal                              1.4 (um)  1.5 (um)  layers of 1.5 (um)
+==========================  ==================================  ========  ========  ========================================================
+``_00072_``                 address bit 7, inverted             33.8      40.6      M2 2.8, M3 6.9, M4 4.3, M5 26.3, M6 0.2
+``_04314_``                 ``write_valid``, inverted           68.8      90.0      M2 11.4, M3 65.0, M4 8.7, M5 4.8
+``_04357_``                 ``read_valid``, inverted            1.0       10.3      M2 0.8, M3 4.4, M4 5.1
+``_05757_``                 ring ready flag, inverted           0.4       7.3       M2 0.0, M3 2.4, M4 4.9
+``_07857_``                 word 2 decode, inverted             16.1      21.5      M2 2.1, M3 12.5, M4 4.2, M5 2.7
+``_07897_``                 word 0 decode                       3.9       18.7      M2 3.5, M3 6.1, M4 0.5, M5 2.8, M6 5.8
+``_07898_``                 word 0 decode, inverted             0.8       46.3      M2 0.8, M3 1.4, M4 3.3, M5 15.9, M6 8.2, M7 16.7
+``_07918_``                 old data of ``response_rdata[2]``   3.2       12.8      M2 4.0, M3 0.6, M4 1.4, M5 1.7, M6 5.0
+``_08057_``                 old data of ``response_rdata[8]``   2.6       30.4      M2 0.4, M3 0.1, M4 3.2, M5 4.4, M6 11.0, M7 11.3
+``_08078_``                 old data of ``response_rdata[9]``   1.3       25.5      M2 4.9, M3 4.4, M4 4.9, M5 11.3
+``_17754_``                 ``filled[0]``                       0.2       10.0      M2 1.2, M3 5.7, M4 3.1
+``_17759_``                 ``filled[1]``                       0.5       12.0      M2 3.0, M3 7.5, M4 1.5
+``_17761_``                 ``filled[2]``                       0.2       14.0      M2 0.4, M3 0.6, M4 6.8, M5 6.2
+``_17763_``                 ``filled[3]``                       0.7       13.5      M2 0.2, M3 5.6, M4 7.7
+``eco15_buffer``            new                                 -         0.9       M2 0.9, M3 0.0
+``eco15_buffer_out``        new                                 -         75.3      M2 2.8, M3 3.0, M4 41.4, M5 3.9, M6 21.8, M7 2.4, twice the spacing
+``eco15_filled``            new                                 -         3.3       M2 2.9, M3 0.4
+``eco15_filled_01``         new                                 -         3.4       M2 1.5, M3 1.9
+``eco15_filled_23``         new                                 -         1.2       M2 0.6, M3 0.2, M4 0.4
+``eco15_id_bit_8``          new                                 -         29.7      M2 1.0, M3 4.6, M4 7.9, M5 9.6, M6 6.6
+``eco15_id_bit_9``          new                                 -         25.8      M2 5.2, M3 16.6, M4 3.9
+``eco15_id_bit_9_n``        new                                 -         2.4       M2 0.4, M3 2.0
+``eco15_port``              new                                 -         1.9       M2 0.9, M3 1.1
+``eco15_port_out``          new                                 -         75.9      M2 40.5, M3 17.2, M4 3.4, M5 1.6, M6 6.7, M7 6.5, twice the spacing
+``eco15_ring``              new                                 -         0.5       M2 0.3, M3 0.2
+``eco15_status``            new                                 -         1.6       M2 0.9, M3 0.7
+``eco15_status_bit``        new                                 -         10.5      M2 0.5, M3 0.5, M4 9.4
+``eco15_status_out``        new                                 -         130.3     M2 3.2, M3 39.3, M4 9.7, M5 30.0, M6 38.9, M7 9.2, twice the spacing
+``eco15_valid_out``         new                                 -         116.1     M2 8.0, M3 2.2, M4 12.9, M5 10.7, M6 6.3, M7 76.0, twice the spacing
+``eco15_word_2_out``        new                                 -         142.0     M2 3.9, M3 40.5, M4 11.4, M5 39.2, M6 45.8, M7 1.2, twice the spacing
+``net2577``                 ``out_valid``                       126.2     149.8     M2 20.4, M3 28.6, M4 30.3, M5 32.1, M6 30.1, M7 8.3
+``spare_02_low_1``          tie net of its group                8.3       7.2       M2 5.0, M3 2.2
+``spare_03_high``           tie net of its group                1.1       5.5       M2 2.0, M3 1.0, M4 2.6
+``spare_03_low_1``          tie net of its group                17.6      14.1      M2 5.8, M3 8.3, M4 0.1
+``spare_07_high``           tie net of its group                1.4       2.7       M2 0.8, M3 1.9
+``spare_07_low_1``          tie net of its group                11.6      8.9       M2 4.3, M3 4.2, M4 0.4
+``spare_09_low_1``          tie net of its group                10.0      9.9       M2 5.8, M3 4.0
+``spare_12_low_1``          tie net of its group                10.4      9.1       M2 5.8, M3 3.3
+``spare_13_low_1``          tie net of its group                8.4       8.2       M2 4.6, M3 2.5, M4 1.1
+==========================  ==================================  ========  ========  ========================================================
+
+Every other net keeps its wires: the router took them as fixed. Nets named
+``eco15_*`` are new. The others gained or lost a pin: the tie nets of the
+groups used, the nets that the new logic reads, and the old data nets of
+the three response registers.
+
+In the hand-off, the top's GDS, netlists, parasitics, timing models and
+spare map change. The top's LEF and SDCs and every file of the tile are
+release 1.4's (compared in Release 1.5, section "The release run").
 
 Outline and pins
 ----------------
@@ -547,14 +647,19 @@ Spare cells
 Both levels carry groups of spare cells for metal-only changes (Bohol-SRU
 specification, section "Spare cells", gives the mix and its reason). The
 tile has 5 groups (120 cells), and the top has 14 (336 cells, 1.79% of its
-18,767 placed cells). The hand-off holds a map of each level
+18,767 placed cells). Release 1.5's change took 16 of the top's cells into
+logic (see "Release 1.5"), so 320 are free (1.71%), and every group still
+holds at least one cell of each kind. The spare check and the map decide
+use by connectivity: a cell whose output drives a load, or whose inputs
+have left its group's tie nets, is logic, and only the free cells are
+counted and mapped. The hand-off holds a map of each level
 (``sru_tile_spares.csv`` and ``sru_spares.csv``) with the group, instance,
 cell, place and orientation of every spare cell, and the clock net of each
 group's clock gate. Spare instances are named ``spare_NN_KIND_M``, for
 example ``spare_03_nand_1``. In the layout every input of a spare is tied
 to its group's tie cells, every output is open, and the flops are clocked
 through the group's open clock gate. Every register of the top has a group
-within 35.5 um (40 um allowed), the farthest being
+that still holds the mix within 35.5 um (40 um allowed), the farthest being
 ``g_lane[0].u_fraction.product_sum[23]`` from group 9. Every register of
 the tile has one within 20.2 um (25 um allowed).
 
@@ -600,9 +705,13 @@ that the spares are not on a scan chain, so a flop that a fix uses is not
 scanned unless the fix also stitches it into a chain.
 
 A change on the spares is made on the routed database of the level, and no
-placed cell moves. For the top of release 1.4 the base is the final
-database that ``make gds-r14`` leaves (``6_final.odb`` among the 1.4 top's
-results), and for the tile the tile ECO's.
+placed cell moves. For the top of release 1.5 the base is the final
+database that ``make gds-r15`` leaves (``6_final.odb`` among the 1.5 top's
+results, written from its routed DEF), and for the tile the tile ECO's.
+Release 1.5's own change (``eco/r15_patch.tcl``, ``eco/r15_route.tcl``)
+follows steps 1 to 4 and 6 to 7 below. In place of step 5 it met its timing
+with spare buffers and a spacing rule, and the router took every other
+net's wires as fixed, so that no other route moved.
 
 1. Pick the cells in the group nearest to the logic that changes. A fix in
    the tile changes all eight copies, since they are one macro.
@@ -793,11 +902,11 @@ same figures.
 Hand-off files
 --------------
 
-``make handoff`` writes the views of both levels of release 1.4, from the
-tile ECO's layout, sign-off and views and from the 1.4 top's layout and
+``make handoff`` writes the views of both levels of release 1.5, from the
+tile ECO's layout, sign-off and views and from the 1.5 top's layout and
 sign-off. ``make handoff-eco`` writes those of release 1.2 and ``make
-handoff-base`` those of release 1.1, and release 1.3's come from its own
-commit. A level is written only when its sign-off report names the same
+handoff-base`` those of release 1.1, and releases 1.3 and 1.4 come from
+their own commits. A level is written only when its sign-off report names the same
 final files as the build, so no view comes from a layout that was not
 signed off. The tile's files are in ``build/handoff/sru_tile/``.
 

@@ -653,3 +653,72 @@ at the trunk, and the coupling on that net parted the early and late edge
 at the pin (slew 37 to 57 ps at FF in the bound), which cost the tiles' own
 hold paths up to 5.3 ps (-0.01 ps against +5.25 ps behind a short net). With the driver at the pin the edge is 19 to 24 ps
 at every tile, and the driver is BUFx6f, release 1.2's size.
+
+Release 1.5
+-----------
+
+Release 1.5 adds STATUS.OUTPEND and a new ID to the register map, and makes
+the change in the metal layers alone, on release 1.4's routed top. The
+cluster's power manager drains the unit before it stops the clock, and IDLE
+alone rises while results still wait in the output buffer. OUTPEND tells it
+when the last beat has left. The tile and every cell of the 1.4 top stay
+where they are, with their masters, fill included. Release 1.4's flow,
+constraints and patched RTL copy stay as they are too, so that main still
+rebuilds the 1.4 top, and release 1.5 has a copy of the RTL and a synthesis
+of its own (``flow/sru_r15/top.mk``).
+
+OUTPEND
+~~~~~~~
+
+A beat waits in one of five places between the collector and the port:
+the collector's four words while ``write_valid`` is high, the ring, the
+SRAM read stage (``read_valid``), the four FIFO entries (``filled``) and
+the port register (``out_valid``). OUTPEND is the OR of the five. For the
+ring we take its ready flag, the oldest unread word inside the reader's
+window of four, rather than a count of its words. A word that the ring
+holds outside that window has at least four words ahead of it that were
+read but not yet loaded into the port, and those sit in the read stage or
+in the FIFO, so OUTPEND is high either way. An assertion in the output
+buffer checks in every simulation that OUTPEND is high whenever the ring
+holds a word. The flag is a net of release 1.4's netlist, where a word
+count is not, and a new comparator would have cost about twenty spare
+gates.
+
+The read takes OUTPEND beside the counters' select, after the register
+file's read mux, and keeps it off every address but STATUS by address bits
+7 to 2. The other addresses with the same word fail with PSLVERR, and their
+read data is undefined. ID bits 8 and 9 change only where word 0 is
+addressed, so the ID needs one gate on each bit behind the old mux.
+
+Metal-only ECO
+~~~~~~~~~~~~~~
+
+The ECO stage starts from the 1.4 top's routed database once its DEF is
+shown equal to release 1.4's by sha256. The nets that the new logic reads
+are found by their function: the 1.4 netlist is simulated on 4,096 states
+drawn over the output buffer's and the address registers, and a net whose
+value matches a wanted function (or its inverse) on every state is taken.
+The sign-off's equivalence check then proves the result against the 1.5
+synthesis.
+
+Each new gate takes the nearest free spare of its kind, nearest to the
+drivers of its inputs, or to its register where it drives one. A group
+gives at most one cell of a kind, so every group keeps the mix that the
+spare check asks for. The ready flag arrives last and crosses the top from
+the ring in the east to the response registers in the west, so it joins
+the logic late, and each long wire starts at a buffer of the group that
+drives it. Branches off existing nets start at a buffer beside the net's
+driver, which keeps the new load off the net. Wires over 40 um take twice
+the spacing. The router writes this kit's wide rules as taper, so no wider
+wire is asked for. The changed nets lose their wires and are routed again,
+and every other wire stays. No repair that inserts cells runs.
+
+Without the buffers and the spacing, the first layout of the ECO met
+setup by 26.2 ps in the flow's timing and missed the crosstalk bound by
+55.2 ps. With them, the new paths meet the bound with the margins in the
+release record.
+
+No spare flop was needed, so the scan chains keep their lengths. The spare
+check, the spare map and the scan shift decide use by connectivity (a cell
+whose output drives a load, or whose inputs have left its group's ties, is
+logic) and count, map and excuse only the unused cells.

@@ -60,6 +60,7 @@ def main():
     args = parser.parse_args()
 
     nets, units = read_nets(args.def_file)
+    previous, previous_units = read_nets(args.before) if args.before else ({}, units)
     names = []
     for name in args.nets:
         if name.startswith("@"):
@@ -71,16 +72,16 @@ def main():
     if missing:
         print(f"net routes: FAIL, not in {args.def_file}: {' '.join(missing)}")
         return 1
-    print(f"{'net':<24} {'length (um)':>11}  layers")
+    print(f"{'net':<24} {'before (um)':>11} {'length (um)':>11}  layers")
     for name in names:
         lengths = wire_length(nets[name], units)
         total = sum(lengths.values())
+        before = f"{sum(wire_length(previous[name], previous_units).values()):11.1f}" if name in previous else f"{'new':>11}"
         layers = ", ".join(f"{layer} {length:.1f}" for layer, length in sorted(lengths.items()) if length > 0)
         rule = " (spacing rule)" if "NONDEFAULTRULE" in nets[name] else ""
-        print(f"{name:<24} {total:11.1f}  {layers}{rule}")
+        print(f"{name:<24} {before} {total:11.1f}  {layers}{rule}")
 
     if args.before:
-        previous, _ = read_nets(args.before)
         new = sorted(set(nets) - set(previous))
         gone = sorted(set(previous) - set(nets))
         changed = sorted(name for name in set(nets) & set(previous)

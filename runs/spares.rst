@@ -135,3 +135,27 @@ every register within 20.2 um of one, and the top 13 groups (312 cells,
 1.59% of 19,569) with every register within 33.8 um. The top's spares were
 signed off there with the top's ECO, and the tile's crosstalk step left its
 bound met with the spares in place.
+
+Use by connectivity (release 1.5)
+---------------------------------
+
+Release 1.5 took 16 of the top's spare cells into logic, and a metal-only
+change keeps their names, so the spare check, the hand-off's spare map and
+the scan shift now decide use by connectivity. A cell is logic when its
+output drives a load outside its group's own wiring, or when an input has
+left its group's tie nets or gated clock. The check counts only free cells,
+lists each used one, and takes a group that no longer holds the mix out of
+the radius rule. The map lists only free cells. The scan shift excuses only
+free spare cells from the chain and scan enable checks.
+
+On release 1.4's DEF the figures stay as they were (top 14 groups, 336
+cells, 1.79%, 35.5 um; tile 5 groups, 120 cells, 1.16%, 20.2 um). On the
+1.5 top ``make check-spares-r15`` gives 320 free cells (1.71%), 16 used, no
+group depleted and every register within 35.5 um of a group that holds the
+mix. Each check was seen failing on a bad input. ``make
+check-spares-wired`` chains all 16 gates of group 10, the only group within
+40 um of 416 registers, in front of a register, and the check then reports
+the group used and depleted and fails the radius rule on exactly those 416
+registers. ``make scan-shift-used-spare`` makes the top's first spare flop
+drive a scan flop's D pin with its SI and SE still tied, and the shift then
+fails with that flop in no chain and its SE not following ``scan_en``.
