@@ -55,6 +55,20 @@ sru_r14,setup_slack_ns,0.107972
 sru_r14,synth_cells,15281
 sru_r14,timed_endpoints,22194
 sru_r14,wire_length_um,299973
+sru_r15,bench_coefficients_per_us,250
+sru_r15,cell_area_um2,3178.08
+sru_r15,core_area_um2,49243.5
+sru_r15,die_area_um2,49390.5
+sru_r15,excepted_endpoints,332
+sru_r15,exceptions,14
+sru_r15,hold_slack_ns,0.007364
+sru_r15,max_delays_ns,1
+sru_r15,period_ns,1
+sru_r15,power_mw,69.1436
+sru_r15,setup_slack_ns,0.106647
+sru_r15,synth_cells,15594
+sru_r15,timed_endpoints,22194
+sru_r15,wire_length_um,300834
 sru_tile,bench_coefficients_per_us,250
 sru_tile,cell_area_um2,1512.14
 sru_tile,core_area_um2,2323.76
