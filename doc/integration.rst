@@ -970,7 +970,9 @@ Note the following when using them:
 Runs behind the figures
 -----------------------
 
-Every figure comes from the layouts of release 1.4, the new top and
+The figures of section "Release 1.5" come from the release run of release
+1.5 (commit bc24067), whose top is release 1.4's with the metal-only
+change. Every other figure comes from the layouts of release 1.4, the new top and
 release 1.2's tile ECO, or from a check on them, unless it is named as
 release 1.3's. The figures were taken on a build of the 1.4 layout of
 record, after the whole sign-off of both levels had passed there with

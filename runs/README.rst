@@ -22,9 +22,11 @@ and 1.2), ``spares.rst`` (the spare cells), ``release_1_2.rst``,
 ``top_layout_1_3.rst`` (the trials of release 1.3's top), ``clock_1_3.rst``
 (its clock against release 1.2's), ``release_1_3.rst``,
 ``diagnosis_1_3.rst`` (release 1.3's hold cells, port reference and power by
-class), ``top_layout_1_4.rst`` (the trials of release 1.4's top) and
-``release_1_4.rst``. ECO rows name the level's ECO; their cells include the
-spares. Rows of ``top 1.3`` and ``top 1.4`` are those releases' tops.
+class), ``top_layout_1_4.rst`` (the trials of release 1.4's top),
+``release_1_4.rst``, ``release_1_5.rst`` and ``slack_change_1_5.txt``
+(every endpoint whose slack release 1.5's ECO lowered, written by ``make
+slack-change-r15``). ECO rows name the level's ECO; their cells include the
+spares. Rows of ``top 1.3``, ``top 1.4`` and ``top 1.5`` are those releases' tops.
 
 =======  ========  ============  ========  ========  ==========  ========  ===  ==========  ======
 commit   level     stage         WNS (ps)  TNS (ps)  hold (ps)   overflow  DRC  area (um2)  cells
@@ -74,6 +76,8 @@ e5e58ee  top 1.3   sign-off      0         0         +14.1       0         0    
 7e48c84  tile ECO  sign-off      0         0         +9.3 (FF)   0         0    2,342       10,343
 7e48c84  top 1.4   routed        0         0         +7.3 (FF)   0         0    49,390      18,767
 7e48c84  top 1.4   sign-off      0         0         +7.4        0         0    49,390      18,767
+bc24067  top 1.5   routed        0         0         +7.3 (FF)   0         0    49,390      18,767
+bc24067  top 1.5   sign-off      0         0         +7.4        0         0    49,390      18,767
 =======  ========  ============  ========  ========  ==========  ========  ===  ==========  ======
 
 Area is the die: 33.102 x 70.740 um for the tile and 272.214 x 181.440 um

@@ -100,17 +100,17 @@ all                              20,833       18,767
 Hold cells by step, as counted in the DEFs of each step, with the margin
 that each step kept (ps):
 
-========================  ==============  =====  ===========  =====
-step                      margin 1.3      1.3    margin 1.4   1.4
-========================  ==============  =====  ===========  =====
-after the tree            10              498    0            241
-global routes             15, +9 on the   930    7            86
+========================  ==============  =====  =============  =====
+step                      margin 1.3      1.3    margin 1.4     1.4
+========================  ==============  =====  =============  =====
+after the tree            10              498    0              241
+global routes             15, +9 on the   930    7              86
                           widest gates
-after routing, bound      10, +20 on the  1,115  2, +7 across 688
+after routing, bound      10, +20 on the  1,115  2, +7 across   688
                           port registers         tiles' edges
-plain step                7               0      7            0
-all                                       2,543               1,015
-========================  ==============  =====  ===========  =====
+plain step                7               0      7              0
+all                                       2,543                 1,015
+========================  ==============  =====  =============  =====
 
 Hold cells by endpoint class (``make hold-classes-r13`` and
 ``make hold-classes-r14``):
@@ -209,17 +209,17 @@ the mean clock arrival of the release layout in each reading
 (``make port-reference-r14``). Release 1.3's ports counted from a register
 that each session picked (``diagnosis_1_3.rst``).
 
-===========  ===============  =================  ==========  =========
-clock        corner           figures            tiles as    flat
-                                                 views
-===========  ===============  =================  ==========  =========
-``clk``      SS               273.9 to 282.0     281.08      277.09
-``clk``      TT               203.6 to 214.8     214.05      206.17
-``clk``      FF               163.7 to 177.1     176.41      165.85
-``apb_pclk`` SS               84.8 to 84.9       84.69       84.69
-``apb_pclk`` TT               61.9 to 62.0       61.88       61.88
-``apb_pclk`` FF               49.7 to 49.8       49.65       49.65
-===========  ===============  =================  ==========  =========
+============  ===============  =================  ==========  =========
+clock         corner           figures            tiles as    flat
+                                                  views
+============  ===============  =================  ==========  =========
+``clk``       SS               273.9 to 282.0     281.08      277.09
+``clk``       TT               203.6 to 214.8     214.05      206.17
+``clk``       FF               163.7 to 177.1     176.41      165.85
+``apb_pclk``  SS               84.8 to 84.9       84.69       84.69
+``apb_pclk``  TT               61.9 to 62.0       61.88       61.88
+``apb_pclk``  FF               49.7 to 49.8       49.65       49.65
+============  ===============  =================  ==========  =========
 
 ``apb_pclk``'s means lie up to 0.11 ps outside their pair, within the
 check's 1 ps tolerance on extracted parasitics.

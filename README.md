@@ -8,42 +8,47 @@ reduced. It is hardened in ASAP7 at 1.0 GHz as a top (`sru`) with seven
 SRAMs and eight copies of a logic-only tile (`sru_tile`), and runs two
 coefficient lanes per tile, one coefficient every four cycles.
 
-<img src="runs/sru_r14_routed.png" alt="routed top of release 1.4" width="480">
+<img src="runs/sru_r15_routed.png" alt="routed top of release 1.5" width="480">
 
-Release 1.4 keeps release 1.3's layout method, netlist and tile ECO, and
-changes how the top's ports are timed and how its hold is repaired: the
-port delays count from a figure for each clock and corner, the same in
-every session that times them (`constraints/sru_1_4`); every hold repair
-pads only the ends that miss a margin measured for it; and each tile's
-clock driver stands beside the tile's pin (`doc/spec.rst`, section
-"Release 1.4"; `runs/diagnosis_1_3.rst`, `runs/top_layout_1_4.rst`).
-From a clean checkout of commit 7e48c84, one `make signoff
-SIGNOFF_ARGS=--release` rebuilt release 1.1's layouts (their DEFs equal
-1.1's), made the tile ECO on them (its DEF equal to releases 1.2 and 1.3)
-and laid out the 1.4 top, and gave SIGNOFF PASS with `--release` for
-`sru_tile_eco` (29 checks) and `sru_r14` (31 checks), with every own check
-passing or open as listed (23 steps passed, 0 failed, in 56 minutes); `make
-handoff` then built the hand-off views of release 1.4 (`runs/release_1_4.rst`).
-Release 1.4 is not signed off in full: five items of `signoff/pending` stay
-open. The commits after 7e48c84 change records and documents only.
-Release 1.3 is commit 14535e4, release 1.2 commit b4710c6, release 1.1
-commit d75a6ad and release 1.0 commit 5239c03 (`runs/release_1_3.rst`,
-`runs/release_1_2.rst`, `runs/release_1_1.rst`, `runs/release_1_0.rst`);
-each commit holds its release's flow, settings and constraints, which
-later releases leave as they are, so that it rebuilds that release from a
-clean checkout.
+Release 1.5 adds STATUS.OUTPEND (results still waiting in the output
+buffer or on the port) and the ID 0x535202 to the register map, as a
+metal-only change on release 1.4's routed top: 16 spare cells take the new
+logic, 23 existing nets gain or lose a pin and 16 nets are new, and every
+cell of the 1.4 top stays where it is with its master (`doc/spec.rst`,
+section "Release 1.5"; `doc/interface.rst`). From a clean checkout of
+commit bc24067, one `make signoff SIGNOFF_ARGS=--release` rebuilt release
+1.1's layouts (their DEFs equal 1.1's), made the tile ECO on them (its DEF
+equal to releases 1.2 to 1.4), rebuilt release 1.4's top (its DEF equal to
+1.4's), made the ECO on it, and gave SIGNOFF PASS with `--release` for
+`sru_tile_eco` (29 checks) and `sru_r15` (31 checks, the frozen check
+included: no cell added, removed, resized or moved, 39 nets rerouted), with
+every own check passing or open as listed (29 steps passed, 0 failed, in 55
+minutes); `make handoff` then built the hand-off views of release 1.5
+(`runs/release_1_5.rst`). Release 1.5 is not signed off in full: five
+items of `signoff/pending` stay open. The commits after bc24067 change
+records and documents only.
+Release 1.4 is commit 7e48c84, release 1.3 commit 14535e4, release 1.2
+commit b4710c6, release 1.1 commit d75a6ad and release 1.0 commit 5239c03
+(`runs/release_1_4.rst`, `runs/release_1_3.rst`, `runs/release_1_2.rst`,
+`runs/release_1_1.rst`, `runs/release_1_0.rst`); each commit holds its
+release's flow, settings and constraints, which later releases leave as
+they are, so that it rebuilds that release from a clean checkout, and main
+still rebuilds release 1.4's top DEF.
 The hand-off views are built under `build/handoff/`, and `doc/integration.rst`
 is the integration note that goes with them. The frozen RTL of release 1.1 is
 at commit 9f69962; release 1.2's RTL and bench changes, which releases 1.3
-and 1.4 keep, are patches in `eco/` that make applies to a copy.
+and 1.4 keep, are patches in `eco/` that make applies to a copy, and
+release 1.5's are second patches in `eco/` applied after them to a copy of
+its own.
 
 `signoff/pending` lists what is open: the hold cells that the repair after
-routing adds (688 against 150; the top's hold cells in all are 1,015
-against 1,540, which passes), the power of the top's own cells (5.455 mW
-against 4.75 and 5.079 mW and the 5.25 mW ceiling, after three recorded
-attempts), and the tile's slack tie at SS (3.2 ps), whose SDC stays as it
-is. The crosstalk bound, the views against flat timing and the top's slack
-agreement, ports included, are met.
+routing added to release 1.4's top, which release 1.5 keeps (688 against
+150; the top's hold cells in all are 1,015 against 1,540, which passes),
+the power of the top's own cells (5.544 mW on release 1.5's workload,
+5.455 mW at 1.4, against 4.75 and 5.079 mW and the 5.25 mW ceiling, after
+three recorded attempts at 1.4), and the tile's slack tie at SS (3.2 ps),
+whose SDC stays as it is. The crosstalk bound, the views against flat
+timing and the top's slack agreement, ports included, are met.
 
 The sign-off times coupling capacitance as grounded and analyses no
 crosstalk, and the router's noise repair is off at the top. `make
@@ -53,37 +58,37 @@ and the timing windows of aggressors are not analysed.
 
 ## Targets and results
 
-| target | specification | release 1.0 (5239c03) | release 1.1 (d75a6ad) | release 1.2 (b4710c6) | release 1.3 (14535e4) | release 1.4 (7e48c84) | check |
-|---|---|---|---|---|---|---|---|
-| clock at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz; 1.1: setup at least +20 ps | setup slack: tile +35.0 ps, top +41.1 ps (estimate) | tile +33.4 ps, top +32.1 ps (estimate) | tile +35.0 ps, top +51.9 ps (estimate) | tile +35.0 ps, top +49.6 ps (estimate) | tile +35.0 ps, top +108.0 ps (estimate) | whole sign-off of each level |
-| hold at SS and FF | no negative slack; 1.1: at least +5 ps | tile +9.9 ps, top +18.8 ps (estimate) | tile +9.3 ps, top +11.2 ps (estimate) | tile +9.3 ps, top +11.2 ps (estimate) | tile +9.3 ps, top +14.1 ps (estimate) | tile +9.3 ps, top +7.4 ps (estimate) | whole sign-off of each level |
-| loop report | the 20 worst loop paths meet 1.0 GHz, no exception | tile +71.8 ps, top +67.5 ps | tile +50.2 ps, top +68.3 ps | tile +47.4 ps, top +70.6 ps | tile +47.4 ps, top +112.3 ps | tile +47.4 ps, top +150.1 ps | `make signoff`, `runs/loop_report.rst` |
-| flat timing across both levels | no negative slack | setup +30.2 ps (func SS), hold +9.9 ps (func FF, inside a tile) | setup +32.0 ps (func SS), hold +8.3 ps (func FF) | setup +35.6 ps (func SS), hold +9.3 ps (func FF, inside a tile) | setup +35.6 ps (func SS), hold +9.3 ps (func FF, inside a tile) | setup +35.6 ps (func SS), hold +7.3 ps (func FF) | `make flat-timing` |
-| tile views against flat timing | paths across a tile's edge within 5 ps | within 1.8 ps | within 4.6 ps | within 4.3 ps | within 3.5 ps, but the scan chains' last hops from `g_tile[2]` to the `scan_out` ports, 20.1 ps (open) | within 4.1 ps, the chains' last hops included | `make boundary-timing` |
-| flow's routed slack against the sign-off's | 1.1: worst 100 endpoints within 3 ps | up to 18 ps apart | registers within 1.9 ps; top `scan_out` at FF 24.1 ps (open) | top `scan_out` at FF 15.5 ps, tile hold behind input ports at SS 3.2 ps (open); other registers within 2.2 ps | top `scan_out` and `out_valid` at FF 25.5 ps, tile hold behind input ports at SS 3.2 ps (open); other registers within 1.2 ps | top within 0.34 ps, ports included; tile hold behind input ports at SS 3.2 ps (open) | `make slack-agreement`, `runs/parasitics.rst` |
-| throughput | 250 million coefficients/s | 250 coefficients/us | 250 coefficients/us | 250 coefficients/us | 250 coefficients/us | 250 coefficients/us | bench run `test=workload` |
-| placed cells | about 226,000 (8 x 26,000 + 18,000); 1.1: top at most 23,000 | 110,465 (8 x 10,277 + 28,249) | 100,499 (8 x 10,223 + 18,715) | 102,313 (8 x 10,343 + 19,569) | 103,577 (8 x 10,343 + 20,833) | 101,511 (8 x 10,343 + 18,767) | whole sign-off of each level, `runs/sizing.rst` |
-| hold repair after detailed routing, top | 1.1: at most 150 cells | 1,487 cells | 100 cells | 100 cells in the base; the ECO added 102 on its new paths and 17 on the scan inputs | 1,115 cells, after the repair against the crosstalk bound (open) | 688 cells (open); 1,015 hold cells in all, at most 1,540, met | `make release-targets`, `runs/top_clock.rst` |
-| power of the top's own cells | 1.1: at most 4.75 mW | 5.58 mW | 5.15 mW (open) | 5.08 mW (4.75 open; 1.2: at most 5.25 mW, met) | 5.524 mW (open against 4.75 and 5.25 mW) | 5.455 mW (open against 4.75, 5.079 and 5.25 mW; three attempts recorded) | `make release-targets`, `runs/cells_and_power.rst` |
-| power of the tile | 1.1: not above 1.0 | 1.757 mW | 1.697 mW | 1.715 mW | 1.715 mW | 1.715 mW | goal of the tile's sign-off |
-| SLVT share | at most 25% per level | tile 13.7%, top 5.1% | tile 13.5%, top 7.8% | tile 13.4%, top 8.4% | tile 13.4%, top 8.6% | tile 13.4%, top 17.5% | `make check-vt` |
-| static IR drop | 1% tile, 2% top (3% per rail) | tile 0.43%, top 1.69% (VDD) and 1.57% (VSS) (estimate) | tile 0.45%, top 1.69% and 1.57% (estimate) | tile 0.46%, top 1.69% (estimate) | tile 0.46%, top 1.69% (estimate) | tile 0.46%, top 1.69% (estimate) | whole sign-off of each level |
-| power on the workload | none given | 69.5 mW, tiles included (estimate) | 68.5 mW, tiles included (estimate) | 68.6 mW, tiles included (estimate) | 69.1 mW, tiles included (estimate) | 69.1 mW, tiles included (estimate) | whole sign-off of the top |
-| die area | tile at most 2,345 um2, top at most 49,400 um2 | 2,341.6 um2 (33.102 x 70.740 um), 49,390.5 um2 (272.214 x 181.440 um) | the same | the same | the same | the same | goals of the whole sign-off |
-| shapes inside the outline | hard macros abut | up to 27 nm past (top), 23 nm (tile) | none past | none past | none past | none past | `make check-tile-floorplan`, `make check-top-floorplan` |
-| tile utilization | 60% at the start | 60.1% with the scan netlist of the RTL freeze, 63.5% once placed | 60.1%, 65.9% by the sign-off on the routed tile | the same floorplan, 66.7% by the sign-off | the same floorplan, 66.7% by the sign-off | the same floorplan, 66.7% by the sign-off | `doc/spec.rst`, `make check-tile-floorplan` |
-| top outline | 3:2 | W/H = 1.5003 | the same | the same | the same | the same | `make check-top-floorplan` |
-| top channels | at most 12 um | 11.880 to 11.976 um | the same | the same | the same | the same | `make check-top-floorplan` |
-| keep-out | square, 5% of the top, centre at 0.4 W, 0.6 H | 49.694 um side at (108.9, 108.9), M1 to M7 blocked | the same | the same | the same | the same | `make check-top-floorplan` |
-| layers | tile M1-M6, top M1-M7, M8-M9 power only | as specified | as specified | as specified | as specified | as specified | sign-off `routing` of both levels |
-| scan | every chain shifts at 100 MHz | 8 tile chains and 9 top chains of 13,486 flops flushed | the same chains flushed | the same chains, chain 2 longer by the counters' 66 flops, flushed | the same tile chains; the top's flops restitched by placement (chain lengths in `doc/integration.rst`), flushed | the same tile chains; the top's chains as at 1.3, flushed | `make scan-shift-tile`, `make scan-shift-top` |
-| reset | no control output unknown after reset | 0 of 2,746 samples unknown, RTL and final netlists | the same | 0 of 3,010 samples unknown, counters read too | 0 of 3,010 samples unknown, counters read too | 0 of 3,010 samples unknown, counters read too | `make xcheck` |
-| coverage and mutants | 90% lines and branches; the mutant bars | 100% and 100% at both levels; top 30 of 30 (control 19 of 20), tile 28 of 30 (control 19 of 20) | the same | top 100%, 30 of 30 (control 18 of 20, with the patched bench); tile as at 1.1 | top 100%, 30 of 30 (control 18 of 20, with the patched bench); tile as at 1.1 | as at 1.3 | whole sign-off of each level |
-| output stream counters | 1.2: OUTCOUNT and STALLCOUNT as specified | \- | \- | patched bench, 12 runs pass; unit bench shows wrap and saturation | patched bench, 12 runs pass, as at 1.2 | patched bench, 12 runs pass, as at 1.2 | whole sign-off of the ECO, `make bench-counters` |
-| change without moving the base | 1.2: [frozen] ports, pins, outline, placement, clock tree | \- | \- | top 854 cells added, 120 resized in place, none removed or moved; tile 120 added | 1.3: [frozen] ports, pins, pin order, outline of release 1.1 kept; layout inside new | [frozen] ports, pins, pin order, outline of release 1.1 kept, as at 1.3 | `frozen` of each ECO's sign-off |
-| spare cells | 1.2: 1 to 2% of cells; a group within 25 um (tile), 40 um (top) of every register | \- | \- | tile 1.16%, 20.2 um; top 1.59%, 33.8 um | tile 1.16%, 20.2 um; top 1.61%, 36.8 um, placed by the flow before the tree | tile 1.16%, 20.2 um; top 1.79%, 35.5 um | `make check-spares` |
-| crosstalk bound | 1.2: no negative slack | \- | tile setup -26.6 ps; top setup -95.5 ps, hold -20.3 ps | tile met (+2.95 ps setup, +2.58 ps hold at FF); top setup -96.0 ps, hold -7.9 ps (open) | tile met; top flat: setup +2.95 ps (the tile's own path), hold +7.87 ps at SS, -0.01 ps at FF on one path inside a tile (open) | tile met; top flat met: setup +2.95 ps (the tile's own path), hold +10.85 ps at SS, +2.00 ps at FF; a second route +2.05 ps at FF | `make crosstalk`, `runs/crosstalk.rst` |
-| sign-off | SIGNOFF PASS at every level | PASS at both levels, and with `--release` | PASS at both levels, and with `--release` | PASS at both levels with `--release`, in one clean-checkout run | PASS at both levels with `--release`, in one clean-checkout run | PASS at both levels with `--release`, in one clean-checkout run | `runs/release_1_2.rst` |
+| target | specification | release 1.0 (5239c03) | release 1.1 (d75a6ad) | release 1.2 (b4710c6) | release 1.3 (14535e4) | release 1.4 (7e48c84) | release 1.5 (bc24067) | check |
+|---|---|---|---|---|---|---|---|---|
+| clock at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz; 1.1: setup at least +20 ps | setup slack: tile +35.0 ps, top +41.1 ps (estimate) | tile +33.4 ps, top +32.1 ps (estimate) | tile +35.0 ps, top +51.9 ps (estimate) | tile +35.0 ps, top +49.6 ps (estimate) | tile +35.0 ps, top +108.0 ps (estimate) | tile +35.0 ps, top +106.6 ps (estimate); the new paths +173.1 ps | whole sign-off of each level |
+| hold at SS and FF | no negative slack; 1.1: at least +5 ps | tile +9.9 ps, top +18.8 ps (estimate) | tile +9.3 ps, top +11.2 ps (estimate) | tile +9.3 ps, top +11.2 ps (estimate) | tile +9.3 ps, top +14.1 ps (estimate) | tile +9.3 ps, top +7.4 ps (estimate) | tile +9.3 ps, top +7.4 ps (estimate); the new paths +49.2 ps at FF | whole sign-off of each level |
+| loop report | the 20 worst loop paths meet 1.0 GHz, no exception | tile +71.8 ps, top +67.5 ps | tile +50.2 ps, top +68.3 ps | tile +47.4 ps, top +70.6 ps | tile +47.4 ps, top +112.3 ps | tile +47.4 ps, top +150.1 ps | tile +47.4 ps, top +150.1 ps | `make signoff`, `runs/loop_report.rst` |
+| flat timing across both levels | no negative slack | setup +30.2 ps (func SS), hold +9.9 ps (func FF, inside a tile) | setup +32.0 ps (func SS), hold +8.3 ps (func FF) | setup +35.6 ps (func SS), hold +9.3 ps (func FF, inside a tile) | setup +35.6 ps (func SS), hold +9.3 ps (func FF, inside a tile) | setup +35.6 ps (func SS), hold +7.3 ps (func FF) | setup +35.6 ps (func SS), hold +7.3 ps (func FF) | `make flat-timing` |
+| tile views against flat timing | paths across a tile's edge within 5 ps | within 1.8 ps | within 4.6 ps | within 4.3 ps | within 3.5 ps, but the scan chains' last hops from `g_tile[2]` to the `scan_out` ports, 20.1 ps (open) | within 4.1 ps, the chains' last hops included | within 4.1 ps, the chains' last hops included | `make boundary-timing` |
+| flow's routed slack against the sign-off's | 1.1: worst 100 endpoints within 3 ps | up to 18 ps apart | registers within 1.9 ps; top `scan_out` at FF 24.1 ps (open) | top `scan_out` at FF 15.5 ps, tile hold behind input ports at SS 3.2 ps (open); other registers within 2.2 ps | top `scan_out` and `out_valid` at FF 25.5 ps, tile hold behind input ports at SS 3.2 ps (open); other registers within 1.2 ps | top within 0.34 ps, ports included; tile hold behind input ports at SS 3.2 ps (open) | top within 0.29 ps, ports included; tile hold behind input ports at SS 3.2 ps (open) | `make slack-agreement`, `runs/parasitics.rst` |
+| throughput | 250 million coefficients/s | 250 coefficients/us | 250 coefficients/us | 250 coefficients/us | 250 coefficients/us | 250 coefficients/us | 250 coefficients/us | bench run `test=workload` |
+| placed cells | about 226,000 (8 x 26,000 + 18,000); 1.1: top at most 23,000 | 110,465 (8 x 10,277 + 28,249) | 100,499 (8 x 10,223 + 18,715) | 102,313 (8 x 10,343 + 19,569) | 103,577 (8 x 10,343 + 20,833) | 101,511 (8 x 10,343 + 18,767) | 101,511 (8 x 10,343 + 18,767), no cell added | whole sign-off of each level, `runs/sizing.rst` |
+| hold repair after detailed routing, top | 1.1: at most 150 cells | 1,487 cells | 100 cells | 100 cells in the base; the ECO added 102 on its new paths and 17 on the scan inputs | 1,115 cells, after the repair against the crosstalk bound (open) | 688 cells (open); 1,015 hold cells in all, at most 1,540, met | 688 cells, release 1.4's (open); 1,015 in all, met | `make release-targets`, `runs/top_clock.rst` |
+| power of the top's own cells | 1.1: at most 4.75 mW | 5.58 mW | 5.15 mW (open) | 5.08 mW (4.75 open; 1.2: at most 5.25 mW, met) | 5.524 mW (open against 4.75 and 5.25 mW) | 5.455 mW (open against 4.75, 5.079 and 5.25 mW; three attempts recorded) | 5.544 mW on the 1.5 workload (open against 4.75, 5.079 and 5.25 mW) | `make release-targets`, `runs/cells_and_power.rst` |
+| power of the tile | 1.1: not above 1.0 | 1.757 mW | 1.697 mW | 1.715 mW | 1.715 mW | 1.715 mW | 1.715 mW | goal of the tile's sign-off |
+| SLVT share | at most 25% per level | tile 13.7%, top 5.1% | tile 13.5%, top 7.8% | tile 13.4%, top 8.4% | tile 13.4%, top 8.6% | tile 13.4%, top 17.5% | tile 13.4%, top 17.5% | `make check-vt` |
+| static IR drop | 1% tile, 2% top (3% per rail) | tile 0.43%, top 1.69% (VDD) and 1.57% (VSS) (estimate) | tile 0.45%, top 1.69% and 1.57% (estimate) | tile 0.46%, top 1.69% (estimate) | tile 0.46%, top 1.69% (estimate) | tile 0.46%, top 1.69% (estimate) | tile 0.46%, top 1.69% (estimate) | whole sign-off of each level |
+| power on the workload | none given | 69.5 mW, tiles included (estimate) | 68.5 mW, tiles included (estimate) | 68.6 mW, tiles included (estimate) | 69.1 mW, tiles included (estimate) | 69.1 mW, tiles included (estimate) | 69.1 mW, tiles included (estimate) | whole sign-off of the top |
+| die area | tile at most 2,345 um2, top at most 49,400 um2 | 2,341.6 um2 (33.102 x 70.740 um), 49,390.5 um2 (272.214 x 181.440 um) | the same | the same | the same | the same | the same | goals of the whole sign-off |
+| shapes inside the outline | hard macros abut | up to 27 nm past (top), 23 nm (tile) | none past | none past | none past | none past | none past | `make check-tile-floorplan`, `make check-top-floorplan` |
+| tile utilization | 60% at the start | 60.1% with the scan netlist of the RTL freeze, 63.5% once placed | 60.1%, 65.9% by the sign-off on the routed tile | the same floorplan, 66.7% by the sign-off | the same floorplan, 66.7% by the sign-off | the same floorplan, 66.7% by the sign-off | the same floorplan, 66.7% by the sign-off | `doc/spec.rst`, `make check-tile-floorplan` |
+| top outline | 3:2 | W/H = 1.5003 | the same | the same | the same | the same | the same | `make check-top-floorplan` |
+| top channels | at most 12 um | 11.880 to 11.976 um | the same | the same | the same | the same | the same | `make check-top-floorplan` |
+| keep-out | square, 5% of the top, centre at 0.4 W, 0.6 H | 49.694 um side at (108.9, 108.9), M1 to M7 blocked | the same | the same | the same | the same | the same | `make check-top-floorplan` |
+| layers | tile M1-M6, top M1-M7, M8-M9 power only | as specified | as specified | as specified | as specified | as specified | as specified | sign-off `routing` of both levels |
+| scan | every chain shifts at 100 MHz | 8 tile chains and 9 top chains of 13,486 flops flushed | the same chains flushed | the same chains, chain 2 longer by the counters' 66 flops, flushed | the same tile chains; the top's flops restitched by placement (chain lengths in `doc/integration.rst`), flushed | the same tile chains; the top's chains as at 1.3, flushed | the chains of 1.4; only unused spare cells are left off | `make scan-shift-tile`, `make scan-shift-top` |
+| reset | no control output unknown after reset | 0 of 2,746 samples unknown, RTL and final netlists | the same | 0 of 3,010 samples unknown, counters read too | 0 of 3,010 samples unknown, counters read too | 0 of 3,010 samples unknown, counters read too | 0 of 3,010 samples unknown; ID 0x53520202 and STATUS 0x2 read after reset | `make xcheck` |
+| coverage and mutants | 90% lines and branches; the mutant bars | 100% and 100% at both levels; top 30 of 30 (control 19 of 20), tile 28 of 30 (control 19 of 20) | the same | top 100%, 30 of 30 (control 18 of 20, with the patched bench); tile as at 1.1 | top 100%, 30 of 30 (control 18 of 20, with the patched bench); tile as at 1.1 | as at 1.3 | as at 1.3, with the 1.5 bench (no mutant drawn in the new logic) | whole sign-off of each level |
+| output stream counters | 1.2: OUTCOUNT and STALLCOUNT as specified | \- | \- | patched bench, 12 runs pass; unit bench shows wrap and saturation | patched bench, 12 runs pass, as at 1.2 | patched bench, 12 runs pass, as at 1.2 | patched bench, 12 runs pass, as at 1.2; 1.5: STATUS.OUTPEND checked at every STATUS read | whole sign-off of the ECO, `make bench-counters` |
+| change without moving the base | 1.2: [frozen] ports, pins, outline, placement, clock tree | \- | \- | top 854 cells added, 120 resized in place, none removed or moved; tile 120 added | 1.3: [frozen] ports, pins, pin order, outline of release 1.1 kept; layout inside new | [frozen] ports, pins, pin order, outline of release 1.1 kept, as at 1.3 | metal-only on 1.4's top: 0 cells added, removed, resized, moved; 39 nets rerouted; base layers and clock tree kept | `frozen` of each ECO's sign-off |
+| spare cells | 1.2: 1 to 2% of cells; a group within 25 um (tile), 40 um (top) of every register | \- | \- | tile 1.16%, 20.2 um; top 1.59%, 33.8 um | tile 1.16%, 20.2 um; top 1.61%, 36.8 um, placed by the flow before the tree | tile 1.16%, 20.2 um; top 1.79%, 35.5 um | tile 1.16%, 20.2 um; top 16 used, 320 free (1.71%), 35.5 um | `make check-spares` |
+| crosstalk bound | 1.2: no negative slack | \- | tile setup -26.6 ps; top setup -95.5 ps, hold -20.3 ps | tile met (+2.95 ps setup, +2.58 ps hold at FF); top setup -96.0 ps, hold -7.9 ps (open) | tile met; top flat: setup +2.95 ps (the tile's own path), hold +7.87 ps at SS, -0.01 ps at FF on one path inside a tile (open) | tile met; top flat met: setup +2.95 ps (the tile's own path), hold +10.85 ps at SS, +2.00 ps at FF; a second route +2.05 ps at FF | tile met; top flat met: setup +2.95 ps (the tile's own path), hold +11.63 ps at SS, +1.44 ps at FF; the new paths +29.2 ps setup, +25.2 ps hold at FF | `make crosstalk`, `runs/crosstalk.rst` |
+| sign-off | SIGNOFF PASS at every level | PASS at both levels, and with `--release` | PASS at both levels, and with `--release` | PASS at both levels with `--release`, in one clean-checkout run | PASS at both levels with `--release`, in one clean-checkout run | PASS at both levels with `--release`, in one clean-checkout run | PASS at both levels with `--release`, in one clean-checkout run | `runs/release_1_2.rst` |
 
 Figures marked as estimates rest on models that are not sign-off views:
 the SRAMs have only a typical timing view (derated by 10% each way), so
@@ -111,14 +116,19 @@ and Python 3.
 | command | what it does |
 |---|---|---|
 | `bash .ci/run` | the test command: installs what it uses and runs `make ci` |
-| `make ci` | model tests, vector check, benches with coverage and mutants, the ECO's design and patched bench, the unit benches of the counters, the output buffer and the interface, both levels through placement with their checks (SDC, floorplan, Vt mix), equivalence and scan shift of the placed tile, `signoff --early` of both levels |
-| `make signoff` | release 1.1's layouts rebuilt and held to their DEFs, the tile's sign-off and views, the tile ECO and its sign-off and views, release 1.4's top and its whole sign-off, and on these layouts flat timing, the views against flat timing, the flow's slack against the sign-off's, the release targets, the four-state check, the Vt mix, the scan shift of both levels, the floorplan checks, the loop report, the spare check, the crosstalk bound and the ports' reference; also the counters' unit bench and the locked bench on the changed RTL |
-| `make handoff` | the hand-off views of release 1.4 in `build/handoff/`, spare maps included, the top's SDC once a corner (after `make signoff`); `make handoff-eco` gives release 1.2's and `make handoff-base` release 1.1's |
+| `make ci` | model tests, vector check, benches with coverage and mutants, the ECOs' designs and patched benches (releases 1.2 and 1.5), the unit benches of the counters, the output buffer (also on release 1.5's RTL) and the interface, both levels through placement with their checks (SDC, floorplan, Vt mix), equivalence and scan shift of the placed tile, `signoff --early` of both levels |
+| `make signoff` | release 1.1's layouts rebuilt and held to their DEFs, the tile's sign-off and views, the tile ECO and its sign-off and views, release 1.4's top held to its DEF, release 1.5's ECO on it and its whole sign-off, and on these layouts flat timing, the views against flat timing, the flow's slack against the sign-off's, the release targets, the four-state check, the Vt mix, the scan shift of both levels, the floorplan checks, the loop report, the spare check, the crosstalk bound and the ports' reference, the slack change against release 1.4, the paths through the ECO's nets and the new checks on bad inputs; also the counters' unit bench, the locked bench on release 1.2's RTL and the output buffer's unit bench on release 1.5's |
+| `make handoff` | the hand-off views of release 1.5 in `build/handoff/`, spare maps included, the top's SDC once a corner (after `make signoff`); `make handoff-eco` gives release 1.2's and `make handoff-base` release 1.1's |
+| `make gds-r15`, `make signoff-r15` | release 1.5's top: release 1.4's top rebuilt and checked against its DEF's sha256 (`make r15-start`), the nets of the new logic found by function, the spare cells rewired (`make r15-patch`), the changed nets routed with every other wire fixed (`make r15-route`), GDS, and its whole sign-off (`flow/sru_r15/top.mk`) |
 | `make gds-r14`, `make signoff-r14` | release 1.4's top to GDS, and its whole sign-off (`flow/sru_r14/top.mk`); `make gds-r13`, `make signoff-r13` give release 1.3's |
-| `make port-reference-r14` | the mean clock arrival of the routed top, with the tiles as views and flat at each corner, and of each repair's session, against the SDC's port figures |
+| `make slack-change-r15`, `make paths-r15` | every endpoint whose slack the ECO lowered, against release 1.4, and the worst paths through the ECO's nets, in both modes at SS and FF |
+| `make r15-checks-fail`, `make check-spares-wired`, `make scan-shift-used-spare` | release 1.5's checks on bad inputs, each expected to fail for its reason |
+| `make bench-output-buffer-r15`, `make eco15-sources` | the output buffer's unit bench on release 1.5's RTL with the check of `pending`, and the patched copy of release 1.5 in `build/eco15/src` |
+| `make vt-steps-r14` | SLVT cells of release 1.4's top by layout step, with the setup slack through them |
+| `make port-reference-r15`, `make port-reference-r14` | the mean clock arrival of the routed top, with the tiles as views and flat at each corner, and of each repair's session, against the SDC's port figures |
 | `make hold-classes-r14`, `make hold-classes-r13` | hold cells by step and endpoint class, and hold slack by class in the repair's session, flat and in the bound |
 | `make eco-top-finish`, `make eco-tile-views` | release 1.2's top ECO to GDS, and the tile's ECO to its views (`eco/eco.mk`, `eco/tile.mk`) |
-| `make crosstalk` | the crosstalk bound of both levels, with the edge at each tile's clock pin; `make r14-check-crosstalk` on release 1.4's layouts, `make crosstalk-r14` on the top's own extraction before its sign-off |
+| `make crosstalk` | the crosstalk bound of both levels, with the edge at each tile's clock pin; `make r15-check-crosstalk` on release 1.5's layouts (with the paths through the ECO's nets), `make r14-check-crosstalk` on release 1.4's, `make crosstalk-r14` on the top's own extraction before its sign-off |
 | `make clock-report`, `make clock-spread` | insertion delay and port-register skew of the routed top, and the clock arrival of each group of registers in flat timing (`make r14-check-...` on release 1.4) |
 | `make check-tile-floorplan`, `make check-top-floorplan` | a level through placement, with its floorplan check |
 | `make gds-tile`, `make gds-top` | a level through routing and the GDS |
@@ -139,6 +149,7 @@ of its inputs, its settings or its own recipe changes.
 - `doc/design_review.rst`: the review table
 - `tb/README.rst`: the test plan
 - `runs/`: the runs table and the records of each run
-- `eco/`: the ECOs of release 1.2, with the RTL and bench patches
+- `eco/`: the ECOs of release 1.2 and 1.5, with the RTL and bench patches
 - `flow/sru_r13/`: the settings and hooks of release 1.3's top
 - `flow/sru_r14/`, `constraints/sru_1_4/`: the settings, hooks and constraints of release 1.4's top
+- `flow/sru_r15/`, `eco/r15_*`: release 1.5's metal-only ECO, whose top keeps release 1.4's constraints
