@@ -75,6 +75,9 @@ comment that names the database. The tile's files are equal, but for the
 date line of its parasitics and the time stamps of its GDS, whose layout a
 KLayout comparison found equal.
 
+CI (``.ci/run`` in a fresh clone with an empty HOME) passed 19 of 19 steps
+on commit 80e9d21, the record of this run, in about 16 minutes.
+
 Before the run, ``signoff run --record`` renewed ``runs/signoff.csv`` for
 ``sru_r15`` (new rows; SIGNOFF PASS, 30 checks) and ``sru_tile_eco`` (rows
 unchanged; SIGNOFF PASS, 28 checks) on the same layouts. The verdict lines
