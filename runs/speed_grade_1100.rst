@@ -1,0 +1,107 @@
+1.1 GHz grade: diagnosis and plan
+=================================
+
+The grade is the same unit closed at a core clock of 909 ps. Before any new
+layout we timed release 1.5's routed tile and top at that period, on their
+sign-off parasitics, with the 1.0 GHz SDCs and only the clock's period
+changed (``make diagnosis-1100``, build/diag1100). Each level was timed
+plain and in the crosstalk bound (couplings doubled on the late side and
+removed on the early side), setup at SS and hold at SS and FF, each corner
+in a session of its own. Every failing endpoint is put in a class by the
+worst path into it, so an accumulator whose worst path starts at the
+product stage counts as product stage.
+
+Failing endpoints at 909 ps
+---------------------------
+
+Setup at SS. The Vt counts are the SLVT, LVT and RVT cells on the class's
+worst path.
+
+=====  ================  =======  ========  ============  =========  ========  ============  =========
+level  class             plain                                        bound
+-----  ----------------  -------------------------------------------  ---------------------------------------
+\      \                 count    worst     TNS (ps)      SL/L/R     count     worst / TNS   SL/L/R
+=====  ================  =======  ========  ============  =========  ========  ============  =========
+tile   accumulate loop   6        -43.6     -112.5        7/15/0     0         \-            \-
+tile   product stage     81       -55.4     -2,232.7      7/16/0     116       -88.0 / -5,939.9   3/16/0
+tile   reducer           65       -56.0     -2,124.7      13/12/3    105       -83.0 / -4,605.9   13/12/3
+top    accumulate loop   80       -43.6     -1,220.7      7/15/0     72        -82.1 / -2,830.6   7/15/0
+top    product stage     616      -55.4     -17,303.7     7/16/0     839       -88.0 / -43,902.8  3/16/0
+top    reducer           480      -46.3     -12,850.9     13/12/3    672       -78.6 / -30,900.4  4/17/1
+top    broadcast         0        \-        \-            \-         2         -64.6 / -82.2      0/3/2
+top    stream ports      0        \-        \-            \-         63        -65.8 / -3,157.3   12/0/2
+top    clock gates       0        \-        \-            \-         1         -36.9 / -36.9      6/0/3
+top    the rest          0        \-        \-            \-         50        -70.5 / -1,407.0   1/10/4
+=====  ================  =======  ========  ============  =========  ========  ============  =========
+
+No SRAM read fails, and hold meets at 909 ps in every case (tile FF +9.3
+plain, +2.6 bound; top FF +7.3 plain, +1.4 bound). Every plain miss at the
+top lies inside a tile; the top's own logic misses only in the bound, on the
+output FIFO behind ``out_ready`` (-65.8 ps), the copies of the constant
+table's rows into the root (-64.6 ps) and the sequencer's credit counter
+(-70.5 ps). The fraction lanes' loops at the top meet 909 ps with +59.1 ps
+plain and +33.3 ps in the bound.
+
+The worst paths are the ones the 1.0 GHz part already had. In the tile the
+multiplier (``factor``/``select_const`` to ``product_low``/``product_high``)
+takes -55.4 ps plain and -88.0 ps in the bound, and the Barrett estimate
+(``u_modulus.barrett`` to ``u_reducer.estimate_high``) -56.0 and -83.0 ps.
+The loop itself (``accumulator[26]`` to ``accumulator[58]``) misses by 43.6
+ps plain. As expected the bound, not the plain figure, sets what the grade
+must recover: about 88 ps on the product stage.
+
+What the loop can reach
+-----------------------
+
+``make loop-floor-1100`` takes the 20 worst tile loop paths, the 20 worst
+paths into the accumulators from elsewhere (product stage) and the 20 worst
+fraction-loop paths at the top, puts every cell on them into SLVT and then
+tries each larger drive of the same function, keeping a size only where it
+helps. The changes stay in the session, so the widths that the larger cells
+need are summed but not legalized.
+
+=================  ========  ========  ========  =====================================
+group              before    all SLVT  after     cells changed (SLVT, resized, width)
+=================  ========  ========  ========  =====================================
+tile loop, plain   -43.6     +29.0     +39.6     137 (112, 31, +3.6 um)
+tile product, pl.  -41.6     +6.7      +20.3     same cells
+tile loop, bound   -82.1     -12.5     +1.0      130 (106, 31, +5.6 um)
+tile product, bd.  -84.6     -32.3     -18.2     same cells
+top loop, plain    +59.1     +93.0     +94.8     52 (43, 18, +1.6 um)
+top loop, bound    +33.3     +61.1     +63.9     67 (56, 25, +2.2 um)
+=================  ========  ========  ========  =====================================
+
+On release 1.5's netlist the loop itself clears 909 ps in the bound with all
+of its cells in SLVT and resized, with 1 ps to spare. It is the adder's
+depth that limits it: the worst remaining loop path has 22 cells, 675 ps in
+cells and 11 ps in wires. The product stage stays 18 ps short in the bound,
+behind ``product_first``, which clears both lanes' 59 accumulator muxes
+(fanout up to 31) ahead of the same carry chain. Sizing on the existing
+netlist therefore does not reach 909 ps for the paths into the loop. The
+netlist itself has to change, which a new synthesis at 909 ps can do
+without touching the RTL.
+
+Plan by class
+-------------
+
+* Tile, every class (loop, product stage, reducer): a new synthesis at 909
+  ps. At the default effort the netlist grows 3.9% in area (1,375.0 against
+  1,323.7 um2), which would start the kept outline at 62.4%. At high effort
+  it comes out at 1,309.1 um2, 1.1% below the 1.0 GHz netlist, with 17.5%
+  SLVT. The floorplan, pins and port registers stay as at 1.0 GHz.
+* Tile repairs: the flow's setup repair after placement and after the tree,
+  with its 25 ps margin, may spend SLVT where the paths need it. A Vt
+  recovery on the routed tile (``flow/vt_recovery.tcl``) then returns to
+  LVT every SLVT cell whose paths keep +25 ps on the plain extraction and
+  +3 ps in the bound, so the SLVT that stays sits on the paths that need it.
+  The tile is given up to 25% of its cells in SLVT.
+* Tile ports: a named reference register (below) in place of the register
+  picked afresh in each session.
+* Top, stream ports, broadcast, credits and the clock gate: the top's own
+  logic misses only in the bound, so release 1.4's method is kept, with a
+  synthesis at 909 ps and the repair after routing against the bound. The
+  top may use SLVT up to 25% of its cells, and the same Vt recovery runs on
+  the routed top.
+* Fraction loops and SRAM reads: no change; they meet 909 ps as they stand.
+* RTL: no change is planned. A third patch comes in only if a path outside
+  the loops can't be closed.
