@@ -456,14 +456,13 @@ the end of routing, so that the repairs and legalizations on the way keep
 each group in place, and a spare group placed in a region joins its group.
 The final layout carries no region.
 
-=========  ===============================  ==========================================
-region     box (um)                         group
-=========  ===============================  ==========================================
-lane 0     x 59.0 to 78.0, y 92.0 to 133.0  ``g_lane[0]``
-lane 1     x 59.0 to 78.0, y 134.0 to 176.0 ``g_lane[1]``
-control    x 90.0 to 114.0, y 139.7 to      ``u_control.u_regs``, ``u_bridge``,
-           180.0                            ``u_counters``
-=========  ===============================  ==========================================
+=======  =================================  ==================================================
+region   box (um)                           group
+=======  =================================  ==================================================
+lane 0   x 59.0 to 78.0, y 92.0 to 133.0    ``g_lane[0]``
+lane 1   x 59.0 to 78.0, y 134.0 to 176.0   ``g_lane[1]``
+control  x 90.0 to 114.0, y 139.7 to 180.0  ``u_control.u_regs``, ``u_bridge``, ``u_counters``
+=======  =================================  ==================================================
 
 Every box stays 6 um clear of the keep-out, whose ring carries the wires
 between the two halves of the die. The lanes take the column between T0N
@@ -584,12 +583,12 @@ either mean, and the figures, not a register's clock pin, carry the
 reference, which every timer reads alike. Before the tree is built, the
 clocks are ideal and the figures are 0.
 
-===========  ==================  ==================  ==================
-clock        SS (ps)             TT (ps)             FF (ps)
-===========  ==================  ==================  ==================
-``clk``      273.9 to 282.0      203.6 to 214.8      163.7 to 177.1
-``apb_pclk`` 84.8 to 84.9        61.9 to 62.0        49.7 to 49.8
-===========  ==================  ==================  ==================
+============  ==================  ==================  ==================
+clock         SS (ps)             TT (ps)             FF (ps)
+============  ==================  ==================  ==================
+``clk``       273.9 to 282.0      203.6 to 214.8      163.7 to 177.1
+``apb_pclk``  84.8 to 84.9        61.9 to 62.0        49.7 to 49.8
+============  ==================  ==================  ==================
 
 The figures feed back into the layout: the repairs size the registers for
 the port budgets, and with them the mean clock arrival moved by 3 to 5 ps

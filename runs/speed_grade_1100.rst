@@ -17,22 +17,34 @@ Failing endpoints at 909 ps
 Setup at SS. The Vt counts are the SLVT, LVT and RVT cells on the class's
 worst path.
 
-=====  ================  =======  ========  ============  =========  ========  ============  =========
-level  class             plain                                        bound
------  ----------------  -------------------------------------------  ---------------------------------------
-\      \                 count    worst     TNS (ps)      SL/L/R     count     worst / TNS   SL/L/R
-=====  ================  =======  ========  ============  =========  ========  ============  =========
-tile   accumulate loop   6        -43.6     -112.5        7/15/0     0         \-            \-
-tile   product stage     81       -55.4     -2,232.7      7/16/0     116       -88.0 / -5,939.9   3/16/0
-tile   reducer           65       -56.0     -2,124.7      13/12/3    105       -83.0 / -4,605.9   13/12/3
-top    accumulate loop   80       -43.6     -1,220.7      7/15/0     72        -82.1 / -2,830.6   7/15/0
-top    product stage     616      -55.4     -17,303.7     7/16/0     839       -88.0 / -43,902.8  3/16/0
-top    reducer           480      -46.3     -12,850.9     13/12/3    672       -78.6 / -30,900.4  4/17/1
-top    broadcast         0        \-        \-            \-         2         -64.6 / -82.2      0/3/2
-top    stream ports      0        \-        \-            \-         63        -65.8 / -3,157.3   12/0/2
-top    clock gates       0        \-        \-            \-         1         -36.9 / -36.9      6/0/3
-top    the rest          0        \-        \-            \-         50        -70.5 / -1,407.0   1/10/4
-=====  ================  =======  ========  ============  =========  ========  ============  =========
+Plain extraction:
+
+=====  ===============  =====  ==========  =========  =======
+level  class            count  worst (ps)  TNS (ps)   SL/L/R
+=====  ===============  =====  ==========  =========  =======
+tile   accumulate loop  6      -43.6       -112.5     7/15/0
+tile   product stage    81     -55.4       -2,232.7   7/16/0
+tile   reducer          65     -56.0       -2,124.7   13/12/3
+top    accumulate loop  80     -43.6       -1,220.7   7/15/0
+top    product stage    616    -55.4       -17,303.7  7/16/0
+top    reducer          480    -46.3       -12,850.9  13/12/3
+=====  ===============  =====  ==========  =========  =======
+
+Crosstalk bound (no tile loop end has its worst path inside the loop):
+
+=====  ===============  =====  ==========  =========  =======
+level  class            count  worst (ps)  TNS (ps)   SL/L/R
+=====  ===============  =====  ==========  =========  =======
+tile   product stage    116    -88.0       -5,939.9   3/16/0
+tile   reducer          105    -83.0       -4,605.9   13/12/3
+top    accumulate loop  72     -82.1       -2,830.6   7/15/0
+top    product stage    839    -88.0       -43,902.8  3/16/0
+top    reducer          672    -78.6       -30,900.4  4/17/1
+top    broadcast        2      -64.6       -82.2      0/3/2
+top    stream ports     63     -65.8       -3,157.3   12/0/2
+top    clock gates      1      -36.9       -36.9      6/0/3
+top    the rest         50     -70.5       -1,407.0   1/10/4
+=====  ===============  =====  ==========  =========  =======
 
 No SRAM read fails, and hold meets at 909 ps in every case (tile FF +9.3
 plain, +2.6 bound; top FF +7.3 plain, +1.4 bound). Every plain miss at the
