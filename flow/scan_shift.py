@@ -434,7 +434,11 @@ def main():
             parities.append(inversions % 2)
         else:
             parities.append(length % 2)
-        summary = f"{len(traced[index][0])} flops" if index in traced else "broken"
+        if index in traced:
+            count, inverted = len(traced[index][0]), traced[index][1] % 2
+            summary = f"{count} flops, {'inverted' if inverted else 'not inverted'} at scan_out"
+        else:
+            summary = "broken"
         print(f"chain {index}: {summary}, {length} expected")
 
     os.makedirs(args.work, exist_ok=True)

@@ -25,14 +25,19 @@ set bound_margin $::env(VT_BOUND_MARGIN)
 read_spef -name plain $::env(VT_SPEF)
 read_spef -name late $::env(VT_SPEF_LATE)
 read_spef -name early $::env(VT_SPEF_EARLY)
+
+# The scenes stand before the SDC is read: an SDC that counts its ports
+# from a measured tree must see a session with more than one scene
+set_mode plain
+define_scene plain -mode plain -liberty $::env(VT_LIBS) -spef plain
+set_mode bound
+define_scene bound -mode bound -liberty $::env(VT_LIBS) -spef_max late -spef_min early
 foreach {mode margin} [list plain $plain_margin bound $bound_margin] {
   set_mode $mode
   read_sdc -mode $mode $::env(VT_SDC)
   set_propagated_clock [all_clocks]
   set_clock_uncertainty -setup [expr { $::env(VT_SETUP_UNCERTAINTY) + $margin }] [all_clocks]
 }
-define_scene plain -mode plain -liberty $::env(VT_LIBS) -spef plain
-define_scene bound -mode bound -liberty $::env(VT_LIBS) -spef_max late -spef_min early
 
 proc worst_setup {} {
   set worst 1e9
@@ -100,17 +105,33 @@ if { $start_worst < 0 } {
 }
 
 # Candidates, the most slack first
+# Cells of the clock network keep their Vt, so the tree's skew stays as
+# built and hold keeps what the repairs gave it.
+proc drives_clock { name } {
+  foreach term [[[ord::get_db_block] findInst $name] getITerms] {
+    if { [$term isOutputSignal] && [$term getNet] ne "NULL" && [[$term getNet] getSigType] eq "CLOCK" } {
+      return 1
+    }
+  }
+  return 0
+}
 set candidates {}
 set total 0
+set clock_cells 0
 foreach inst [get_cells *] {
   set master [get_property $inst ref_name]
-  if { [regexp {^(.*)_ASAP7_75t_(SL|L|R)$} $master -> base flavor] } {
+  if { [regexp {^(.*)_ASAP7_75t_(SL|L|R)$} $master -> base flavor] && ![regexp {^(TAPCELL|FILLER|DECAP)} $base] } {
     incr total
     if { $flavor eq "SL" && [llength [get_lib_cells -quiet */${base}_ASAP7_75t_L]] } {
+      if { [drives_clock [get_full_name $inst]] } {
+        incr clock_cells
+        continue
+      }
       lappend candidates [list [cell_setup $inst] $inst $base]
     }
   }
 }
+puts "vt recovery: $clock_cells SLVT cells of the clock network kept as they are"
 set slvt_before [llength $candidates]
 set candidates [lsort -real -decreasing -index 0 $candidates]
 
@@ -142,7 +163,7 @@ while { [worst_setup] < 0 && [llength $returned] } {
 }
 
 set end_worst [worst_setup]
-set slvt_after [expr { $slvt_before - [llength $returned] }]
+set slvt_after [expr { $slvt_before + $clock_cells - [llength $returned] }]
 puts [format "vt recovery: %d of %d SLVT cells returned to LVT (%d taken back), SLVT %d of %d cells (%.1f%%), worst setup %.2f ps against the margins" \
   [llength $returned] $slvt_before $taken_back $slvt_after $total [expr { 100.0 * $slvt_after / $total }] $end_worst]
 if { $end_worst < 0 && $start_worst >= 0 } {
