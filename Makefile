@@ -1,6 +1,7 @@
 # Bohol-SRU synthesis and layout
 
 include tools/tools.mk
+include tools/grade.mk
 
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
@@ -237,7 +238,8 @@ include flow/sru/sru.mk
 TILE_PLACED_DEF := $(TILE_RESULTS)/3_place.def
 TOP_PLACED_DEF := $(TOP_RESULTS)/3_place.def
 CI_STEPS := model vectors bench-top bench-tile bench-eco bench-r15 bench-counters bench-output-buffer bench-output-buffer-r15 bench-interface place-tile \
-            check-tile-floorplan equiv-tile scan-shift-tile check-tile-vt early-tile place-top check-top-floorplan early-top
+            check-tile-floorplan equiv-tile scan-shift-tile check-tile-vt early-tile place-top check-top-floorplan early-top \
+            bench-patches place-tile-1100 check-tile-1100-floorplan early-tile-1100 place-1100 check-1100-floorplan early-1100
 
 .PHONY: ci $(addprefix ci-,$(CI_STEPS))
 
@@ -296,6 +298,27 @@ ci-check-top-floorplan: check-top-floorplan
 ci-early-top: place-top
 	signoff run signoff/sru.toml --early $(TOP_PLACED_DEF)
 
+# The 1.1 GHz grade: the bench's patches as released, and both levels
+# placed and held to their constraints, the top on abstracts of the placed
+# tile
+ci-bench-patches:
+	sha256sum --check eco/bench_patches.sha256
+
+ci-place-tile-1100: place-tile-1100
+
+ci-check-tile-1100-floorplan: check-tile-1100-floorplan
+
+ci-early-tile-1100: early-tile-1100
+
+ci-place-1100:
+	$(MAKE) --no-print-directory place-1100 G_TILE_VIEW_KIND=abstract
+
+ci-check-1100-floorplan:
+	$(MAKE) --no-print-directory check-1100-floorplan G_TILE_VIEW_KIND=abstract
+
+ci-early-1100:
+	$(MAKE) --no-print-directory early-1100 G_TILE_VIEW_KIND=abstract
+
 # Equivalence, scan shift and Vt mix of the placed tile
 .PHONY: equiv-tile scan-shift-tile check-tile-vt
 
@@ -334,3 +357,6 @@ include flow/sru_r14/top.mk
 include flow/sru_r15/top.mk
 include eco/spare_use.mk
 include eco/bench_r15.mk
+include flow/sru_tile_1100/tile.mk
+-include flow/diagnosis_1100.mk
+include flow/sru_1100/top.mk

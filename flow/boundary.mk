@@ -30,7 +30,7 @@ boundary-timing:
 	  || failed=1; \
 	  sed -n '/^FAIL\|^Error\|^boundary timing/p' $(BOUNDARY_OUT)/func_$(corner).log;) \
 	echo "boundary-timing: $$((SECONDS - start)) s, reports in $(BOUNDARY_OUT)"; \
-	listed=$$(sed -n 's/^boundary-timing  *//p' signoff/pending 2>/dev/null || true); \
+	listed=$$(sed -n 's/^$(PENDING_PREFIX)boundary-timing  *//p' signoff/pending 2>/dev/null || true); \
 	if [ $$failed -ne 0 ] && [ -n "$$listed" ]; then \
 	  echo "OPEN boundary-timing, listed in signoff/pending: $$listed"; \
 	elif [ $$failed -eq 0 ] && [ -n "$$listed" ]; then \

@@ -105,7 +105,7 @@ crosstalk:
 	@failed=0; \
 	$(MAKE) --no-print-directory crosstalk-tile || failed=1; \
 	$(MAKE) --no-print-directory crosstalk-top || failed=1; \
-	listed=$$(sed -n 's/^crosstalk  *//p' signoff/pending 2>/dev/null || true); \
+	listed=$$(sed -n 's/^$(PENDING_PREFIX)crosstalk  *//p' signoff/pending 2>/dev/null || true); \
 	if [ $$failed -ne 0 ] && [ -n "$$listed" ]; then \
 	  echo "OPEN crosstalk, listed in signoff/pending: $$listed"; \
 	elif [ $$failed -eq 0 ] && [ -n "$$listed" ]; then \

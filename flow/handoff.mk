@@ -63,11 +63,14 @@ handoff_spef = $(foreach corner,$(HANDOFF_CORNERS),\
 .PHONY: handoff handoff-base handoff-tile handoff-top
 
 # Release 1.5's views are the tile ECO's and the ECO top's (flow/sru_r15/top.mk
-# names them); release 1.1's come from the base layouts
+# names them), and the 1.1 GHz grade's go to a folder of their own
+# (flow/sru_1100/top.mk); release 1.1's come from the base layouts
 handoff:
 	$(MAKE) --no-print-directory handoff-tile handoff-top $(R15_HANDOFF_VARS)
 	$(R15_HANDOFF_EXTRA)
-	ls -l $(HANDOFF)/sru_tile $(HANDOFF)/sru
+	$(MAKE) --no-print-directory handoff-tile handoff-top $(G_TOP_HANDOFF_VARS)
+	$(G_TOP_HANDOFF_EXTRA)
+	ls -l $(HANDOFF)/sru_tile $(HANDOFF)/sru $(G_HANDOFF)/sru_tile $(G_HANDOFF)/sru
 
 handoff-base: handoff-tile handoff-top
 	ls -l $(HANDOFF)/sru_tile $(HANDOFF)/sru
@@ -84,7 +87,7 @@ HANDOFF_TILE_VIEWS := $(TOP_TILE_LEF) $(HANDOFF_TILE_VIEW_DIR)/sru_tile.gds \
 HANDOFF_TILE_INPUTS := $(TILE_RESULTS)/6_final.odb $(TILE_RESULTS)/6_final.def $(TILE_RESULTS)/6_final.gds \
                        $(HANDOFF_TILE_VIEWS) \
                        $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_SIGNOFF)/$(HANDOFF_TILE_NAME)/parasitics/$(corner).spef) \
-                       $(foreach mode,$(HANDOFF_MODES),constraints/sru_tile/$(mode).sdc)
+                       $(foreach mode,$(HANDOFF_MODES),$(TILE_CONSTRAINTS)/$(mode).sdc)
 
 handoff-tile:
 	@$(call handoff_need,$(HANDOFF_TILE_INPUTS))
@@ -98,7 +101,7 @@ handoff-tile:
 	$(foreach corner,$(HANDOFF_CORNERS),cp $(call HANDOFF_TILE_LIB,$(corner)) $(HANDOFF_TILE).new/sru_tile_$(corner).lib;)
 	$(call handoff_netlists,sru_tile,$(TILE_RESULTS)/6_final.odb,$(HANDOFF_TILE).new)
 	$(call handoff_spef,sru_tile,$(HANDOFF_TILE).new,$(HANDOFF_TILE_NAME))
-	$(call handoff_sdc,sru_tile,$(TILE_RESULTS)/6_final.odb,$(HANDOFF_TILE).new,tile_libs,$(HANDOFF_TILE_NAME),constraints/sru_tile)
+	$(call $(if $(HANDOFF_TILE_SDC_BY_CORNER),handoff_sdc_by_corner,handoff_sdc),sru_tile,$(TILE_RESULTS)/6_final.odb,$(HANDOFF_TILE).new,tile_libs,$(HANDOFF_TILE_NAME),$(TILE_CONSTRAINTS))
 	rm -rf $(HANDOFF_TILE)
 	mv $(HANDOFF_TILE).new $(HANDOFF_TILE)
 

@@ -3,6 +3,10 @@
 
 CHECKS := $(CURDIR)/build/checks
 
+# Rows of signoff/pending for the project's own checks carry this prefix
+# when they concern the 1.1 GHz grade (1100-), none for the 1.0 GHz part
+PENDING_PREFIX ?=
+
 flat-timing xcheck-rtl xcheck-netlist scan-shift-top: private NUM_CORES := 2
 
 # Final views of each level
@@ -31,8 +35,9 @@ FINAL_TOP_SPEF = $(if $(TOP_SIGNED),build/signoff/$(TOP_SIGNOFF_NAME)/parasitics
 # Every mode at both corners, each in a session of its own. All four run,
 # and the target fails on a negative slack in any of them.
 FLAT_CONSTRAINTS ?= constraints/sru
-# Constraints of the top in the project's own checks
+# Constraints of the top and the tile in the project's own checks
 TOP_CONSTRAINTS ?= constraints/sru
+TILE_CONSTRAINTS ?= constraints/sru_tile
 
 flat-timing:
 	@mkdir -p $(CHECKS)/flat_timing
@@ -66,7 +71,7 @@ slack-agreement:
 	@start=$$SECONDS; failed=0; \
 	$(foreach corner,SS FF,\
 	  SLACK_DB=$(TILE_RESULTS)/6_final.odb SLACK_SPEF=$(TILE_RESULTS)/6_final_rcx.spef \
-	  SLACK_SDC=constraints/sru_tile/func.sdc PORT_CORNER=$(corner) SLACK_LIBS='$(call tile_libs,$(corner))' \
+	  SLACK_SDC=$(TILE_CONSTRAINTS)/func.sdc PORT_CORNER=$(corner) SLACK_LIBS='$(call tile_libs,$(corner))' \
 	  SLACK_FILE=$(SLACK_DIR)/sru_tile_$(corner).tsv \
 	  $(PNR) flow/endpoint_slack.tcl > $(SLACK_DIR)/sru_tile_$(corner).log || failed=1; \
 	  echo "tile, func, $(corner):"; \
@@ -83,7 +88,7 @@ slack-agreement:
 	    build/signoff/$(TOP_SIGNOFF_NAME)/timing/func/$(corner)/sta.tsv > $(SLACK_DIR)/sru_$(corner).txt || failed=1; \
 	  head -3 $(SLACK_DIR)/sru_$(corner).txt; sed -n '/^FAIL/p' $(SLACK_DIR)/sru_$(corner).txt;) \
 	echo "slack-agreement: $$((SECONDS - start)) s, reports in $(SLACK_DIR)"; \
-	listed=$$(sed -n 's/^slack-agreement  *//p' signoff/pending 2>/dev/null || true); \
+	listed=$$(sed -n 's/^$(PENDING_PREFIX)slack-agreement  *//p' signoff/pending 2>/dev/null || true); \
 	if [ $$failed -ne 0 ] && [ -n "$$listed" ]; then \
 	  echo "OPEN slack-agreement, listed in signoff/pending: $$listed"; \
 	elif [ $$failed -eq 0 ] && [ -n "$$listed" ]; then \
@@ -102,7 +107,7 @@ release-targets:
 	@test -n "$(TOP_SIGNED)" || { echo "release-targets: the top's sign-off is not of its final layout"; exit 1; }
 	python3 flow/release_targets.py --report build/signoff/$(TOP_SIGNOFF_NAME)/report.json \
 	  $(RELEASE_HOLD_COUNT) --own-power-mw 4.75 --route-hold-cells 150 \
-	  $(RELEASE_TARGETS_ARGS)
+	  --pending <(sed -n 's/^$(PENDING_PREFIX)//p' signoff/pending) $(RELEASE_TARGETS_ARGS)
 
 # Four-state run
 # From an unknown state through both resets, on the RTL and on the final
@@ -196,7 +201,8 @@ SIGNOFF_BUILDS := synth-tile floorplan-tile place-tile cts-tile route-tile gds-t
 # Release 1.5: the base is rebuilt and held to release 1.1's DEFs, the tile
 # ECO is made on it and signed off, release 1.4's top is laid out with the
 # tile ECO's views and held to its DEF, the metal-only ECO is made on it, and
-# the sign-off and own checks then run on these layouts
+# the sign-off and own checks then run on these layouts. The 1.1 GHz grade
+# follows: its tile and top are laid out, signed off and checked in turn.
 SIGNOFF_STEPS := signoff-tile views-tile gds-top eco-base bench-counters eco-locked-bench \
                  eco-tile-signoff eco-tile-views signoff-r15 \
                  r15-check-flat-timing r15-check-boundary-timing r15-check-slack-agreement \
@@ -204,7 +210,12 @@ SIGNOFF_STEPS := signoff-tile views-tile gds-top eco-base bench-counters eco-loc
                  scan-shift-tile r15-check-scan-shift-top check-tile-floorplan check-r14-floorplan \
                  r15-check-loop-report-top check-spares-r15 r15-check-crosstalk port-reference-r15 \
                  slack-change-r15 paths-r15 r15-checks-fail check-spares-wired scan-shift-used-spare \
-                 bench-output-buffer-r15
+                 bench-output-buffer-r15 \
+                 ci-bench-patches signoff-tile-1100 views-tile-1100 signoff-1100 \
+                 g1100-check-flat-timing g1100-check-boundary-timing g1100-check-slack-agreement \
+                 g1100-check-release-targets g1100-check-xcheck g1100-check-check-vt scan-shift-tile-1100 \
+                 g1100-check-scan-shift-top check-tile-1100-floorplan check-1100-floorplan \
+                 g1100-check-loop-report-top check-spares-1100 g1100-check-crosstalk port-reference-1100
 
 signoff:
 	@passed=0; failed=0; built=""; \

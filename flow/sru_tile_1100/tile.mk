@@ -231,7 +231,7 @@ G_TILE_SIGNED = $(call signed_off,sru_tile_1100,$(G_TILE_FINAL)/6_final.def)
 G_TILE_SPEF = build/signoff/sru_tile_1100/parasitics/$(1).spef
 
 views-tile-1100: finish-tile-1100
-	$(call stage,tile1100_views,$(STAMPS)/tile1100_final $(G_TILE_SDC) $(TILE_VIEWS) $(SPARE_CHECKS) \
+	$(call stage,tile1100_views,$(STAMPS)/tile1100_final $(G_TILE_SDC) $(TILE_VIEWS) $(SPARE_CHECKS) flow/latest_register.tcl \
 	    $(foreach corner,SS TT FF,$(call G_TILE_SPEF,$(corner))),\
 	  $(call tile_libs,SS) $(call tile_libs,TT) $(call tile_libs,FF) $(OPENROAD_EXE) $(TILE_SPARE_RADIUS),\
 	  test -n "$(G_TILE_SIGNED)" || { echo "views-tile-1100: the grade tile's sign-off has not run on this layout"; exit 1; }; \
@@ -250,6 +250,14 @@ views-tile-1100: finish-tile-1100
 	  cp $(G_TILE_FINAL)/6_final.gds $(G_TILE_VIEWS)/sru_tile.gds; \
 	  cp $(G_TILE_FINAL)/6_final.v $(G_TILE_VIEWS)/sru_tile.v; \
 	  cp $(call G_TILE_SPEF,SS) $(G_TILE_VIEWS)/sru_tile.spef; \
+	  LATEST_LIBS='$(call tile_libs,SS)' LATEST_NETLIST=build/signoff/sru_tile_1100/layout/final.v \
+	  LATEST_SPEF=$(call G_TILE_SPEF,SS) LATEST_SDC=$(G_TILE_VIEWS)/sru_tile.sdc \
+	    $(PNR) flow/latest_register.tcl > $(G_TILE_VIEWS)/latest_register.log \
+	    || { tail -20 $(G_TILE_VIEWS)/latest_register.log; exit 1; }; \
+	  grep '^latest register' $(G_TILE_VIEWS)/latest_register.log; \
+	  sed -n 's/^latest register: .* offset \(-*[0-9.]*\) ps$$/\1/p' $(G_TILE_VIEWS)/latest_register.log \
+	    > $(G_TILE_VIEWS)/latency_offset.txt; \
+	  test -s $(G_TILE_VIEWS)/latency_offset.txt; \
 	  ls -l $(G_TILE_VIEWS))
 
 .PHONY: abstract-tile-1100 early-tile-1100
@@ -271,3 +279,14 @@ abstract-tile-1100: place-tile-1100
 # Constraints and taps of the placed tile, as CI holds the 1.0 GHz tile
 early-tile-1100: place-tile-1100
 	signoff run signoff/sru_tile_1100.toml --early $(G_TILE_RESULTS)/3_place.def
+
+# Scan shift of the final tile: every chain flushed through the routed
+# netlist, spare flops off the chains, with each chain's length and whether
+# it inverts
+.PHONY: scan-shift-tile-1100
+
+scan-shift-tile-1100: private NUM_CORES := 2
+
+scan-shift-tile-1100:
+	python3 flow/scan_shift.py --netlist $(G_TILE_FINAL)/6_final.v --top sru_tile --chains 8 \
+	  --work $(G_TILE)/scan --simulator '$(SIM_NETLIST)' --unchained 'spare_*'

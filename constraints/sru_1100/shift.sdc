@@ -1,0 +1,55 @@
+# sru, scan shift (ps, fF), 1.1 GHz grade
+
+# Clocks
+create_clock -name clk -period 10000 [get_ports clk]
+create_clock -name apb_pclk -period 10000 [get_ports apb_pclk]
+set_clock_uncertainty -setup 30 [get_clocks {clk apb_pclk}]
+set_clock_uncertainty -hold 8 [get_clocks {clk apb_pclk}]
+
+# scan_en is held high while the chains shift
+set_case_analysis 1 [get_ports scan_en]
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+# The SRAMs have a typical view only, so their cells get 10% each way.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram*]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram*]
+
+# Port budgets: half the shift period on each side, as at the tester
+source [file join [file dirname [info script]] port_reference.tcl]
+
+set core_in [get_ports {in_* out_* scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]} -filter "direction == input"]
+set core_out [get_ports {in_* out_* scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]} -filter "direction == output"]
+port_input clk 5000 0 $core_in
+port_output clk 5000 0 $core_out
+
+set apb_in [get_ports {apb_paddr[*] apb_psel apb_penable apb_pwrite apb_pwdata[*] scan_in[8]}]
+set apb_out [get_ports {apb_* scan_out[8]} -filter "direction == output"]
+port_input apb_pclk 5000 0 $apb_in
+port_output apb_pclk 5000 0 $apb_out
+
+# scan_en reaches the flops of both clocks, so it is timed against each.
+port_input clk 5000 0 [get_ports scan_en]
+port_input apb_pclk 5000 0 [get_ports scan_en] -add_delay
+
+# Asynchronous resets
+# rst_n enters only the core reset synchronizer, and apb_presetn only its two
+# synchronizers (one on each clock). Their first stages may go metastable, so
+# hold is not checked, and the delay to them is bounded by one core period.
+set_max_delay -ignore_clock_latency 909 -from [get_ports {rst_n apb_presetn}]
+set_false_path -hold -from [get_ports {rst_n apb_presetn}]
+
+# Crossings between clk and apb_pclk
+# The two clocks stay asynchronous in shift, and each chain keeps to one
+# clock. The handshake's paths are bounded as in the functional mode.
+set_max_delay -ignore_clock_latency 909 -from [get_clocks clk] -to [get_clocks apb_pclk]
+set_max_delay -ignore_clock_latency 909 -from [get_clocks apb_pclk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks apb_pclk]
+set_false_path -hold -from [get_clocks apb_pclk] -to [get_clocks clk]
