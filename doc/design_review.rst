@@ -510,3 +510,79 @@ fail.
      - The long wires ask for spacing only.
      - the route log of ``make r15-route`` (non-default rule written as
        taper) and the bound of ``make r15-check-crosstalk``
+   * - DR-58
+     - high
+     - The tile's worst path reads 32 ps worse in the crosstalk bound than
+       plain, so a grade judged on plain parasitics starts its layouts
+       short.
+     - The diagnosis and the loop floor are taken plain and in the bound,
+       and the Vt recovery keeps +25 ps plain and +3 ps in the bound.
+     - ``make diagnosis-1100``, ``make loop-floor-1100``, the Vt recovery
+       logs of ``make vt-tile-1100`` and ``make vt-1100``, and ``make
+       g1100-check-crosstalk``
+   * - DR-59
+     - medium
+     - A synthesis at 909 ps grows the tile's scan netlist and starts the
+       kept outline above 61%.
+     - The tile is synthesized at high effort, best of four seeds, and the
+       floorplan check stays as it is.
+     - the grade tile's synthesis area report and ``make
+       check-tile-1100-floorplan``
+   * - DR-60
+     - medium
+     - A grade held only to no negative slack passes with less than the
+       margins that every release since 1.1 keeps.
+     - Both grade configurations carry setup at least +20 ps and hold at
+       least +5 ps as goals.
+     - the goals check of the sign-off of ``sru_tile_1100`` and
+       ``sru_1100``
+   * - DR-61
+     - medium
+     - Port delays typed in as per-corner arrival figures read about 250 ps
+       off in the sign-off's early run, whose clocks are ideal.
+     - The tile counts its ports from the mean clock arrival measured as
+       the SDC is read, and the top uses its figures only where the
+       session measures a built tree.
+     - CI's ``signoff --early`` runs of both grade levels (``make
+       ci-early-tile-1100``, ``make ci-early-1100``)
+   * - DR-62
+     - medium
+     - Both grade levels are stitched again by placement, so notes that
+       copy release 1.5's chain table hand the tester wrong lengths and
+       inversions.
+     - The grade's integration notes give its own chain table, as its
+       scan shift prints it.
+     - ``make scan-shift-tile-1100`` and ``make g1100-check-scan-shift-top``
+       in the release run
+   * - DR-63
+     - medium
+     - The tile's port reference picked afresh in each session ties
+       between registers a few ps apart, and the flow and the sign-off
+       then disagree on the ports.
+     - One-corner sessions take the mean itself as a figure; the flow's
+       two-corner repairs take the register nearest the mean.
+     - ``make g1100-check-slack-agreement`` (tile within 3 ps at SS and FF)
+   * - DR-64
+     - medium
+     - The Vt recovery returns a cell whose own pins keep their margins
+       while a neighbour's path, whose load the twin changes, loses it.
+     - The whole design is timed after the returns, and the latest returns
+       are taken back until both scenes meet their margins.
+     - the Vt recovery log (``taken back``) and the sign-off's setup goal
+   * - DR-65
+     - medium
+     - The grade's own checks read the 1.0 GHz part's open rows of the
+       pending list and pass or open on the wrong part's items.
+     - Own rows of the grade carry the prefix ``1100-``, which its checks
+       read alone.
+     - ``make g1100-check-release-targets`` and ``make
+       g1100-check-slack-agreement``
+   * - DR-66
+     - medium
+     - A change for the grade alters a file that the 1.0 GHz chain reads
+       and moves one of its released DEFs.
+     - The grade's flow, constraints and configurations are new files; the
+       shared check recipes gain variables whose defaults are the old
+       values.
+     - the release run: ``eco-base``, ``r15-start`` and the sign-off of
+       ``sru_tile_eco`` and ``sru_r15``

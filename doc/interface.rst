@@ -11,13 +11,23 @@ and of the tile (``sru_tile``), and the register map. The reference model in
 The lane count ``LANES`` is a package parameter (1 or 2). This release is
 built with ``LANES = 2``.
 
+The unit comes in two parts with the same function: the 1.0 GHz part
+(releases 1.1 to 1.5) and the 1.1 GHz grade (release 1.6, top ``sru_1100``
+with tile ``sru_tile_1100``). Both have the same pins, pin order and
+outline, the same register map and the same streams, so either part drops
+into the cluster in place of the other. They differ in the core clock (a
+period of 1,000 ps against 909 ps) and in the scan chains. Each part
+stitches its chains by its own placement, so their lengths and inversions
+are the part's own, and the integration notes give each part's chain table.
+Everything on this page that counts cycles holds for both parts.
+
 Top ports
 ---------
 
 ======================  ====  =====  ==========  ================================================
 port                    dir   width  clock       use
 ======================  ====  =====  ==========  ================================================
-``clk``                 in    1                  core clock, 1.0 GHz (10 ns in shift)
+``clk``                 in    1                  core clock, 1.0 or 1.1 GHz (10 ns in shift)
 ``rst_n``               in    1      async       core reset, active low
 ``in_valid``            in    1      clk         input stream valid
 ``in_ready``            out   1      clk         input stream ready
