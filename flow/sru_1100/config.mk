@@ -3,8 +3,5 @@
 SRU_1100_FLOW := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 include $(SRU_1100_FLOW)/../sru_r14/config.mk
 
-# Placement
-export PRE_GLOBAL_PLACE_TCL = $(SRU_1100_FLOW)/global_place.tcl
-
 # Routing
 export POST_GLOBAL_ROUTE_TCL = $(SRU_1100_FLOW)/global_route.tcl

@@ -45,7 +45,7 @@ G_TOP_PORT_TOLERANCE_ESTIMATE := 5
 G_TOP_PORT_TOLERANCE := 1
 
 G_TOP_FLOORPLAN := $(TOP_FLOORPLAN) $(G_TOP_FLOW)/config.mk flow/sru_1100/config.mk
-G_TOP_PLACE := $(TOP_PLACE) $(TOP_RESULTS)/3_2_place_iop.tcl $(R13_FLOW)/pins.tcl flow/sru_1100/global_place.tcl $(R13_FLOW)/place_groups.tcl $(R13_FLOW)/place_spares.tcl $(R13_FLOW)/spares.tcl eco/spares.tcl
+G_TOP_PLACE := $(TOP_PLACE) $(TOP_RESULTS)/3_2_place_iop.tcl $(R13_FLOW)/pins.tcl $(R13_FLOW)/global_place.tcl $(R13_FLOW)/place_groups.tcl $(R13_FLOW)/place_spares.tcl $(R13_FLOW)/spares.tcl eco/spares.tcl
 G_TOP_CTS := $(TOP_CTS) tools/bound_repair_options.tcl $(R13_FLOW)/clock_trunk.tcl $(G_TOP_FLOW)/clock_trunk.tcl $(G_TOP_FLOW)/cts_repair.tcl flow/port_modes.tcl $(G_TOP_SDC)/flow.sdc
 G_TOP_ROUTE := $(TOP_ROUTE) flow/sru_1100/global_route.tcl $(G_TOP_FLOW)/route_bound.tcl tools/bound_repair_options.tcl $(R13_FLOW)/pin_shapes.py $(TOP_RESULTS)/3_place.def $(G_TOP_SDC)/func.sdc $(G_TOP_SDC)/port_reference.tcl flow/port_modes.tcl
 
