@@ -69,7 +69,18 @@ proc cell_setup { inst } {
   return $worst
 }
 
+# Leakage of the session's first scene (the slow corner), in mW
+proc leakage_mw {} {
+  with_output_to_variable text { report_power -scene plain }
+  if { ![regexp {\nTotal\s+\S+\s+\S+\s+(\S+)} $text -> watts] } {
+    puts "Error: vt recovery: no total in the power report"
+    exit 1
+  }
+  expr { 1e3 * $watts }
+}
+
 set start_worst [worst_setup]
+set start_leakage [leakage_mw]
 puts [format "vt recovery: worst setup %.2f ps against the margins before" $start_worst]
 
 # Ends that miss first take SLVT on their paths, by threshold swaps alone,
@@ -166,6 +177,7 @@ set end_worst [worst_setup]
 set slvt_after [expr { $slvt_before + $clock_cells - [llength $returned] }]
 puts [format "vt recovery: %d of %d SLVT cells returned to LVT (%d taken back), SLVT %d of %d cells (%.1f%%), worst setup %.2f ps against the margins" \
   [llength $returned] $slvt_before $taken_back $slvt_after $total [expr { 100.0 * $slvt_after / $total }] $end_worst]
+puts [format "vt recovery: leakage at the slow corner %.4f mW before, %.4f mW after" $start_leakage [leakage_mw]]
 if { $end_worst < 0 && $start_worst >= 0 } {
   puts "Error: vt recovery: the margins are missed after the returns"
   exit 1

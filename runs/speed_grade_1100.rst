@@ -117,3 +117,69 @@ Plan by class
 * Fraction loops and SRAM reads: no change; they meet 909 ps as they stand.
 * RTL: no change is planned. A third patch comes in only if a path outside
   the loops can't be closed.
+
+Tile layout
+-----------
+
+The grade's tile (``flow/sru_tile_1100``) keeps the 1.0 GHz outline,
+floorplan, pin sides and hooks. Its flow runs with 6 threads and each
+trial below was judged on the routed tile and its sign-off. Unless noted,
+figures are setup at SS and hold at FF on the flow's extraction of the
+final tile.
+
+=====================================================  ==============  ======================================================
+trial                                                  result          what it showed
+=====================================================  ==============  ======================================================
+synthesis at 909 ps, default effort                    1,375.0 um2     3.9% over 1.0 GHz (1,323.7 um2), a 62.4% start
+synthesis at high effort                               1,309.1 um2     routed +44.2 ps plain, SLVT 31.1% before recovery
+Vt recovery on that layout                             SLVT 9.7%       sign-off setup +25.7, hold +11.2 ps; sdc check
+                                                                       failed, the reference register 2.8 ps ahead of the
+                                                                       mean at SS
+named register, budgets 5 ps harder both ways          hold -23 ps     inputs' hold at the port registers; repair found no
+                                                                       room for hold cells near the pins (65.7% after the
+                                                                       setup repair sized 3,540 cells)
+repair of failing paths' cells only, hold padded       hold -24 ps     the same: 324 hold cells, then no room
+only where it misses
+guard on the inputs' setup and outputs' hold alone     sdc FAIL (FF)   the register lay 2.5 ps behind the mean at FF
+another register, picked 2.3 to 2.8 ps ahead           moved 9 ps      the next layout placed it 9.3 ps ahead at SS: a
+                                                                       register's offset from the mean is not stable
+mean as a figure in one-corner sessions                synthesis       1,336.0 um2 and one M4 edge over capacity on the
+                                                       drew again      global route
+the same, synthesis best of four seeds                 1,317.3 um2     routed +35.4 ps; after recovery +25.7 ps, hold
+                                                                       +11.6 ps at FF, SLVT 12.8%; sign-off passes
+=====================================================  ==============  ======================================================
+
+A single register near the mean is a poor reference for the grade: its
+offset from the mean moved by up to 9 ps between layouts, either way, and
+the sign-off holds every port budget against the mean itself at every
+corner. The tile's SDC therefore takes the mean as a figure wherever the
+session has one corner (the sign-off, the flow's reports and every own
+check), measured as the SDC is read, so it is 0 before the tree and in the
+early run. Only the flow's repairs, which time two corners in one session,
+fall back to the register nearest the mean.
+
+The first layouts also showed that the grade's synthesis draws its cells
+anew with any change of the SDC's text, between 1,309 and 1,336 um2.
+Taking the best of four seeds by the synthesis estimate settles it at
+1,317.3 um2, 0.5% below the 1.0 GHz netlist, so the scan netlist starts the
+outline at about 59.8% (1.0 GHz: 60.1%).
+
+Vt recovery
+~~~~~~~~~~~
+
+The repairs after placement and after the tree spend SLVT freely: the
+routed tile held 2,422 SLVT cells before recovery. The recovery first
+meets both margins by threshold swaps alone where an end misses, then
+returns cells to LVT, the most slack first, and takes back the latest
+returns until the plain scene keeps +25 ps and the bound +3 ps. Cells of
+the clock network keep their Vt (30 in the tile). The first version also
+returned 14 clock buffers and a clock gate, which the sign-off still
+passed but which moved the tree after its repair.
+
+=============================  ===========================================
+tile, final layout             figure
+=============================  ===========================================
+SLVT returned to LVT           1,147 of 2,392 candidates, 303 taken back
+SLVT left                      1,275 of 9,986 cells (12.8%)
+worst setup after recovery     +0.48 ps against the margins (+25.7 plain)
+=============================  ===========================================
