@@ -43,8 +43,8 @@ reason = "scan flops are swapped in and the chains stitched after synthesis"
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["func"]
-input_ns = [0.0, 0.5]
-output_ns = [0.0, 0.5]
+input_ns = [0.0, 0.455]
+output_ns = [0.0, 0.455]
 
 # Crossings
 [[crossing]]

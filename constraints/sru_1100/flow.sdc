@@ -42,11 +42,11 @@ port_output apb_pclk 5000 0 $apb_out
 # chain 8 on apb_pclk.
 set core_chains [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set core_chain_ends [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
-port_input clk 500 0 $core_chains
-port_output clk 500 0 $core_chain_ends
+port_input clk 455 0 $core_chains
+port_output clk 455 0 $core_chain_ends
 # Unlike the functional mode, scan_en is left free and timed like a core
 # input, so that the shift paths between flops get hold repair in the flow.
-port_input clk 500 0 [get_ports scan_en]
+port_input clk 455 0 [get_ports scan_en]
 # scan_en also reaches the APB domain's flops and clock gates, where apb_pclk
 # gives it half its period as in the other chains of that domain. Launched on
 # clk, it would have to arrive there one core period before an apb_pclk edge,

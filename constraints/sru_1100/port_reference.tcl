@@ -11,9 +11,10 @@
 #
 # The repairs size the registers for the port budgets, which moves their
 # mean clock arrival by a few ps, so the figures feed back into the layout
-# that they are measured on. Each pair spans what the grade's first layout
-# measured, widened by 2 ps on each side (1 ps for apb_pclk) so that the
-# layout built with it measures inside. The tiles' registers lie earlier
+# that they are measured on. Each pair spans what the grade's layout on its
+# final tile views was expected to measure, from the tree's means and the
+# first layout's step from those to extraction, widened by 2 ps on each
+# side so that the layout built with it measures inside. The tiles' registers lie earlier
 # than the top's in the grade, so the flat mean is the lower of the two.
 #
 # A run that times the clocks ideal, as the sign-off's early run does, reads
@@ -21,8 +22,8 @@
 # figures would then shift every port by the tree's delay, so such a run
 # gets none.
 set ::port_reference {
-  clk      {SS {254.3 264.8} TT {191.6 202.2} FF {156.9 168.0}}
-  apb_pclk {SS {70.4 72.5}   TT {52.5 54.6}   FF {43.0 45.1}}
+  clk      {SS {264.0 274.5} TT {199.1 209.5} FF {162.5 173.6}}
+  apb_pclk {SS {81.7 85.7}   TT {60.4 64.4}   FF {47.2 51.2}}
 }
 
 # A session names its corner by PORT_CORNER in its environment. One that
