@@ -721,3 +721,77 @@ No spare flop was needed, so the scan chains keep their lengths. The spare
 check, the spare map and the scan shift decide use by connectivity (a cell
 whose output drives a load, or whose inputs have left its group's ties, is
 logic) and count, map and excuse only the unused cells.
+
+Release 1.6: the 1.1 GHz grade
+------------------------------
+
+Release 1.6 adds a second part, closed at a core clock of 909 ps, beside
+the 1.0 GHz part, which stays as release 1.5 left it. The grade has the
+same function (release 1.5's RTL with both patches, ``LANES = 2``, the
+loops in one cycle), the same pins and outlines, and flows, constraints
+and sign-off configurations of its own (``sru_tile_1100`` and
+``sru_1100``). The diagnosis of release 1.5's layouts at 909 ps and the
+plan by class are in the grade's run record.
+
+Synthesis
+~~~~~~~~~
+
+Both levels are synthesized again at 909 ps. At the default effort the
+tile's netlist grew 3.9%, which would have started the kept outline at
+62.4%. At high effort, with the best of four seeds by the synthesis
+estimate, it comes out 0.5% smaller than the 1.0 GHz netlist (1,317.3
+against 1,323.7 um2), so the scan netlist starts the outline near 60%
+as the specification asks. A single build drew its cells anew with any
+change of the SDC's text and ranged from 1,309 to 1,336 um2, and the four
+seeds keep the result from riding on that.
+
+Tile ports
+~~~~~~~~~~
+
+The tile's ports count from the mean clock arrival over its registers.
+Every session with one corner (the sign-off, the flow's reports and the
+project's own checks) takes the mean as a figure, measured as the SDC is
+read. Before the tree and in the sign-off's early run, whose clocks are
+ideal, that figure is 0. The flow's repairs time two corners in one
+session, which one figure can't serve, and count from the register
+nearest the mean. A register named in the SDC was tried first, but its
+offset from the mean moved by up to 9 ps between two layouts, either way,
+and the sign-off holds every budget against the mean itself. The ports
+keep the 1.0 GHz split of the cycle: 65% outside (591 ps), 35% in the
+tile.
+
+Vt recovery
+~~~~~~~~~~~
+
+The repairs after placement and after the tree use SLVT where a path
+misses, and at 909 ps that reached 31% of the tile's cells. The last step
+of each level's flow is a Vt recovery on the routed database. It times
+setup at SS in two scenes, on the plain extraction and in the crosstalk
+bound, with each scene's margin folded into its uncertainty (+25 ps plain,
++3 ps in the bound). Where an end misses, threshold swaps alone meet it
+first. Then every SLVT cell whose pins keep both margins with its LVT twin
+goes back to LVT, the most slack first. The twin has the same footprint
+and pins, so no route changes. Cells of the clock network keep their Vt.
+Because a twin also changes the load on its drivers, the whole design is
+timed after the returns and the latest returns are taken back until both
+scenes meet their margins.
+
+Top
+~~~
+
+The top keeps release 1.4's method and hooks: the regions, the clock
+spacing rules and tile drivers, the balance to the tile's latest
+functional register, the port figures per corner, hold padded only where
+it misses, and the repair after routing against the crosstalk bound. The
+views step of the grade's tile measures the offset between its latest
+register and its latest clock path, which ends at a spare flop.
+
+The full global route after the repairs goes by congestion alone. Routed
+by slack as well, it ended one track short on two M2 edges at the west
+mouth of the strip under the keep-out, where the root's copies to the
+tiles east of the keep-out cross, on three layouts. The scan ports and
+``scan_en`` get half of the 909 ps period in the layout's SDC (455 ps).
+With the 1.0 GHz part's 500 ps, and the grade tile's slower ``scan_en``
+distribution (setup 127 to 162 ps in its view, against 93 to 113 ps), the
+repair after the tree added 2,191 buffers and pushed the strip's mouth
+over capacity again.

@@ -177,8 +177,13 @@ if { $level eq "top" && "hold" in $checks } {
   puts $report "tile clock pins"
   puts $report [format "%-14s %8s %8s %8s %8s %10s  %s" tile "slew min" "slew max" "arr min" "arr max" "own hold" net]
   foreach tile [lsort [lmap cell [get_cells -filter "ref_name == sru_tile" *] { get_full_name $cell }]] {
-    # The tile's first clock buffers stand right behind its pin
-    set loads [get_pins $tile/clkbuf_1_*/A]
+    # The tile's first clock buffers stand right behind its pin. A tree
+    # without a level-1 split (the 1.1 GHz tile's) is read at the loads of
+    # the pin's own net.
+    set loads [get_pins -quiet $tile/clkbuf_1_*/A]
+    if { ![llength $loads] } {
+      set loads [get_pins -of_objects [get_nets $tile/clk] -filter "direction == input"]
+    }
     set values {}
     foreach property {slew_min_rise slew_max_rise arrival_min_rise arrival_max_rise} {
       lappend values [tcl::mathfunc::max {*}[lmap load $loads { get_property $load $property }]]

@@ -183,3 +183,52 @@ SLVT returned to LVT           1,147 of 2,392 candidates, 303 taken back
 SLVT left                      1,275 of 9,986 cells (12.8%)
 worst setup after recovery     +0.48 ps against the margins (+25.7 plain)
 =============================  ===========================================
+
+Top layout
+----------
+
+The grade's top (``flow/sru_1100``) takes release 1.4's hooks with the
+grade's synthesis, tile views and constraints. Each layout ran with 4
+threads; trials T1 and T2 ran in checkouts of their own beside layout C,
+from the same commit, with one setting changed on the make command line.
+
+======  =============================================  ===============================================================
+layout  change                                         result
+======  =============================================  ===============================================================
+A       first layout, port figures guessed from the    full global route after the repairs 1 track short on two M2
+        tree and release 1.4's flat offsets            edges at the west mouth of the strip (140% of what detailed
+                                                       routing can fill, 128 to 131% at release 1.4)
+A2      cells kept out of the strip's first 2 um       the same route, to the um: the strip has no rows
+A3      full route by congestion alone                 no overflow; routed plain +50.4 ps, 733 hold cells after
+        (``-critical_nets_percentage 0``)              routing; its views mean at SS 262.7 ps, flat 256.3 ps
+B       tile views of the final tile, figures from A   1 M2 edge short again; the repair after the tree added 2,191
+                                                       buffers, chasing ``scan_en`` into the tiles (500 ps budget)
+C       scan ports and ``scan_en`` at 455 ps           no overflow, 1,529 buffers after the tree; plain +56.6 ps,
+                                                       bound at the route +8.5 / hold +1.9 ps; 775 hold cells after
+                                                       routing; after the Vt recovery +35.9 ps, FF hold +7.1 ps;
+                                                       flat bound setup +3.47 ps, FF hold -1.83 ps (scan hops out of
+                                                       ``g_tile[7]`` and ``g_tile[6]``)
+T1      C with a 2x spacing rule on the leaf clock     862 hold cells after routing
+        nets (``G_TOP_LEAF_SPACING=2``)
+T2      C with 20 ps of hold margin on the global      578 hold cells after routing, the route's bound setup -3.8 ps
+        routes (``G_TOP_GRT_HOLD_MARGIN=20``)
+======  =============================================  ===============================================================
+
+Port figures. The tree of the final tile views moved the top's mean clock
+arrival by about 13 ps at SS against layout A, and the apb_pclk tree's mean
+moved from 72 to 84 to 98 ps at SS over A, B and C. The figures of the
+release layout are C's means, widened by 3 ps on each side for clk and set
+20 ps wide for apb_pclk, whose ports have 5 ns budgets.
+
+Hold across the tiles' edges. On layout C the repair after routing read
+the scan hops out of ``g_tile[7]`` and ``g_tile[6]`` with the tiles as
+views 10.8 ps above flat timing in the bound at FF, so the release layout
+gives the clock pins across the tiles' edges 12 ps more hold margin in that
+repair, where release 1.4 gave 7.
+
+Hold cells after routing. All three layouts that reached routing on the
+final method (C, T1, T2) added far more than 150 cells after routing: the
+leaf spacing rule made it worse, and 20 ps of margin before routing moved
+about a quarter of the cells ahead of routing at the cost of the bound's
+setup. The cells mend the bound's hold on the scan hops and the paths out
+of the tiles, which no estimate before routing reads.

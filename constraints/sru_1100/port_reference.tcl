@@ -11,19 +11,19 @@
 #
 # The repairs size the registers for the port budgets, which moves their
 # mean clock arrival by a few ps, so the figures feed back into the layout
-# that they are measured on. Each pair spans what the grade's layout on its
-# final tile views was expected to measure, from the tree's means and the
-# first layout's step from those to extraction, widened by 2 ps on each
-# side so that the layout built with it measures inside. The tiles' registers lie earlier
-# than the top's in the grade, so the flat mean is the lower of the two.
+# that they are measured on. The clk pairs span what the grade's layout on
+# its final tile views measured, widened by 3 ps on each side so that the
+# layout built with them measures inside. The apb_pclk tree's mean moved by
+# up to 14 ps from one layout to the next (72, 84 and 98 ps at SS), which
+# the APB ports' 5 ns budgets don't feel, so its pairs are 20 ps wide.
 #
 # A run that times the clocks ideal, as the sign-off's early run does, reads
 # the SDC with the tree taken as built but measures every mean as 0. The
 # figures would then shift every port by the tree's delay, so such a run
 # gets none.
 set ::port_reference {
-  clk      {SS {264.0 274.5} TT {199.1 209.5} FF {162.5 173.6}}
-  apb_pclk {SS {81.7 85.7}   TT {60.4 64.4}   FF {47.2 51.2}}
+  clk      {SS {273.2 281.5} TT {206.6 213.2} FF {168.1 176.7}}
+  apb_pclk {SS {85.0 115.0}  TT {62.0 82.0}   FF {47.0 67.0}}
 }
 
 # A session names its corner by PORT_CORNER in its environment. One that

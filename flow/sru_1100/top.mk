@@ -22,14 +22,16 @@ G_TOP_CLOCK_SPACING := 3
 
 # Hold margin of the repair on global routes, and the repair after routing
 # against the crosstalk bound: rounds and margins, then the plain hold
-# margin, all in ps
+# margin, all in ps. Across the tiles' edges the bound's reading with the
+# tiles as views lay 10.8 ps above flat timing at FF on the grade's layout
+# (scan hops out of g_tile[6] and g_tile[7]), so those pins get 12 ps more.
 G_TOP_TREE_HOLD_MARGIN := 0
 G_TOP_GRT_HOLD_MARGIN := 7
 G_TOP_GRT_WIDE_HOLD := 0
 G_TOP_BOUND_ROUNDS := 3
 G_TOP_BOUND_SETUP_MARGIN := 10
 G_TOP_BOUND_HOLD_MARGIN := 2
-G_TOP_BOUND_TILE_HOLD_MARGIN := 7
+G_TOP_BOUND_TILE_HOLD_MARGIN := 12
 G_TOP_BOUND_FINAL_ROUNDS := 2
 G_TOP_BOUND_PLAIN_HOLD_MARGIN := 7
 
@@ -299,9 +301,9 @@ G_TOP_HANDOFF_EXTRA = cp $(G_TILE_VIEWS)/sru_tile_spares.csv $(G_HANDOFF)/sru_ti
 
 # Port reference: the mean clock arrival of the routed top, with the tiles
 # as views and flat at each corner, and that of each repair's own session in
-# its log, against the SDC's figures. PORT_REFERENCE_FIGURES names another
+# its log, against the SDC's figures. G_PORT_REFERENCE_FIGURES names another
 # set of figures to test.
-PORT_REFERENCE_FIGURES ?= $(G_TOP_SDC)/port_reference.tcl
+G_PORT_REFERENCE_FIGURES ?= $(G_TOP_SDC)/port_reference.tcl
 G_TOP_SIGNED := $(wildcard build/signoff/sru_1100/report.json)
 G_TOP_FINAL_NETLIST := $(if $(G_TOP_SIGNED),build/signoff/sru_1100/layout/final.v,$(G_TOP_FINAL)/6_final.v)
 g_top_final_spef = $(if $(G_TOP_SIGNED),build/signoff/sru_1100/parasitics/$(1).spef,$(G_TOP_FINAL)/6_final_rcx.spef)
@@ -318,7 +320,7 @@ port-reference-1100:
 	  REFERENCE_TOP_NETLIST=$(G_TOP_FINAL_NETLIST) REFERENCE_TOP_SPEF=$(call g_top_final_spef,$(corner)) \
 	  REFERENCE_TILE_NETLIST=build/signoff/sru_tile_1100/layout/final.v \
 	  REFERENCE_TILE_SPEF=build/signoff/sru_tile_1100/parasitics/$(corner).spef \
-	  REFERENCE_SDC=$(G_TOP_SDC)/func.sdc REFERENCE_FIGURES=$(PORT_REFERENCE_FIGURES) \
+	  REFERENCE_SDC=$(G_TOP_SDC)/func.sdc REFERENCE_FIGURES=$(G_PORT_REFERENCE_FIGURES) \
 	  REFERENCE_TOLERANCE=$(G_TOP_PORT_TOLERANCE) SRU_LAYOUT_SETTINGS=$(SRU_LAYOUT_SETTINGS) \
 	    $(PNR) flow/check_port_reference.tcl > $(CHECKS)/1100/port_reference/$(reading)_$(corner).log || failed=1; \
 	  grep '^port reference\|^Error' $(CHECKS)/1100/port_reference/$(reading)_$(corner).log || failed=1;)) \
