@@ -4,8 +4,8 @@ patience = 4
 
 [files]
 synth = "build/sru_1100/synth/sru.v"
-def = "build/sru_1100/orfs/results/asap7/sru/base/6_final.def"
-gds = "build/sru_1100/orfs/results/asap7/sru/base/6_final.gds"
+def = "build/sru_1100/orfs/results/asap7/sru/final/6_final.def"
+gds = "build/sru_1100/orfs/results/asap7/sru/final/6_final.gds"
 
 [[mode]]
 name = "func"
