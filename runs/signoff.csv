@@ -13,6 +13,20 @@ sru,setup_slack_ns,0.032112
 sru,synth_cells,14990
 sru,timed_endpoints,21926
 sru,wire_length_um,250180
+sru_1100,bench_coefficients_per_us,275
+sru_1100,cell_area_um2,3233.54
+sru_1100,core_area_um2,49243.5
+sru_1100,die_area_um2,49390.5
+sru_1100,excepted_endpoints,332
+sru_1100,exceptions,14
+sru_1100,hold_slack_ns,0.007252
+sru_1100,max_delays_ns,0.909
+sru_1100,period_ns,0.909
+sru_1100,power_mw,74.2599
+sru_1100,setup_slack_ns,0.032023
+sru_1100,synth_cells,15395
+sru_1100,timed_endpoints,22194
+sru_1100,wire_length_um,316675
 sru_eco,bench_coefficients_per_us,250
 sru_eco,cell_area_um2,3199.67
 sru_eco,core_area_um2,49243.5
