@@ -125,6 +125,85 @@ In the hand-off, the top's GDS, netlists, parasitics, timing models and
 spare map change. The top's LEF and SDCs and every file of the tile are
 release 1.4's (compared in Release 1.5, section "The release run").
 
+1.1 GHz grade (release 1.6)
+---------------------------
+
+The grade is a second part with the same function, pins, pin order,
+outline and register map as the 1.0 GHz part, closed at a core clock of
+909 ps (1.1 GHz). It drops into the cluster in place of the 1.0 GHz part:
+the top's ports, pins and outline are release 1.1's, which the grade's
+sign-off holds by its frozen check. The sections below describe the 1.0 GHz
+part; this one gives what differs for the grade. Its hand-off views are
+built under ``build/handoff/sru_1100/`` (``sru_tile`` and ``sru``), with
+the same files as the 1.0 GHz part's: LEF, GDS, Liberty at SS, TT and FF,
+netlists with and without supply pins, the sign-off's parasitics at each
+corner, the SDCs of both modes for each corner and the spare maps.
+
+=====================================  ==========================  ==========================
+item                                   1.0 GHz part (release 1.5)  1.1 GHz grade (release 1.6)
+=====================================  ==========================  ==========================
+core clock                             1,000 ps                    909 ps
+top, setup and hold at sign-off        +106.6 ps, +7.4 ps          +32.0 ps, +7.3 ps
+tile, setup and hold at sign-off       +35.0 ps, +9.3 ps           +25.8 ps, +11.6 ps
+top's placed cells                     18,767                      19,717
+tile's placed cells                    10,343                      9,986
+SLVT, top and tile                     17.5%, 13.4%                2.8%, 12.8%
+power on the workload, whole unit      69.1 mW                     74.3 mW
+power of the top's own cells           5.544 mW                    5.806 mW
+power of one tile                      1.715 mW                    1.714 mW
+static IR drop, top                    1.69%                       1.86%
+sign-off clock skew, top               39.5 ps                     42.8 ps
+=====================================  ==========================  ==========================
+
+The port budgets are the 1.0 GHz part's: 450 ps outside on ``in_*``, 400
+ps on ``out_*``, 5 ns on ``apb_*``, each way. The scan ports and
+``scan_en`` get half of the core period in the functional mode (455 ps),
+as they get half of 1,000 ps in the 1.0 GHz part. The budgets count from
+the mean clock arrival, which the grade's SDC gives as figures per corner
+(``constraints/sru_1100/port_reference.tcl``):
+
+============  ==================  ==================  ==================
+clock         SS (ps)             TT (ps)             FF (ps)
+============  ==================  ==================  ==================
+``clk``       273.2 to 281.5      206.6 to 213.2      168.1 to 176.7
+``apb_pclk``  85.0 to 115.0       62.0 to 82.0        47.0 to 67.0
+============  ==================  ==================  ==================
+
+The sign-off measured the mean clock arrival of the top's registers on
+``clk`` at 275.8 ps (SS), 210.0 ps (TT) and 173.6 ps (FF), and on
+``apb_pclk`` at 100.0, 72.1 and 57.1 ps. The grade's tile counts its own
+ports from its mean clock arrival as a figure, which its sign-off measured
+at 119.4 ps (SS), 88.4 ps (TT) and 71.3 ps (FF).
+
+The grade's spares are placed as the 1.0 GHz part's: 5 groups of 120 cells
+in each tile (1.20% of its cells, every register within 19.8 um of a group)
+and 14 groups of 336 cells at the top (1.70%, every register within 34.6
+um). The spare maps come with the views.
+
+The grade's chains are stitched by its own placement, so the tester must
+take their lengths and inversions from this table and not from the 1.0
+GHz part's ("Scan"). Both are printed by the grade's scan shift on the
+final netlists (``make scan-shift-tile-1100`` and ``make
+g1100-check-scan-shift-top``). A chain is inverted when the bit shifted in
+at ``scan_in[k]`` comes out of ``scan_out[k]`` complemented.
+
+=====  ============  ==========  =====================  ======  ============
+chain  clock         top flops   tile flops             length  inverted
+=====  ============  ==========  =====================  ======  ============
+0      ``clk``       534         8 x 143                1,678   no
+1      ``clk``       540         8 x 143                1,684   no
+2      ``clk``       536         8 x 143                1,680   no
+3      ``clk``       540         8 x 143                1,684   no
+4      ``clk``       541         8 x 143                1,685   yes
+5      ``clk``       536         8 x 143                1,680   no
+6      ``clk``       539         8 x 143                1,683   yes
+7      ``clk``       542         8 x 144                1,694   no
+8      ``apb_pclk``  84                                 84      no
+=====  ============  ==========  =====================  ======  ============
+
+Inside each grade tile, chains 0 to 6 hold 143 flops and invert, and chain
+7 holds 144 and does not. The spare flops are on no chain.
+
 Outline and pins
 ----------------
 

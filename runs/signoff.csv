@@ -96,6 +96,19 @@ sru_tile,setup_slack_ns,0.033381
 sru_tile,synth_cells,9087
 sru_tile,timed_endpoints,4662
 sru_tile,wire_length_um,45332.5
+sru_tile_1100,bench_coefficients_per_us,275
+sru_tile_1100,cell_area_um2,1514.22
+sru_tile_1100,core_area_um2,2323.76
+sru_tile_1100,die_area_um2,2341.64
+sru_tile_1100,excepted_endpoints,0
+sru_tile_1100,exceptions,2
+sru_tile_1100,hold_slack_ns,0.011582
+sru_tile_1100,period_ns,0.909
+sru_tile_1100,power_mw,1.7136
+sru_tile_1100,setup_slack_ns,0.025792
+sru_tile_1100,synth_cells,8848
+sru_tile_1100,timed_endpoints,4662
+sru_tile_1100,wire_length_um,46507.8
 sru_tile_eco,bench_coefficients_per_us,250
 sru_tile_eco,cell_area_um2,1530.14
 sru_tile_eco,core_area_um2,2323.76

@@ -232,3 +232,48 @@ leaf spacing rule made it worse, and 20 ps of margin before routing moved
 about a quarter of the cells ahead of routing at the cost of the bound's
 setup. The cells mend the bound's hold on the scan hops and the paths out
 of the tiles, which no estimate before routing reads.
+
+Release layout D takes C's means for its port figures and 12 ps of hold
+margin across the tiles' edges. Its full global route after the repairs
+had no overflow, and the repair after routing left the route's bound at
+setup +10.1 ps and hold +0.8 ps, with 862 hold cells added. The Vt
+recovery kept the 423 SLVT cells of the clock network, returned 1,651 of
+1,775 other SLVT cells to LVT and cut the top's leakage at SS from 1.24 to
+1.15 mW. On the flow's extraction the final top reads setup +32.1 ps, hold
++7.2 ps at FF, and the flat crosstalk bound setup +3.47 ps (a tile's own
+path) and hold +0.75 ps at FF. Every port reference mean lay inside its
+figures.
+
+Sign-off before the release run
+-------------------------------
+
+Both levels were signed off with ``--record`` on these layouts, from the
+working tree, before the release run: ``sru_tile_1100`` SIGNOFF PASS (27
+checks) and ``sru_1100`` SIGNOFF PASS (30 checks, the frozen check
+included).
+
+===============================  ===============  ===============  ===============
+figure                           1.5 (1.0 GHz)    1.5 x 1.1        1.6 (909 ps)
+===============================  ===============  ===============  ===============
+top, setup / hold                +106.6 / +7.4    \-               +32.0 / +7.3
+tile, setup / hold               +35.0 / +9.3     \-               +25.8 / +11.6
+top's own power (mW)             5.544            6.098            5.806
+top clock (mW)                   1.939            2.133            2.107
+top registers (mW)               1.866            2.053            2.004
+top logic (mW)                   1.739            1.913            1.695
+top leakage (mW)                 0.977            1.075            0.943
+tile power (mW)                  1.715            1.887            1.714
+tile clock (mW)                  0.288            0.317            0.237
+tile registers (mW)              0.687            0.756            0.727
+tile logic (mW)                  0.740            0.814            0.749
+tile leakage (mW)                0.0228           0.0251           0.0248
+===============================  ===============  ===============  ===============
+
+The power groups are the sign-off's, on each level's workload at its own
+clock; the top's groups also hold the SRAMs' leakage and internal power
+that its own-power figure leaves out. No group of the grade rises faster
+than the clock. The tile's leakage rises 9%, nearly with the clock, with
+12.8% SLVT against 13.4% at 1.0 GHz; which cells carry it was not
+measured. The top's logic and leakage fall, and the Vt recovery left 2.8%
+SLVT where release 1.4's repair had left 17.5%. The tile's clock power
+falls by 18%; its cause was not analysed.
