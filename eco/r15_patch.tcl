@@ -243,7 +243,7 @@ foreach entry $gates {
     $name [$best getName] $best_group $gap_um]
 }
 
-# Sinks already moved: every pin: source must now name the net the pin held
+# Cells that took the new logic
 foreach line $report {
   puts "r15 patch: $line"
 }
