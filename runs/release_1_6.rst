@@ -132,7 +132,33 @@ path (``classify`` of ``flow/diagnosis_classes.py``), and the worst of each
 class. A class missing from a level has no endpoint there. An endpoint's
 worst path decides its class, so at the top the fraction sums' D inputs
 count under the product stage, their scan inputs under the loop, and the
-loop itself is in the loop report below. Register suffixes (``$_DFF_P_``) are dropped.
+loop itself is in the loop report below. Register suffixes (``$_DFF_P_``) are dropped. The table was written
+with this script, run from the release checkout as ``python3 SCRIPT
+build/signoff``::
+
+   import sys, csv
+   sys.path.insert(0, 'flow')
+   from diagnosis_classes import classify, CLASSES
+   root = sys.argv[1]
+   for level, name in (('tile', 'sru_tile_1100'), ('top', 'sru_1100')):
+       for corner, kind in (('SS', 'max'), ('FF', 'min')):
+           worst = {}
+           for row in csv.reader(open(f'{root}/{name}/timing/func/{corner}/sta.tsv'), delimiter='\t'):
+               if row[0] != 'slack' or row[1] != kind:
+                   continue
+               slack, end, start = float(row[4]) * 1000, row[5], row[6]
+               cut = lambda pin: pin.rsplit('/', 1)[0] if '/' in pin else pin
+               item = {'startpoint': cut(start), 'endpoint': cut(end),
+                       'start_cell': 'port' if '/' not in start else ('fakeram' if 'u_ram' in start else 'cell'),
+                       'end_cell': 'port' if '/' not in end else ('ICG' if end.endswith(('/ENA', '/SE')) and 'gate' in end else 'cell')}
+               klass = classify(level, item)
+               if klass not in worst or slack < worst[klass][0]:
+                   worst[klass] = (slack, start, end)
+           check = 'setup' if kind == 'max' else 'hold'
+           for klass in CLASSES:
+               if klass in worst:
+                   slack, start, end = worst[klass]
+                   print(f'{level}|{check} {corner}|{klass}|{slack:+.1f}|{start} -> {end}')
 
 =====  ========  ===============  =========  ==================================================================================================
 level  check     class            slack      path
