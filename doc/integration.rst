@@ -361,7 +361,8 @@ the APB handshake, whose request and acknowledge each pass a two-flop
 synchronizer while the buses beside them are held. Our SDC bounds each
 crossing path by 1 ns and checks no hold across, and the cluster should keep
 those exceptions (they come with the hand-off SDC) and never time the two
-clocks as related.
+clocks as related. ``apb_pclk`` may be stopped while no APB access is in
+progress.
 
 The unit builds its own tree from the ``clk`` pin. A trunk along the south
 margin climbs the channels to the tiles, and the tiles add their own tree
@@ -599,9 +600,10 @@ constants again before it can enable the unit.
 
 An APB reset alone clears the APB slave and the core side of the
 handshake. The core and both streams keep running. An access in progress
-when ``apb_presetn`` falls gets no response, and ``apb_pready`` stays low
-until the handshake is out of reset, so an access that starts right after
-the reset is held and then carried out normally.
+when ``apb_presetn`` falls gets its response only at edges 1 to 3 of the
+reset, and otherwise none. ``apb_pready`` then stays low until the
+handshake is out of reset, so an access that starts right after the reset
+is held and then carried out normally.
 
 The unit counts input beats from its last core reset, so the stream
 neighbours must follow its resets. The tensor-product stage must be reset

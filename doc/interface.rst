@@ -105,10 +105,13 @@ reset with ``rst_n`` or restart at a block boundary after every core reset.
 
 The input buffer holds two blocks. ``in_ready`` is high when the core is out
 of reset, the filling bank has room and either ``CTRL.ENABLE`` is set or a
-block has been begun and is not complete. With ``in_valid`` held high and
+block has been begun and is not complete. ``in_ready`` is high from the
+second ``clk`` cycle after the access cycle of the write that enables the
+unit, when the filling bank has room. With ``in_valid`` held high and
 ``out_ready`` held high, the unit accepts one beat every cycle with two
-lanes (one every two cycles with one lane) and loses no cycle at a block
-boundary once the first block has been taken.
+lanes (with one lane, one every two cycles on average: a block at one beat
+a cycle, then none while the other bank is read) and loses no cycle at a
+block boundary once the first block has been taken.
 
 Output stream
 -------------
@@ -171,7 +174,9 @@ progress. Results still in the output buffer do not clear IDLE.
 STATUS.OUTPEND (release 1.5) is high while a beat of a result waits in the
 output buffer or on the output port and has not been taken, so IDLE high
 with OUTPEND low means that every result has left the unit, and the clock
-can then be stopped. A beat held on the port while ``out_ready`` is low keeps
+can then be stopped. The unit has no clock request. While ``clk`` is
+stopped it takes no input beat, and an APB access waits with
+``apb_pready`` low until ``clk`` runs again. A beat held on the port while ``out_ready`` is low keeps
 OUTPEND high. A read returns OUTPEND as it stands in the access cycle (see
 "Output stream counters" for that cycle). In that cycle OUTPEND is high
 whenever ``out_valid`` is high, and in a read that also returns IDLE high,
@@ -229,8 +234,9 @@ The constant table has 64 rows of 256 bits. Row ``8 * set + i`` holds, for
 places, and its bits 255 to 224 are not used. Software writes a row by
 writing all eight STAGE words and TROW, then 1 to TCMD (COMMIT). It reads a
 row by writing TROW, then 2 to TCMD (FETCH), then reading STAGE, which returns all 256 bits of
-the row as written, unused bits included. The table keeps its contents
-through both resets.
+the row as written, unused bits included. A COMMIT leaves the STAGE words
+as they are. The table keeps its contents through both resets. After
+power-up every row is undefined until it is committed.
 
 Error responses
 ~~~~~~~~~~~~~~~
@@ -315,7 +321,8 @@ the core is in reset complete with ``PSLVERR``. The register file counts
 as in reset from edge 3 of ``rst_n`` to edge 4 of its release, both
 included. An access whose request reaches it in that window fails (rule 1).
 An access that was carried out before the reset completes with its normal
-response, and a write's effect is then cleared by the reset.
+response, and a write's effect on the registers is then cleared by the
+reset, while a row that a COMMIT wrote stays in the table.
 
 ``apb_presetn`` resets the APB side and the core side of the handshake. The
 core domain and the streams keep running. An access in progress when
