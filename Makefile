@@ -237,7 +237,8 @@ include flow/sru/sru.mk
 # Continuous integration: every step runs, and the summary line counts them
 TILE_PLACED_DEF := $(TILE_RESULTS)/3_place.def
 TOP_PLACED_DEF := $(TOP_RESULTS)/3_place.def
-CI_STEPS := model vectors bench-top bench-tile bench-eco bench-r15 bench-counters bench-output-buffer bench-output-buffer-r15 bench-interface place-tile \
+CI_STEPS := model vectors bench-top bench-tile bench-eco bench-r15 bench-counters bench-output-buffer bench-output-buffer-r15 bench-interface bench-r17 bench-interface-r17 \
+            bench-interface-r17-unmended place-tile \
             check-tile-floorplan equiv-tile scan-shift-tile check-tile-vt early-tile place-top check-top-floorplan early-top \
             bench-patches place-tile-1100 check-tile-1100-floorplan early-tile-1100 place-1100 check-1100-floorplan early-1100
 
@@ -281,6 +282,14 @@ ci-bench-eco: eco-sources
 # Release 1.5's ECO: its RTL and bench, with both patches
 ci-bench-r15: eco15-sources
 	signoff run signoff/sru_r15.toml --only lock,design,bench
+
+# Release 1.7's ECO: its RTL and bench, with every patch
+ci-bench-r17: eco17-sources
+	signoff run signoff/sru_r17.toml --only lock,design,bench
+
+ci-bench-interface-r17: bench-interface-r17
+
+ci-bench-interface-r17-unmended: bench-interface-r17-unmended
 
 ci-bench-counters: bench-counters
 
@@ -357,6 +366,9 @@ include flow/sru_r14/top.mk
 include flow/sru_r15/top.mk
 include eco/spare_use.mk
 include eco/bench_r15.mk
+include eco/bench_r17.mk
 include flow/sru_tile_1100/tile.mk
 -include flow/diagnosis_1100.mk
 include flow/sru_1100/top.mk
+include flow/sru_r17/top.mk
+include flow/sru_1100_r17/top.mk

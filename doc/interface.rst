@@ -329,13 +329,18 @@ core domain and the streams keep running. An access in progress when
 ``apb_presetn`` falls gets a response only in the first edges of the reset,
 as below, and a write of it may or may not have taken effect.
 
-The ports are registers behind the synchronizers, so they follow a reset
-late:
+The ports follow a reset late, because the synchronizers delay it.
+``out_valid`` and ``apb_pready`` are registers behind them, and
+``in_ready`` is a register gated by the synchronized core reset:
 
 ===========================  ==========================  ==========================================
 port                         reset                       release
 ===========================  ==========================  ==========================================
-``in_ready``, ``out_valid``  as in normal operation at   low until the unit is enabled again
+``in_ready``                 as in normal operation at   low until the unit is enabled again
+                             edges 1 and 2 of
+                             ``rst_n``, low from edge 3
+                             on
+``out_valid``                as in normal operation at   low until the unit is enabled again
                              edges 1 to 3 of ``rst_n``,
                              low from edge 4 on
 ``apb_pready``               as in normal operation at   low until an access completes
@@ -344,10 +349,10 @@ port                         reset                       release
                              edge 4 on
 ===========================  ==========================  ==========================================
 
-A beat or an APB response can therefore still be transferred at edges 1 to
-3 of a reset. Input beats taken there are lost with their block. Output
-beats taken there carry correct results, and the rest of their coefficient
-is lost. An
+An input beat can still be taken at edges 1 and 2 of ``rst_n``, and is
+lost with its block. An output beat or an APB response can still be
+transferred at edges 1 to 3. Output beats taken there carry correct
+results, and the rest of their coefficient is lost. An
 access that starts in the first cycle after ``apb_presetn`` rises is held
 until edge 3 of the release, then carried out normally.
 
