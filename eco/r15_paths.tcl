@@ -1,5 +1,5 @@
-# Worst setup and hold path through each net of the release 1.5 ECO, at one
-# corner, on a SPEF
+# Worst setup and hold path through each net of an ECO (release 1.5's
+# unless PATHS_NETS names others), at one corner, on a SPEF
 foreach library $::env(PATHS_LIBS) {
   read_liberty $library
 }
@@ -15,22 +15,28 @@ foreach clock [all_clocks] {
 }
 set_operating_conditions -analysis_type on_chip_variation
 
+set pattern eco15_*
+set label "r15 paths"
+if { [info exists ::env(PATHS_NETS)] } {
+  set pattern $::env(PATHS_NETS)
+  set label $::env(PATHS_LABEL)
+}
 set nets {}
-foreach net [get_nets eco15_*] {
+foreach net [get_nets $pattern] {
   lappend nets [get_full_name $net]
 }
 set nets [lsort $nets]
 if { [llength $nets] == 0 } {
-  error "r15 paths: no ECO net in the database"
+  error "$label: no ECO net in the database"
 }
 foreach net $nets {
   foreach { delay check } { max setup min hold } {
     set paths [find_timing_paths -through [get_nets $net] -path_delay $delay]
     if { [llength $paths] == 0 } {
-      error "r15 paths: no $check path through $net"
+      error "$label: no $check path through $net"
     }
     set path [lindex $paths 0]
-    puts [format "r15 paths: %-22s %-5s %7.1f ps  %s -> %s" $net $check [expr { 1e12 * [$path slack] }] \
+    puts [format "%s: %-22s %-5s %7.1f ps  %s -> %s" $label $net $check [expr { 1e12 * [$path slack] }] \
       [get_full_name [[$path startpoint] pin]] [get_full_name [$path pin]]]
   }
 }

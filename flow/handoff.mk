@@ -66,10 +66,10 @@ handoff_spef = $(foreach corner,$(HANDOFF_CORNERS),\
 # names them), and the 1.1 GHz grade's go to a folder of their own
 # (flow/sru_1100/top.mk); release 1.1's come from the base layouts
 handoff:
-	$(MAKE) --no-print-directory handoff-tile handoff-top $(R15_HANDOFF_VARS)
-	$(R15_HANDOFF_EXTRA)
-	$(MAKE) --no-print-directory handoff-tile handoff-top $(G_TOP_HANDOFF_VARS)
-	$(G_TOP_HANDOFF_EXTRA)
+	$(MAKE) --no-print-directory handoff-tile handoff-top $(R17_HANDOFF_VARS)
+	$(R17_HANDOFF_EXTRA)
+	$(MAKE) --no-print-directory handoff-tile handoff-top $(G17_HANDOFF_VARS)
+	$(G17_HANDOFF_EXTRA)
 	ls -l $(HANDOFF)/sru_tile $(HANDOFF)/sru $(G_HANDOFF)/sru_tile $(G_HANDOFF)/sru
 
 handoff-base: handoff-tile handoff-top

@@ -198,24 +198,26 @@ signoff-top: gds-top
 # as done for them (-o).
 SIGNOFF_BUILDS := synth-tile floorplan-tile place-tile cts-tile route-tile gds-tile views-tile signoff-tile \
                   abstract-tile synth-top floorplan-top place-top cts-top route-top gds-top
-# Release 1.5: the base is rebuilt and held to release 1.1's DEFs, the tile
+# Release 1.7: the base is rebuilt and held to release 1.1's DEFs, the tile
 # ECO is made on it and signed off, release 1.4's top is laid out with the
-# tile ECO's views and held to its DEF, the metal-only ECO is made on it, and
-# the sign-off and own checks then run on these layouts. The 1.1 GHz grade
-# follows: its tile and top are laid out, signed off and checked in turn.
+# tile ECO's views and held to its DEF, release 1.5's ECO is made on it and
+# held to its DEF, and release 1.7's ECO on that is signed off and checked.
+# The 1.1 GHz grade follows: its tile and release 1.6's top are laid out,
+# the tile is signed off, the top is held to its DEF, and release 1.7's ECO
+# on it is signed off and checked.
 SIGNOFF_STEPS := signoff-tile views-tile gds-top eco-base bench-counters eco-locked-bench \
-                 eco-tile-signoff eco-tile-views signoff-r15 \
-                 r15-check-flat-timing r15-check-boundary-timing r15-check-slack-agreement \
-                 r15-check-release-targets r15-check-xcheck r15-check-check-vt \
-                 scan-shift-tile r15-check-scan-shift-top check-tile-floorplan check-r14-floorplan \
-                 r15-check-loop-report-top check-spares-r15 r15-check-crosstalk port-reference-r15 \
-                 slack-change-r15 paths-r15 r15-checks-fail check-spares-wired scan-shift-used-spare \
-                 bench-output-buffer-r15 \
-                 ci-bench-patches signoff-tile-1100 views-tile-1100 signoff-1100 \
-                 g1100-check-flat-timing g1100-check-boundary-timing g1100-check-slack-agreement \
-                 g1100-check-release-targets g1100-check-xcheck g1100-check-check-vt scan-shift-tile-1100 \
-                 g1100-check-scan-shift-top check-tile-1100-floorplan check-1100-floorplan \
-                 g1100-check-loop-report-top check-spares-1100 g1100-check-crosstalk port-reference-1100
+                 eco-tile-signoff eco-tile-views signoff-r17 \
+                 r17-check-flat-timing r17-check-boundary-timing r17-check-slack-agreement \
+                 r17-check-release-targets r17-check-xcheck r17-check-check-vt \
+                 scan-shift-tile r17-check-scan-shift-top check-tile-floorplan check-r14-floorplan \
+                 r17-check-loop-report-top check-spares-r17 r17-check-crosstalk paths-r17 \
+                 slack-change-r15 r15-checks-fail check-spares-wired scan-shift-used-spare \
+                 bench-output-buffer-r15 bench-interface-r17 bench-interface-r17-unmended \
+                 ci-bench-patches signoff-tile-1100 views-tile-1100 signoff-1100-r17 \
+                 g17-check-flat-timing g17-check-boundary-timing g17-check-slack-agreement \
+                 g17-check-release-targets g17-check-xcheck g17-check-check-vt scan-shift-tile-1100 \
+                 g17-check-scan-shift-top check-tile-1100-floorplan check-1100-floorplan \
+                 g17-check-loop-report-top check-spares-1100-r17 g17-check-crosstalk paths-1100-r17
 
 signoff:
 	@passed=0; failed=0; built=""; \
