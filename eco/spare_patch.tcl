@@ -8,12 +8,6 @@ set dbu [$block getDbUnitsPerMicron]
 set label $::env(ECO_LABEL)
 set prefix $::env(ECO_PREFIX)
 
-# New logic, in order: name, cell kind, inputs, sink. An input is an ECO
-# gate, a net found by its function (true: or inverted:), the net that a
-# pin holds now (pin:), or the group's tie (high, low). A sink is a cell
-# pin that moves onto the gate's output.
-source $::env(ECO_GATES)
-
 # What a group must keep of each kind, as the spare check counts it
 set keep_least { NAND2 1 NOR2 1 AOI 1 OAI 1 AO22 1 INV 1 BUF 1 XOR 1 }
 proc kind_of { master } {
@@ -51,6 +45,12 @@ proc driver_place { net } {
   }
   return {}
 }
+
+# New logic, in order: name, cell kind, inputs, sink. An input is an ECO
+# gate, a net found by its function (true: or inverted:), the net that a
+# pin holds now (pin:), or the group's tie (high, low). A sink is a cell
+# pin that moves onto the gate's output.
+source $::env(ECO_GATES)
 
 # Free spare gates by group, and the kinds each group holds
 set free [dict create]

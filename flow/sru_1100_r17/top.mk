@@ -34,11 +34,14 @@ g17-start: gds-1100
 
 g17-patch: g17-start synth-1100-r17
 	$(call stage,g17_patch,$(G_TOP_FINAL)/6_final.def $(G_TOP_FINAL)/6_final.v eco/net_function.py eco/r17_functions.py \
-	    eco/spare_patch.tcl eco/r17_gates.tcl,$(SS_LIBS) $(OPENROAD_EXE) $(R15_LONG_NET_UM),\
+	    eco/spare_patch.tcl eco/r17_gates.tcl $(G_TOP_FINAL)/6_final_rcx.spef $(G_TOP_SDC)/func.sdc $(G_TOP_SDC)/port_reference.tcl $(G_TILE_VIEWS)/sru_tile_SS.lib,\
+	    $(call corner_libs,SS) $(SRAM_LIBS) $(OPENROAD_EXE) $(R15_LONG_NET_UM),\
 	  mkdir -p $(G17_RESULTS) $(G17_REPORTS) $(G17_LOGS); \
 	  python3 eco/net_function.py --netlist $(G_TOP_FINAL)/6_final.v --liberty $(SS_LIBS) \
 	    --targets eco/r17_functions.py --tcl $(G17_RESULTS)/nets.tcl | tee $(G17_LOGS)/7_0_nets.log; \
 	  ECO_IN_DB=$(G_TOP_FINAL)/6_final.odb ECO_OUT_DB=$(G17_RESULTS)/7_1_patch.odb ECO_NETS_TCL=$(G17_RESULTS)/nets.tcl \
+	  ECO_TIMING_LIBS='$(call corner_libs,SS) $(SRAM_LIBS) $(G_TILE_VIEWS)/sru_tile_SS.lib' PORT_CORNER=SS \
+	  ECO_TIMING_SPEF=$(G_TOP_FINAL)/6_final_rcx.spef ECO_TIMING_SDC=$(G_TOP_SDC)/func.sdc \
 	  ECO_GATES=eco/r17_gates.tcl ECO_LABEL='g17 patch' ECO_PREFIX=eco17_ \
 	  ECO_LONG_NET_UM=$(R15_LONG_NET_UM) ECO_OUT_DEF=$(G17_RESULTS)/7_1_patch.def \
 	  ECO_CHANGED_NETS=$(G17_RESULTS)/changed_nets.txt \

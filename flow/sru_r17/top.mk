@@ -35,11 +35,14 @@ r17-start: gds-r15
 
 r17-patch: r17-start eco17-synth-top
 	$(call stage,r17_patch,$(R15_RESULTS)/6_final.def $(R15_RESULTS)/6_final.v eco/net_function.py eco/r17_functions.py \
-	    eco/spare_patch.tcl eco/r17_gates.tcl,$(SS_LIBS) $(OPENROAD_EXE) $(R15_LONG_NET_UM),\
+	    eco/spare_patch.tcl eco/r17_gates.tcl $(R15_RESULTS)/6_final_rcx.spef $(R14_SDC)/func.sdc $(R14_SDC)/port_reference.tcl $(ECO_TILE_VIEWS)/sru_tile_SS.lib,\
+	    $(call corner_libs,SS) $(SRAM_LIBS) $(OPENROAD_EXE) $(R15_LONG_NET_UM),\
 	  mkdir -p $(R17_RESULTS) $(R17_REPORTS) $(R17_LOGS); \
 	  python3 eco/net_function.py --netlist $(R15_RESULTS)/6_final.v --liberty $(SS_LIBS) \
 	    --targets eco/r17_functions.py --tcl $(R17_RESULTS)/nets.tcl | tee $(R17_LOGS)/7_0_nets.log; \
 	  ECO_IN_DB=$(R15_RESULTS)/6_final.odb ECO_OUT_DB=$(R17_RESULTS)/7_1_patch.odb ECO_NETS_TCL=$(R17_RESULTS)/nets.tcl \
+	  ECO_TIMING_LIBS='$(call corner_libs,SS) $(SRAM_LIBS) $(ECO_TILE_VIEWS)/sru_tile_SS.lib' PORT_CORNER=SS \
+	  ECO_TIMING_SPEF=$(R15_RESULTS)/6_final_rcx.spef ECO_TIMING_SDC=$(R14_SDC)/func.sdc \
 	  ECO_GATES=eco/r17_gates.tcl ECO_LABEL='r17 patch' ECO_PREFIX=eco17_ \
 	  ECO_LONG_NET_UM=$(R15_LONG_NET_UM) ECO_OUT_DEF=$(R17_RESULTS)/7_1_patch.def \
 	  ECO_CHANGED_NETS=$(R17_RESULTS)/changed_nets.txt \
