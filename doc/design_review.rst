@@ -586,3 +586,36 @@ fail.
        values.
      - the release run: ``eco-base``, ``r15-start`` and the sign-off of
        ``sru_tile_eco`` and ``sru_r15``
+   * - DR-67
+     - high
+     - With ``in_valid`` held high through the assertion of ``rst_n``, a
+       beat is handshaken at edge 3, where the input buffer takes its
+       reset, and is lost without a trace (releases 1.1 to 1.6).
+     - Release 1.7 gates ``in_ready`` with the synchronized core reset, so
+       it is low from edge 3 on; a metal-only ECO on both tops.
+     - ``make bench-interface-r17`` (passes on the 1.7 RTL) and ``make
+       bench-interface-r17-unmended`` (fails on release 1.5's RTL at edge 3
+       alone)
+   * - DR-68
+     - medium
+     - Clearing the ready register from the reset synchronizer's first flop
+       feeds a possibly metastable flop into logic.
+     - The gate takes the synchronized reset, the second flop's output; the
+       first flop keeps a single load.
+     - the sign-off's ``crossings`` check of ``sru_r17`` and
+       ``sru_1100_r17``
+   * - DR-69
+     - medium
+     - The gate puts the core reset's tree onto the ``in_ready`` port, whose
+       output budget is 450 ps, and the reset tree's far leaves are slow.
+     - The gate takes the inverted reset net whose driver lies nearest, and
+       stands beside the port buffer.
+     - ``make paths-r17`` and ``make paths-1100-r17``, and the sign-off's
+       port timing of both tops
+   * - DR-70
+     - medium
+     - The ECO is made on a rebuilt top that is not the released one.
+     - ``make r17-start`` and ``make g17-start`` hold the start to release
+       1.5's and 1.6's DEF by sha256, and the sign-offs' frozen checks hold
+       the result to the same DEF.
+     - the release run

@@ -7,10 +7,12 @@ one hard macro, the top ``sru``, which holds seven SRAMs and eight copies of
 the hardened tile ``sru_tile``. It runs at 1.0 GHz on ``clk``, takes the
 tensor-product stage's input stream on its west edge, hands its results to
 the base-conversion unit on its east edge, and is configured over APB on its
-own clock. Release 1.5 adds STATUS.OUTPEND and a new ID to the register
+own clock. Release 1.7 gates ``in_ready`` with the core reset, by a
+metal-only change on release 1.5's top and on the 1.1 GHz grade's (see
+"Release 1.7"). Release 1.5 adds STATUS.OUTPEND and a new ID to the register
 map by a metal-only change on release 1.4's routed top (see "Release 1.5"),
 so every cell, pin and tile is release 1.4's, and so is every figure in
-these notes unless that section gives 1.5's. Release 1.4 keeps release 1.3's layout method, netlist and tile,
+these notes unless those sections give 1.5's or 1.7's. Release 1.4 keeps release 1.3's layout method, netlist and tile,
 with release 1.1's outline, ports and pins, so the cluster sees the same
 abstract as before. It changes how the top's ports are timed, pads hold only
 where a repair finds it short, and puts each tile's clock driver beside the
@@ -27,6 +29,55 @@ unit.
 
 Figures stand in tables, each with the run that made it, and the runs are
 described at the end.
+
+Release 1.7
+-----------
+
+Release 1.7 changes ``in_ready`` at a core reset, in both parts. It is now
+low from edge 3 of ``rst_n`` on, the edge at which the input buffer takes
+its reset, and stays as in normal operation at edges 1 and 2 (Bohol-SRU
+interface, section "Resets"). Up to release 1.6 it was still high at edge
+3, so a source with ``in_valid`` high counted a beat that the unit dropped.
+A beat taken at edges 1 or 2 is still lost with its block. No port, pin,
+timing budget or register changes, and ``in_ready`` keeps its 450 ps
+output budget.
+
+The change was made in the metal layers alone, on release 1.5's top for
+the 1.0 GHz part and on release 1.6's top for the grade. Every cell stays
+where it is with its master, and two spare cells of each top took the
+gate, which ANDs the ready register with the inverted synchronized reset
+before the ``in_ready`` port buffer (``make r17-patch``, ``make
+g17-patch``, logs ``7_1_patch.log``):
+
+=============  ======================  ==================================================
+part           cell                    function
+=============  ======================  ==================================================
+1.0 GHz        ``spare_11_buf_0``      buffer of the inverted core reset, beside
+                                       ``load_slew428``, drives 54 um west
+1.0 GHz        ``spare_10_ao22_0``     ready register AND inverted reset, before the
+                                       port buffer
+1.1 GHz grade  ``spare_09_buf_0``      buffer of the core reset, beside ``_20385_``,
+                                       drives 69 um west
+1.1 GHz grade  ``spare_08_nor_0``      NOR of the ready register's QN and the reset,
+                                       before the port buffer
+=============  ======================  ==================================================
+
+The changed nets and their wire after the change (``make r17-route``,
+``make g17-route``, reports ``7_2_route_nets.txt``) are, on the 1.0 GHz
+top, ``eco17_ready_gated`` (30.0 um), ``eco17_reset_out`` (54.1 um, twice
+the spacing), the ready register's net ``net336`` (10.7 to 28.7 um), the
+reset net ``net410`` (119.3 to 118.3 um) and the tie nets of groups 10
+and 11, and on the grade's top ``eco17_ready_gated`` (27.2 um),
+``eco17_reset_out`` (69.1 um, twice the spacing), the ready register's
+QN net ``_04356_`` (10.1 to 15.6 um), the reset net ``_07775_`` (47.9 to
+71.7 um), ``net340`` (11.3 to 0.4 um, now to its remaining load alone)
+and the tie nets of groups 8 and 9. No other wire moved. The 1.0 GHz top
+now has 318 free spares (1.69%) and the grade's top 334 (1.69%), and every
+group still holds at least one cell of each kind.
+
+In the hand-off, the top's GDS, netlists, parasitics, timing views and
+spare map of each part are release 1.7's, under the same folders as
+before. The tiles' files are those of releases 1.2 to 1.6.
 
 Release 1.5
 -----------
@@ -729,8 +780,9 @@ Both levels carry groups of spare cells for metal-only changes (Bohol-SRU
 specification, section "Spare cells", gives the mix and its reason). The
 tile has 5 groups (120 cells), and the top has 14 (336 cells, 1.79% of its
 18,767 placed cells). Release 1.5's change took 16 of the top's cells into
-logic (see "Release 1.5"), so 320 are free (1.71%), and every group still
-holds at least one cell of each kind. The spare check and the map decide
+logic (see "Release 1.5") and release 1.7's two more (see "Release 1.7"),
+so 318 are free (1.69%), and every group still holds at least one cell of
+each kind. The spare check and the map decide
 use by connectivity: a cell whose output drives a load, or whose inputs
 have left its group's tie nets, is logic, and only the free cells are
 counted and mapped. The hand-off holds a map of each level
@@ -786,9 +838,12 @@ that the spares are not on a scan chain, so a flop that a fix uses is not
 scanned unless the fix also stitches it into a chain.
 
 A change on the spares is made on the routed database of the level, and no
-placed cell moves. For the top of release 1.5 the base is the final
-database that ``make gds-r15`` leaves (``6_final.odb`` among the 1.5 top's
+placed cell moves. For the top of release 1.7 the base is the final
+database that ``make gds-r17`` leaves (``6_final.odb`` among the 1.7 top's
 results, written from its routed DEF), and for the tile the tile ECO's.
+Release 1.7's change (``eco/spare_patch.tcl`` with ``eco/r17_gates.tcl``,
+``eco/spare_route.tcl``) follows the same steps as release 1.5's, and
+chooses the reset net that it taps by its arrival at SS.
 Release 1.5's own change (``eco/r15_patch.tcl``, ``eco/r15_route.tcl``)
 follows steps 1 to 4 and 6 to 7 below. In place of step 5 it met its timing
 with spare buffers and a spacing rule, and the router took every other
@@ -983,9 +1038,10 @@ same figures.
 Hand-off files
 --------------
 
-``make handoff`` writes the views of both levels of release 1.5, from the
-tile ECO's layout, sign-off and views and from the 1.5 top's layout and
-sign-off. ``make handoff-eco`` writes those of release 1.2 and ``make
+``make handoff`` writes the views of both levels of release 1.7, from the
+tile ECO's layout, sign-off and views and from the 1.7 top's layout and
+sign-off, and those of the grade's release 1.7 under
+``build/handoff/sru_1100/``. ``make handoff-eco`` writes those of release 1.2 and ``make
 handoff-base`` those of release 1.1, and releases 1.3 and 1.4 come from
 their own commits. A level is written only when its sign-off report names the same
 final files as the build, so no view comes from a layout that was not

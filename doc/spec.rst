@@ -795,3 +795,68 @@ With the 1.0 GHz part's 500 ps, and the grade tile's slower ``scan_en``
 distribution (setup 127 to 162 ps in its view, against 93 to 113 ps), the
 repair after the tree added 2,191 buffers and pushed the strip's mouth
 over capacity again.
+
+Release 1.7
+-----------
+
+Release 1.7 mends the input stream at a core reset, in both parts. Up to
+release 1.6, ``in_ready`` was the input buffer's ready register, which the
+synchronized reset cleared at edge 3 of ``rst_n``, the same edge at which
+the buffer takes its reset. A source holding ``in_valid`` high therefore
+saw a transfer at edge 3 whose beat the buffer dropped. In release 1.7 the
+port is that register gated by the synchronized core reset, so ``in_ready``
+is low from edge 3 on, and edges 1 and 2 stay as they were (Bohol-SRU
+interface, section "Resets"). The tiles, pins, outlines and register map
+do not change.
+
+The input buffer's own handshake keeps the ungated register. At edge 3 the
+reset decides every register that the handshake feeds, and the beat
+register's clock gate is held open by the reset either way, so the two
+forms are equal, which the sign-off's equivalence check proves against the
+1.7 RTL. Clearing the register one edge earlier, from the synchronizer's
+first flop, would also have kept the port a register output, but that flop
+can go metastable on the asynchronous ``rst_n`` and must feed only the
+second flop. The other ports that take a transfer have no such lag:
+``out_valid`` and ``apb_pready`` deliver results and responses of accesses
+already carried out, and an APB access whose access cycle is edge 3 fails
+by rule 1.
+
+The RTL change is one more patch on release 1.5's RTL, in a copy of its own
+(``build/eco17/src``), and both parts are proved against it. Releases 1.5
+and 1.6 keep their flows, constraints and copies, so main still rebuilds
+their tops, and the ECO starts from each only once its DEF equals its
+release's by sha256.
+
+Metal-only ECO
+~~~~~~~~~~~~~~
+
+The change is made the same way on both tops, by one script. The nets of
+the ready register and of the core reset are found by their function, as
+at release 1.5, and one spare gate before the ``in_ready`` port buffer
+takes them: an AO22 with its second term tied low where the reset comes
+inverted, a NOR2 with the ready register's QN where it comes true. Its
+output moves the port buffer's input. The changed nets lose their wires
+and are routed again with every other wire fixed, and no cell is added,
+moved or resized.
+
+The reset is taken where it arrives early. The nearest net of the reset's
+tree is a far leaf, and on the grade's top it reached the gate 444 ps after
+the reset register's clock, which left the port's 450 ps budget 165 ps
+short at SS. The register itself lies east of the keep-out, and a wire from
+it ran round the crowded band at the keep-out's edge for 304 um, where the
+span is 130 um. So the script times the base at SS and takes the net whose
+driver's arrival plus 2 ps per um of distance to the port buffer is least,
+and a branch over 40 um starts at a spare buffer beside that driver and
+takes twice the spacing. Both tops then take the tree's trunk into the
+west half, west of the keep-out:
+
+==========================  ==========================  ==========================
+item                        1.0 GHz part                1.1 GHz grade
+==========================  ==========================  ==========================
+reset taken from            ``load_slew428``, inverted  ``_20385_``, true
+its arrival at SS, from     450.0 ps                    434.8 ps
+the ``clk`` pin
+spare cells                 ``spare_11_buf_0``,         ``spare_09_buf_0``,
+                            ``spare_10_ao22_0``         ``spare_08_nor_0``
+new path at SS, flow        +149.4 ps                   +93.7 ps
+==========================  ==========================  ==========================

@@ -27,6 +27,20 @@ sru_1100,setup_slack_ns,0.032023
 sru_1100,synth_cells,15395
 sru_1100,timed_endpoints,22194
 sru_1100,wire_length_um,316675
+sru_1100_r17,bench_coefficients_per_us,275
+sru_1100_r17,cell_area_um2,3233.54
+sru_1100_r17,core_area_um2,49243.5
+sru_1100_r17,die_area_um2,49390.5
+sru_1100_r17,excepted_endpoints,332
+sru_1100_r17,exceptions,14
+sru_1100_r17,hold_slack_ns,0.007252
+sru_1100_r17,max_delays_ns,0.909
+sru_1100_r17,period_ns,0.909
+sru_1100_r17,power_mw,74.26
+sru_1100_r17,setup_slack_ns,0.032285
+sru_1100_r17,synth_cells,15350
+sru_1100_r17,timed_endpoints,22194
+sru_1100_r17,wire_length_um,316786
 sru_eco,bench_coefficients_per_us,250
 sru_eco,cell_area_um2,3199.67
 sru_eco,core_area_um2,49243.5
@@ -83,6 +97,20 @@ sru_r15,setup_slack_ns,0.106647
 sru_r15,synth_cells,15594
 sru_r15,timed_endpoints,22194
 sru_r15,wire_length_um,300834
+sru_r17,bench_coefficients_per_us,250
+sru_r17,cell_area_um2,3178.08
+sru_r17,core_area_um2,49243.5
+sru_r17,die_area_um2,49390.5
+sru_r17,excepted_endpoints,332
+sru_r17,exceptions,14
+sru_r17,hold_slack_ns,0.00738
+sru_r17,max_delays_ns,1
+sru_r17,period_ns,1
+sru_r17,power_mw,69.1438
+sru_r17,setup_slack_ns,0.106647
+sru_r17,synth_cells,15284
+sru_r17,timed_endpoints,22194
+sru_r17,wire_length_um,300934
 sru_tile,bench_coefficients_per_us,250
 sru_tile,cell_area_um2,1512.14
 sru_tile,core_area_um2,2323.76
