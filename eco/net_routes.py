@@ -48,8 +48,13 @@ def wire_length(statement, units):
 
 
 def routes(statement):
+    """The set of a net's wire and via shapes. The router can write a patch
+    shape of a held net a second time, which is the same metal."""
     index = statement.find("+ ROUTED")
-    return statement[index:] if index >= 0 else ""
+    if index < 0:
+        return frozenset()
+    return frozenset(" ".join(segment.split())
+                     for segment in re.split(r"\+ ROUTED|\bNEW\b", statement[index:]) if segment.strip())
 
 
 def main():

@@ -15,30 +15,36 @@ if { $port_buffer eq "" || [llength [$port_net getITerms]] != 1 } {
 }
 lassign [centre $port_buffer] port_x port_y
 
-# Timing at SS on the base's own extraction
+# Timing at SS in the crosstalk bound, on the base's own extraction with
+# every coupling doubled on the late side and removed on the early side
 foreach library $::env(ECO_TIMING_LIBS) {
   read_liberty $library
 }
 source $::env(SRU_LAYOUT_SETTINGS)
-read_spef $::env(ECO_TIMING_SPEF)
+read_spef -name late $::env(ECO_TIMING_SPEF_LATE)
+read_spef -name early $::env(ECO_TIMING_SPEF_EARLY)
+set_mode bound
+define_scene bound -mode bound -liberty $::env(ECO_TIMING_LIBS) -spef_max late -spef_min early
 set ::clock_tree_built 1
-read_sdc $::env(ECO_TIMING_SDC)
-foreach clock [all_clocks] {
-  if { ![$clock is_virtual] } {
-    set_propagated_clock $clock
-  }
-}
+read_sdc -mode bound $::env(ECO_TIMING_SDC)
+set_propagated_clock [all_clocks]
 
 # The reset's source: of the nets that carry the core reset or its inverse,
 # the one whose driver's arrival plus a wire allowance to the port buffer is
 # least. The reset tree's far leaves take over 400 ps at SS, and a wire from
 # its root east of the keep-out had to run round the crowded band at the
 # keep-out's edge (304 um for a 130 um span), so the allowance is 2 ps/um.
-set allowance 2.0
+# The tapped net is routed again, with twice the spacing where it is long.
+# On the grade's top that cost its own paths 6.5 ps in the crosstalk bound
+# (24 ps without the spacing), so a net whose paths keep less than
+# ECO_TAP_MARGIN ps there is passed over.
+set allowance $::env(ECO_ALLOWANCE)
 set best_cost Inf
 foreach polarity { true inverted } {
   foreach name [set net_${polarity}(core_reset)] {
     set net [$block findNet $name]
+    set path [lindex [find_timing_paths -through [get_nets $name] -path_delay max] 0]
+    set margin [expr { $path eq "" ? Inf : 1e12 * [$path slack] }]
     foreach term [$net getITerms] {
       if { ![$term isOutputSignal] } {
         continue
@@ -49,7 +55,10 @@ foreach polarity { true inverted } {
       lassign [centre [$term getInst]] x y
       set distance [expr { (abs($x - $port_x) + abs($y - $port_y)) / double($dbu) }]
       set cost [expr { $arrival + $allowance * $distance }]
-      if { $cost < $best_cost } {
+      set taken [expr { $margin >= $::env(ECO_TAP_MARGIN) }]
+      puts [format "%s: candidate %-10s %-8s arrival %6.1f ps, %5.1f um, cost %6.1f, own paths %6.1f ps%s" \
+        $label $name $polarity $arrival $distance $cost $margin [expr { $taken ? "" : ", passed over" }]]
+      if { $taken && $cost < $best_cost } {
         set best_cost $cost
         set reset_driver $driver
         set reset_polarity $polarity

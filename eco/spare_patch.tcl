@@ -226,13 +226,16 @@ foreach line $report {
   puts "$label: $line"
 }
 
-# Long wires of the new logic take double spacing, which keeps their
-# coupling down in the crosstalk bound. A wider wire is not asked for,
-# since the router writes wide rules of this kit as taper.
+# Long wires that the change routes, new or old, take double spacing,
+# which keeps their coupling down in the crosstalk bound. A wider wire is not
+# asked for, since the router writes wide rules of this kit as taper.
 create_ndr -name ${prefix}long -spacing *2
 set long {}
-dict for { name output } $outputs {
-  set net [dict get $output net]
+foreach name [lsort [dict keys $touched]] {
+  set net [$block findNet $name]
+  if { $net eq "NULL" || [llength [$net getITerms]] < 2 } {
+    continue
+  }
   set xs {}
   set ys {}
   foreach term [$net getITerms] {

@@ -34,14 +34,16 @@ g17-start: gds-1100
 
 g17-patch: g17-start synth-1100-r17
 	$(call stage,g17_patch,$(G_TOP_FINAL)/6_final.def $(G_TOP_FINAL)/6_final.v eco/net_function.py eco/r17_functions.py \
-	    eco/spare_patch.tcl eco/r17_gates.tcl $(G_TOP_FINAL)/6_final_rcx.spef $(G_TOP_SDC)/func.sdc $(G_TOP_SDC)/port_reference.tcl $(G_TILE_VIEWS)/sru_tile_SS.lib,\
-	    $(call corner_libs,SS) $(SRAM_LIBS) $(OPENROAD_EXE) $(R15_LONG_NET_UM),\
+	    eco/spare_patch.tcl eco/r17_gates.tcl flow/coupling_spef.py $(G_TOP_FINAL)/6_final_rcx.spef $(G_TOP_SDC)/func.sdc $(G_TOP_SDC)/port_reference.tcl $(G_TILE_VIEWS)/sru_tile_SS.lib,\
+	    $(call corner_libs,SS) $(SRAM_LIBS) $(OPENROAD_EXE) $(R15_LONG_NET_UM) $(R17_TAP_MARGIN) $(R17_ALLOWANCE),\
 	  mkdir -p $(G17_RESULTS) $(G17_REPORTS) $(G17_LOGS); \
 	  python3 eco/net_function.py --netlist $(G_TOP_FINAL)/6_final.v --liberty $(SS_LIBS) \
 	    --targets eco/r17_functions.py --tcl $(G17_RESULTS)/nets.tcl | tee $(G17_LOGS)/7_0_nets.log; \
+	  python3 flow/coupling_spef.py --factor 2 $(G_TOP_FINAL)/6_final_rcx.spef $(G17_RESULTS)/base_late.spef; \
+	  python3 flow/coupling_spef.py --factor 0 $(G_TOP_FINAL)/6_final_rcx.spef $(G17_RESULTS)/base_early.spef; \
 	  ECO_IN_DB=$(G_TOP_FINAL)/6_final.odb ECO_OUT_DB=$(G17_RESULTS)/7_1_patch.odb ECO_NETS_TCL=$(G17_RESULTS)/nets.tcl \
 	  ECO_TIMING_LIBS='$(call corner_libs,SS) $(SRAM_LIBS) $(G_TILE_VIEWS)/sru_tile_SS.lib' PORT_CORNER=SS \
-	  ECO_TIMING_SPEF=$(G_TOP_FINAL)/6_final_rcx.spef ECO_TIMING_SDC=$(G_TOP_SDC)/func.sdc \
+	  ECO_TIMING_SPEF_LATE=$(G17_RESULTS)/base_late.spef ECO_TIMING_SPEF_EARLY=$(G17_RESULTS)/base_early.spef ECO_TAP_MARGIN=$(R17_TAP_MARGIN) ECO_ALLOWANCE=$(R17_ALLOWANCE) ECO_TIMING_SDC=$(G_TOP_SDC)/func.sdc \
 	  ECO_GATES=eco/r17_gates.tcl ECO_LABEL='g17 patch' ECO_PREFIX=eco17_ \
 	  ECO_LONG_NET_UM=$(R15_LONG_NET_UM) ECO_OUT_DEF=$(G17_RESULTS)/7_1_patch.def \
 	  ECO_CHANGED_NETS=$(G17_RESULTS)/changed_nets.txt \
@@ -155,3 +157,16 @@ paths-1100-r17:
 	    $(PNR) eco/r15_paths.tcl > $(CHECKS)/1100_r17/paths/$(mode)_$(corner).log || failed=1; \
 	  echo "$(mode) $(corner):"; grep '^g17 paths\|^Error' $(CHECKS)/1100_r17/paths/$(mode)_$(corner).log;)) \
 	test $$failed -eq 0
+
+# Crosstalk bound of this layout on the flow's own extraction, before its
+# sign-off
+.PHONY: crosstalk-1100-r17
+
+crosstalk-1100-r17:
+	$(MAKE) --no-print-directory crosstalk-top CROSSTALK_DIR=$(CHECKS)/1100_r17/crosstalk_flow \
+	  CROSSTALK_TOP_CONSTRAINTS=$(G_TOP_SDC) CROSSTALK_THROUGH='eco17_*' \
+	  CROSSTALK_TOP_NETLIST=$(G17_RESULTS)/6_final.v \
+	  CROSSTALK_TOP_SPEF_SS=$(G17_RESULTS)/6_final_rcx.spef CROSSTALK_TOP_SPEF_FF=$(G17_RESULTS)/6_final_rcx.spef \
+	  CROSSTALK_TILE_NETLIST=build/signoff/sru_tile_1100/layout/final.v \
+	  CROSSTALK_TILE_SPEF_SS=build/signoff/sru_tile_1100/parasitics/SS.spef \
+	  CROSSTALK_TILE_SPEF_FF=build/signoff/sru_tile_1100/parasitics/FF.spef

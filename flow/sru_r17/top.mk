@@ -28,6 +28,12 @@ R17_LOGS := $(R17_TOP)/logs
 
 r17-patch r17-route r17-finish: private NUM_CORES := $(TOP_THREADS)
 
+# Choice of the reset net that the ECO taps: its own paths must keep this
+# much setup slack (ps) in the crosstalk bound, since the net is routed
+# again, and its cost is its arrival plus this allowance (ps/um) to the port
+R17_TAP_MARGIN := 7
+R17_ALLOWANCE := 2.0
+
 .PHONY: r17-start r17-patch r17-route r17-finish gds-r17
 
 r17-start: gds-r15
@@ -35,14 +41,16 @@ r17-start: gds-r15
 
 r17-patch: r17-start eco17-synth-top
 	$(call stage,r17_patch,$(R15_RESULTS)/6_final.def $(R15_RESULTS)/6_final.v eco/net_function.py eco/r17_functions.py \
-	    eco/spare_patch.tcl eco/r17_gates.tcl $(R15_RESULTS)/6_final_rcx.spef $(R14_SDC)/func.sdc $(R14_SDC)/port_reference.tcl $(ECO_TILE_VIEWS)/sru_tile_SS.lib,\
-	    $(call corner_libs,SS) $(SRAM_LIBS) $(OPENROAD_EXE) $(R15_LONG_NET_UM),\
+	    eco/spare_patch.tcl eco/r17_gates.tcl flow/coupling_spef.py $(R15_RESULTS)/6_final_rcx.spef $(R14_SDC)/func.sdc $(R14_SDC)/port_reference.tcl $(ECO_TILE_VIEWS)/sru_tile_SS.lib,\
+	    $(call corner_libs,SS) $(SRAM_LIBS) $(OPENROAD_EXE) $(R15_LONG_NET_UM) $(R17_TAP_MARGIN) $(R17_ALLOWANCE),\
 	  mkdir -p $(R17_RESULTS) $(R17_REPORTS) $(R17_LOGS); \
 	  python3 eco/net_function.py --netlist $(R15_RESULTS)/6_final.v --liberty $(SS_LIBS) \
 	    --targets eco/r17_functions.py --tcl $(R17_RESULTS)/nets.tcl | tee $(R17_LOGS)/7_0_nets.log; \
+	  python3 flow/coupling_spef.py --factor 2 $(R15_RESULTS)/6_final_rcx.spef $(R17_RESULTS)/base_late.spef; \
+	  python3 flow/coupling_spef.py --factor 0 $(R15_RESULTS)/6_final_rcx.spef $(R17_RESULTS)/base_early.spef; \
 	  ECO_IN_DB=$(R15_RESULTS)/6_final.odb ECO_OUT_DB=$(R17_RESULTS)/7_1_patch.odb ECO_NETS_TCL=$(R17_RESULTS)/nets.tcl \
 	  ECO_TIMING_LIBS='$(call corner_libs,SS) $(SRAM_LIBS) $(ECO_TILE_VIEWS)/sru_tile_SS.lib' PORT_CORNER=SS \
-	  ECO_TIMING_SPEF=$(R15_RESULTS)/6_final_rcx.spef ECO_TIMING_SDC=$(R14_SDC)/func.sdc \
+	  ECO_TIMING_SPEF_LATE=$(R17_RESULTS)/base_late.spef ECO_TIMING_SPEF_EARLY=$(R17_RESULTS)/base_early.spef ECO_TAP_MARGIN=$(R17_TAP_MARGIN) ECO_ALLOWANCE=$(R17_ALLOWANCE) ECO_TIMING_SDC=$(R14_SDC)/func.sdc \
 	  ECO_GATES=eco/r17_gates.tcl ECO_LABEL='r17 patch' ECO_PREFIX=eco17_ \
 	  ECO_LONG_NET_UM=$(R15_LONG_NET_UM) ECO_OUT_DEF=$(R17_RESULTS)/7_1_patch.def \
 	  ECO_CHANGED_NETS=$(R17_RESULTS)/changed_nets.txt \
@@ -157,3 +165,16 @@ paths-r17:
 	    $(PNR) eco/r15_paths.tcl > $(CHECKS)/r17/paths/$(mode)_$(corner).log || failed=1; \
 	  echo "$(mode) $(corner):"; grep '^r17 paths\|^Error' $(CHECKS)/r17/paths/$(mode)_$(corner).log;)) \
 	test $$failed -eq 0
+
+# Crosstalk bound of this layout on the flow's own extraction, before its
+# sign-off
+.PHONY: crosstalk-r17
+
+crosstalk-r17:
+	$(MAKE) --no-print-directory crosstalk-top CROSSTALK_DIR=$(CHECKS)/r17/crosstalk_flow \
+	  CROSSTALK_TOP_CONSTRAINTS=$(R14_SDC) CROSSTALK_THROUGH='eco17_*' \
+	  CROSSTALK_TOP_NETLIST=$(R17_RESULTS)/6_final.v \
+	  CROSSTALK_TOP_SPEF_SS=$(R17_RESULTS)/6_final_rcx.spef CROSSTALK_TOP_SPEF_FF=$(R17_RESULTS)/6_final_rcx.spef \
+	  CROSSTALK_TILE_NETLIST=build/signoff/sru_tile_eco/layout/final.v \
+	  CROSSTALK_TILE_SPEF_SS=build/signoff/sru_tile_eco/parasitics/SS.spef \
+	  CROSSTALK_TILE_SPEF_FF=build/signoff/sru_tile_eco/parasitics/FF.spef
