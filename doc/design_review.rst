@@ -608,8 +608,9 @@ fail.
      - medium
      - The gate puts the core reset's tree onto the ``in_ready`` port, whose
        output budget is 450 ps, and the reset tree's far leaves are slow.
-     - The gate takes the inverted reset net whose driver lies nearest, and
-       stands beside the port buffer.
+     - The gate stands beside the port buffer and takes the reset net whose
+       arrival in the crosstalk bound plus 2 ps/um to the port is least,
+       through a spare buffer beside that net's driver.
      - ``make paths-r17`` and ``make paths-1100-r17``, and the sign-off's
        port timing of both tops
    * - DR-70
@@ -619,3 +620,13 @@ fail.
        1.5's and 1.6's DEF by sha256, and the sign-offs' frozen checks hold
        the result to the same DEF.
      - the release run
+   * - DR-71
+     - medium
+     - The tapped reset net is routed again, and the grade's top has almost
+       no slack left in the crosstalk bound after its Vt recovery: its
+       paths from the reset to ``u_root.bc_load`` fell from +6.0 to
+       -17.8 ps.
+     - Only a net whose own paths keep 7 ps in the bound is tapped, and
+       every long net that the change routes takes twice the spacing
+       (+0.70 ps).
+     - ``make g17-check-crosstalk`` and ``make r17-check-crosstalk``

@@ -53,27 +53,33 @@ g17-patch``, logs ``7_1_patch.log``):
 part           cell                    function
 =============  ======================  ==================================================
 1.0 GHz        ``spare_11_buf_0``      buffer of the inverted core reset, beside
-                                       ``load_slew428``, drives 54 um west
+                                       ``load_slew428``, drives 60 um west
 1.0 GHz        ``spare_10_ao22_0``     ready register AND inverted reset, before the
                                        port buffer
 1.1 GHz grade  ``spare_09_buf_0``      buffer of the core reset, beside ``_20385_``,
-                                       drives 69 um west
+                                       drives 68 um west
 1.1 GHz grade  ``spare_08_nor_0``      NOR of the ready register's QN and the reset,
                                        before the port buffer
 =============  ======================  ==================================================
 
 The changed nets and their wire after the change (``make r17-route``,
 ``make g17-route``, reports ``7_2_route_nets.txt``) are, on the 1.0 GHz
-top, ``eco17_ready_gated`` (30.0 um), ``eco17_reset_out`` (54.1 um, twice
-the spacing), the ready register's net ``net336`` (10.7 to 28.7 um), the
-reset net ``net410`` (119.3 to 118.3 um) and the tie nets of groups 10
-and 11, and on the grade's top ``eco17_ready_gated`` (27.2 um),
-``eco17_reset_out`` (69.1 um, twice the spacing), the ready register's
-QN net ``_04356_`` (10.1 to 15.6 um), the reset net ``_07775_`` (47.9 to
-71.7 um), ``net340`` (11.3 to 0.4 um, now to its remaining load alone)
-and the tie nets of groups 8 and 9. No other wire moved. The 1.0 GHz top
-now has 318 free spares (1.69%) and the grade's top 334 (1.69%), and every
-group still holds at least one cell of each kind.
+top, ``eco17_ready_gated`` (31.6 um), ``eco17_reset_out`` (60.2 um, twice
+the spacing), the ready register's net ``net336`` (10.7 to 28.5 um), the
+reset net ``net410`` (119.3 to 128.5 um, twice the spacing) and the tie
+nets of groups 10 and 11, and on the grade's top ``eco17_ready_gated``
+(27.2 um), ``eco17_reset_out`` (67.8 um, twice the spacing), the ready
+register's QN net ``_04356_`` (10.1 to 15.6 um), the reset net ``_07775_``
+(47.9 to 78.3 um, twice the spacing), ``net340`` (11.3 to 0.4 um, now to
+its remaining load alone) and the tie nets of groups 8 and 9. No other
+wire moved. The 1.0 GHz top now has 318 free spares (1.69%) and the
+grade's top 334 (1.69%), and every group still holds at least one cell of
+each kind.
+
+The grade's worst path in the crosstalk bound is now +0.70 ps (+3.47 ps at
+release 1.6), from the core reset register to ``u_root.bc_load``, through
+the reset net that the change routed again (Bohol-SRU specification,
+section "Release 1.7").
 
 In the hand-off, the top's GDS, netlists, parasitics, timing views and
 spare map of each part are release 1.7's, under the same folders as

@@ -839,24 +839,34 @@ output moves the port buffer's input. The changed nets lose their wires
 and are routed again with every other wire fixed, and no cell is added,
 moved or resized.
 
-The reset is taken where it arrives early. The nearest net of the reset's
-tree is a far leaf, and on the grade's top it reached the gate 444 ps after
-the reset register's clock, which left the port's 450 ps budget 165 ps
-short at SS. The register itself lies east of the keep-out, and a wire from
-it ran round the crowded band at the keep-out's edge for 304 um, where the
-span is 130 um. So the script times the base at SS and takes the net whose
-driver's arrival plus 2 ps per um of distance to the port buffer is least,
-and a branch over 40 um starts at a spare buffer beside that driver and
-takes twice the spacing. Both tops then take the tree's trunk into the
-west half, west of the keep-out:
+The reset is taken where it arrives early, and where its own paths can
+bear a new load. The nearest net of the reset's tree is a far leaf, and on
+the grade's top it reached the gate 444 ps after the reset register's
+clock, which left the port's 450 ps budget 165 ps short at SS. The register
+itself lies east of the keep-out, and a wire from it ran round the crowded
+band at the keep-out's edge for 304 um, where the span is 130 um. The
+script therefore times the base at SS in the crosstalk bound and takes the
+net whose driver's arrival plus 2 ps per um of distance to the port buffer
+is least, among the nets whose own paths keep at least 7 ps there. A
+branch over 40 um starts at a spare buffer beside that driver, and every
+net over 40 um that the change routes, the tapped one included, takes
+twice the spacing.
 
-==========================  ==========================  ==========================
-item                        1.0 GHz part                1.1 GHz grade
-==========================  ==========================  ==========================
-reset taken from            ``load_slew428``, inverted  ``_20385_``, true
-its arrival at SS, from     450.0 ps                    434.8 ps
-the ``clk`` pin
-spare cells                 ``spare_11_buf_0``,         ``spare_09_buf_0``,
-                            ``spare_10_ao22_0``         ``spare_08_nor_0``
-new path at SS, flow        +149.4 ps                   +93.7 ps
-==========================  ==========================  ==========================
+The tapped net is routed again. On the grade's top the trunk of the tree
+into the west half, whose paths to ``u_root.bc_load`` kept 6.0 ps in the
+bound, fell to -17.8 ps when it was routed again with plain spacing, and
+kept +0.7 ps with twice the spacing. Both tops tap the tree west of the
+keep-out:
+
+==============================  ============================  ==========================
+item                            1.0 GHz part                  1.1 GHz grade
+==============================  ============================  ==========================
+reset taken from                ``load_slew428``, inverted    ``_20385_``, true
+its arrival at SS in the        500.8 ps                      496.2 ps
+bound, from the ``clk`` pin
+spare cells                     ``spare_11_buf_0``,           ``spare_09_buf_0``,
+                                ``spare_10_ao22_0``           ``spare_08_nor_0``
+new path at SS, flow            +153.4 ps                     +102.8 ps
+new path in the bound           +76.4 ps                      +21.4 ps
+worst path in the bound         +2.95 ps (as at 1.5)          +0.70 ps (+3.47 at 1.6)
+==============================  ============================  ==========================

@@ -37,10 +37,10 @@ sru_1100_r17,hold_slack_ns,0.007252
 sru_1100_r17,max_delays_ns,0.909
 sru_1100_r17,period_ns,0.909
 sru_1100_r17,power_mw,74.26
-sru_1100_r17,setup_slack_ns,0.032285
+sru_1100_r17,setup_slack_ns,0.032239
 sru_1100_r17,synth_cells,15350
 sru_1100_r17,timed_endpoints,22194
-sru_1100_r17,wire_length_um,316786
+sru_1100_r17,wire_length_um,316791
 sru_eco,bench_coefficients_per_us,250
 sru_eco,cell_area_um2,3199.67
 sru_eco,core_area_um2,49243.5
@@ -103,14 +103,14 @@ sru_r17,core_area_um2,49243.5
 sru_r17,die_area_um2,49390.5
 sru_r17,excepted_endpoints,332
 sru_r17,exceptions,14
-sru_r17,hold_slack_ns,0.00738
+sru_r17,hold_slack_ns,0.007365
 sru_r17,max_delays_ns,1
 sru_r17,period_ns,1
-sru_r17,power_mw,69.1438
+sru_r17,power_mw,69.1437
 sru_r17,setup_slack_ns,0.106647
 sru_r17,synth_cells,15284
 sru_r17,timed_endpoints,22194
-sru_r17,wire_length_um,300934
+sru_r17,wire_length_um,300951
 sru_tile,bench_coefficients_per_us,250
 sru_tile,cell_area_um2,1512.14
 sru_tile,core_area_um2,2323.76
