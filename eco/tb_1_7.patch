@@ -196,3 +196,38 @@
      finish_bench();
    end
  
+--- a/tb/sru_tb.sv
++++ b/tb/sru_tb.sv
+@@ -15,11 +15,13 @@
+   localparam int SETTLE_CYCLES    = 8;
+   localparam int STALL_BLOCKS     = 32;
+ 
+-  // A reset reaches in_ready, out_valid and apb_pready through a two-flop
+-  // synchronizer and a register, so the first three edges that sample it low
+-  // may still move beats. Those are checked against the model, and the
+-  // outputs must be low from the fourth edge on.
+-  localparam int RESET_LAG = 3;
++  // A reset reaches out_valid and apb_pready through a two-flop synchronizer
++  // and a register, so they may still move beats at the first three edges
++  // that sample it low and must be low from the fourth on. in_ready is gated
++  // by the synchronized reset itself and must be low from the third. Beats
++  // moved at those edges are checked against the model.
++  localparam int RESET_LAG    = 3;
++  localparam int IN_READY_LAG = 2;
+ 
+   typedef struct packed {
+     int set_index;
+@@ -372,8 +374,11 @@
+         expect_in_ready_low = 1'b1;
+         expect_no_output    = 1'b1;
+       end
+-      if (reset_low_edges > RESET_LAG && (in_ready !== 1'b0 || out_valid !== 1'b0)) begin
+-        fail($sformatf("in_ready %b, out_valid %b while the core is in reset", in_ready, out_valid));
++      if (reset_low_edges > IN_READY_LAG && in_ready !== 1'b0) begin
++        fail($sformatf("in_ready %b at edge %0d that samples rst_n low", in_ready, reset_low_edges));
++      end
++      if (reset_low_edges > RESET_LAG && out_valid !== 1'b0) begin
++        fail($sformatf("out_valid %b while the core is in reset", out_valid));
+       end
+     end else begin
+       if (reset_low_edges != 0) edges_after_reset = 0;
