@@ -197,10 +197,10 @@ netlists with and without supply pins, the sign-off's parasitics at each
 corner, the SDCs of both modes for each corner and the spare maps.
 
 =====================================  ==========================  ==========================
-item                                   1.0 GHz part (release 1.5)  1.1 GHz grade (release 1.6)
+item                                   1.0 GHz part (release 1.7)  1.1 GHz grade (release 1.7)
 =====================================  ==========================  ==========================
 core clock                             1,000 ps                    909 ps
-top, setup and hold at sign-off        +106.6 ps, +7.4 ps          +32.0 ps, +7.3 ps
+top, setup and hold at sign-off        +106.6 ps, +7.4 ps          +32.2 ps, +7.3 ps
 tile, setup and hold at sign-off       +35.0 ps, +9.3 ps           +25.8 ps, +11.6 ps
 top's placed cells                     18,767                      19,717
 tile's placed cells                    10,343                      9,986

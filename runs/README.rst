@@ -26,10 +26,12 @@ class), ``top_layout_1_4.rst`` (the trials of release 1.4's top),
 ``release_1_4.rst``, ``release_1_5.rst`` and ``slack_change_1_5.txt``
 (every endpoint whose slack release 1.5's ECO lowered, written by ``make
 slack-change-r15``), ``speed_grade_1100.rst`` (the 1.1 GHz grade's
-diagnosis, plan, layouts and trials) and ``release_1_6.rst``. ECO rows name
+diagnosis, plan, layouts and trials), ``release_1_6.rst`` and
+``release_1_7.rst`` (the reset gate on both tops and its trials). ECO rows name
 the level's ECO; their cells include the spares. Rows of ``top 1.3``,
-``top 1.4`` and ``top 1.5`` are those releases' tops, and rows of ``tile
-1.6`` and ``top 1.6`` the 1.1 GHz grade's levels at 909 ps.
+``top 1.4``, ``top 1.5`` and ``top 1.7`` are those releases' tops, and
+rows of ``tile 1.6``, ``top 1.6`` and ``1100 1.7`` the 1.1 GHz grade's
+levels at 909 ps.
 
 =======  ========  ============  ========  ========  ==========  ========  ===  ==========  ======
 commit   level     stage         WNS (ps)  TNS (ps)  hold (ps)   overflow  DRC  area (um2)  cells
@@ -85,6 +87,10 @@ bc24067  top 1.5   sign-off      0         0         +7.4        0         0    
 0b8613f  tile 1.6  sign-off      0         0         +11.6       0         0    2,342       9,986
 0b8613f  top 1.6   routed        0         0         +7.2 (FF)   0         0    49,390      19,717
 0b8613f  top 1.6   sign-off      0         0         +7.3        0         0    49,390      19,717
+417115a  top 1.7   routed        0         0         +7.3 (FF)   0         0    49,390      18,767
+417115a  top 1.7   sign-off      0         0         +7.4        0         0    49,390      18,767
+417115a  1100 1.7  routed        0         0         +7.2 (FF)   0         0    49,390      19,717
+417115a  1100 1.7  sign-off      0         0         +7.3        0         0    49,390      19,717
 =======  ========  ============  ========  ========  ==========  ========  ===  ==========  ======
 
 Area is the die: 33.102 x 70.740 um for the tile and 272.214 x 181.440 um
